@@ -1,0 +1,434 @@
+Caladesi-SJS interface
+======================
+
+The block ``sjs`` takes one calibration window and one 1,024-bin spectrum per sweep, measures the sweep's
+trigger shift ``delta`` from the window, and sends the spectrum back rotated by ``2*pi*k*delta/2048`` with a
+trailer word. Everything it does is timed by one clock, ``clk_core``, and one reset, ``rst_core_n``. This
+document gives what is seen at the ports, fully enough to verify the block from. The arithmetic section
+defines every output bit, and the reference model in ``model/`` follows it.
+
+Ports
+-----
+
+All signals are active high unless named ``_n``. Inputs are sampled on the rising edge of ``clk_core``.
+Outputs are driven by registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - function
+   * - ``cal_valid``
+     - in
+     - 1
+     - north
+     - calibration sample valid
+   * - ``cal_data``
+     - in
+     - 16
+     - north
+     - calibration sample, two's complement
+   * - ``cal_last``
+     - in
+     - 1
+     - north
+     - marks sample 127 of a window
+   * - ``cal_ready``
+     - out
+     - 1
+     - north
+     - high whenever the block is out of reset
+   * - ``spec_valid``
+     - in
+     - 1
+     - north
+     - spectrum or configuration word valid
+   * - ``spec_type``
+     - in
+     - 2
+     - north
+     - 0 bin, 1 reference word, 2 twiddle word, 3 control word
+   * - ``spec_last``
+     - in
+     - 1
+     - north
+     - marks the last word of a packet
+   * - ``spec_data``
+     - in
+     - 32
+     - north
+     - I in [31:16], Q in [15:0], or a control word
+   * - ``spec_ready``
+     - out
+     - 1
+     - north
+     - high whenever the block is out of reset
+   * - ``clk_core``
+     - in
+     - 1
+     - north
+     - the block's clock, 115 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - north
+     - asynchronous reset, active low
+   * - ``slot_sync``
+     - out
+     - 1
+     - north
+     - high in cycle 0 of every slot
+   * - ``corr_valid``
+     - out
+     - 1
+     - north
+     - corrected word valid
+   * - ``corr_last``
+     - out
+     - 1
+     - north
+     - marks the trailer word
+   * - ``corr_data``
+     - out
+     - 32
+     - north
+     - corrected bin (I in [31:16], Q in [15:0]) or trailer
+   * - ``corr_ready``
+     - in
+     - 1
+     - north
+     - the sink accepts the word
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     - test mode, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - south
+     - scan chain outputs
+
+The north edge carries the ports from west to east in the order of this table. The pin-order file
+``flow/pins.order`` is the reference for that order.
+
+A word moves on a stream when valid and ready are both high at a rising edge. The block holds ``spec_ready``
+and ``cal_ready`` high in every cycle out of reset, so the spectrum and calibration sources are never stalled.
+On the output, ``corr_data`` and ``corr_last`` are held stable while ``corr_valid`` is high and
+``corr_ready`` is low. The block raises ``corr_valid`` whatever the state of ``corr_ready``, so a sink may
+wait for ``corr_valid`` before it raises ``corr_ready``.
+
+Slots
+-----
+
+Time is divided into slots of 1,536 cycles (75 kHz at 115.2 MHz). The slot counter runs in every cycle out
+of reset, whether the block is running or stopped. ``slot_sync`` is high in cycle 0 of each slot. The first
+cycle in which ``spec_ready`` is high after a reset is cycle 0 of a slot, so ``slot_sync`` is high in it.
+Below, "cycle c" means the cycle in which the slot counter reads c, and a word "arrives in cycle c" when it
+moves in that cycle.
+
+While running, sweep t passes through three slots, counted from the slot in which the block started:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - calibration stream
+     - spectrum stream
+     - correlation
+     - output
+   * - t
+     - window t is captured
+     -
+     -
+     -
+   * - t+1
+     -
+     - spectrum t is written
+     - delta t is computed
+     -
+   * - t+2
+     -
+     -
+     -
+     - sweep t is read out, rotated by delta t, then its trailer
+
+In steady state every slot holds all four jobs for three sweeps. Slot 0 after the start only captures
+window 0, and the first corrected sweep leaves in slot 2. Bins arriving in slot 0 are dropped without a
+flag.
+
+Packets on the spectrum stream
+------------------------------
+
+Each word is taken by its own ``spec_type``. Bins and table words are grouped in packets, each ended by
+``spec_last`` on its last word. Bin packets and table packets are counted apart, so a control word, or a
+packet of the other group, never disturbs an open packet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``spec_type``
+     - packet
+     - words
+     - content of word n
+   * - 0
+     - spectrum of one sweep
+     - 1,024
+     - bin n, I in [31:16] and Q in [15:0]
+   * - 1
+     - reference table
+     - 128
+     - reference bin n, as it is to be multiplied (the conjugate of the reference spectrum)
+   * - 2
+     - twiddle table
+     - 128
+     - word 2e is the forward twiddle W(e) = exp(-2*pi*j*e/128) in Q1.15, word 2e+1 the inverse twiddle
+       Winv(e), for e = 0 to 63
+   * - 3
+     - control
+     - 1
+     - bit 0 is the run request; bits 31 to 1 are reserved and written 0
+
+Complex values are Q1.15 in both halves. The inverse twiddle is normally the conjugate of W(e). The host
+chooses it, because the conjugate of -1.0 cannot be represented; 32767 is the usual choice.
+
+A reference or twiddle packet and the next word of the other table type: the new type closes the open table
+packet as incomplete, and starts a packet of its own.
+
+Run control and tables
+----------------------
+
+The block has two tables, each with a valid bit, and a run request bit written by the control word. After
+reset both tables are invalid and the run request is 0. The SRAMs keep their contents through reset.
+
+The run state changes only in cycle 0 of a slot. In that cycle the block starts running if the run request
+is 1, both tables are valid and no table packet is open, and it stops if the run request is 0. A control word
+that arrives in cycle c therefore takes effect at the first slot start after cycle c. A run request made
+while a table is invalid has no effect until both tables are valid. The host sees the change at
+``slot_sync``: the block is stopped from the first slot start after the control word that cleared run.
+
+A table packet is accepted only if its first word arrives while the block is stopped. Its first word marks
+the table invalid. The table becomes valid when ``spec_last`` arrives on word 127. A packet that ends on any
+other word, or that is closed by the other table type, leaves the table invalid, and words after word 127
+are dropped. A table packet whose first word arrives while running is dropped up to its ``spec_last``, the
+table keeps its contents and its valid bit, and the table-drop flag is set in the next trailer.
+
+When the block stops, the sweeps that had not yet started their readout are abandoned: windows and spectra
+still open are dropped up to their last word, and nothing more is captured, correlated or read out. A
+trailer that is still waiting to enter the output pipeline is sent.
+
+Calibration window
+------------------
+
+A window is 128 samples, sample n in arrival order, with ``cal_last`` on sample 127. Window t is captured in
+slot t. It is good when exactly one window packet starts in the slot, it has exactly 128 samples with
+``cal_last`` on sample 127, and its last sample arrives in cycle 1,529 or earlier.
+
+Otherwise the window error flag is set for sweep t, no correlation is made, and sweep t is corrected with
+delta 0. The cases are a missing window, a short window (``cal_last`` before sample 127), a long window (no
+``cal_last`` on sample 127; later samples are dropped up to ``cal_last``), samples arriving in cycles 1,530
+to 1,535 (dropped), a packet still open at the slot's end (dropped up to its ``cal_last``, in the next slot)
+and a second packet in the same slot (dropped, and the first one is not used either).
+
+The calibration stream may run at one sample per cycle, also during the correlation's first pass, which
+reads the previous window from the same store.
+
+Spectrum
+--------
+
+Spectrum t is written in slot t+1 into sweep buffer t mod 2. It is good when exactly one bin packet starts
+in the slot, with 1,024 bins, ``spec_last`` on bin 1,023, and its last bin arriving in cycle 1,529 or
+earlier.
+
+Otherwise the spectrum error flag is set for sweep t. Bins arriving in cycles 1,530 to 1,535 are dropped.
+A packet still open at the slot's end is dropped up to its ``spec_last`` in the next slot, and the next
+packet then starts again at bin 0. Bins after bin 1,023 are dropped. A second packet in the same slot is
+dropped. A sweep with a spectrum error is still read out whole; its unwritten bins hold whatever the buffer
+held before.
+
+Correlation
+-----------
+
+The correlation for sweep t runs in slot t+1 on a good window t, with the tables as loaded. It ends with
+delta t, the no-peak flag and the slot cycle in which delta t was ready, which is 1,535 or earlier. The
+bench reads that cycle from the trailer.
+
+Readout and output
+------------------
+
+At the start of slot t+2 the context of sweep t is taken: delta t, the cycle in which it was ready, the
+sweep number t mod 8, and the flags known so far. The readout and the trailer of sweep t use only that
+context, so a delta that the correlation writes later in the slot never reaches sweep t.
+
+The corrector reads the sweep buffer one 64-bit word at a time, bins 2m and 2m+1 from word m, and sends
+bin 2m then bin 2m+1. Its read schedule, with the output not stalled:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - slot cycle
+   * - read of word m (bins 2m and 2m+1)
+     - 2 + 2m
+   * - bin 2m at the port (``corr_valid`` high)
+     - 13 + 2m
+   * - bin 2m+1 at the port
+     - 14 + 2m
+   * - trailer at the port
+     - 1,037
+
+The read-to-port latency is thus 11 cycles for an even bin and 12 for an odd bin, within the limit of 14.
+The readout starts in cycle 2, or once the previous sweep's trailer has entered the output pipeline if that
+is later. When the output is stalled, reads wait. The readout is cut when word 511 has not been read by cycle
+1,535: the bins of every word read are sent, then the trailer with the overrun flag. The sink can therefore
+stall the output for up to 498 cycles in a slot without loss.
+
+If a slot ends before its sweep's readout could start, because the previous trailer is still waiting, that
+sweep is abandoned: it sends no bins and no trailer, and the gap shows in the sweep number of the next
+trailer.
+
+Trailer
+-------
+
+The trailer is the word with ``corr_last`` high. It follows the last bin of its sweep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - [31:19]
+     - delta
+     - two's complement, 8 fractional bits, -2,048 to +2,048 (plus or minus 8 samples)
+   * - [18:8]
+     - ready cycle, or bins sent
+     - the slot cycle in which delta was ready (0 after a window error); with the overrun flag, the number of
+       bins sent instead
+   * - [7:5]
+     - sweep
+     - sweep number mod 8, 0 for the first sweep after the start
+   * - [4]
+     - overrun
+     - the readout was cut at cycle 1,535
+   * - [3]
+     - spectrum error
+     - the spectrum was not one good packet
+   * - [2]
+     - window error
+     - the window was not good, and delta is 0
+   * - [1]
+     - no peak
+     - the fit's denominator was zero or positive, so its fraction is 0
+   * - [0]
+     - table drop
+     - a table packet was dropped while running since the previous context was taken
+
+Arithmetic
+----------
+
+Two helper functions are used throughout. ``rnd(v, s)`` divides the integer v by 2 to the power s and rounds
+half to even. ``sat(v)`` limits v to the range -32,768 to 32,767. Both act on the real and imaginary parts of
+a complex value separately. Products are exact before rounding.
+
+**Forward transform.** The window gives x[n] = (sample n, 0) for n = 0 to 127. Seven passes s = 0 to 6 each
+run 64 butterflies j = 0 to 63, with e = (j >> s) << s:
+
+- a = x[j], b = x[j+64]
+- y[2j] = sat(rnd(a + b, 1))
+- y[2j+1] = sat(rnd((a - b) * W(e), 16))
+
+and y is the next pass's x. After the seventh pass, position p holds bin bitrev7(p) of the transform.
+
+**Product.** P[p] = sat(rnd(X[p] * R[bitrev7(p)], 15)), where X is the forward result and R[k] is reference
+bin k as the host sent it.
+
+**Inverse transform.** Seven passes i = 0 to 6 each run 64 butterflies j = 0 to 63, with
+e = (j >> (6 - i)) << (6 - i):
+
+- t = u[2j+1] * Winv(e)
+- z[j] = sat(rnd(u[2j] * 32768 + t, 16))
+- z[j+64] = sat(rnd(u[2j] * 32768 - t, 16))
+
+starting from u = P. After the seventh pass, position l holds the circular correlation c[l] at lag l, in
+natural order.
+
+**Peak.** m[l] = re(c[l])^2 + im(c[l])^2. The peak p is searched over the lags 0 to 8 and 120 to 127, in that
+order, and is the first of them whose m is the largest. Its signed lag is p, or p - 128 for p of 120 or more.
+
+**Fit.** With a = m[(p - 1) mod 128], b = m[p] and c = m[(p + 1) mod 128], let N = a - c and D = a - 2b + c.
+If D is zero or positive, the fraction f is 0 and the no-peak flag is set. Otherwise
+q = floor(|N| * 256 / (2 * |D|)), f is q when N is negative and -q otherwise, and f is limited to -128 to 128.
+delta = (signed lag) * 256 + f, limited to -2,048 to 2,048.
+
+**Phase.** The step is delta * 32, taken modulo 2^24. Bin k of a sweep gets the phase
+phi(k) = (k * step) mod 2^24, in units of 2*pi / 2^24.
+
+**Rotation.** The bin (I, Q) is turned by phi(k), so that the result is (I + jQ) * exp(j * 2*pi * phi / 2^24):
+
+- quadrant g = ((phi + 2^21) mod 2^24) >> 22, and residual z = ((phi + 2^21) mod 2^22) - 2^21
+- by quadrant, (x, y) is (I, Q), (-Q, I), (-I, -Q) or (Q, -I) for g = 0, 1, 2, 3, each times 8
+- for i = 0 to R - 1, with d = +1 when z >= 0 and -1 otherwise: x' = x - d * (y >> i),
+  y' = y + d * (x >> i), z' = z - d * A(i), where >> is the arithmetic shift
+- I_out = sat(rnd(x * 39797, 19)) and Q_out = sat(rnd(y * 39797, 19)) after the last step
+
+R is the number of micro-rotations, ``CORDIC_ROTATIONS`` in the RTL. A(i) is
+round(2^24 * atan(2^-i) / (2*pi)): 2097152, 1238021, 654136, 332050, 166669, 83416, 41718, 20860, 10430, 5215,
+2608, 1304, 652, 326, 163, 81 for i = 0 to 15. The gain constant 39,797 is round(2^16 times the product of
+1 / sqrt(1 + 2^-2i)) for any R from 12 to 16.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - calibration word completes while the correlation's first pass reads the window store
+     - the read goes first; the word is written in the next free cycle from a one-word holding register, and
+       no sample is lost at any rate up to one sample per cycle
+   * - table packet while running
+     - dropped to its ``spec_last``, table unchanged, table-drop flag in the next trailer
+   * - table packet cut by a reset
+     - the table stays invalid; the next packet starts at word 0
+   * - run request while a table is invalid or a table packet is open
+     - no effect until both tables are valid and no table packet is open
+   * - run cleared
+     - stops at the next slot start; the sweeps not yet read out are abandoned
+   * - bins while stopped, or in slot 0 after the start
+     - dropped, no flag
+   * - bins in cycles 1,530 to 1,535, or a packet still open at the slot's end
+     - dropped (to ``spec_last``), spectrum error for that sweep
+   * - window late, short, long, missing, repeated, or still open at the slot's end
+     - window error, delta 0
+   * - output stalled beyond 498 cycles in a slot
+     - readout cut at cycle 1,535, overrun flag and bins sent in the trailer
+   * - previous trailer still waiting when a slot ends
+     - that slot's sweep is abandoned, seen as a gap in the sweep number
+   * - reset in the middle of any transfer
+     - the transfer is lost; the port accepts nothing until reset ends
+
+Reset
+-----
+
+``rst_core_n`` clears the block asynchronously when it falls and is released through a two-stage
+synchronizer. It must stay low for at least 2 rising edges of ``clk_core``. While it is low, and until the
+synchronizer releases, ``spec_ready``, ``cal_ready``, ``corr_valid`` and ``slot_sync`` are low and no word
+moves. A reset stops the block, clears the run request, marks both tables invalid, empties the output
+pipeline and drops every open packet. The SRAM contents are kept. The first cycle in which ``spec_ready`` is
+high is cycle 0 of a slot, and a word may move in it. In test mode (``test_mode`` = 1) the synchronizer is
+bypassed so that the tester controls reset directly.

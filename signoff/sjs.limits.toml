@@ -1,0 +1,77 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 60000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 8.70
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.port]]
+name = "cal_*"
+modes = ["func"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "spec_*"
+modes = ["func"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.9]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "corr_*"
+modes = ["func"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.9]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "slot_*"
+modes = ["func"]
+output_ns = [0.0, 3.9]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[goal]]
+figure = "bench_slot_cycles"
+max = 1536
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 14
+
+[[goal]]
+figure = "bench_delta_cycles"
+max = 1535
+
+[[goal]]
+figure = "bench_sweeps"
+min = 8
