@@ -205,8 +205,8 @@ packet of the other group, never disturbs an open packet.
 Complex values are Q1.15 in both halves. The inverse twiddle is normally the conjugate of W(e). The host
 chooses it, because the conjugate of -1.0 cannot be represented; 32767 is the usual choice.
 
-A reference or twiddle packet and the next word of the other table type: the new type closes the open table
-packet as incomplete, and starts a packet of its own.
+A table word of the other table type closes an open table packet as incomplete and starts a packet of its
+own.
 
 Run control and tables
 ----------------------
@@ -274,7 +274,7 @@ sweep number t mod 8, and the flags known so far. The readout and the trailer of
 context, so a delta that the correlation writes later in the slot never reaches sweep t.
 
 The corrector reads the sweep buffer one 64-bit word at a time, bins 2m and 2m+1 from word m, and sends
-bin 2m then bin 2m+1. Its read schedule, with the output not stalled:
+bin 2m then bin 2m+1. Its read schedule, with the output not stalled and ``CORDIC_ROTATIONS`` = 16:
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who worked only from the requirements and the plan,
+each looking for one kind of fault: ordinary operation, limits, errors and mode changes, and the budgets. A
+second reading of the plan against the requirements found six more cases (R2-1 to R2-6). Every case below
+held for the plan as written and is fixed in the specification. The last column names the bench run
+(``+test=NAME`` of the testbench), the model test or the flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - serious
+     - The inverse passes used the forward order on the bit-reversed product, so the first butterfly combined
+       P[0] with P[1]. A model of that order put the correlation peak at lag 52 for a true lag of 17.
+     - Inverse passes in the transposed order: words 2j and 2j+1 are read, the twiddle is applied before the
+       sum, and words j and j+32 are written, so the result is in natural order.
+     - model test against a direct circular correlation; ``workload`` bit-exact over random windows
+   * - DR-2
+     - serious
+     - The first pass needs samples j and j+64, which are packed in different words. Two reads per butterfly
+       kept the window store busy for 128 cycles and overflowed the capture's one-word holding register.
+     - Words g, g+8, g+16 and g+24 are read on alternate cycles into an eight-word operand buffer, and the
+       capture writes in the cycles between.
+     - ``workload`` with the next window at one sample per cycle; RTL assertion on the holding register
+   * - DR-3
+     - serious
+     - With 505 cycles of output stall the trailer of sweep t left after delta had moved on and reported
+       delta t+1. With 551 cycles the readout was cut but the trailer carried the next sweep's context.
+     - A sweep context travels with the sweep, the next readout waits for the previous trailer, the stall
+       allowance is 498 cycles, and the readout is cut at cycle 1,535.
+     - ``stalls`` at exactly 498 cycles and beyond, every trailer field checked
+   * - DR-4
+     - serious
+     - An all-zero or constant window gave equal neighbours, and the divider with a zero divisor returned
+       all ones, so delta was +0.996 and the last bin turned by about 179 degrees.
+     - A zero or positive denominator gives fraction 0 and the no-peak flag; the fraction is limited to
+       plus or minus one half.
+     - ``corners`` (zero, constant and two-peak windows); model test
+   * - DR-5
+     - serious
+     - A window at -32768 against a reference bin of -1.0 gave a product of +1.0, and a butterfly tie at
+       32767.5 rounded to 32768 and wrapped to -1.0.
+     - Every rounded result saturates to -32768 to 32767, in the RTL and in the model.
+     - ``corners`` saturation vectors; model test
+   * - DR-6
+     - serious
+     - A reset in the middle of a twiddle packet left the source presenting word 61 afterwards, so every
+       pair and the next packet were shifted without a flag.
+     - The packer is cleared at every ``spec_last``, a table is valid only after exactly 128 words, run is
+       ignored while a table is invalid, and reset invalidates both tables.
+     - ``config`` (reset in the middle of each table packet, run attempt, clean reload)
+   * - DR-7
+     - serious
+     - A clock gate driving eight scan-flop clock pins over 85 um gave about 156 ps of clock slew at typical,
+       over the limit of 150 ps.
+     - Each clock gate drives a clock buffer or at most five registers.
+     - clock slew of the routed layout in the sign-off run
+   * - DR-8
+     - moderate
+     - The early SRAM clock was counted against the SRAM input hold, which still missed by 0.32 ns at slow
+       and 0.09 ns at fast.
+     - About 500 delay cells are budgeted, one for each SRAM data and address pin; the early clock serves the
+       read path only.
+     - hold slack at slow and fast in the sign-off run; hold-cell count in the run record
+   * - DR-9
+     - minor
+     - A spectrum starting at cycle 600, or ending at cycle 1,535, wrote into the buffer that the corrector
+       was already reading.
+     - Every bin arrives in cycles 0 to 1,529; later bins are dropped and flagged; buffers swap only at
+       ``slot_sync``.
+     - ``errors`` (late spectrum, last bin in cycle 1,529 accepted)
+   * - DR-10
+     - minor
+     - The engine's start relative to the window's completion was not defined.
+     - The window is captured in the slot before its correlation; a bad window gives delta 0 and a flag.
+     - ``errors`` (late, short, long and missing windows)
+   * - DR-11
+     - minor
+     - The engine's cycle budget was added wrongly (1,332 for 1,342).
+     - 1,350 cycles with the first pass's prefetch.
+     - figure ``delta_cycles`` of ``workload``
+   * - DR-12
+     - minor
+     - The cell ceiling was read as 1.5 times 30,000.
+     - None needed: the locked ``cells`` is 60,000, twice the estimate.
+     - size check of the sign-off run at the first synthesis
+   * - R2-1
+     - serious
+     - A fringe close to a single tone of 3 cycles has equal correlation magnitude at lags -3 and 61. A search
+       over all 128 lags took lag 61, saturated delta to +8 and set no flag; the model shared the fault.
+     - The peak is searched only over lags -8 to +8, with lags -9 and +9 read as fit neighbours.
+     - ``tone`` (delta checked against the true shift, independently of the model); model test
+   * - R2-2
+     - serious
+     - The corrector's advance enable came from the registered ``corr_ready`` alone. A sink that waits for
+       ``corr_valid`` before raising ``corr_ready`` hung the output for good.
+     - The advance enable is derived from the output buffer's next occupancy, so the buffer fills whatever
+       ``corr_ready`` does.
+     - ``waitsink``
+   * - R2-3
+     - serious
+     - The sweep context was copied at the first read. With the output stalled to cycle 1,400, the first
+       read of sweep t came after the engine had written delta t+1, and about 130 bins and the trailer used it.
+     - The context is latched at the start of the readout slot, and one active and one next context are
+       kept; a sweep whose readout cannot start before its slot ends is abandoned.
+     - ``stalls``
+   * - R2-4
+     - serious
+     - The tail of a late spectrum (bins arriving after the slot change) was written as bins 0 to 7 of the
+       next sweep, shifting every bin of that sweep without a flag.
+     - A bin packet still open at the slot change is dropped up to its ``spec_last``, the next packet starts
+       at bin 0, and every sweep without exactly 1,024 bins in time is flagged.
+     - ``errors`` (late spectrum running into the next slot)
+   * - R2-5
+     - moderate
+     - A window ending in cycle 1,535 had its last word written after the halves swapped, so the engine read
+       stale samples for word 31 without a flag.
+     - The last window sample must arrive by cycle 1,529, as for the spectrum; later ones give a window error.
+     - ``errors`` (``cal_last`` in cycles 1,529 and 1,530)
+   * - R2-6
+     - moderate
+     - Clearing run was undefined. A reference packet sent right after it could collide with the product
+       pass's reads of the single-port reference store.
+     - Run changes only at a slot start; table packets are accepted only while stopped; the host sees the
+       stop at ``slot_sync``.
+     - ``stop``
