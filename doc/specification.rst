@@ -1,0 +1,614 @@
+Caladesi-SJS specification
+==========================
+
+Caladesi-SJS removes sweep-to-sweep trigger jitter from the A-line spectra of a swept-source OCT scanner. For
+every sweep it correlates a 128-sample window of the calibration-mirror fringe against a stored reference,
+finds the sub-sample shift ``delta`` and rotates each of the sweep's 1,024 spectrum bins by
+``2*pi*k*delta/2048``. The block is one flat level, ``sjs``, on IHP SG13G2. It has one clock, ``clk_core``,
+timed at 8.70 ns (115 MHz), one reset, seven single-port SRAMs and about 30,000 standard cells.
+
+The ports, packets, trailer, run control and arithmetic are defined in *Caladesi-SJS interface*, which is
+the contract between the model, the RTL and the testbench. This document describes how the block meets it.
+Figures marked as planned are replaced by measured ones as the RTL and the layout give them.
+
+Slot timeline
+-------------
+
+The sequencer divides time into slots of 1,536 cycles and raises ``slot_sync`` in cycle 0 of each. At the
+timed period of 8.70 ns a slot lasts 13.36 us (74.8 kHz). The nominal A-line rate of 75.0 kHz corresponds to
+115.2 MHz (8.681 ns).
+
+A sweep passes through three slots, so every slot in steady state holds four jobs for three sweeps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - calibration capture
+     - spectrum ingress
+     - correlation engine
+     - corrector
+   * - t
+     - window t into window half t mod 2
+     -
+     -
+     -
+   * - t+1
+     -
+     - spectrum t into sweep buffer t mod 2
+     - correlates window t, delta t ready by cycle 1,535
+     -
+   * - t+2
+     -
+     -
+     -
+     - reads sweep buffer t mod 2, rotates by delta t, sends 1,024 bins and the trailer
+
+Sweep buffers and window halves change role only at ``slot_sync``. A unit therefore never writes a buffer or
+window half that another unit reads in the same slot.
+
+Arrival window
+~~~~~~~~~~~~~~
+
+The last bin of a spectrum and the last sample of a window must arrive by cycle 1,529 of their slot. Between a
+word's arrival and its SRAM write there are at most three registers, so the last write is made in cycle 1,532
+and three cycles are left before the swap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - last word of a spectrum or window
+   * - 1,529
+     - moves at the port
+   * - 1,530
+     - held in the port register
+   * - 1,531
+     - completes a packed word (second bin, or fourth sample)
+   * - 1,532
+     - written to the SRAM, at the latest after one cycle in the holding register of the window store
+   * - 1,533 to 1,535
+     - margin
+   * - 0
+     - ``slot_sync``, buffers and window halves swap
+
+A bin or sample arriving in cycles 1,530 to 1,535 is dropped and flags its sweep, as the interface document
+states ('Calibration window', 'Spectrum').
+
+Readout and stall allowance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The readout of a sweep starts in cycle 2 of its slot, or once the previous trailer has entered the
+corrector's pipeline if that is later. Word m of the sweep buffer (bins 2m and 2m+1) is read in cycle 2 + 2m,
+so word 511 is read in cycle 1,024. With ``CORDIC_ROTATIONS`` = 16, bin 0 reaches the port in cycle 13 and the
+trailer in cycle 1,037. The sink may stall the output for 1,535 - 1,037 = 498 cycles in a slot, and every
+trailer still leaves inside its slot. A longer stall moves the trailer into the next slot
+and delays the next readout. Once word 511 has not been read by cycle 1,535 (a stall of about 511 cycles),
+the readout is cut, because that buffer is written again in the next slot.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - modules
+     - function
+   * - spectrum ingress
+     - ``sjs_spec_ingress``
+     - decodes ``spec_type``, packs two bins or two table words into a 64-bit word, writes the sweep buffers
+       and the reference and twiddle stores, keeps the run request and the table valid bits
+   * - calibration capture
+     - ``sjs_cal_capture``
+     - packs four samples a word into the window store, with a one-word holding register
+   * - sequencer
+     - ``sjs_sequencer``
+     - slot counter, run state, buffer selection, engine start, delta hand-over, sweep contexts, readout
+       start, status flags
+   * - correlation engine
+     - ``sjs_fft_ctrl``, ``sjs_butterfly``
+     - one radix-2 butterfly a cycle: forward FFT, product with the stored reference, inverse FFT
+   * - peak and fit
+     - ``sjs_peak_fit``, ``sjs_divider``
+     - magnitude-squared peak search over lags -8 to +8, three-point parabolic fit, serial divider
+   * - corrector
+     - ``sjs_corrector``, ``sjs_phase_acc``, ``sjs_cordic``, ``sjs_gain_round``, ``sjs_out_buffer``
+     - 24-bit phase accumulator, pipelined CORDIC, gain compensation, rounding and saturation, trailer,
+       two-entry output buffer
+   * - wrappers
+     - ``sjs_sram_512x64``, ``sjs_sram_64x64``, ``sjs_clock_gate``, ``sjs_reset_sync``
+     - the kit's SRAMs and clock gate, and the reset synchronizer
+
+Spectrum ingress
+~~~~~~~~~~~~~~~~
+
+Each word is decoded by its own ``spec_type``. Bins are packed in pairs (bin 2m then 2m+1) and written to
+word m of the sweep buffer that the sequencer selects, one write every two cycles at most. Reference and
+twiddle words are packed the same way into their stores. The packer is cleared at every ``spec_last``, so a
+packet cut short, or cut by a reset, cannot shift the words of the next packet.
+
+Bin packets and table packets are counted apart. A bin packet still open when a slot ends is dropped up to
+its ``spec_last``, and the next bin packet starts again at bin 0. Bins are taken only while running and
+table words only while stopped, so the two groups never meet in the packer. A table packet is accepted only
+if its first word arrives while the block is stopped, because the engine reads both tables while it runs.
+A table becomes valid only when ``spec_last`` arrives on its word 127.
+
+Calibration capture
+~~~~~~~~~~~~~~~~~~~
+
+Samples are packed four to a word, in arrival order, into the window half of the current slot. The window
+store is the one macro with two users in a slot. The engine's first pass reads it on alternate cycles and its
+read wins a clash, so a finished word waits at most one cycle in the holding register. One word completes
+every four samples at most, so the holding register never overflows. A window is good only under the
+conditions of the interface document ('Calibration window'), with its last sample by cycle 1,529.
+
+Sequencer
+~~~~~~~~~
+
+The slot counter runs in every cycle out of reset. The run state changes only in cycle 0 of a slot. The
+block starts if the run request is set, both tables are valid and no table packet is open, and it stops if
+the run request is clear. The host sees the change at ``slot_sync``, and may send a table packet from the
+first slot start after the control word that cleared the run request.
+
+At the start of slot t+1 the engine is started on window t if that window was good. It writes delta t, the
+cycle in which delta t was ready and the no-peak flag into a pending register.
+
+The corrector works from sweep contexts. In cycle 0 of slot t+2 the context of sweep t is latched: delta t
+(0 after a window error), the phase step, the ready cycle, the buffer select, the sweep number t mod 8 and the
+flags known so far. A readout that is stalled late into its slot therefore never sees the delta that the
+engine writes for the next sweep. The corrector holds two contexts:
+
+- the active one, of the sweep being read out, kept until its trailer enters the pipeline;
+- the next one, latched at the slot start while the active readout is still running.
+
+If a slot starts while the next context is still waiting, its sweep is abandoned, and the new context takes
+its place. The abandoned sweep sends no bins and no trailer, and shows as a gap in the sweep numbers.
+
+Correlation engine
+~~~~~~~~~~~~~~~~~~
+
+The engine reads one 64-bit word (two complex values) and writes one word a cycle. Passes alternate between
+the two work stores, so each single-port store only reads or only writes during a pass. The arithmetic of
+every pass is defined in the interface document ('Arithmetic'). The butterfly scales by one half with
+rounding half to even, and every rounded result saturates to -32,768 to 32,767. The complex multiplier uses
+four 16x16 multipliers in two pipeline stages, and the pass selects whether it acts after the difference
+(forward) or before the sum (inverse).
+
+The forward passes are decimation in frequency in constant geometry. Butterfly j takes positions j and j+64,
+which are the two halves of word j, and produces positions 2j and 2j+1. Butterflies j and j+32 are issued
+back to back, and a two-entry reorder register turns their four results into words 2j and 2j+1. The forward
+result is in bit-reversed order, and the product pass keeps that order. The inverse passes read words 2j and
+2j+1 and write words j and j+32, so the correlation comes out in natural order.
+
+The first forward pass reads the window store, which holds four real samples a word. Words g, g+8, g+16 and
+g+24 hold the operands of the eight butterflies 4g to 4g+3 and 4g+32 to 4g+35. They are read on alternate
+cycles into an eight-word operand buffer, which leaves every other cycle free for the capture's writes.
+
+The cycle budget below is planned, with a pass latency L of 10 cycles from a pass's first read to its last
+write. A pass starts when the previous one has written its last word. The measured count of the RTL replaces
+these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+     - at L = 10
+   * - forward FFT, 7 passes of 64 butterflies, with the first pass's prefetch
+     - 7 x (64 + L) + 8
+     - 526
+   * - product with the stored reference, 128 complex products
+     - 128 + L
+     - 138
+   * - inverse FFT, 7 passes
+     - 7 x (64 + L)
+     - 518
+   * - magnitude squared and peak search
+     - 128 + L
+     - 138
+   * - neighbour reads, fit and division
+     - about 30
+     - 30
+   * - total, against delta ready by cycle 1,535
+     -
+     - 1,350
+
+The margin is 1,536 - 1,350 = 186 cycles. The search now covers only lags -8 to +8, which lie in the 19 words
+that hold lags -9 to +9 (words 0 to 9 and 55 to 63), so its pass needs no more than 19 + L cycles. The budget
+keeps 128 + L until the measured count is known.
+
+Peak and fit
+~~~~~~~~~~~~
+
+The peak is searched over lags 0 to 8 and 120 to 127 (-8 to -1), and lags -9 and +9 are read only as the
+fit's neighbours. The search is limited to the lags that delta can represent. The correlation magnitude of a
+fringe close to a single tone of 3 cycles per window repeats every 128 / 6 = 21.3 lags, so for a true shift of
+-3 it is almost as large at lag 61 as at lag -3. A search over all 128 lags could pick lag 61 and saturate it
+to +8 without a flag.
+
+The fit forms N and D from the three magnitudes, as the interface document defines ('Arithmetic', Fit). A
+zero or positive D gives fraction 0 and the no-peak flag, without a division. The fraction's magnitude is
+``floor(128 * |N| / |D|)`` limited to 128, so the case ``|N| >= |D|`` gives 128 at once, and otherwise a
+serial restoring divider produces the seven quotient bits in seven cycles.
+
+Corrector
+~~~~~~~~~
+
+The phase step is delta x 32 in a 24-bit accumulator, exact because delta has 8 fractional bits. Bin k gets
+the phase k x step modulo 2^24. The rotation directions depend only on the phase, which is known before the
+bin is read, so a direction path computes them ahead of the data. Each rotation stage then holds three
+carry-propagate add-subtract steps of about 21 bits with known directions. The data enter the rotation
+multiplied by 8, which gives three guard bits, and the final ``rnd(x * 39797, 19)`` removes them with the
+gain.
+
+A read in cycle c is taken by the clock edge that starts cycle c, and its word is registered at the macro
+pins at the end of that cycle. The two bins of a word leave one cycle apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+     - register holds bin 2m in cycle
+   * - sweep buffer read into the registers at the macro pins
+     - 1
+     - 3 + 2m
+   * - buffer and bin select, quadrant pre-rotation
+     - 1
+     - 4 + 2m
+   * - micro-rotations, three a cycle, ceil(R/3) stages (6 for R = 16)
+     - 6
+     - 10 + 2m
+   * - gain compensation, constant multiply in a carry-save tree
+     - 2
+     - 12 + 2m
+   * - rounding, saturation, output buffer (drives the port)
+     - 1
+     - 13 + 2m
+   * - read to port, bound 14
+     - 11 (12 for bin 2m+1)
+     -
+
+The latency is 5 + ceil(R/3) cycles for an even bin and one more for an odd bin, where R is
+``CORDIC_ROTATIONS``. Counted from the cycle in which the read is requested it is one cycle more, and still
+within the bound.
+
+===  =================  ==========  =========  ======================
+R    rotation stages    even bin    odd bin    trailer, unstalled
+===  =================  ==========  =========  ======================
+12   4                  9           10         1,035
+13   5                  10          11         1,036
+14   5                  10          11         1,036
+15   5                  10          11         1,036
+16   6                  11          12         1,037
+===  =================  ==========  =========  ======================
+
+The throughput is one bin a cycle at every R. The stall allowance of 498 cycles holds at R = 16 and grows by
+the cycles saved at smaller R.
+
+``corr_ready`` drives only the output buffer's read side. Every corrector stage and the sweep buffer read
+advance on one registered enable, which is set for the next cycle when the output buffer's next occupancy is
+at most one. The buffer therefore never holds more than two words, and it fills whether ``corr_ready`` is
+high or not, so a sink that waits for ``corr_valid`` before it raises ``corr_ready`` cannot hang the output.
+The advance enable and the phase step have a high fanout. Their registers may be cloned from placed timing,
+and the clones must stay equivalent to the RTL.
+
+The trailer is formed from the active context after the last bin, as the interface document defines
+('Trailer').
+
+Wrappers
+~~~~~~~~
+
+Every SRAM is used through ``sjs_sram_512x64`` or ``sjs_sram_64x64``. A wrapper ties the BIST port off,
+ties the bit masks and ``A_DLY`` high, and drives ``A_REN`` as the inverse of the write, so every access is a
+whole word. Read data appear after the clock edge that takes the read and hold until the next read.
+``sjs_clock_gate`` holds one ``sg13g2_slgcp_1``, with its test enable on ``scan_en``. ``sjs_reset_sync`` is
+the two-stage reset synchronizer.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - contents
+     - written by
+     - read by
+   * - sweep buffer 0, 1
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - one sweep's 1,024 bins
+     - ingress, one word per two bins, in the sweep's spectrum slot
+     - corrector, one word per two cycles, in the sweep's readout slot
+   * - reference
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 128 reference bins as sent
+     - ingress, while stopped
+     - engine, product pass
+   * - twiddles
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - forward and inverse twiddles
+     - ingress, while stopped
+     - engine, every butterfly
+   * - window
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - two halves of 32 words, one window each
+     - capture, in the window's slot
+     - engine, first pass, in the next slot
+   * - work 0, 1
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - one 128-point complex vector each
+     - engine
+     - engine
+
+Word layouts
+~~~~~~~~~~~~
+
+A complex value is 32 bits, with its real part in the upper half and its imaginary part in the lower half,
+as on ``spec_data``. Words fill from the low end in arrival order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - address
+     - bits [63:32]
+     - bits [31:0]
+   * - sweep buffer
+     - m = 0 to 511
+     - bin 2m+1
+     - bin 2m
+   * - reference
+     - k = 0 to 63
+     - reference bin 2k+1
+     - reference bin 2k
+   * - twiddles
+     - e = 0 to 63
+     - Winv(e), packet word 2e+1
+     - W(e), packet word 2e
+   * - window
+     - 32h + g, half h, g = 0 to 31
+     - samples 4g+3 in [63:48], 4g+2 in [47:32]
+     - samples 4g+1 in [31:16], 4g in [15:0]
+   * - work
+     - m = 0 to 63
+     - position m+64
+     - position m
+
+The product pass reads reference word bitrev6(m) for work word m. After the forward transform, positions m
+and m+64 hold bins bitrev7(m) and bitrev7(m) + 1, which are exactly the two bins of that reference word.
+
+Clocks, reset and modes
+-----------------------
+
+``clk_core`` is the only clock, and the block has no asynchronous domain. Setup is met at the slow corner
+(1.08 V, 125 C) and hold at the slow and fast corners, with 5% OCV early and late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk_core`` period
+     - case analysis
+     - uncertainty, setup and hold
+     - purpose
+   * - ``func``
+     - 8.70 ns
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - 0.25 ns, 0.05 ns
+     - operation
+   * - ``shift``
+     - 40 ns (25 MHz)
+     - ``test_mode`` = 1, ``scan_en`` free
+     - 0.25 ns, 0.05 ns
+     - scan shift
+
+``rst_core_n`` clears every control register asynchronously and is released through ``sjs_reset_sync``, two
+stages on ``clk_core``. Wide data registers (packers, pipeline data) are not reset, because valid bits qualify
+them, and the SRAMs keep their contents. Because the clear is asynchronous, the minimum length of 2 rising
+edges of ``clk_core`` set in the interface document ('Reset') is far above the flip-flops' minimum reset pulse
+(0.17 ns at slow for a sharp edge) and needs no pipeline to drain. In test mode the synchronizer is bypassed
+so that the tester controls reset directly. What a reset does at the ports is defined in the interface
+document ('Reset').
+
+With the port budgets of the integration notes, a path from a calibration input has 8.70 - 0.25 - 4.3 =
+4.15 ns inside the block and a path from any other input 4.95 ns. Only shallow logic, such as a decode or a
+clock-gate enable, may therefore sit between an input and its first register. Every output is driven
+directly by a register and has 4.55 ns from its clock to the pin.
+
+Floorplan
+---------
+
+The outline below is planned. It is recomputed from the first scan-inserted netlist and fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - arithmetic
+     - um2
+   * - two 512x64 SRAMs
+     - 2 x 784.48 x 191.34
+     - 300,205
+   * - five 64x64 SRAMs
+     - 5 x 784.48 x 64.36
+     - 252,446
+   * - standard cells, planned
+     - 30,000 x 14
+     - 420,000
+   * - total placed
+     -
+     - 972,650
+   * - core at 54% utilization
+     - 972,650 / 0.54
+     - 1,801,205
+
+At 1.6:1 the core is sqrt(1.6 x 1,801,205) = 1,698 um wide and 1,061 um high. The SRAM sizes are those of the
+kit's LEF (``SIZE 784.48 BY 191.34`` and ``SIZE 784.48 BY 64.36``). At the locked ceiling of 60,000 cells the
+same rule would give 2,031 x 1,270 um.
+
+North to south, the core holds:
+
+#. a logic band under the north pins with the stream port registers, the ingress, the sequencer, the
+   corrector and the output buffer;
+#. sweep buffers 0 (west) and 1 (east), flush with the core's west and east edges and flipped (MX) so that
+   their pins face the corrector;
+#. the twiddle and reference stores (R0, pins facing south), the engine band, then work stores 0 and 1 (MX,
+   pins facing north);
+#. the window store near the south edge (MX, pins facing north), beside the peak and fit logic.
+
+The kit's SRAMs have their signal pins on Metal2 along one long edge and obstruct Metal1 to Metal4 over their
+whole area. Metal5 runs east to west, so no north-south signal can cross a row of macros. The channel between
+the two sweep buffers carries every north-south signal of the block, about 130 wires as planned: 18 for
+calibration samples, 72 for table writes, about 30 for delta with its flags and ready cycle, and the rest for
+run and slot control, reset, clock, ``scan_en`` and the scan chains. Two macros abreast with a 60 um channel
+need 2 x 784.48 + 60 = 1,629 um, and the channel then gives 2 x 60 / 0.48 = 250 tracks on Metal2 and Metal4. At
+the planned width of 1,698 um the channel is 129 um. If the first synthesis makes the core narrower than 1,629
+um (fewer than about 24,500 cells at 14 um2), the macros are stacked in one column on the west side instead.
+That column is 2 x 191.34 + 5 x 64.36 + 6 x 40 = 944 um high with 40 um between macros, which fits a 1.6:1 core
+down to about 15,600 cells.
+
+Halos are 20 um or more, and narrow channels get soft blockages. Each SRAM output is captured by registers
+placed at its pin edge ('SRAM timing'). Pins follow the interface document ('Ports'): the three streams,
+``clk_core``, ``rst_core_n`` and ``slot_sync`` on the north edge in the spine's order, and the scan and test
+pins on the south edge.
+
+SRAM timing
+-----------
+
+The figures come from the kit's Liberty files for the two macros, ``slow_1p08V_125C`` and
+``fast_1p32V_m55C``, and for the cells, ``slow_1p08V_125C`` and ``fast_1p32V_m40C``. Note that the SRAMs'
+fast view is characterized at -55 C and the cells' at -40 C, and the fast corner uses both. The SRAMs'
+constraint tables are indexed by the clock's transition (rows, 0.008 to 0.595 ns) and the data's transition
+(columns), their delay tables by the clock's transition and the load (0.8 to 64 fF). They are read at the
+points named below, and the final figures are the timer's.
+
+Read path
+~~~~~~~~~
+
+The 512x64 leaves the least margin. Clock to ``A_DOUT`` at slow is 6.42 to 6.48 ns for clock transitions up to
+0.19 ns and loads up to 5 fF, and 6.73 ns at the table's corner (0.595 ns, 64 fF). The SRAM clock pins are fed
+from a tree level about 0.4 ns ahead of the register leaves at slow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ns
+   * - period
+     - 8.70
+   * - setup uncertainty
+     - -0.25
+   * - SRAM clock ahead of the capture register's clock
+     - +0.40
+   * - clock to ``A_DOUT``, largest entry of the slow table
+     - -6.73
+   * - 5% late derate on it
+     - -0.34
+   * - setup of the capture register (``sg13g2_sdfrbp_1``, D, fast transitions)
+     - -0.35
+   * - left for the wire from ``A_DOUT`` to the capture register
+     - 1.43
+
+Without the early clock 1.03 ns would be left. The 64x64 reaches ``A_DOUT`` at most 5.46 ns after its clock and
+leaves 2.76 ns. In both cases the registers must sit at the pin edge and the data must not pass through
+logic before them.
+
+Input hold
+~~~~~~~~~~
+
+The SRAM's data input needs a long hold. ``A_DIN`` (hold, rising data, data transition 0.029 ns) reads 1.03 ns
+at a clock transition of 0.008 ns and 1.09 ns at 0.192 ns at slow, and 0.40 to 0.42 ns at fast. ``A_ADDR``
+needs 0.83 to 1.00 ns at slow at the same points. The control pins ``A_MEN``, ``A_WEN`` and ``A_REN`` need at
+most 0.56 ns, which the early clock and the launch register's clock to Q cover.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - slow
+     - fast
+   * - ``A_DIN`` hold, clock transition 0.192 ns
+     - 1.09
+     - 0.42
+   * - hold uncertainty
+     - +0.05
+     - +0.05
+   * - SRAM clock ahead of the launch register's clock
+     - -0.40
+     - -0.20
+   * - clock to Q of the launch register (``sg13g2_sdfrbp_1``)
+     - -0.40
+     - -0.18
+   * - delay still needed on the path
+     - 0.34
+     - 0.09
+   * - one ``sg13g2_dlygate4sd3_1``, input transition 0.019 to 0.097 ns, load 1 to 23 fF
+     - 0.54 to 0.74
+     - 0.24 to 0.34
+
+One delay cell is budgeted on each SRAM data and address pin, 2 x (64 + 9) + 5 x (64 + 6) = 496 cells of
+about 8,100 um2 in all. The clock to Q above is read at a clock transition of 0.097 ns and 23 fF. A lighter
+load shortens it by up to 0.09 ns at slow and 0.04 ns at fast, which the delay cell still covers.
+
+Setup on these inputs is negative at slow (``A_DIN`` -0.92 to -0.97 ns), so the added delay costs nothing.
+Hold is shown at both corners by the sign-off run, and the run record gives the count of hold cells.
+
+Power grid
+----------
+
+Signals use Metal1 to Metal5. The grid has three layers, and TopMetal2 is left to the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - role
+   * - Metal1
+     - east-west
+     - followpin rails on every row (3.78 um rows)
+   * - Metal5
+     - east-west
+     - straps over the macro rows, crossing the SRAMs' Metal4 supply pins
+   * - TopMetal1
+     - north-south
+     - straps across the core, the block's supply pins, connected down to Metal5 and Metal1
+
+The SRAM supply pins are Metal4 stripes, 2.81 um wide at an 11.24 um pitch. ``VSS!`` runs the macro's full
+height. ``VDD!`` covers the first 38.8 um from the pin edge and ``VDDARRAY!`` the rest, from 45.5 um, which is
+only 18.9 um on a 64x64. The grid therefore places, over every macro, a VDD strap in each of the two bands and
+a VSS strap beside each, and connects ``VDD!`` and ``VDDARRAY!`` to VDD and ``VSS!`` to VSS.
+
+Static IR drop is limited to 3% on each supply net, which is 36 mV at the typical corner's 1.20 V. The block is
+fed where the chip's TopMetal2 straps cross its TopMetal1 straps, at the pitch stated in the integration notes.
+The chip's own drop down to those crossings comes on top of the block's 3%. The strap widths and pitches are
+set in the grid script and confirmed by the IR-drop run.
+
+The SRAMs draw about 15 mW at typical under the sustained workload, an estimate from the kit's access energies
+(512x64: 80.0 pJ a write, 68.9 pJ a read; 64x64: 50.5 and 39.1 pJ) and the accesses of one slot (1,024 to the
+sweep buffers and about 2,900 to the 64x64 stores). The logic's share comes from the power run.
+
+Clock tree and scan
+-------------------
+
+The tree starts at ``clk_core`` on the north edge and keeps the kit's fanout limit of 8. Clock pins see at most
+150 ps of transition at typical. The SRAM clock pins are taken from a level about 0.4 ns ahead of the register
+leaves at slow (about 0.2 ns at fast), which serves the read path. The clock arrival at the port registers is
+kept close to the tree's mean, because the port budgets count from that mean.
+
+Every group of eight or more registers with a common load enable is clocked through ``sjs_clock_gate``, with
+``scan_en`` as its test enable. ``sg13g2_slgcp_1`` driving eight scan flip-flops over 85 um of wire gives about
+156 ps of transition at typical, so each gate drives a clock buffer or at most five registers.
+
+All flip-flops are scan flip-flops in eight chains of equal length, from ``scan_in[7:0]`` to ``scan_out[7:0]``
+on the south edge. The chains are stitched by location after the first global placement, and ``scan_en`` is
+buffered as a tree. The shift mode runs at 40 ns with 10 ns budgets on the scan ports. The SRAMs are not on a
+chain, and their BIST ports are tied off.
+
+RTL freeze
+----------
+
+The outline is not frozen yet.
