@@ -1,0 +1,171 @@
+Caladesi-SJS integration notes
+==============================
+
+Caladesi-SJS is delivered as one hard macro, ``sjs``, placed beside the A-line processing spine of the imaging
+ASIC. It has one clock, one reset, three streams on its north edge and its scan and test pins on the south
+edge. The ports and their behaviour are defined in *Caladesi-SJS interface*, and the block's own budgets in
+*Caladesi-SJS specification*.
+
+The outline is planned at a core of about 1,698 x 1,061 um and is fixed at RTL freeze. At the locked ceiling
+of 60,000 cells the same sizing rule would give a core of about 2,031 x 1,270 um.
+
+Clock
+-----
+
+``clk_core`` is the only clock, on the north edge. The chip supplies it at 115 MHz in operation and at 25 MHz
+for scan shift. The block has no other clock and no asynchronous domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - period
+     - ``test_mode``
+     - ``scan_en``
+     - uncertainty, setup and hold
+   * - ``func``
+     - 8.70 ns
+     - 0
+     - 0
+     - 0.25 ns, 0.05 ns
+   * - ``shift``
+     - 40 ns
+     - 1
+     - free
+     - 0.25 ns, 0.05 ns
+
+The chip's clock jitter and the skew between its clock at the block's pin and at its own registers must fit in
+these uncertainties and the port budgets below. The block is signed off at 8.70 ns (114.9 MHz), which gives a
+line rate of 74.8 kHz with slots of 1,536 cycles. A clock of exactly 115.2 MHz, for 75.0 kHz, has a period of
+8.681 ns, 19 ps shorter than the timed one, and is not covered by the block's sign-off.
+
+Reset
+-----
+
+``rst_core_n`` is active low. It is asserted asynchronously and released inside the block through a two-stage
+synchronizer on ``clk_core``, so the chip may release it at any time while the clock runs. It must stay low
+for at least 2 rising edges of ``clk_core``. The first cycle in which ``spec_ready`` is high after the release
+is cycle 0 of a slot, as the interface document states ('Reset').
+
+With ``test_mode`` = 1 the synchronizer is bypassed and ``rst_core_n`` acts directly, so the tester controls
+both edges and must release it with the recovery time of the block's flip-flops.
+
+Pins
+----
+
+The north edge carries, from west to east, the calibration window, the spectrum and configuration stream,
+``clk_core``, ``rst_core_n``, ``slot_sync`` and the corrected spectrum, in the order of the interface
+document's port table ('Ports'). The pin-order file ``flow/pins.order`` is the reference for that order and
+is agreed with the owner of the spine. The south edge carries ``scan_en``, ``test_mode``, ``scan_in[7:0]``
+and ``scan_out[7:0]``. Pin layers and positions are given by the block's LEF.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's registers. An input delay is the time after
+the clock edge at which the chip's signal reaches the block's pin at the latest. An output delay is the time
+that the chip needs after the block's pin, its own setup included. All ports are timed as if driven by
+``sg13g2_buf_4`` and loaded with 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - mode
+     - input delay, min and max
+     - output delay, min and max
+   * - calibration window
+     - ``cal_valid``, ``cal_data``, ``cal_last`` in, ``cal_ready`` out
+     - ``func``
+     - 0.0, 4.3 ns
+     - 0.0, 4.3 ns
+   * - spectrum and configuration
+     - ``spec_valid``, ``spec_type``, ``spec_last``, ``spec_data`` in, ``spec_ready`` out
+     - ``func``
+     - 0.0, 3.5 ns
+     - 0.0, 3.9 ns
+   * - corrected spectrum
+     - ``corr_ready`` in, ``corr_valid``, ``corr_last``, ``corr_data`` out
+     - ``func``
+     - 0.0, 3.5 ns
+     - 0.0, 3.9 ns
+   * - slot strobe
+     - ``slot_sync`` out
+     - ``func``
+     -
+     - 0.0, 3.9 ns
+   * - scan
+     - ``scan_en``, ``scan_in`` in, ``scan_out`` out
+     - ``shift``
+     - 0.0, 10.0 ns
+     - 0.0, 10.0 ns
+
+The calibration inputs have the longest budget because the digitizer's capture logic is across the die.
+``test_mode`` is a constant in each mode, and ``rst_core_n`` is asynchronous.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps, VDD and VSS, which run north to south across the block. The
+chip feeds them from its own TopMetal2 straps where these cross them. The block's static IR drop is limited to
+3% on each net (36 mV at 1.20 V), counted from those crossings. The chip's drop down to the crossings comes on
+top and is the chip's to budget.
+
+The IR-drop analysis of the block assumes chip TopMetal2 straps every 100 um. That pitch is a placeholder, not
+yet measured, and is fixed with the block's power grid. The SRAMs are estimated at about 15 mW at typical, and
+the block's total comes from the power run of the sustained workload, which has not run yet.
+
+Routing layers
+--------------
+
+The block's signals use Metal1 to Metal5, and TopMetal1 carries only its supply straps. TopMetal2 is free for
+the chip over the whole block, and the block draws no TopMetal2 shape. The kit's spacing rule for wide
+TopMetal2 lines (TM2.bR, 5 um between lines that run side by side for more than 50 um where one of them is
+wider than 5 um)
+therefore applies to the chip's straps and wires over the block as anywhere else.
+
+Test
+----
+
+All flip-flops are on eight scan chains, from ``scan_in[7:0]`` to ``scan_out[7:0]``, shifted at 25 MHz with
+``test_mode`` = 1 and ``scan_en`` = 1. ``scan_en`` also forces every clock gate open. The SRAMs are not on the
+chains, and their BIST ports are tied off inside the block, so they cannot be tested through the block's
+pins.
+
+Hand-off views
+--------------
+
+None of these views has been built yet. They are built by the block's make flow from the final routed
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+     - status
+   * - GDS
+     - the block's layout, merged with the kit's SRAM and cell layouts
+     - planned, not yet built
+   * - LEF
+     - outline, signal pins, TopMetal1 supply pins and obstructions
+     - planned, not yet built
+   * - Liberty, slow
+     - 1.08 V, 125 C, ``func`` mode, with the clock's latency to the port registers
+     - planned, not yet built
+   * - Liberty, fast
+     - 1.32 V, cells at -40 C and SRAMs at -55 C as the kit characterizes them
+     - planned, not yet built
+   * - netlist
+     - routed Verilog netlist
+     - planned, not yet built
+   * - SPEF
+     - parasitics extracted from the routed layout
+     - planned, not yet built
+   * - SDC
+     - the block's constraints for ``func`` and ``shift``
+     - planned, not yet built
+   * - pin order
+     - ``flow/pins.order``
+     - planned, not yet built
