@@ -214,8 +214,8 @@ these figures.
      -
      - 1,350
 
-The margin is 1,536 - 1,350 = 186 cycles. The search now covers only lags -8 to +8, which lie in the 19 words
-that hold lags -9 to +9 (words 0 to 9 and 55 to 63), so its pass needs no more than 19 + L cycles. The budget
+The margin is 1,536 - 1,350 = 186 cycles. The peak search covers only lags -8 to +8, and the 19 words that
+hold lags -9 to +9 (words 0 to 9 and 55 to 63) are all that its pass must read, in 19 + L cycles. The budget
 keeps 128 + L until the measured count is known.
 
 Peak and fit
@@ -414,9 +414,9 @@ so that the tester controls reset directly. What a reset does at the ports is de
 document ('Reset').
 
 With the port budgets of the integration notes, a path from a calibration input has 8.70 - 0.25 - 4.3 =
-4.15 ns inside the block and a path from any other input 4.95 ns. Only shallow logic, such as a decode or a
-clock-gate enable, may therefore sit between an input and its first register. Every output is driven
-directly by a register and has 4.55 ns from its clock to the pin.
+4.15 ns inside the block and a path from a spectrum or corrector input 4.95 ns. Only shallow logic, such as a
+decode or a clock-gate enable, may therefore sit between an input and its first register. Every output is
+driven directly by a register and has 4.55 ns from its clock to the pin (4.15 ns for ``cal_ready``).
 
 Floorplan
 ---------
