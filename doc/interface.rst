@@ -134,7 +134,7 @@ wait for ``corr_valid`` before it raises ``corr_ready``.
 Slots
 -----
 
-Time is divided into slots of 1,536 cycles (75 kHz at 115.2 MHz). The slot counter runs in every cycle out
+Time is divided into slots of 1,536 cycles (74.8 kHz at 8.70 ns). The slot counter runs in every cycle out
 of reset, whether the block is running or stopped. ``slot_sync`` is high in cycle 0 of each slot. The first
 cycle in which ``spec_ready`` is high after a reset is cycle 0 of a slot, so ``slot_sync`` is high in it.
 Below, "cycle c" means the cycle in which the slot counter reads c, and a word "arrives in cycle c" when it
