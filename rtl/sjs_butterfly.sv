@@ -38,7 +38,6 @@ module sjs_butterfly #(
   logic valid2;
   logic valid3;
   logic valid4;
-  logic valid5;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -46,13 +45,11 @@ module sjs_butterfly #(
       valid2 <= 1'b0;
       valid3 <= 1'b0;
       valid4 <= 1'b0;
-      valid5 <= 1'b0;
     end else begin
       valid1 <= in_valid;
       valid2 <= valid1;
       valid3 <= valid2;
       valid4 <= valid3;
-      valid5 <= valid4;
     end
   end
 
@@ -212,15 +209,15 @@ module sjs_butterfly #(
   assign sum_tag = tag3;
   assign sum_real = term_i3[31:0];
 
-  // combine at 2^16 scale
-  logic        [35:0] scaled_i;
-  logic        [35:0] scaled_q;
-  logic        [35:0] term_i;
-  logic        [35:0] term_q;
-  logic        [35:0] even_i_next;
-  logic        [35:0] even_q_next;
-  logic        [35:0] odd_i_next;
-  logic        [35:0] odd_q_next;
+  // combine at 2^16 scale, round half to even and saturate
+  logic [35:0] scaled_i;
+  logic [35:0] scaled_q;
+  logic [35:0] term_i;
+  logic [35:0] term_q;
+  logic [35:0] even_i;
+  logic [35:0] even_q;
+  logic [35:0] odd_i;
+  logic [35:0] odd_q;
 
   assign scaled_i = {{4{sum_i3[16]}}, sum_i3, 15'd0};
   assign scaled_q = {{4{sum_q3[16]}}, sum_q3, 15'd0};
@@ -229,29 +226,24 @@ module sjs_butterfly #(
 
   always_comb begin
     if (product3) begin
-      even_i_next = {term_i[34:0], 1'b0};
-      even_q_next = {term_q[34:0], 1'b0};
-      odd_i_next = '0;
-      odd_q_next = '0;
+      even_i = {term_i[34:0], 1'b0};
+      even_q = {term_q[34:0], 1'b0};
+      odd_i = '0;
+      odd_q = '0;
     end else if (inverse3) begin
-      even_i_next = scaled_i + term_i;
-      even_q_next = scaled_q + term_q;
-      odd_i_next = scaled_i - term_i;
-      odd_q_next = scaled_q - term_q;
+      even_i = scaled_i + term_i;
+      even_q = scaled_q + term_q;
+      odd_i = scaled_i - term_i;
+      odd_q = scaled_q - term_q;
     end else begin
-      even_i_next = scaled_i;
-      even_q_next = scaled_q;
-      odd_i_next = term_i;
-      odd_q_next = term_q;
+      even_i = scaled_i;
+      even_q = scaled_q;
+      odd_i = term_i;
+      odd_q = term_q;
     end
   end
 
-  logic                 stage4_clk;
-  logic [35:0]          even_i4;
-  logic [35:0]          even_q4;
-  logic [35:0]          odd_i4;
-  logic [35:0]          odd_q4;
-  logic [TAG_WIDTH-1:0] tag4;
+  logic stage4_clk;
 
   sjs_clock_gate u_stage4_gate (
     .clk         (clk),
@@ -262,42 +254,16 @@ module sjs_butterfly #(
 
   always_ff @(posedge stage4_clk or negedge rst_n) begin
     if (!rst_n) begin
-      even_i4 <= '0;
-      even_q4 <= '0;
-      odd_i4 <= '0;
-      odd_q4 <= '0;
-      tag4 <= '0;
-    end else begin
-      even_i4 <= even_i_next;
-      even_q4 <= even_q_next;
-      odd_i4 <= odd_i_next;
-      odd_q4 <= odd_q_next;
-      tag4 <= tag3;
-    end
-  end
-
-  // round half to even and saturate
-  logic stage5_clk;
-
-  sjs_clock_gate u_stage5_gate (
-    .clk         (clk),
-    .enable      (valid4),
-    .test_enable (scan_en),
-    .gated_clk   (stage5_clk)
-  );
-
-  always_ff @(posedge stage5_clk or negedge rst_n) begin
-    if (!rst_n) begin
       out_even <= '0;
       out_odd <= '0;
       out_tag <= '0;
     end else begin
-      out_even <= {round_saturate(even_i4), round_saturate(even_q4)};
-      out_odd <= {round_saturate(odd_i4), round_saturate(odd_q4)};
-      out_tag <= tag4;
+      out_even <= {round_saturate(even_i), round_saturate(even_q)};
+      out_odd <= {round_saturate(odd_i), round_saturate(odd_q)};
+      out_tag <= tag3;
     end
   end
 
-  assign out_valid = valid5;
+  assign out_valid = valid4;
 
 endmodule

@@ -56,10 +56,10 @@ module sjs_fft_ctrl (
   } issue_t;
 
   // A request made at step n reaches the pin registers in step n+3, the butterfly
-  // result register 5 cycles later and the store one cycle after that. A pass ends
+  // result register 4 cycles later and the store one cycle after that. A pass ends
   // once its last write is done, because the next pass reads the store it writes.
   localparam int READ_LATENCY = 3;
-  localparam int BUTTERFLY_LATENCY = 5;
+  localparam int BUTTERFLY_LATENCY = 4;
   localparam int SUM_LATENCY = 3;
   localparam int PREFETCH = 6;
   localparam int WRITE_DELAY = READ_LATENCY + BUTTERFLY_LATENCY + 1;

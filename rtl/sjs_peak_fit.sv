@@ -13,9 +13,8 @@ module sjs_peak_fit (
   output logic        no_peak
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     STATE_IDLE,
-    STATE_DIFFERENCE,
     STATE_SIGN,
     STATE_DIVIDE,
     STATE_RESULT
@@ -50,74 +49,19 @@ module sjs_peak_fit (
     end
   end
 
-  // neighbours m[p-1], m[p], m[p+1]
-  logic        left_clk;
-  logic        centre_clk;
-  logic        right_clk;
-  logic [31:0] left;
-  logic [31:0] centre;
-  logic [31:0] right;
-  logic        left_load;
-  logic        centre_load;
-  logic        right_load;
-
-  assign left_load = magnitude_valid && magnitude_neighbour && (magnitude_index[1:0] == 2'd0);
-  assign centre_load = magnitude_valid && magnitude_neighbour && (magnitude_index[1:0] == 2'd1);
-  assign right_load = magnitude_valid && magnitude_neighbour && (magnitude_index[1:0] == 2'd2);
-
-  sjs_clock_gate u_left_gate (
-    .clk         (clk),
-    .enable      (left_load),
-    .test_enable (scan_en),
-    .gated_clk   (left_clk)
-  );
-
-  sjs_clock_gate u_centre_gate (
-    .clk         (clk),
-    .enable      (centre_load),
-    .test_enable (scan_en),
-    .gated_clk   (centre_clk)
-  );
-
-  sjs_clock_gate u_right_gate (
-    .clk         (clk),
-    .enable      (right_load),
-    .test_enable (scan_en),
-    .gated_clk   (right_clk)
-  );
-
-  always_ff @(posedge left_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      left <= '0;
-    end else begin
-      left <= magnitude;
-    end
-  end
-
-  always_ff @(posedge centre_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      centre <= '0;
-    end else begin
-      centre <= magnitude;
-    end
-  end
-
-  always_ff @(posedge right_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      right <= '0;
-    end else begin
-      right <= magnitude;
-    end
-  end
-
-  // N = a - c and D = a - 2b + c
+  // N = a - c and D = a - 2b + c, gathered as m[p-1], m[p] and m[p+1] arrive
+  logic               neighbour_load;
+  logic               right_load;
   logic               difference_clk;
   logic signed [32:0] numerator;
   logic signed [33:0] denominator;
 
+  assign neighbour_load = magnitude_valid && magnitude_neighbour;
+  assign right_load = neighbour_load && (magnitude_index[1:0] == 2'd2);
+
   sjs_clock_gate u_difference_gate (
     .clk         (clk),
-    .enable      (state == STATE_DIFFERENCE),
+    .enable      (neighbour_load),
     .test_enable (scan_en),
     .gated_clk   (difference_clk)
   );
@@ -127,8 +71,19 @@ module sjs_peak_fit (
       numerator <= '0;
       denominator <= '0;
     end else begin
-      numerator <= {1'b0, left} - {1'b0, right};
-      denominator <= {2'b00, left} + {2'b00, right} - {1'b0, centre, 1'b0};
+      case (magnitude_index[1:0])
+        2'd0: begin
+          numerator <= {1'b0, magnitude};
+          denominator <= {2'b00, magnitude};
+        end
+        2'd1: begin
+          denominator <= denominator - {1'b0, magnitude, 1'b0};
+        end
+        default: begin
+          numerator <= numerator - {1'b0, magnitude};
+          denominator <= denominator + {2'b00, magnitude};
+        end
+      endcase
     end
   end
 
@@ -192,11 +147,8 @@ module sjs_peak_fit (
       case (state)
         STATE_IDLE: begin
           if (right_load) begin
-            state <= STATE_DIFFERENCE;
+            state <= STATE_SIGN;
           end
-        end
-        STATE_DIFFERENCE: begin
-          state <= STATE_SIGN;
         end
         STATE_SIGN: begin
           state <= flat ? STATE_RESULT : STATE_DIVIDE;
