@@ -55,7 +55,7 @@ module sjs_cordic #(
   logic signed [20:0] x_bus [STAGES + 1];
   logic signed [20:0] y_bus [STAGES + 1];
   logic        [2:0]  direction_bus [STAGES];
-  logic signed [21:0] residual_bus [STAGES];
+  logic signed [21:0] residual_bus [STAGES - 1];
 
   // quadrant pre-rotation
   logic        [1:0]  quadrant;
@@ -209,8 +209,6 @@ module sjs_cordic #(
       end
 
       assign residual_bus[stage] = 22'(residual);
-    end else begin : no_residual
-      assign residual_bus[stage] = residual_out;
     end
 
     // data path
