@@ -1,0 +1,68 @@
+#!/bin/sh
+# Builds the testbench and runs every run of design.json in Verilator, then in
+# the simulator named by SIMULATOR (tools/simulator.env sets it). Run from the
+# project root; everything is built under build/tb.
+set -eu
+cd "$(dirname "$0")/.."
+
+out=build/tb
+mkdir -p "$out"
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+
+models="$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+
+python3 - "$out" <<'PY'
+import json, sys
+design = json.load(open("design.json"))
+bench = design["bench"]
+out = sys.argv[1]
+with open(out + "/files.txt", "w") as f:
+    f.write("\n".join(design["files"] + bench["files"]) + "\n")
+with open(out + "/runs.txt", "w") as f:
+    f.write("\n".join(bench["plusargs"]) + "\n")
+with open(out + "/period.txt", "w") as f:
+    f.write("%g\n" % design["clocks"][0]["period_ns"])
+PY
+files=$(cat "$out/files.txt")
+period=$(cat "$out/period.txt")
+
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 8 \
+  +define+FUNCTIONAL --top-module sjs_tb -Mdir "$out/verilator" \
+  $models $files > "$out/verilator.log" 2>&1 || { tail -30 "$out/verilator.log"; exit 1; }
+
+status=0
+run_all() {
+  name=$1
+  shift
+  while read -r plusargs; do
+    [ -n "$plusargs" ] || continue
+    log=$out/$name.$(echo "$plusargs" | tr -d '+' | tr ' =' ',=' | tr '/' '_').log
+    start=$(date +%s.%N)
+    "$@" $plusargs +period_ns=$period > "$log" 2>&1 || true
+    end=$(date +%s.%N)
+    last=$(grep -v '^\s*$' "$log" | grep -v '^- ' | tail -1)
+    if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|\$error\|Error:" "$log"; then
+      verdict=pass
+    else
+      verdict=FAIL
+      status=1
+    fi
+    printf '%-10s %-50s %-5s %6.1f s\n' "$name" "$plusargs" "$verdict" "$(echo "$end - $start" | bc)"
+  done < "$out/runs.txt"
+}
+
+run_all verilator "$out/verilator/Vsjs_tb"
+
+if [ -z "${SIMULATOR:-}" ] && [ -f tools/simulator.env ]; then
+  . tools/simulator.env
+fi
+if [ -z "${SIMULATOR:-}" ]; then
+  echo "simulator runs not made: SIMULATOR is not set"
+  exit 1
+fi
+run_all simulator $SIMULATOR --top sjs_tb +define+FUNCTIONAL $models $files
+exit $status

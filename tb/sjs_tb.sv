@@ -1,0 +1,1275 @@
+`timescale 1ns/1ps
+
+module sjs_tb;
+
+  localparam int SLOT = 1536;
+  localparam int ARRIVAL_END = 1529;
+  localparam int READY_LIMIT = 1535;
+  localparam int LATENCY_LIMIT = 14;
+  localparam int SLOT_LIMIT = 1536;
+  localparam int RING = 16384;
+  localparam int SWEEPS = 32;
+  // one LSB of rounding in the correlation moves the fit of the broad tone peak by up to 25
+  localparam int SHIFT_TOLERANCE = 32;
+  localparam int BOUND_SLACK = 3;
+  localparam int NEVER = 32'h3fff_ffff;
+
+  localparam int FULL = 0;
+  localparam int SPREAD = 1;
+  localparam int END = 2;
+
+  localparam int SINK_HIGH = 0;
+  localparam int SINK_PLAN = 1;
+  localparam int SINK_FOLLOW = 2;
+  localparam int SINK_HANDSHAKE = 3;
+
+  localparam logic [1:0] TYPE_BIN = 2'd0;
+  localparam logic [1:0] TYPE_REFERENCE = 2'd1;
+  localparam logic [1:0] TYPE_TWIDDLE = 2'd2;
+  localparam logic [1:0] TYPE_CONTROL = 2'd3;
+
+  localparam logic [31:0] TRAILER_MODEL_MASK = 32'hfff8_000e;
+
+  logic clk_core = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic cal_valid = 1'b0;
+  logic [15:0] cal_data = '0;
+  logic cal_last = 1'b0;
+  logic cal_ready;
+  logic spec_valid = 1'b0;
+  logic [1:0] spec_type = '0;
+  logic spec_last = 1'b0;
+  logic [31:0] spec_data = '0;
+  logic spec_ready;
+  logic slot_sync;
+  logic corr_valid;
+  logic corr_last;
+  logic [31:0] corr_data;
+  logic corr_ready = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  sjs dut (
+    .cal_valid(cal_valid),
+    .cal_data(cal_data),
+    .cal_last(cal_last),
+    .cal_ready(cal_ready),
+    .spec_valid(spec_valid),
+    .spec_type(spec_type),
+    .spec_last(spec_last),
+    .spec_data(spec_data),
+    .spec_ready(spec_ready),
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .slot_sync(slot_sync),
+    .corr_valid(corr_valid),
+    .corr_last(corr_last),
+    .corr_data(corr_data),
+    .corr_ready(corr_ready),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name = "workload";
+  string case_name = "";
+  int seed = 1;
+  real period_ns = 8.70;
+  int watchdog = 200000;
+  int errors = 0;
+  int error_limit = 8;
+
+  // reset falls before the first clock edge, so that its asynchronous clear acts from a random start
+  initial #(1.0) rst_core_n = 1'b0;
+
+  // clock
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.70;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  // vectors, bit 32 marks a line the file did not fill
+  logic [32:0] config_mem [0:3];
+  logic [32:0] tables_mem [0:255];
+  logic [16:0] window_mem [0:SWEEPS*128-1];
+  logic [32:0] spectrum_mem [0:SWEEPS*1024-1];
+  logic [32:0] sweep_mem [0:SWEEPS-1];
+  logic [32:0] expected_mem [0:SWEEPS*1025-1];
+  logic [32:0] delta_mem [0:SWEEPS-1];
+  int case_sweeps = 0;
+  int true_delta [SWEEPS];
+  bit check_shift = 1'b0;
+
+  // random streams: 0 test plan, 1 idle data, 2 sink
+  int unsigned rng [3];
+
+  function automatic int unsigned next_random(input int which);
+    int unsigned x;
+    x = rng[which];
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    rng[which] = x;
+    return x;
+  endfunction
+
+  function automatic int pick(input int which, input int lo, input int hi);
+    if (hi <= lo) return lo;
+    return lo + int'(next_random(which) % (hi - lo + 1));
+  endfunction
+
+  // cycle and slot tracking; cyc is the cycle being driven now
+  int cyc = 0;
+  int slot_base = -1;
+  bit out_of_reset = 1'b0;
+  bit powered = 1'b0;
+  int reset_edges = 0;
+  int release_edges = 0;
+  event cycle_done;
+
+  function automatic int slot_start(input int k);
+    return slot_base + k * SLOT;
+  endfunction
+
+  function automatic int slot_of(input int abs_cycle);
+    return (abs_cycle - slot_base) / SLOT;
+  endfunction
+
+  function automatic int cycle_in_slot(input int abs_cycle);
+    if (slot_base < 0) return -1;
+    return (abs_cycle - slot_base) % SLOT;
+  endfunction
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH FAIL %s (cycle %0d, slot cycle %0d)", message, cyc, cycle_in_slot(cyc));
+    $error("%s", message);
+    if (errors >= error_limit) $finish;
+  endfunction
+
+  // input schedules, indexed by cycle modulo RING
+  bit cal_busy [RING];
+  logic [16:0] cal_word [RING];
+  bit spec_busy [RING];
+  logic [34:0] spec_word [RING];
+  bit ready_low [RING];
+
+  bit hold_active = 1'b0;
+  logic [34:0] hold_word = '0;
+  int hold_accept_cycle = -1;
+  bit hold_accept_sync = 1'b0;
+
+  int sink_mode = SINK_HIGH;
+
+  // expected output
+  typedef struct packed {
+    logic [15:0] row;
+    logic [15:0] number;
+    logic [1:0] overrun;
+    logic latency_check;
+    logic slot_check;
+    logic bound_check;
+    logic [31:0] slot_abs;
+  } expect_t;
+
+  expect_t expect_q [$];
+  int drop_q [$];
+  int out_bins = 0;
+  int stall_count [16];
+  bit prev_stall = 1'b0;
+  logic [31:0] prev_data = '0;
+  logic prev_last = 1'b0;
+
+  // figures
+  int max_slot_cycles = 0;
+  int max_latency = 0;
+  int max_ready = 0;
+  int sweeps_checked = 0;
+
+  // per running sweep options
+  int sweep_overrun [SWEEPS];
+  bit sweep_skip [SWEEPS];
+  bit sweep_bound [SWEEPS];
+  bit sweep_slot_check [SWEEPS];
+  bit sweep_latency_check [SWEEPS];
+
+  // current run
+  int run_k0 = 0;
+  int run_row0 = 0;
+  int run_n = 0;
+  int run_stop_k = NEVER;
+  int cal_free = 0;
+  int bins_free = 0;
+  bit use_faults = 1'b0;
+  int traffic = 0;
+
+  int placed [$];
+  int placed_first = 0;
+  int placed_last = 0;
+
+  function automatic void flush_schedules();
+    for (int i = 0; i < RING; i++) begin
+      cal_busy[i] = 1'b0;
+      spec_busy[i] = 1'b0;
+      ready_low[i] = 1'b0;
+      cal_word[i] = '0;
+      spec_word[i] = '0;
+    end
+    cal_free = 0;
+    bins_free = 0;
+  endfunction
+
+  function automatic void default_sweep_options();
+    for (int s = 0; s < SWEEPS; s++) begin
+      sweep_overrun[s] = 0;
+      sweep_skip[s] = 1'b0;
+      sweep_bound[s] = 1'b0;
+      sweep_slot_check[s] = 1'b1;
+      sweep_latency_check[s] = 1'b1;
+    end
+  endfunction
+
+  // vector loading
+  task automatic load_case(input string name);
+    string dir;
+    int missing;
+    dir = {"tests/cases/", name, "/"};
+    case_name = name;
+    for (int i = 0; i < 4; i++) config_mem[i] = {1'b1, 32'd0};
+    for (int i = 0; i < 256; i++) tables_mem[i] = {1'b1, 32'd0};
+    for (int i = 0; i < SWEEPS * 128; i++) window_mem[i] = {1'b1, 16'd0};
+    for (int i = 0; i < SWEEPS * 1024; i++) spectrum_mem[i] = {1'b1, 32'd0};
+    for (int i = 0; i < SWEEPS; i++) sweep_mem[i] = {1'b1, 32'd0};
+    for (int i = 0; i < SWEEPS * 1025; i++) expected_mem[i] = {1'b1, 32'd0};
+    for (int i = 0; i < SWEEPS; i++) delta_mem[i] = {1'b1, 32'd0};
+    $readmemh({dir, "config.hex"}, config_mem);
+    if (config_mem[0][32] || config_mem[1][32]) begin
+      fail({"cannot read ", dir, "config.hex"});
+      $finish;
+    end
+    case_sweeps = int'(config_mem[0][31:0]);
+    if (case_sweeps < 1 || case_sweeps > SWEEPS) begin
+      fail($sformatf("%s holds %0d sweeps, the bench takes 1 to %0d", name, case_sweeps, SWEEPS));
+      $finish;
+    end
+    $readmemh({dir, "tables.hex"}, tables_mem);
+    $readmemh({dir, "window.hex"}, window_mem);
+    $readmemh({dir, "spectrum.hex"}, spectrum_mem);
+    $readmemh({dir, "sweep.hex"}, sweep_mem);
+    $readmemh({dir, "expected.hex"}, expected_mem);
+    $readmemh({dir, "delta.hex"}, delta_mem);
+    missing = 0;
+    for (int i = 0; i < 256; i++) if (tables_mem[i][32] !== 1'b0) missing++;
+    for (int i = 0; i < case_sweeps * 128; i++) if (window_mem[i][16] !== 1'b0) missing++;
+    for (int i = 0; i < case_sweeps * 1024; i++) if (spectrum_mem[i][32] !== 1'b0) missing++;
+    for (int i = 0; i < case_sweeps; i++) if (sweep_mem[i][32] !== 1'b0) missing++;
+    for (int i = 0; i < case_sweeps * 1025; i++) if (expected_mem[i][32] !== 1'b0) missing++;
+    for (int i = 0; i < case_sweeps; i++) if (delta_mem[i][32] !== 1'b0) missing++;
+    if (missing != 0) begin
+      fail($sformatf("%0d vector lines missing in %s", missing, dir));
+      $finish;
+    end
+    for (int s = 0; s < case_sweeps; s++) begin
+      if (expected_mem[s * 1025 + 1024][31:19] !== delta_mem[s][12:0])
+        fail($sformatf("%s: delta.hex and the trailer of expected.hex differ for sweep %0d", name, s));
+    end
+    $display("case %s: %0d sweeps, CORDIC_ROTATIONS %0d, seed %0d", name, case_sweeps,
+             config_mem[1][31:0], config_mem[2][31:0]);
+  endtask
+
+  // true shift of a tone window from the phase of bin 3 against the reference bin 3
+  function automatic void tone_shifts();
+    real re;
+    real im;
+    real angle;
+    real reference_re;
+    real reference_im;
+    real product_re;
+    real product_im;
+    real shift;
+    real pi;
+    pi = 3.14159265358979323846;
+    reference_re = real'($signed(tables_mem[3][31:16]));
+    reference_im = real'($signed(tables_mem[3][15:0]));
+    for (int s = 0; s < case_sweeps; s++) begin
+      re = 0.0;
+      im = 0.0;
+      for (int n = 0; n < 128; n++) begin
+        angle = 2.0 * pi * 3.0 * n / 128.0;
+        re = re + real'($signed(window_mem[s * 128 + n][15:0])) * $cos(angle);
+        im = im - real'($signed(window_mem[s * 128 + n][15:0])) * $sin(angle);
+      end
+      product_re = re * reference_re - im * reference_im;
+      product_im = re * reference_im + im * reference_re;
+      shift = -$atan2(product_im, product_re) * 128.0 / (6.0 * pi);
+      true_delta[s] = int'(shift * 256.0);
+    end
+  endfunction
+
+  // schedules
+  function automatic void put_cal(input int at, input logic last, input logic [15:0] data);
+    if (at <= cyc) fail($sformatf("bench: calibration word planned for past cycle %0d", at));
+    else if (at - cyc >= RING) fail("bench: calibration word planned too far ahead");
+    else if (cal_busy[at % RING]) fail($sformatf("bench: calibration cycle %0d planned twice", at));
+    else begin
+      cal_busy[at % RING] = 1'b1;
+      cal_word[at % RING] = {last, data};
+    end
+  endfunction
+
+  function automatic void put_spec(input int at, input logic [1:0] kind, input logic last, input logic [31:0] data);
+    if (at <= cyc) fail($sformatf("bench: spectrum word planned for past cycle %0d", at));
+    else if (at - cyc >= RING) fail("bench: spectrum word planned too far ahead");
+    else if (spec_busy[at % RING]) fail($sformatf("bench: spectrum cycle %0d planned twice", at));
+    else begin
+      spec_busy[at % RING] = 1'b1;
+      spec_word[at % RING] = {kind, last, data};
+    end
+  endfunction
+
+  function automatic bit taken(input bit spec, input int at);
+    return spec ? spec_busy[at % RING] : cal_busy[at % RING];
+  endfunction
+
+  // choose n free cycles of a stream in [lo, hi]; END puts the last one on hi
+  function automatic void place(input bit spec, input int n, input int lo, input int hi, input int mode);
+    int free [$];
+    int need;
+    int chosen;
+    placed.delete();
+    if (n <= 0) return;
+    if (lo <= cyc) begin
+      fail($sformatf("bench: placement from past cycle %0d", lo));
+      return;
+    end
+    if (mode == FULL) begin
+      for (int c = lo; placed.size() < n && c < lo + 4 * SLOT; c++)
+        if (!taken(spec, c)) placed.push_back(c);
+    end else begin
+      need = (mode == END) ? n - 1 : n;
+      for (int c = lo; c <= ((mode == END) ? hi - 1 : hi); c++)
+        if (!taken(spec, c)) free.push_back(c);
+      chosen = 0;
+      for (int i = 0; i < free.size() && chosen < need; i++) begin
+        if (next_random(0) % (free.size() - i) < need - chosen) begin
+          placed.push_back(free[i]);
+          chosen++;
+        end
+      end
+      if (mode == END && !taken(spec, hi)) placed.push_back(hi);
+    end
+    if (placed.size() != n) begin
+      fail($sformatf("bench: no room for %0d words in cycles %0d to %0d", n, lo, hi));
+      placed.delete();
+    end else begin
+      placed_first = placed[0];
+      placed_last = placed[n - 1];
+    end
+  endfunction
+
+  function automatic void send_window(input int row, input int count, input int last_index);
+    logic [15:0] sample;
+    for (int i = 0; i < placed.size(); i++) begin
+      sample = (i < 128) ? window_mem[row * 128 + i][15:0] : 16'(next_random(1));
+      put_cal(placed[i], i == last_index, sample);
+    end
+    if (placed.size() > 0) cal_free = placed_last + 1;
+  endfunction
+
+  function automatic void send_bins(input int row, input int first, input bit close);
+    for (int i = 0; i < placed.size(); i++)
+      put_spec(placed[i], TYPE_BIN, close && i == placed.size() - 1, spectrum_mem[row * 1024 + first + i][31:0]);
+    if (placed.size() > 0) bins_free = placed_last + 1;
+  endfunction
+
+  // one table packet, words first..first+count-1, garbage data when asked
+  function automatic void put_table(input logic [1:0] kind, input int first, input int count, input bit close,
+                                    input bit garbage, input int lo, input int hi, input int mode);
+    logic [31:0] data;
+    place(1'b1, count, lo, hi, mode);
+    for (int i = 0; i < placed.size(); i++) begin
+      data = garbage ? next_random(0) : tables_mem[(kind == TYPE_TWIDDLE ? 128 : 0) + first + i][31:0];
+      put_spec(placed[i], kind, close && i == count - 1, data);
+    end
+  endfunction
+
+  function automatic void put_control(input int at, input bit run);
+    int c;
+    c = at;
+    while (spec_busy[c % RING]) c++;
+    put_spec(c, TYPE_CONTROL, 1'b1, {31'd0, run});
+    placed_last = c;
+  endfunction
+
+  function automatic void plan_lows(input int k, input int count, input int lo, input int hi);
+    int base;
+    int marked;
+    int length;
+    int at;
+    base = slot_start(k);
+    marked = 0;
+    while (marked < count) begin
+      length = pick(2, 1, 24);
+      at = pick(2, lo, hi - length + 1);
+      for (int c = base + at; c < base + at + length; c++) begin
+        if (marked < count && !ready_low[c % RING]) begin
+          ready_low[c % RING] = 1'b1;
+          marked++;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void plan_low_range(input int from, input int to);
+    for (int c = from; c <= to; c++) ready_low[c % RING] = 1'b1;
+  endfunction
+
+  // traffic of one running slot: window r, spectrum r-1, and the output expected in it
+  function automatic void plan_window(input int row, input int k, input int r);
+    int base;
+    int lo;
+    int hi;
+    int fault;
+    int start;
+    int length;
+    base = slot_start(k);
+    lo = (cal_free > base) ? cal_free : base;
+    hi = base + ARRIVAL_END;
+    fault = use_faults ? int'(sweep_mem[row][3:0]) : 0;
+    case (fault)
+      0: begin
+        if (traffic == 1 && r % 4 == 0) begin
+          place(1'b0, 128, lo, 0, FULL);
+        end else if (traffic == 1 && r % 4 == 2) begin
+          place(1'b0, 128, pick(0, lo, lo + 1400), 0, FULL);
+        end else if (traffic == 2 && r % 2 == 0) begin
+          place(1'b0, 128, pick(0, lo, hi - 400), hi, END);
+        end else begin
+          length = pick(0, 160, hi - lo + 1);
+          start = pick(0, lo, hi - length + 1);
+          place(1'b0, 128, start, start + length - 1, SPREAD);
+        end
+        send_window(row, 128, 127);
+        if (placed.size() > 0 && placed_last == hi) $display("window row %0d: cal_last in slot cycle 1529", row);
+      end
+      1: $display("window row %0d: missing", row);
+      2: begin
+        place(1'b0, 128, lo, hi + 1, END);
+        send_window(row, 128, 127);
+        $display("window row %0d: cal_last in slot cycle 1530", row);
+      end
+      3: begin
+        place(1'b0, 127, lo, hi, SPREAD);
+        send_window(row, 127, 126);
+        $display("window row %0d: short, 127 samples", row);
+      end
+      4: begin
+        place(1'b0, 129, lo, hi, SPREAD);
+        send_window(row, 129, 128);
+        $display("window row %0d: long, 129 samples", row);
+      end
+      5: begin
+        place(1'b0, 128, (lo > base + 1480) ? lo : base + 1480, 0, FULL);
+        send_window(row, 128, 127);
+        $display("window row %0d: open at the slot end, cal_last in the next slot's cycle %0d", row,
+                 cycle_in_slot(placed_last));
+      end
+      6: begin
+        place(1'b0, 128, lo, base + 700, SPREAD);
+        send_window(row, 128, 127);
+        place(1'b0, 128, base + 760, hi, SPREAD);
+        send_window(row, 128, 127);
+        $display("window row %0d: sent twice", row);
+      end
+      default: fail($sformatf("sweep.hex: unknown window fault %0d on row %0d", fault, row));
+    endcase
+  endfunction
+
+  function automatic void plan_spectrum(input int row, input int k, input int r);
+    int base;
+    int lo;
+    int hi;
+    int fault;
+    int count;
+    int leftover;
+    base = slot_start(k);
+    lo = (bins_free > base) ? bins_free : base;
+    hi = base + ARRIVAL_END;
+    fault = use_faults ? int'(sweep_mem[row][7:4]) : 0;
+    count = int'(sweep_mem[row][18:8]);
+    case (fault)
+      0: begin
+        if (traffic == 1 && r % 3 == 0) place(1'b1, 1024, lo, 0, FULL);
+        else if (traffic == 1 && r % 3 == 2) place(1'b1, 1024, pick(0, lo, lo + 400), 0, FULL);
+        else if (traffic == 2 && r % 2 == 1) place(1'b1, 1024, lo, hi, END);
+        else place(1'b1, 1024, lo, hi, SPREAD);
+        if (placed.size() > 0 && placed_last > hi) fail("bench: spectrum planned past cycle 1529");
+        send_bins(row, 0, 1'b1);
+        if (placed.size() > 0 && placed_last == hi) $display("spectrum row %0d: last bin in slot cycle 1529", row);
+      end
+      1: begin
+        place(1'b1, count, lo, hi, END);
+        send_bins(row, 0, 1'b0);
+        place(1'b1, 1024 - count, hi + 1, 0, FULL);
+        send_bins(row, count, 1'b1);
+        leftover = placed_last - (base + SLOT) + 1;
+        if (leftover + 1024 > ARRIVAL_END + 1)
+          fail($sformatf("sweep.hex: late spectrum of row %0d leaves no room for the next one", row));
+        $display("spectrum row %0d: %0d bins by slot cycle 1529, spec_last in the next slot's cycle %0d", row, count,
+                 cycle_in_slot(placed_last));
+      end
+      2: $display("spectrum row %0d: missing", row);
+      3: begin
+        place(1'b1, count, lo, hi, SPREAD);
+        send_bins(row, 0, 1'b1);
+        $display("spectrum row %0d: short, %0d bins", row, count);
+      end
+      default: fail($sformatf("sweep.hex: unknown spectrum fault %0d on row %0d", fault, row));
+    endcase
+  endfunction
+
+  function automatic void plan_slot(input int r);
+    int k;
+    int s;
+    expect_t e;
+    k = run_k0 + r;
+    if (r < run_n) plan_window(run_row0 + r, k, r);
+    if (r >= 1 && r <= run_n) plan_spectrum(run_row0 + r - 1, k, r);
+    if (r >= 2 && r <= run_n + 1 && k < run_stop_k) begin
+      s = r - 2;
+      if (!sweep_skip[s]) begin
+        e.row = 16'(run_row0 + s);
+        e.number = 16'(s);
+        e.overrun = 2'(sweep_overrun[s]);
+        e.latency_check = sweep_latency_check[s];
+        e.slot_check = sweep_slot_check[s];
+        e.bound_check = sweep_bound[s];
+        e.slot_abs = 32'(slot_start(k));
+        expect_q.push_back(e);
+      end
+    end
+  endfunction
+
+  // edge checks
+  function automatic void check_trailer(input expect_t e);
+    logic [31:0] t;
+    logic [31:0] want;
+    int delta;
+    int field;
+    bit overrun;
+    bit window_error;
+    bit no_peak;
+    bit drop;
+    bit drop_expected;
+    int slot_cycles;
+    int lo;
+    int hi;
+    int stalls;
+    string field_name;
+    string shift_note;
+    t = corr_data;
+    want = expected_mem[e.row * 1025 + 1024][31:0];
+    delta = $signed(t[31:19]);
+    field = int'(t[18:8]);
+    overrun = t[4];
+    window_error = t[2];
+    no_peak = t[1];
+    drop = t[0];
+    slot_cycles = cyc - int'(e.slot_abs) + 1;
+    if ((t & TRAILER_MODEL_MASK) !== (want & TRAILER_MODEL_MASK))
+      fail($sformatf("sweep %0d (row %0d) trailer: expected delta %0d flags %b, got %08h (delta %0d flags %b)",
+                     e.number, e.row, $signed(want[31:19]), want[3:1], t, delta, t[3:1]));
+    if (int'(t[7:5]) != int'(e.number) % 8)
+      fail($sformatf("sweep %0d trailer: sweep field %0d", e.number, t[7:5]));
+    if (out_bins < 1024) begin
+      if (!overrun) fail($sformatf("sweep %0d trailer after %0d bins without the overrun flag", e.number, out_bins));
+      else if (field != out_bins)
+        fail($sformatf("sweep %0d trailer: bins-sent field %0d, %0d bins seen", e.number, field, out_bins));
+      if (out_bins % 2 != 0) fail($sformatf("sweep %0d: odd number of bins %0d before an overrun", e.number, out_bins));
+      if (e.overrun == 2'd0) fail($sformatf("sweep %0d cut after %0d bins where no overrun is allowed", e.number, out_bins));
+      if (e.bound_check) begin
+        stalls = stall_count[(slot_of(int'(e.slot_abs))) % 16];
+        lo = 2 * ((1533 - stalls) / 2 + 1) - 2 * BOUND_SLACK;
+        hi = 2 * ((1538 - stalls) / 2 + 1) + 2 * BOUND_SLACK;
+        if (out_bins < lo || out_bins > hi)
+          fail($sformatf("sweep %0d: %0d bins sent after %0d stall cycles, expected %0d to %0d", e.number,
+                         out_bins, stalls, lo, hi));
+      end
+    end else begin
+      if (overrun) fail($sformatf("sweep %0d: overrun flag with all 1024 bins", e.number));
+      if (e.overrun == 2'd1) fail($sformatf("sweep %0d: readout not cut where it must be", e.number));
+      if (window_error && field != 0) fail($sformatf("sweep %0d: ready cycle %0d after a window error", e.number, field));
+      if (!window_error && (field == 0 || field > READY_LIMIT))
+        fail($sformatf("sweep %0d: ready cycle %0d", e.number, field));
+      if (field > max_ready) max_ready = field;
+    end
+    drop_expected = 1'b0;
+    while (drop_q.size() > 0 && drop_q[0] < int'(e.slot_abs)) begin
+      drop_expected = 1'b1;
+      void'(drop_q.pop_front());
+    end
+    if (drop !== drop_expected) fail($sformatf("sweep %0d: table-drop flag %b, expected %b", e.number, drop, drop_expected));
+    if (delta < -2048 || delta > 2048) fail($sformatf("sweep %0d: delta %0d out of range", e.number, delta));
+    if (window_error && delta != 0) fail($sformatf("sweep %0d: delta %0d with the window error flag", e.number, delta));
+    if (no_peak && (delta % 256) != 0) fail($sformatf("sweep %0d: delta %0d has a fraction with no peak", e.number, delta));
+    if (e.slot_check) begin
+      if (slot_cycles > max_slot_cycles) max_slot_cycles = slot_cycles;
+      if (slot_cycles > SLOT_LIMIT) fail($sformatf("sweep %0d: trailer %0d cycles after its slot start", e.number, slot_cycles));
+    end
+    if (check_shift && !window_error) begin
+      if (delta - true_delta[e.row] > SHIFT_TOLERANCE || true_delta[e.row] - delta > SHIFT_TOLERANCE)
+        fail($sformatf("sweep %0d: delta %0d, true shift %0d", e.number, delta, true_delta[e.row]));
+    end
+    sweeps_checked++;
+    field_name = overrun ? "bins sent" : "ready";
+    shift_note = check_shift ? $sformatf(", true shift %0d", true_delta[e.row]) : "";
+    $display("sweep %0d (%s row %0d): %0d bins, delta %0d, %s %0d, flags %05b, trailer at slot cycle %0d%s",
+             e.number, case_name, e.row, out_bins, delta, field_name, field, t[4:0], slot_cycles - 1, shift_note);
+  endfunction
+
+  function automatic void check_output();
+    expect_t e;
+    logic [31:0] want;
+    int latency;
+    int k;
+    int c;
+    if (!out_of_reset) begin
+      prev_stall = 1'b0;
+      return;
+    end
+    k = slot_of(cyc);
+    c = cycle_in_slot(cyc);
+    if (c == 0) stall_count[k % 16] = 0;
+    if ($isunknown(corr_valid)) begin
+      fail("corr_valid unknown");
+      return;
+    end
+    if (prev_stall) begin
+      if (corr_valid !== 1'b1) fail("corr_valid fell while the sink stalled");
+      else if (corr_data !== prev_data || corr_last !== prev_last) fail("output word changed while the sink stalled");
+    end
+    if (corr_valid === 1'b1) begin
+      if (expect_q.size() == 0) begin
+        fail($sformatf("unexpected output word %08h (last %b)", corr_data, corr_last));
+      end else if (corr_ready === 1'b1) begin
+        e = expect_q[0];
+        if (corr_last !== 1'b1) begin
+          if (out_bins >= 1024) begin
+            fail($sformatf("sweep %0d: more than 1024 bins", e.number));
+          end else begin
+            want = expected_mem[e.row * 1025 + out_bins][31:0];
+            if (corr_data !== want)
+              fail($sformatf("sweep %0d (row %0d) bin %0d in slot cycle %0d: expected %08h, got %08h", e.number,
+                             e.row, out_bins, cyc - int'(e.slot_abs), want, corr_data));
+            if (e.latency_check) begin
+              latency = (cyc - int'(e.slot_abs)) - (2 + 2 * (out_bins / 2));
+              if (latency > max_latency) max_latency = latency;
+              if (latency > LATENCY_LIMIT)
+                fail($sformatf("sweep %0d bin %0d: read-to-port latency %0d", e.number, out_bins, latency));
+            end
+          end
+          out_bins++;
+        end else begin
+          check_trailer(e);
+          void'(expect_q.pop_front());
+          out_bins = 0;
+        end
+      end
+      if (corr_ready !== 1'b1 && c <= 1534) stall_count[k % 16]++;
+    end
+    prev_stall = (corr_valid === 1'b1) && (corr_ready !== 1'b1);
+    prev_data = corr_data;
+    prev_last = corr_last;
+  endfunction
+
+  function automatic void check_ports();
+    if (rst_core_n !== 1'b1) begin
+      reset_edges++;
+      if (reset_edges >= 2 || powered) begin
+        if (spec_ready !== 1'b0 || cal_ready !== 1'b0 || corr_valid !== 1'b0 || slot_sync !== 1'b0)
+          fail($sformatf("outputs not cleared in reset (ready %b %b, corr_valid %b, slot_sync %b)", spec_ready,
+                         cal_ready, corr_valid, slot_sync));
+      end
+      out_of_reset = 1'b0;
+      slot_base = -1;
+      release_edges = 0;
+      return;
+    end
+    reset_edges = 0;
+    if (!out_of_reset) begin
+      release_edges++;
+      if (release_edges > 16) begin
+        fail("spec_ready not high 16 cycles after reset release");
+        $finish;
+      end
+      if ($isunknown({spec_ready, cal_ready, slot_sync, corr_valid})) fail("unknown port after reset release");
+      if (spec_ready !== cal_ready) fail("spec_ready and cal_ready differ after reset");
+      if (spec_ready === 1'b1) begin
+        out_of_reset = 1'b1;
+        powered = 1'b1;
+        slot_base = cyc;
+        if (slot_sync !== 1'b1) fail("first cycle with spec_ready high has no slot_sync");
+        if (hold_active && spec_valid === 1'b1) begin
+          hold_active = 1'b0;
+          hold_accept_cycle = cyc;
+          hold_accept_sync = slot_sync;
+        end
+      end else if (slot_sync !== 1'b0 || corr_valid !== 1'b0) begin
+        fail("slot_sync or corr_valid before spec_ready after reset");
+      end
+      return;
+    end
+    if (spec_ready !== 1'b1 || cal_ready !== 1'b1) fail($sformatf("ready low out of reset (%b %b)", spec_ready, cal_ready));
+    if (slot_sync !== ((cyc - slot_base) % SLOT == 0)) fail($sformatf("slot_sync %b off its period", slot_sync));
+    if (hold_active && spec_valid === 1'b1 && spec_ready === 1'b1) begin
+      hold_active = 1'b0;
+      hold_accept_cycle = cyc;
+      hold_accept_sync = slot_sync;
+    end
+  endfunction
+
+  function automatic void drive();
+    int i;
+    i = cyc % RING;
+    if (spec_busy[i]) begin
+      spec_valid <= 1'b1;
+      {spec_type, spec_last, spec_data} <= spec_word[i];
+      spec_busy[i] = 1'b0;
+    end else if (hold_active) begin
+      spec_valid <= 1'b1;
+      {spec_type, spec_last, spec_data} <= hold_word;
+    end else begin
+      spec_valid <= 1'b0;
+      {spec_type, spec_last} <= 3'(next_random(1));
+      spec_data <= next_random(1);
+    end
+    if (cal_busy[i]) begin
+      cal_valid <= 1'b1;
+      {cal_last, cal_data} <= cal_word[i];
+      cal_busy[i] = 1'b0;
+    end else begin
+      cal_valid <= 1'b0;
+      {cal_last, cal_data} <= 17'(next_random(1));
+    end
+    case (sink_mode)
+      SINK_PLAN: corr_ready <= !ready_low[i];
+      SINK_FOLLOW: corr_ready <= (corr_valid === 1'b1);
+      SINK_HANDSHAKE: corr_ready <= (corr_valid === 1'b1) && (corr_ready !== 1'b1);
+      default: corr_ready <= 1'b1;
+    endcase
+    ready_low[i] = 1'b0;
+  endfunction
+
+  // planning requests of the test sequence, carried out by the clocked process
+  localparam int OP_TABLE = 0;
+  localparam int OP_PLAN = 1;
+  localparam int OP_LOWS = 2;
+  localparam int OP_LOW_RANGE = 3;
+  localparam int OP_SPECTRUM = 4;
+
+  typedef struct packed {
+    logic [3:0] code;
+    logic [1:0] kind;
+    logic close;
+    logic garbage;
+    logic [1:0] mode;
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] lo;
+    logic [31:0] hi;
+  } op_t;
+
+  op_t op_q [$];
+
+  function automatic void execute(input op_t o);
+    int lo;
+    lo = int'(o.lo);
+    if (lo <= cyc) lo = cyc + 1;
+    case (int'(o.code))
+      OP_TABLE: put_table(o.kind, int'(o.a), int'(o.b), o.close, o.garbage, lo, int'(o.hi), int'(o.mode));
+      OP_PLAN: plan_slot(int'(o.a));
+      OP_LOWS: plan_lows(int'(o.a), int'(o.b), int'(o.lo), int'(o.hi));
+      OP_LOW_RANGE: plan_low_range(lo, int'(o.hi));
+      OP_SPECTRUM: begin
+        place(1'b1, 1024, lo, int'(o.hi), SPREAD);
+        send_bins(int'(o.a), 0, 1'b1);
+      end
+      default: fail("bench: unknown request");
+    endcase
+  endfunction
+
+  always @(posedge clk_core) begin
+    check_ports();
+    check_output();
+    if (cyc >= watchdog) begin
+      fail($sformatf("watchdog: run not finished after %0d cycles", watchdog));
+      $finish;
+    end
+    cyc = cyc + 1;
+    drive();
+    while (op_q.size() > 0) execute(op_q.pop_front());
+    -> cycle_done;
+  end
+
+  // sequencing
+  task automatic request(input op_t o);
+    op_q.push_back(o);
+    @(cycle_done);
+  endtask
+
+  task automatic table_packet(input logic [1:0] kind, input int first, input int count, input bit close,
+                              input bit garbage, input int lo, input int hi, input int mode);
+    op_t o;
+    o = '0;
+    o.code = 4'(OP_TABLE);
+    o.kind = kind;
+    o.a = 32'(first);
+    o.b = 32'(count);
+    o.close = close;
+    o.garbage = garbage;
+    o.lo = 32'(lo);
+    o.hi = 32'(hi);
+    o.mode = 2'(mode);
+    request(o);
+  endtask
+
+  task automatic plan(input int r);
+    op_t o;
+    o = '0;
+    o.code = 4'(OP_PLAN);
+    o.a = 32'(r);
+    request(o);
+  endtask
+
+  task automatic lows(input int k, input int count, input int lo, input int hi);
+    op_t o;
+    o = '0;
+    o.code = 4'(OP_LOWS);
+    o.a = 32'(k);
+    o.b = 32'(count);
+    o.lo = 32'(lo);
+    o.hi = 32'(hi);
+    request(o);
+  endtask
+
+  task automatic low_range(input int from, input int to);
+    op_t o;
+    o = '0;
+    o.code = 4'(OP_LOW_RANGE);
+    o.lo = 32'(from);
+    o.hi = 32'(to);
+    request(o);
+  endtask
+
+  task automatic spectrum_packet(input int row, input int lo, input int hi);
+    op_t o;
+    o = '0;
+    o.code = 4'(OP_SPECTRUM);
+    o.a = 32'(row);
+    o.lo = 32'(lo);
+    o.hi = 32'(hi);
+    request(o);
+  endtask
+
+  task automatic wait_cycle(input int at);
+    while (cyc < at) @(cycle_done);
+  endtask
+
+  task automatic wait_plan_point(input int k);
+    wait_cycle(slot_start(k) - SLOT + 4);
+    if (cyc + 2 > slot_start(k)) fail($sformatf("bench: slot %0d planned too late", k));
+  endtask
+
+  task automatic wait_done(input int limit);
+    int deadline;
+    deadline = cyc + limit;
+    while (expect_q.size() != 0) begin
+      @(cycle_done);
+      if (cyc > deadline) begin
+        fail($sformatf("no trailer for sweep %0d (row %0d) after %0d of its bins", expect_q[0].number,
+                       expect_q[0].row, out_bins));
+        expect_q.delete();
+        out_bins = 0;
+      end
+    end
+  endtask
+
+  task automatic wait_ready();
+    while (!out_of_reset) @(cycle_done);
+  endtask
+
+  task automatic power_on();
+    repeat (6) @(cycle_done);
+    rst_core_n <= 1'b1;
+    wait_ready();
+  endtask
+
+  // minimum reset, with an optional word held on the spectrum stream from the reset on
+  task automatic pulse_reset(input bit hold, input logic [1:0] kind, input logic last, input logic [31:0] data);
+    flush_schedules();
+    expect_q.delete();
+    drop_q.delete();
+    out_bins = 0;
+    hold_accept_cycle = -1;
+    if (hold) begin
+      hold_active = 1'b1;
+      hold_word = {kind, last, data};
+    end
+    rst_core_n <= 1'b0;
+    repeat (2) @(cycle_done);
+    rst_core_n <= 1'b1;
+    wait_ready();
+    if (hold) begin
+      if (hold_active || hold_accept_cycle != slot_base) begin
+        fail("word held through reset not taken in the first ready cycle");
+        hold_active = 1'b0;
+      end else if (!hold_accept_sync) begin
+        fail("word held through reset taken without slot_sync");
+      end else begin
+        $display("reset: type %0d word taken in cycle 0 of the first slot", kind);
+      end
+    end
+  endtask
+
+  task automatic load_tables(input int from, input int mode);
+    table_packet(TYPE_REFERENCE, 0, 128, 1'b1, 1'b0, from, from + 500, mode);
+    table_packet(TYPE_TWIDDLE, 0, 128, 1'b1, 1'b0, placed_last + 1, placed_last + 501, mode);
+  endtask
+
+  // the run starts at the first slot start after cycle `after`
+  function automatic void set_run(input int after, input int row0, input int n);
+    run_k0 = slot_of(after) + 1;
+    run_row0 = row0;
+    run_n = n;
+    run_stop_k = NEVER;
+  endfunction
+
+  task automatic run_slots(input int from, input int to);
+    for (int r = from; r <= to; r++) begin
+      wait_plan_point(run_k0 + r);
+      plan(r);
+    end
+  endtask
+
+  // stop in the readout slot of the last sweep, so that nothing follows it
+  task automatic stop_after_last();
+    int k;
+    k = run_k0 + run_n + 1;
+    wait_plan_point(k);
+    put_control(slot_start(k) + 1100, 1'b0);
+    run_stop_k = k + 1;
+  endtask
+
+  task automatic report_run(input bit figures);
+    if (figures) begin
+      $display("FIGURE slot_cycles %0d", max_slot_cycles);
+      $display("FIGURE latency_cycles %0d", max_latency);
+      $display("FIGURE delta_cycles %0d", max_ready);
+      $display("FIGURE sweeps %0d", sweeps_checked);
+    end
+    $display("FIGURE cycles %0d", cyc);
+    $display("%0d sweeps checked, slot cycles %0d, latency %0d, ready cycle %0d", sweeps_checked, max_slot_cycles,
+             max_latency, max_ready);
+  endtask
+
+  // tests
+  task automatic test_workload();
+    traffic = 1;
+    watchdog = (case_sweeps + 6) * SLOT;
+    power_on();
+    load_tables(cyc + 2, FULL);
+    put_control(placed_last + 2, 1'b1);
+    set_run(placed_last, 0, case_sweeps);
+    run_slots(0, run_n + 1);
+    wait_done(2 * SLOT);
+    if (max_latency > LATENCY_LIMIT) fail("latency over the limit");
+    if (max_slot_cycles > SLOT_LIMIT) fail("slot time over the limit");
+    if (max_ready > READY_LIMIT) fail("delta ready too late");
+    if (sweeps_checked != case_sweeps) fail($sformatf("%0d of %0d sweeps checked", sweeps_checked, case_sweeps));
+    report_run(1'b1);
+  endtask
+
+  task automatic test_case(input bit faults);
+    use_faults = faults;
+    traffic = faults ? 2 : 0;
+    watchdog = (case_sweeps + 6) * SLOT;
+    power_on();
+    load_tables(cyc + 2, SPREAD);
+    put_control(placed_last + 2, 1'b1);
+    set_run(placed_last, 0, case_sweeps);
+    run_slots(0, run_n + 1);
+    wait_done(2 * SLOT);
+    if (sweeps_checked != case_sweeps) fail($sformatf("%0d of %0d sweeps checked", sweeps_checked, case_sweeps));
+    report_run(1'b0);
+  endtask
+
+  task automatic test_stalls();
+    watchdog = 14 * SLOT;
+    sink_mode = SINK_PLAN;
+    power_on();
+    load_tables(cyc + 2, FULL);
+    put_control(placed_last + 2, 1'b1);
+    set_run(placed_last, 0, 7);
+    for (int s = 0; s < SWEEPS; s++) begin
+      sweep_latency_check[s] = 1'b0;
+      sweep_slot_check[s] = 1'b0;
+    end
+    sweep_slot_check[0] = 1'b1;
+    sweep_overrun[1] = 2;
+    sweep_overrun[3] = 1;
+    sweep_bound[3] = 1'b1;
+    sweep_overrun[4] = 1;
+    sweep_skip[5] = 1'b1;
+    for (int r = 0; r <= run_n + 1; r++) begin
+      wait_plan_point(run_k0 + r);
+      case (r)
+        2: lows(run_k0 + 2, 498, 20, 1000);
+        3: lows(run_k0 + 3, 505, 20, 1000);
+        5: lows(run_k0 + 5, 551, 20, 1000);
+        6: low_range(slot_start(run_k0 + 6) + 200, slot_start(run_k0 + 8) + 10);
+        default: ;
+      endcase
+      plan(r);
+    end
+    wait_done(3 * SLOT);
+    if (sweeps_checked != 6) fail($sformatf("%0d of 6 sweeps checked", sweeps_checked));
+    report_run(1'b0);
+  endtask
+
+  task automatic test_waitsink();
+    watchdog = 12 * SLOT;
+    sink_mode = SINK_FOLLOW;
+    power_on();
+    load_tables(cyc + 2, FULL);
+    put_control(placed_last + 2, 1'b1);
+    set_run(placed_last, 0, 6);
+    for (int s = 0; s < SWEEPS; s++) begin
+      sweep_latency_check[s] = 1'b0;
+      sweep_slot_check[s] = 1'b0;
+    end
+    sweep_overrun[3] = 1;
+    sweep_bound[3] = 1'b1;
+    sweep_overrun[4] = 1;
+    sweep_bound[4] = 1'b1;
+    for (int r = 0; r <= run_n + 1; r++) begin
+      wait_plan_point(run_k0 + r);
+      plan(r);
+      if (r == 5) begin
+        wait_cycle(slot_start(run_k0 + 5) - 1);
+        sink_mode = SINK_HANDSHAKE;
+      end
+      if (r == 7) begin
+        wait_cycle(slot_start(run_k0 + 7) - 1);
+        sink_mode = SINK_FOLLOW;
+      end
+    end
+    wait_done(3 * SLOT);
+    if (sweeps_checked != 6) fail($sformatf("%0d of 6 sweeps checked", sweeps_checked));
+    report_run(1'b0);
+  endtask
+
+  // run attempt that must not start: traffic as if running, and no output
+  task automatic attempt_without_start(input int control_at);
+    put_control(control_at, 1'b1);
+    set_run(placed_last, 0, 2);
+    run_stop_k = run_k0;
+    run_slots(0, 1);
+    wait_cycle(slot_start(run_k0 + 2) + 100);
+    $display("run attempt in slot %0d: no output through slot %0d", run_k0 - 1, run_k0 + 2);
+  endtask
+
+  task automatic test_config();
+    int k;
+    int at;
+    watchdog = 44 * SLOT;
+    power_on();
+
+    // tables while stopped, a control word inside the twiddle packet
+    table_packet(TYPE_REFERENCE, 0, 128, 1'b1, 1'b0, cyc + 2, cyc + 400, SPREAD);
+    table_packet(TYPE_TWIDDLE, 0, 64, 1'b0, 1'b0, placed_last + 1, placed_last + 200, SPREAD);
+    put_control(placed_last + 1, 1'b1);
+    table_packet(TYPE_TWIDDLE, 64, 64, 1'b1, 1'b0, placed_last + 1, placed_last + 200, SPREAD);
+    set_run(placed_last, 0, 5);
+
+    // table packets while running are dropped
+    for (int r = 0; r <= run_n + 1; r++) begin
+      wait_plan_point(run_k0 + r);
+      k = run_k0 + r;
+      if (r == 2 || r == 3) begin
+        table_packet(r == 2 ? TYPE_REFERENCE : TYPE_TWIDDLE, 0, 128, 1'b1, 1'b1, slot_start(k) + 1040,
+                  slot_start(k) + 1500, SPREAD);
+        drop_q.push_back(placed_first);
+      end
+      if (r >= 1 && r <= 4) put_control(slot_start(k) + pick(0, 200, 900), 1'b1);
+      if (r == run_n + 1) begin
+        put_control(slot_start(k) + 1100, 1'b0);
+        run_stop_k = k + 1;
+      end
+      plan(r);
+    end
+    wait_done(2 * SLOT);
+
+    // short reference packet, then a run attempt
+    k = run_stop_k;
+    wait_cycle(slot_start(k) + 2);
+    table_packet(TYPE_REFERENCE, 0, 100, 1'b1, 1'b0, slot_start(k) + 10, slot_start(k) + 400, FULL);
+    attempt_without_start(placed_last + 100);
+
+    // a whole reference packet with run already requested starts the block
+    at = slot_start(run_k0 + 2) + 200;
+    table_packet(TYPE_REFERENCE, 0, 128, 1'b1, 1'b0, at, at + 300, SPREAD);
+    set_run(placed_last, 0, 2);
+    run_slots(0, run_n + 1);
+    stop_after_last();
+    wait_done(2 * SLOT);
+
+    // reset inside each table packet, a run attempt, then a clean reload and run
+    for (int which = 0; which < 2; which++) begin
+      k = run_stop_k;
+      wait_cycle(slot_start(k) + 2);
+      at = slot_start(k) + 10;
+      table_packet(which == 0 ? TYPE_REFERENCE : TYPE_TWIDDLE, 0, 61, 1'b0, 1'b0, at, 0, FULL);
+      wait_cycle(placed_last + 1);
+      pulse_reset(1'b1, which == 0 ? TYPE_REFERENCE : TYPE_TWIDDLE, 1'b0,
+                  tables_mem[(which == 0 ? 0 : 128) + 61][31:0]);
+      table_packet(which == 0 ? TYPE_REFERENCE : TYPE_TWIDDLE, 62, 66, 1'b1, 1'b0, cyc + 1, 0, FULL);
+      if (which == 0) table_packet(TYPE_TWIDDLE, 0, 128, 1'b1, 1'b0, placed_last + 1, 0, FULL);
+      attempt_without_start(placed_last + 20);
+      wait_cycle(slot_start(run_k0 + 2) + 200);
+      load_tables(cyc + 1, SPREAD);
+      set_run(placed_last, 0, 2);
+      run_slots(0, run_n + 1);
+      stop_after_last();
+      wait_done(2 * SLOT);
+    end
+    report_run(1'b0);
+  endtask
+
+  task automatic test_resets();
+    int k;
+    watchdog = 30 * SLOT;
+    power_on();
+
+    // during a readout, control word taken in the first cycle
+    load_tables(cyc + 2, FULL);
+    put_control(placed_last + 2, 1'b1);
+    set_run(placed_last, 0, 2);
+    run_slots(0, 3);
+    wait_cycle(slot_start(run_k0 + 3) + 500);
+    pulse_reset(1'b1, TYPE_CONTROL, 1'b1, 32'd1);
+
+    // tables after the run request start the block; then reset during a sweep write
+    load_tables(cyc + 1, FULL);
+    set_run(placed_last, 0, 1);
+    run_slots(0, 2);
+    wait_plan_point(run_k0 + 2);
+    k = run_k0 + 2;
+    spectrum_packet(1, slot_start(k), slot_start(k) + ARRIVAL_END);
+    wait_done(2 * SLOT);
+    wait_cycle(slot_start(k) + 1300);
+    pulse_reset(1'b1, TYPE_REFERENCE, 1'b0, tables_mem[0][31:0]);
+
+    // reference word 0 taken in the first cycle; reset during the correlation
+    table_packet(TYPE_REFERENCE, 1, 127, 1'b1, 1'b0, cyc + 1, 0, FULL);
+    table_packet(TYPE_TWIDDLE, 0, 128, 1'b1, 1'b0, placed_last + 1, 0, FULL);
+    put_control(placed_last + 1, 1'b1);
+    set_run(placed_last, 0, 1);
+    run_slots(0, 0);
+    wait_cycle(slot_start(run_k0 + 1) + 600);
+    pulse_reset(1'b1, TYPE_REFERENCE, 1'b0, tables_mem[0][31:0]);
+
+    // reset during a table packet
+    table_packet(TYPE_REFERENCE, 1, 59, 1'b0, 1'b0, cyc + 1, 0, FULL);
+    wait_cycle(placed_last + 1);
+    pulse_reset(1'b1, TYPE_CONTROL, 1'b1, 32'd1);
+
+    // tables after the run request, then three sweeps
+    load_tables(cyc + 1, SPREAD);
+    set_run(placed_last, 0, 3);
+    run_slots(0, run_n + 1);
+    wait_done(2 * SLOT);
+    if (sweeps_checked != 5) fail($sformatf("%0d of 5 sweeps checked", sweeps_checked));
+    report_run(1'b0);
+  endtask
+
+  task automatic test_stop();
+    int k;
+    watchdog = 16 * SLOT;
+    power_on();
+    load_tables(cyc + 2, FULL);
+    put_control(placed_last + 2, 1'b1);
+    set_run(placed_last, 0, 4);
+
+    // run cleared in cycle 520, a reference packet from 521 is still dropped
+    for (int r = 0; r <= 4; r++) begin
+      wait_plan_point(run_k0 + r);
+      k = run_k0 + r;
+      if (r == 3) begin
+        put_spec(slot_start(k) + 520, TYPE_CONTROL, 1'b1, 32'd0);
+        table_packet(TYPE_REFERENCE, 0, 128, 1'b1, 1'b1, slot_start(k) + 521, 0, FULL);
+        drop_q.push_back(slot_start(k) + 521);
+        run_stop_k = k + 1;
+      end
+      if (r < 4) plan(r);
+    end
+
+    // stopped: invalidate and reload the twiddle table, run the later rows with the old reference
+    k = run_stop_k;
+    wait_cycle(slot_start(k) + 2);
+    table_packet(TYPE_TWIDDLE, 0, 64, 1'b1, 1'b0, slot_start(k) + 20, 0, FULL);
+    table_packet(TYPE_TWIDDLE, 0, 128, 1'b1, 1'b0, placed_last + 1, slot_start(k) + 1000, SPREAD);
+    put_control(placed_last + 2, 1'b1);
+    set_run(placed_last, 4, 3);
+    run_slots(0, run_n + 1);
+    wait_done(2 * SLOT);
+    if (sweeps_checked != 5) fail($sformatf("%0d of 5 sweeps checked", sweeps_checked));
+    report_run(1'b0);
+  endtask
+
+  initial begin
+    rng[0] = 32'h1234_5678;
+    rng[1] = 32'h9abc_def1;
+    rng[2] = 32'h0f1e_2d3c;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("error_limit=%d", error_limit));
+    for (int i = 0; i < 3; i++) begin
+      rng[i] = rng[i] ^ (32'(seed) * 32'h9e37_79b9);
+      if (rng[i] == 0) rng[i] = 1;
+      repeat (4) void'(next_random(i));
+    end
+    for (int i = 0; i < 16; i++) stall_count[i] = 0;
+    for (int i = 0; i < SWEEPS; i++) true_delta[i] = 0;
+    flush_schedules();
+    default_sweep_options();
+    $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+    if (test_name == "corners" || test_name == "tone" || test_name == "errors") load_case(test_name);
+    else load_case("workload");
+    if (test_name == "tone") begin
+      tone_shifts();
+      check_shift = 1'b1;
+    end
+    @(cycle_done);
+    case (test_name)
+      "workload": test_workload();
+      "stalls": test_stalls();
+      "waitsink": test_waitsink();
+      "config": test_config();
+      "resets": test_resets();
+      "corners": test_case(1'b0);
+      "tone": test_case(1'b0);
+      "errors": test_case(1'b1);
+      "stop": test_stop();
+      default: fail({"unknown test ", test_name});
+    endcase
+    repeat (20) @(cycle_done);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
