@@ -27,8 +27,18 @@
     "files": ["tb/sjs_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=stalls +seed=2",
+      "+test=waitsink +seed=3",
+      "+test=config +seed=4 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=corners +seed=6",
+      "+test=tone +seed=7",
+      "+test=errors +seed=8",
+      "+test=stop +seed=9"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/sjs_model.py",
