@@ -20,8 +20,9 @@ DONE_LIMIT = 1450
 
 
 class Case:
-    def __init__(self, name, samples, reference, twiddles, half, capture=True):
+    def __init__(self, name, samples, reference, twiddles, half, capture=True, reset_after=None):
         self.name = name
+        self.reset_after = reset_after
         self.samples = [int(value) for value in samples]
         self.reference = [(int(re), int(im)) for re, im in reference]
         self.twiddles = twiddles
@@ -140,6 +141,13 @@ def directed_cases(rng):
     samples = [clip(rng.gauss(0, 8000)) for _ in range(SIZE)]
     cases.append(Case("autocorrelation", samples, model.reference_spectrum(samples), table, 0))
 
+    # a reset part way through, then a start in the first cycle after it
+    for cycles in (0, 1, 40, 600, 1180, 1200, 1300):
+        case = tone_case(rng, cycles)
+        case.reset_after = cycles
+        case.name = f"reset {cycles} cycles after start, then " + case.name
+        cases.append(case)
+
     # capture stand-in idle
     case = random_case(rng, 0)
     case.capture = False
@@ -220,7 +228,9 @@ class Expected:
 
 
 def control_word(case, expected):
-    return ((expected.delta & 0x1FFF) << 51) | (int(expected.no_peak) << 50) | (int(case.capture) << 1) | case.half
+    reset = 0 if case.reset_after is None else (case.reset_after << 4) | 4
+    return (((expected.delta & 0x1FFF) << 51) | (int(expected.no_peak) << 50) | reset
+            | (int(case.capture) << 1) | case.half)
 
 
 def window_store(case, rng):

@@ -146,6 +146,7 @@ module tb_engine;
   int          window_reads = 0;
   int          last_window_read = -10;
   bit          running = 1'b0;
+  bit          aborting = 1'b0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -181,7 +182,7 @@ module tb_engine;
         errors <= errors + 1;
       end
     end
-    if (rst_n && !running && (window_read || work0_enable || work1_enable || twiddle_read || reference_read) && !loading) begin
+    if (rst_n && !running && !aborting && (window_read || work0_enable || work1_enable || twiddle_read || reference_read) && !loading) begin
       $display("ERROR cycle %0d: store access while idle", cycle);
       errors <= errors + 1;
     end
@@ -222,6 +223,22 @@ module tb_engine;
     capture_address = {~control[0], 5'd0};
     repeat (2) @(negedge clk);
     $fdisplay(results_file, "C %0d", index);
+    if (control[2]) begin
+      // abandoned run: reset for two edges, then start in the first cycle after it
+      aborting = 1'b1;
+      start = 1'b1;
+      @(negedge clk);
+      start = 1'b0;
+      repeat (int'(control[15:4])) @(negedge clk);
+      rst_n = 1'b0;
+      repeat (2) @(negedge clk);
+      rst_n = 1'b1;
+      aborting = 1'b0;
+      if (busy || done) begin
+        $display("ERROR case %0d: busy or done after reset", index);
+        errors++;
+      end
+    end
     start = 1'b1;
     start_cycle = cycle;
     window_reads = 0;
