@@ -1,0 +1,19 @@
+# synthesis
+SYNTH_TOOL = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+synth_run = $(SYNTH_TOOL) --no-guess --run-record $(1)/run.json $(SYNTH_SCRIPT)
+
+# equivalence reference and job
+reference_run = $(SYNTH_TOOL) ref --top $(TOP) --ignore-assertions $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+  $(foreach port,$(2),--remove-port $(port)) -o $(1) $(RTL_FILES)
+EQCHECK_TOOL = eqcheck
+EQCHECK_TEMPLATE = tools/eqcheck.yaml
+EQCHECK_WALL_S = 3000
+eqcheck_run = $(EQCHECK_TOOL) --config $(1)
+
+# place and route
+PNR_TOOL = laypnr
+pnr_run = $(PNR_TOOL) -no_splash -threads $(THREADS) --no-guess --run-record $(1)/run.json -exit $(2)
+
+# versions for tools/README.rst
+tool_versions = $(SYNTH_TOOL) --version; $(PNR_TOOL) --version; $(EQCHECK_TOOL) --version
