@@ -1,0 +1,13 @@
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
+set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}

@@ -1,0 +1,10 @@
+set clk_core_period 8.70
+source constraints/clk_core.sdc
+
+# functional mode: the tester holds scan and test mode off
+set_case_analysis 0 [get_ports test_mode]
+# functional mode: no shift, so the clock gates follow their enables
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/ports.sdc
+source constraints/scan.sdc
