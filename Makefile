@@ -1,0 +1,154 @@
+TOP = sjs
+THREADS ?= 8
+BUILD = build/$(TOP)
+comma = ,
+empty =
+space = $(empty) $(empty)
+
+# kit
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*
+export CLOCK_GATE_CELL = sg13g2_slgcp_1
+export CLOCK_GATE_INSTANCES = *.u_gate
+
+# design
+export TOP THREADS
+export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export FLOW_DIR = flow
+export FLOW_SDC = constraints/sjs_flow.sdc
+SDC_FILES = $(wildcard constraints/*.sdc)
+SCAN_OUTPUTS = scan_out
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: synth outline floorplan grid place eqcheck picture check-floorplan check-floorplan-selftest early \
+  ci-flow tool-versions FORCE
+
+synth: $(BUILD)/synth/$(TOP).v
+floorplan: $(BUILD)/floorplan/$(TOP).odb
+grid: $(BUILD)/grid/$(TOP).odb
+place: $(BUILD)/place/$(TOP).odb
+
+# a stage's stamp changes only with the content of its inputs and settings
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# runs a stage, keeps its log and time, and shows the log's end if it fails
+define run_stage
+	@mkdir -p $(1)
+	@echo "== $(notdir $(1))"
+	@start=$$(date +%s); \
+	if $(2) > $(1)/log 2>&1; then \
+	  echo "$$(( $$(date +%s) - start )) s" > $(1)/runtime; cat $(1)/runtime; \
+	else \
+	  tail -40 $(1)/log; echo "$(notdir $(1)) failed, see $(1)/log"; exit 1; \
+	fi
+endef
+
+KIT_FILES = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS)
+COMMON = flow/common.tcl $(SDC_FILES) $(KIT_FILES)
+
+# synthesis
+$(BUILD)/synth/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk flow/synth_check.tcl $(COMMON),$(DONT_USE_CELLS) $(TOP))
+
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
+	@rm -rf $(@D)/stages
+	$(call run_stage,$(@D),env SYNTH_DIR=$(@D) SYNTH_SDC=$(FLOW_SDC) $(call synth_run,$(@D)))
+	python3 flow/outline.py $(@D)/$(TOP).v $(SLOW_LIBS) | tee $(@D)/area.rpt
+	$(call run_stage,$(@D)/check,env NETLIST=$(@D)/$(TOP).v STAGE_DIR=$(@D)/check \
+	  $(call pnr_run,$(@D)/check,flow/synth_check.tcl))
+
+# outline, kept in flow/settings/outline.tcl from RTL freeze on
+outline: $(BUILD)/synth/$(TOP).v
+	python3 flow/outline.py $< $(SLOW_LIBS) --write flow/settings/outline.tcl
+
+# floorplan: outline, tracks, pins, macros, scan flip-flops
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/pins.order \
+  flow/settings/floorplan.tcl flow/settings/outline.tcl flow/settings/scan.tcl
+
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v FORCE
+	$(call stamp,$< $(FLOORPLAN_INPUTS) $(COMMON),$(DONT_USE_CELLS))
+
+$(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
+	$(call run_stage,$(@D),env NETLIST=$(BUILD)/synth/$(TOP).v STAGE_DIR=$(@D) \
+	  $(call pnr_run,$(@D),flow/floorplan.tcl))
+
+# power grid
+$(BUILD)/grid/inputs.sha: $(BUILD)/floorplan/$(TOP).odb FORCE
+	$(call stamp,$< flow/grid.tcl flow/settings/grid.tcl $(COMMON),)
+
+$(BUILD)/grid/$(TOP).odb: $(BUILD)/grid/inputs.sha
+	$(call run_stage,$(@D),env PREVIOUS_DB=$(BUILD)/floorplan/$(TOP).odb STAGE_DIR=$(@D) \
+	  $(call pnr_run,$(@D),flow/grid.tcl))
+
+# placement, scan stitching and timing
+PLACE_INPUTS = flow/place.tcl flow/scan_stitch.tcl flow/paths_by_unit.py flow/settings/place.tcl flow/settings/scan.tcl \
+  flow/settings/floorplan.tcl
+
+$(BUILD)/place/inputs.sha: $(BUILD)/grid/$(TOP).odb FORCE
+	$(call stamp,$< $(PLACE_INPUTS) $(COMMON),$(DONT_USE_CELLS))
+
+$(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
+	$(call run_stage,$(@D),env PREVIOUS_DB=$(BUILD)/grid/$(TOP).odb STAGE_DIR=$(@D) \
+	  $(call pnr_run,$(@D),flow/place.tcl))
+	cat $(@D)/slack.rpt
+	python3 flow/paths_by_unit.py $(@D)/endpoints.rpt | tee $(@D)/units.rpt
+
+# equivalence of the placed netlist with the RTL, scan held off
+# the checker refuses paths through links, and build is one
+EQCHECK_DIR = $(shell realpath -m $(BUILD))/eqcheck
+
+eqcheck: $(BUILD)/place/$(TOP).odb
+	@rm -rf $(EQCHECK_DIR); mkdir -p $(EQCHECK_DIR)/in
+	$(call reference_run,$(EQCHECK_DIR)/in/reference.v,$(SCAN_OUTPUTS)) > $(EQCHECK_DIR)/reference.log 2>&1
+	python3 flow/remove_ports.py $(BUILD)/place/$(TOP).v $(EQCHECK_DIR)/in/placed.v $(SCAN_OUTPUTS)
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(subst $(space),$(comma)$(space),$(SLOW_LIBS))|' \
+	  -e 's|@HINTS@|$(shell realpath -m $(BUILD))/synth/stages|' -e 's|@WALL@|$(EQCHECK_WALL_S)|' \
+	  -e 's|@THREADS@|$(THREADS)|' $(EQCHECK_TEMPLATE) > $(EQCHECK_DIR)/job.yaml
+	cd $(EQCHECK_DIR) && $(call eqcheck_run,job.yaml) > log 2>&1 || { tail -30 log; exit 1; }
+	tail -5 $(EQCHECK_DIR)/log
+
+# picture of the placed layout
+picture: $(BUILD)/place/$(TOP).png
+	cp $< doc/layout.png
+
+$(BUILD)/place/$(TOP).png: $(BUILD)/place/$(TOP).odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/place/$(TOP).def IMAGE=$@ \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+	test -s $@
+
+# floorplan and scan targets held against the placed layout
+check-floorplan: $(BUILD)/place/$(TOP).odb
+	python3 flow/check_floorplan.py $(BUILD)/place/$(TOP).def $(CELL_LEF) $(MACRO_LEFS)
+
+check-floorplan-selftest: $(BUILD)/place/$(TOP).odb
+	python3 tests/flow/check_floorplan_selftest.py $(BUILD)/place/$(TOP).def $(CELL_LEF) $(MACRO_LEFS)
+
+early: $(BUILD)/place/$(TOP).odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out build/signoff-early
+
+ci-flow:
+	$(MAKE) synth
+	$(MAKE) floorplan
+	$(MAKE) grid
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-selftest
+	$(MAKE) eqcheck
+	$(MAKE) early
+
+tool-versions:
+	@$(tool_versions)
+
+FORCE:

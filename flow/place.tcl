@@ -1,0 +1,38 @@
+source $env(FLOW_DIR)/common.tcl
+read_settings floorplan
+read_settings scan
+read_settings place
+read_previous
+read_constraints
+check_constraints
+check_macros
+check_supplies
+set_routing_layers -signal $signal_layers
+
+global_placement -timing_driven -density $place_density
+source $env(FLOW_DIR)/scan_stitch.tcl
+
+# buffers at the ports, then slew, load and fanout, which builds the scan enable and reset trees
+buffer_ports
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+check_constraints
+
+# timing at the slow corner, clocks still ideal
+set dir $env(STAGE_DIR)
+estimate_parasitics -placement
+report_worst_slack -max > $dir/slack.rpt
+report_tns >> $dir/slack.rpt
+report_worst_slack -min >> $dir/slack.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $dir/setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $dir/hold.rpt
+report_checks -path_delay max -group_path_count 5000 -endpoint_path_count 1 -format summary > $dir/endpoints.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/limits.rpt
+
+
+write_verilog $dir/$env(TOP).v
+check_run {placement power_grid clocked timed}
+save_stage $env(TOP)
