@@ -102,6 +102,7 @@ module sjs_tb;
   logic [32:0] delta_mem [0:SWEEPS-1];
   int case_sweeps = 0;
   int true_delta [SWEEPS];
+  int spectrum_extra [SWEEPS];
   bit check_shift = 1'b0;
 
   // random streams: 0 test plan, 1 idle data, 2 sink
@@ -380,6 +381,12 @@ module sjs_tb;
     if (placed.size() > 0) cal_free = placed_last + 1;
   endfunction
 
+  function automatic void send_garbage_bins();
+    for (int i = 0; i < placed.size(); i++)
+      put_spec(placed[i], TYPE_BIN, i == placed.size() - 1, next_random(0));
+    if (placed.size() > 0) bins_free = placed_last + 1;
+  endfunction
+
   function automatic void send_bins(input int row, input int first, input bit close);
     for (int i = 0; i < placed.size(); i++)
       put_spec(placed[i], TYPE_BIN, close && i == placed.size() - 1, spectrum_mem[row * 1024 + first + i][31:0]);
@@ -502,7 +509,19 @@ module sjs_tb;
     fault = use_faults ? int'(sweep_mem[row][7:4]) : 0;
     count = int'(sweep_mem[row][18:8]);
     case (fault)
-      0: begin
+      0: if (spectrum_extra[row] == 1) begin
+        place(1'b1, 1026, lo, hi, SPREAD);
+        for (int i = 0; i < placed.size(); i++)
+          put_spec(placed[i], TYPE_BIN, i == 1025, (i < 1024) ? spectrum_mem[row * 1024 + i][31:0] : next_random(0));
+        bins_free = placed_last + 1;
+        $display("spectrum row %0d: long, spec_last on bin 1025", row);
+      end else if (spectrum_extra[row] == 2) begin
+        place(1'b1, 1024, lo, hi - 100, SPREAD);
+        send_bins(row, 0, 1'b1);
+        place(1'b1, 64, placed_last + 1, hi, SPREAD);
+        send_garbage_bins();
+        $display("spectrum row %0d: a second packet of 64 bins in the slot", row);
+      end else begin
         if (traffic == 1 && r % 3 == 0) place(1'b1, 1024, lo, 0, FULL);
         else if (traffic == 1 && r % 3 == 2) place(1'b1, 1024, pick(0, lo, lo + 400), 0, FULL);
         else if (traffic == 2 && r % 2 == 1) place(1'b1, 1024, lo, hi, END);
@@ -795,8 +814,9 @@ module sjs_tb;
       OP_LOWS: plan_lows(int'(o.a), int'(o.b), int'(o.lo), int'(o.hi));
       OP_LOW_RANGE: plan_low_range(lo, int'(o.hi));
       OP_SPECTRUM: begin
-        place(1'b1, 1024, lo, int'(o.hi), SPREAD);
-        send_bins(int'(o.a), 0, 1'b1);
+        place(1'b1, int'(o.b), lo, int'(o.hi), SPREAD);
+        if (o.garbage) send_garbage_bins();
+        else send_bins(int'(o.a), 0, 1'b1);
       end
       default: fail("bench: unknown request");
     endcase
@@ -865,11 +885,13 @@ module sjs_tb;
     request(o);
   endtask
 
-  task automatic spectrum_packet(input int row, input int lo, input int hi);
+  task automatic bin_packet(input int row, input int count, input bit garbage, input int lo, input int hi);
     op_t o;
     o = '0;
     o.code = 4'(OP_SPECTRUM);
     o.a = 32'(row);
+    o.b = 32'(count);
+    o.garbage = garbage;
     o.lo = 32'(lo);
     o.hi = 32'(hi);
     request(o);
@@ -996,6 +1018,13 @@ module sjs_tb;
   task automatic test_case(input bit faults);
     use_faults = faults;
     traffic = faults ? 2 : 0;
+    if (faults) begin
+      for (int row = 1; row < case_sweeps; row += 6) begin
+        if (sweep_mem[row][31:0] != 32'd0) fail($sformatf("errors row %0d was expected to be a good sweep", row));
+        spectrum_extra[row] = (row == 1) ? 1 : 2;
+        expected_mem[row * 1025 + 1024][3] = 1'b1;
+      end
+    end
     watchdog = (case_sweeps + 6) * SLOT;
     power_on();
     load_tables(cyc + 2, SPREAD);
@@ -1073,32 +1102,38 @@ module sjs_tb;
   endtask
 
   // run attempt that must not start: traffic as if running, and no output
-  task automatic attempt_without_start(input int control_at);
-    put_control(control_at, 1'b1);
-    set_run(placed_last, 0, 2);
+  task automatic observe_no_start(input int after);
+    set_run(after, 0, 2);
     run_stop_k = run_k0;
     run_slots(0, 1);
     wait_cycle(slot_start(run_k0 + 2) + 100);
-    $display("run attempt in slot %0d: no output through slot %0d", run_k0 - 1, run_k0 + 2);
+    $display("no start after slot %0d: no output through slot %0d", run_k0 - 1, run_k0 + 2);
+  endtask
+
+  task automatic attempt_without_start(input int control_at);
+    put_control(control_at, 1'b1);
+    observe_no_start(placed_last);
   endtask
 
   task automatic test_config();
     int k;
     int at;
-    watchdog = 44 * SLOT;
+    watchdog = 48 * SLOT;
     power_on();
 
-    // tables while stopped, a control word inside the twiddle packet
-    table_packet(TYPE_REFERENCE, 0, 128, 1'b1, 1'b0, cyc + 2, cyc + 400, SPREAD);
-    table_packet(TYPE_TWIDDLE, 0, 64, 1'b0, 1'b0, placed_last + 1, placed_last + 200, SPREAD);
+    // tables while stopped, among bins that are dropped and with a control word inside the twiddle packet
+    bin_packet(0, 300, 1'b1, cyc + 2, cyc + 800);
+    table_packet(TYPE_REFERENCE, 0, 128, 1'b1, 1'b0, cyc + 1, cyc + 600, SPREAD);
+    table_packet(TYPE_TWIDDLE, 0, 64, 1'b0, 1'b0, placed_last + 1, placed_last + 300, SPREAD);
     put_control(placed_last + 1, 1'b1);
-    table_packet(TYPE_TWIDDLE, 64, 64, 1'b1, 1'b0, placed_last + 1, placed_last + 200, SPREAD);
+    table_packet(TYPE_TWIDDLE, 64, 64, 1'b1, 1'b0, placed_last + 1, placed_last + 300, SPREAD);
     set_run(placed_last, 0, 5);
 
     // table packets while running are dropped
     for (int r = 0; r <= run_n + 1; r++) begin
       wait_plan_point(run_k0 + r);
       k = run_k0 + r;
+      if (r == 0) bin_packet(0, 1024, 1'b1, slot_start(k), slot_start(k) + ARRIVAL_END);
       if (r == 2 || r == 3) begin
         table_packet(r == 2 ? TYPE_REFERENCE : TYPE_TWIDDLE, 0, 128, 1'b1, 1'b1, slot_start(k) + 1040,
                   slot_start(k) + 1500, SPREAD);
@@ -1113,15 +1148,17 @@ module sjs_tb;
     end
     wait_done(2 * SLOT);
 
-    // short reference packet, then a run attempt
+    // a reference packet of 130 words, a twiddle packet closed by a whole reference packet, a run attempt
     k = run_stop_k;
     wait_cycle(slot_start(k) + 2);
-    table_packet(TYPE_REFERENCE, 0, 100, 1'b1, 1'b0, slot_start(k) + 10, slot_start(k) + 400, FULL);
+    table_packet(TYPE_REFERENCE, 0, 130, 1'b1, 1'b0, slot_start(k) + 10, 0, FULL);
+    table_packet(TYPE_TWIDDLE, 0, 51, 1'b0, 1'b0, placed_last + 1, 0, FULL);
+    table_packet(TYPE_REFERENCE, 0, 128, 1'b1, 1'b0, placed_last + 1, 0, FULL);
     attempt_without_start(placed_last + 100);
 
-    // a whole reference packet with run already requested starts the block
+    // a whole twiddle packet with run already requested starts the block
     at = slot_start(run_k0 + 2) + 200;
-    table_packet(TYPE_REFERENCE, 0, 128, 1'b1, 1'b0, at, at + 300, SPREAD);
+    table_packet(TYPE_TWIDDLE, 0, 128, 1'b1, 1'b0, at, at + 300, SPREAD);
     set_run(placed_last, 0, 2);
     run_slots(0, run_n + 1);
     stop_after_last();
@@ -1151,7 +1188,7 @@ module sjs_tb;
 
   task automatic test_resets();
     int k;
-    watchdog = 30 * SLOT;
+    watchdog = 40 * SLOT;
     power_on();
 
     // during a readout, control word taken in the first cycle
@@ -1168,7 +1205,7 @@ module sjs_tb;
     run_slots(0, 2);
     wait_plan_point(run_k0 + 2);
     k = run_k0 + 2;
-    spectrum_packet(1, slot_start(k), slot_start(k) + ARRIVAL_END);
+    bin_packet(1, 1024, 1'b0, slot_start(k), slot_start(k) + ARRIVAL_END);
     wait_done(2 * SLOT);
     wait_cycle(slot_start(k) + 1300);
     pulse_reset(1'b1, TYPE_REFERENCE, 1'b0, tables_mem[0][31:0]);
@@ -1182,8 +1219,13 @@ module sjs_tb;
     wait_cycle(slot_start(run_k0 + 1) + 600);
     pulse_reset(1'b1, TYPE_REFERENCE, 1'b0, tables_mem[0][31:0]);
 
+    // the reset cleared the run request, so valid tables alone start nothing
+    table_packet(TYPE_REFERENCE, 1, 127, 1'b1, 1'b0, cyc + 1, 0, FULL);
+    table_packet(TYPE_TWIDDLE, 0, 128, 1'b1, 1'b0, placed_last + 1, 0, FULL);
+    observe_no_start(placed_last);
+
     // reset during a table packet
-    table_packet(TYPE_REFERENCE, 1, 59, 1'b0, 1'b0, cyc + 1, 0, FULL);
+    table_packet(TYPE_REFERENCE, 0, 60, 1'b0, 1'b0, cyc + 1, 0, FULL);
     wait_cycle(placed_last + 1);
     pulse_reset(1'b1, TYPE_CONTROL, 1'b1, 32'd1);
 
@@ -1244,6 +1286,7 @@ module sjs_tb;
     end
     for (int i = 0; i < 16; i++) stall_count[i] = 0;
     for (int i = 0; i < SWEEPS; i++) true_delta[i] = 0;
+    for (int i = 0; i < SWEEPS; i++) spectrum_extra[i] = 0;
     flush_schedules();
     default_sweep_options();
     $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
