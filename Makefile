@@ -143,6 +143,7 @@ ci-flow:
 	$(MAKE) floorplan
 	$(MAKE) grid
 	$(MAKE) place
+	$(MAKE) $(BUILD)/place/$(TOP).png
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-selftest
 	$(MAKE) eqcheck

@@ -27,9 +27,9 @@ estimate_parasitics -placement
 report_worst_slack -max > $dir/slack.rpt
 report_tns >> $dir/slack.rpt
 report_worst_slack -min >> $dir/slack.rpt
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $dir/setup.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 3 > $dir/setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $dir/hold.rpt
-report_checks -path_delay max -group_path_count 5000 -endpoint_path_count 1 -format summary > $dir/endpoints.rpt
+report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -format summary > $dir/endpoints.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/limits.rpt
 
 
