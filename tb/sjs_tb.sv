@@ -103,6 +103,7 @@ module sjs_tb;
   int case_sweeps = 0;
   int true_delta [SWEEPS];
   int spectrum_extra [SWEEPS];
+  int window_override [SWEEPS];
   bit check_shift = 1'b0;
 
   // random streams: 0 test plan, 1 idle data, 2 sink
@@ -447,6 +448,7 @@ module sjs_tb;
     lo = (cal_free > base) ? cal_free : base;
     hi = base + ARRIVAL_END;
     fault = use_faults ? int'(sweep_mem[row][3:0]) : 0;
+    if (window_override[r] >= 0) fault = window_override[r];
     case (fault)
       0: begin
         if (traffic == 1 && r % 4 == 0) begin
@@ -491,6 +493,41 @@ module sjs_tb;
         place(1'b0, 128, base + 760, hi, SPREAD);
         send_window(row, 128, 127);
         $display("window row %0d: sent twice", row);
+      end
+      7: begin
+        place(1'b0, 1, lo, hi, SPREAD);
+        send_window(row, 1, 0);
+        $display("window row %0d: one sample with cal_last", row);
+      end
+      8: begin
+        place(1'b0, 300, lo, hi, SPREAD);
+        send_window(row, 300, 299);
+        $display("window row %0d: long, 300 samples", row);
+      end
+      9: begin
+        place(1'b0, 128, lo, base + 1200, SPREAD);
+        send_window(row, 128, 127);
+        place(1'b0, 1, placed_last + 1, hi, SPREAD);
+        send_window(row, 1, 0);
+        $display("window row %0d: a second packet of one sample", row);
+      end
+      10: begin
+        place(1'b0, 128, lo, base + 1300, SPREAD);
+        send_window(row, 128, 127);
+        place(1'b0, 128, base + 1500, 0, FULL);
+        send_window(row, 128, 127);
+        $display("window row %0d: a second packet open at the slot end", row);
+      end
+      11: begin
+        place(1'b0, 200, (lo > base + 1400) ? lo : base + 1400, 0, FULL);
+        send_window(row, 200, 199);
+        $display("window row %0d: long and open at the slot end, cal_last in the next slot's cycle %0d", row,
+                 cycle_in_slot(placed_last));
+      end
+      12: begin
+        place(1'b0, 128, lo, base + SLOT - 1, END);
+        send_window(row, 128, 127);
+        $display("window row %0d: cal_last in slot cycle 1535", row);
       end
       default: fail($sformatf("sweep.hex: unknown window fault %0d on row %0d", fault, row));
     endcase
@@ -556,12 +593,12 @@ module sjs_tb;
     int s;
     expect_t e;
     k = run_k0 + r;
-    if (r < run_n) plan_window(run_row0 + r, k, r);
-    if (r >= 1 && r <= run_n) plan_spectrum(run_row0 + r - 1, k, r);
+    if (r < run_n) plan_window((run_row0 + r) % case_sweeps, k, r);
+    if (r >= 1 && r <= run_n) plan_spectrum((run_row0 + r - 1) % case_sweeps, k, r);
     if (r >= 2 && r <= run_n + 1 && k < run_stop_k) begin
       s = r - 2;
       if (!sweep_skip[s]) begin
-        e.row = 16'(run_row0 + s);
+        e.row = 16'((run_row0 + s) % case_sweeps);
         e.number = 16'(s);
         e.overrun = 2'(sweep_overrun[s]);
         e.latency_check = sweep_latency_check[s];
@@ -1025,15 +1062,40 @@ module sjs_tb;
         expected_mem[row * 1025 + 1024][3] = 1'b1;
       end
     end
-    watchdog = (case_sweeps + 6) * SLOT;
+    watchdog = (2 * case_sweeps + 8) * SLOT;
     power_on();
+    if (test_name == "corners") no_peak_reset();
     load_tables(cyc + 2, SPREAD);
     put_control(placed_last + 2, 1'b1);
-    set_run(placed_last, 0, case_sweeps);
+    set_run(placed_last, 0, faults ? 2 * case_sweeps : case_sweeps);
+    if (faults) begin
+      if (case_sweeps != 10) fail("errors: the second pass expects the ten rows of the case");
+      window_override[12] = 7;
+      window_override[13] = 8;
+      window_override[15] = 9;
+      window_override[16] = 10;
+      window_override[18] = 11;
+      window_override[19] = 12;
+    end
     run_slots(0, run_n + 1);
     wait_done(2 * SLOT);
-    if (sweeps_checked != case_sweeps) fail($sformatf("%0d of %0d sweeps checked", sweeps_checked, case_sweeps));
+    if (sweeps_checked < run_n) fail($sformatf("%0d of %0d sweeps checked", sweeps_checked, run_n));
     report_run(1'b0);
+  endtask
+
+  // a reset right after a correlation without a peak, then a first sweep whose window is missing
+  task automatic no_peak_reset();
+    if (expected_mem[1 * 1025 + 1024][1] !== 1'b1 || expected_mem[1024][31:19] !== 13'd0 || expected_mem[1024][2])
+      fail("corners: rows 0 and 1 were expected to have no peak, and row 0 a delta of 0");
+    load_tables(cyc + 2, FULL);
+    put_control(placed_last + 2, 1'b1);
+    set_run(placed_last, 0, 2);
+    run_slots(0, 2);
+    wait_done(2 * SLOT);
+    wait_cycle(slot_start(run_k0 + 2) + 1300);
+    pulse_reset(1'b0, TYPE_BIN, 1'b0, 32'd0);
+    expected_mem[1024][2:1] = 2'b10;
+    window_override[0] = 1;
   endtask
 
   task automatic test_stalls();
@@ -1164,7 +1226,7 @@ module sjs_tb;
     stop_after_last();
     wait_done(2 * SLOT);
 
-    // reset inside each table packet, a run attempt, then a clean reload and run
+    // reset inside each table packet, the cut table reloaded whole, a run attempt, then the other table and a run
     for (int which = 0; which < 2; which++) begin
       k = run_stop_k;
       wait_cycle(slot_start(k) + 2);
@@ -1174,10 +1236,10 @@ module sjs_tb;
       pulse_reset(1'b1, which == 0 ? TYPE_REFERENCE : TYPE_TWIDDLE, 1'b0,
                   tables_mem[(which == 0 ? 0 : 128) + 61][31:0]);
       table_packet(which == 0 ? TYPE_REFERENCE : TYPE_TWIDDLE, 62, 66, 1'b1, 1'b0, cyc + 1, 0, FULL);
-      if (which == 0) table_packet(TYPE_TWIDDLE, 0, 128, 1'b1, 1'b0, placed_last + 1, 0, FULL);
+      table_packet(which == 0 ? TYPE_REFERENCE : TYPE_TWIDDLE, 0, 128, 1'b1, 1'b0, placed_last + 1, 0, FULL);
       attempt_without_start(placed_last + 20);
       wait_cycle(slot_start(run_k0 + 2) + 200);
-      load_tables(cyc + 1, SPREAD);
+      table_packet(which == 0 ? TYPE_TWIDDLE : TYPE_REFERENCE, 0, 128, 1'b1, 1'b0, cyc + 1, cyc + 400, SPREAD);
       set_run(placed_last, 0, 2);
       run_slots(0, run_n + 1);
       stop_after_last();
@@ -1279,6 +1341,7 @@ module sjs_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("error_limit=%d", error_limit));
+    void'($value$plusargs("period_ns=%f", period_ns));
     for (int i = 0; i < 3; i++) begin
       rng[i] = rng[i] ^ (32'(seed) * 32'h9e37_79b9);
       if (rng[i] == 0) rng[i] = 1;
@@ -1287,6 +1350,7 @@ module sjs_tb;
     for (int i = 0; i < 16; i++) stall_count[i] = 0;
     for (int i = 0; i < SWEEPS; i++) true_delta[i] = 0;
     for (int i = 0; i < SWEEPS; i++) spectrum_extra[i] = 0;
+    for (int i = 0; i < SWEEPS; i++) window_override[i] = -1;
     flush_schedules();
     default_sweep_options();
     $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
