@@ -283,6 +283,92 @@ module sjs_tb;
              config_mem[1][31:0], config_mem[2][31:0]);
   endtask
 
+  // the corrector's arithmetic, read from the interface independently of the model
+  localparam int ANGLE [16] = '{2097152, 1238021, 654136, 332050, 166669, 83416, 41718, 20860, 10430, 5215,
+                                2608, 1304, 652, 326, 163, 81};
+
+  function automatic longint round_shift(input longint value, input int shift);
+    longint quotient;
+    longint remainder;
+    longint half;
+    quotient = value >>> shift;
+    remainder = value - (quotient <<< shift);
+    half = longint'(1) <<< (shift - 1);
+    if (remainder > half || (remainder == half && quotient[0])) quotient = quotient + 1;
+    return quotient;
+  endfunction
+
+  function automatic logic [15:0] saturate(input longint value);
+    if (value > 32767) return 16'sd32767;
+    if (value < -32768) return 16'h8000;
+    return 16'(value);
+  endfunction
+
+  function automatic logic [31:0] corrected_bin(input logic [31:0] bin, input int k, input int delta, input int rotations);
+    logic [23:0] step;
+    logic [23:0] phase;
+    logic [23:0] offset;
+    longint x;
+    longint y;
+    longint next_x;
+    longint z;
+    longint in_i;
+    longint in_q;
+    step = 24'(delta * 32);
+    phase = 24'(longint'(k) * longint'(step));
+    offset = phase + 24'h20_0000;
+    z = longint'(offset[21:0]) - 2097152;
+    in_i = longint'($signed(bin[31:16]));
+    in_q = longint'($signed(bin[15:0]));
+    case (offset[23:22])
+      2'd0: begin x = in_i; y = in_q; end
+      2'd1: begin x = -in_q; y = in_i; end
+      2'd2: begin x = -in_i; y = -in_q; end
+      default: begin x = in_q; y = -in_i; end
+    endcase
+    x = x * 8;
+    y = y * 8;
+    for (int i = 0; i < rotations; i++) begin
+      if (z >= 0) begin
+        next_x = x - (y >>> i);
+        y = y + (x >>> i);
+        z = z - ANGLE[i];
+      end else begin
+        next_x = x + (y >>> i);
+        y = y - (x >>> i);
+        z = z + ANGLE[i];
+      end
+      x = next_x;
+    end
+    return {saturate(round_shift(x * 39797, 19)), saturate(round_shift(y * 39797, 19))};
+  endfunction
+
+  // every expected bin whose input is known must follow from the input bin and the trailer's delta
+  function automatic void check_model_bins();
+    int delta;
+    int known;
+    int fault;
+    int checked;
+    logic [31:0] want;
+    checked = 0;
+    for (int row = 0; row < case_sweeps; row++) begin
+      delta = $signed(expected_mem[row * 1025 + 1024][31:19]);
+      fault = int'(sweep_mem[row][7:4]);
+      known = (fault == 0) ? 1024 : (fault == 2) ? 0 : int'(sweep_mem[row][18:8]);
+      for (int b = 0; b < known; b++) begin
+        want = corrected_bin(spectrum_mem[row * 1024 + b][31:0], b, delta, int'(config_mem[1][31:0]));
+        if (want !== expected_mem[row * 1025 + b][31:0]) begin
+          fail($sformatf("%s row %0d bin %0d: the interface's rotation of %08h by delta %0d gives %08h, expected.hex %08h",
+                         case_name, row, b, spectrum_mem[row * 1024 + b][31:0], delta, want,
+                         expected_mem[row * 1025 + b][31:0]));
+          return;
+        end
+        checked++;
+      end
+    end
+    $display("case %s: %0d expected bins agree with the interface's rotation of the input bins", case_name, checked);
+  endfunction
+
   // true shift of a tone window from the phase of bin 3 against the reference bin 3
   function automatic void tone_shifts();
     real re;
@@ -1356,6 +1442,7 @@ module sjs_tb;
     $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
     if (test_name == "corners" || test_name == "tone" || test_name == "errors") load_case(test_name);
     else load_case("workload");
+    check_model_bins();
     if (test_name == "tone") begin
       tone_shifts();
       check_shift = 1'b1;
