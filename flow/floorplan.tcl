@@ -24,7 +24,7 @@ source $env(FLOW_DIR)/pins.tcl
 source $env(FLOW_DIR)/macros.tcl
 check_macros
 
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+cut_rows -halo_width_x $row_halo_x -halo_width_y $macro_halo
 source $env(FLOW_DIR)/scan_swap.tcl
 
 check_run {clocked timed}

@@ -46,6 +46,7 @@ proc put {name x y} {
 lassign [macro_size u_sweep0.u_ram] sweep_width sweep_height
 lassign [macro_size u_twiddle.u_ram] table_width table_height
 set abreast [expr {2 * $sweep_width + $macro_channel_min <= $x1 - $x0}]
+set row_halo_x $macro_halo
 
 if {$abreast} {
   # sweep buffers under the north band, tables below them, work stores under the engine band
@@ -62,11 +63,16 @@ if {$abreast} {
   put u_work1.u_ram [expr {$x1 - $table_width}] $work_y
   put u_window.u_ram $x0 $window_y
 
-  # the channel between the sweep buffers and between the work stores carries the north-south wires
+  # the channel between the columns carries the north-south wires; a wide one keeps its rows for
+  # repair buffers under a soft blockage, a narrow one loses them, as their supply vias would fill it
   set channel_x0 [expr {$x0 + $sweep_width + $macro_halo}]
   set channel_x1 [expr {$x1 - $sweep_width - $macro_halo}]
-  create_blockage -soft -region [list $channel_x0 $table_y $channel_x1 [expr {$sweep_y + $sweep_height}]]
-  create_blockage -soft -region [list $channel_x0 $work_y $channel_x1 [expr {$work_y + $table_height}]]
+  if {$channel_x1 - $channel_x0 < $macro_channel_rows_min} {
+    set row_halo_x [expr {($x1 - $x0 - 2 * $sweep_width) / 2.0 + $site_width}]
+  } else {
+    create_blockage -soft -region [list $channel_x0 $table_y $channel_x1 [expr {$sweep_y + $sweep_height}]]
+    create_blockage -soft -region [list $channel_x0 $work_y $channel_x1 [expr {$work_y + $table_height}]]
+  }
 } else {
   # one column on the west side, in the order of the data flow
   set y [expr {$y1 - $north_band_share * ($y1 - $y0) / 2}]

@@ -21,6 +21,7 @@ set pin_corner_keepout 40.0
 set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 set macro_halo 20.0
 set macro_channel_min 60.0
+set macro_channel_rows_min 40.0
 set north_band_share 0.42
 set engine_band_share 0.38
 set window_south_gap 30.24
