@@ -1153,14 +1153,16 @@ module sjs_tb;
     if (test_name == "corners") no_peak_reset();
     load_tables(cyc + 2, SPREAD);
     put_control(placed_last + 2, 1'b1);
-    set_run(placed_last, 0, faults ? 2 * case_sweeps : case_sweeps);
+    set_run(placed_last, 0, faults ? 2 * case_sweeps + 1 : case_sweeps);
+
+    // shapes that leave a packet open go on rows 3, 6 and 9, whose next window is good
     if (faults) begin
       if (case_sweeps != 10) fail("errors: the second pass expects the ten rows of the case");
       window_override[12] = 7;
-      window_override[13] = 8;
-      window_override[15] = 9;
+      window_override[13] = 11;
+      window_override[15] = 8;
       window_override[16] = 10;
-      window_override[18] = 11;
+      window_override[18] = 9;
       window_override[19] = 12;
     end
     run_slots(0, run_n + 1);
