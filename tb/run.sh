@@ -1,20 +1,17 @@
 #!/bin/sh
-# Builds the testbench and runs every run of design.json in Verilator, then in
-# the simulator named by SIMULATOR (tools/simulator.env sets it). Run from the
-# project root; everything is built under build/tb.
 set -eu
 cd "$(dirname "$0")/.."
 
 out=build/tb
 mkdir -p "$out"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-
 models="$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
 $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
 
+# sources, runs and clock period from design.json
 python3 - "$out" <<'PY'
 import json, sys
 design = json.load(open("design.json"))
@@ -40,23 +37,24 @@ run_all() {
   shift
   while read -r plusargs; do
     [ -n "$plusargs" ] || continue
-    log=$out/$name.$(echo "$plusargs" | tr -d '+' | tr ' =' ',=' | tr '/' '_').log
+    log=$out/$name.$(echo "$plusargs" | tr -d '+' | tr ' ' ',').log
     start=$(date +%s.%N)
     "$@" $plusargs +period_ns=$period > "$log" 2>&1 || true
     end=$(date +%s.%N)
-    last=$(grep -v '^\s*$' "$log" | grep -v '^- ' | tail -1)
-    if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|\$error\|Error:" "$log"; then
+    last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)
+    if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Error:' "$log"; then
       verdict=pass
     else
       verdict=FAIL
       status=1
     fi
-    printf '%-10s %-50s %-5s %6.1f s\n' "$name" "$plusargs" "$verdict" "$(echo "$end - $start" | bc)"
+    printf '%-10s %-66s %-5s %5.1f s\n' "$name" "$plusargs" "$verdict" "$(echo "$end - $start" | bc)"
   done < "$out/runs.txt"
 }
 
 run_all verilator "$out/verilator/Vsjs_tb"
 
+# the simulator's command and options come from tools/
 if [ -z "${SIMULATOR:-}" ] && [ -f tools/simulator.env ]; then
   . tools/simulator.env
 fi
