@@ -47,7 +47,7 @@ module sjs_tb;
   logic [31:0] corr_data;
   logic corr_ready = 1'b0;
   logic scan_en = 1'b0;
-  logic test_mode = 1'b0;
+  logic test_mode = 1'b1;
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
 
@@ -83,8 +83,14 @@ module sjs_tb;
   int errors = 0;
   int error_limit = 8;
 
-  // reset falls before the first clock edge, so that its asynchronous clear acts from a random start
-  initial #(1.0) rst_core_n = 1'b0;
+  // power-on reset falls before the first clock edge with the synchronizer bypassed, then test mode is
+  // left. An edge-driven simulator clears a flip-flop only on a falling reset edge, and the synchronizer's
+  // output can start low from a random state, which would leave registers behind closed clock gates
+  // uncleared and let the RTL's assertions judge a state that reset has not reached.
+  initial begin
+    #(1.0) rst_core_n = 1'b0;
+    #(1.0) test_mode = 1'b0;
+  end
 
   // clock
   initial begin
