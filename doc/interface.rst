@@ -127,8 +127,8 @@ The north edge carries the ports from west to east in the order of this table. T
 
 A word moves on a stream when valid and ready are both high at a rising edge. The block holds ``spec_ready``
 and ``cal_ready`` high in every cycle out of reset, so the spectrum and calibration sources are never stalled.
-On the output, ``corr_data`` and ``corr_last`` are held stable while ``corr_valid`` is high and
-``corr_ready`` is low. The block raises ``corr_valid`` whatever the state of ``corr_ready``, so a sink may
+On the output, ``corr_valid`` stays high and ``corr_data`` and ``corr_last`` are held stable while
+``corr_ready`` is low, and ``corr_last`` is low whenever ``corr_valid`` is low. The block raises ``corr_valid`` whatever the state of ``corr_ready``, so a sink may
 wait for ``corr_valid`` before it raises ``corr_ready``.
 
 Slots
@@ -200,7 +200,8 @@ packet of the other group, never disturbs an open packet.
    * - 3
      - control
      - 1
-     - bit 0 is the run request; bits 31 to 1 are reserved and written 0
+     - bit 0 is the run request; bits 31 to 1 are reserved and written 0; ``spec_last`` is sent as 1 and
+       is not read
 
 Complex values are Q1.15 in both halves. The inverse twiddle is normally the conjugate of W(e). The host
 chooses it, because the conjugate of -1.0 cannot be represented; 32767 is the usual choice.
@@ -228,7 +229,8 @@ table keeps its contents and its valid bit, and the table-drop flag is set in th
 
 When the block stops, the sweeps that had not yet started their readout are abandoned: windows and spectra
 still open are dropped up to their last word, and nothing more is captured, correlated or read out. A
-trailer that is still waiting to enter the output pipeline is sent.
+trailer that is still waiting to enter the output pipeline is sent. A bin packet that is open when the
+block starts or stops is dropped up to its ``spec_last``.
 
 Calibration window
 ------------------
@@ -292,8 +294,8 @@ bin 2m then bin 2m+1. Its read schedule, with the output not stalled and ``CORDI
 
 The read-to-port latency is thus 11 cycles for an even bin and 12 for an odd bin, within the limit of 14.
 The readout starts in cycle 2, or once the previous sweep's trailer has entered the output pipeline if that
-is later. When the output is stalled, reads wait. The readout is cut when word 511 has not been read by cycle
-1,535: the bins of every word read are sent, then the trailer with the overrun flag. The sink can therefore
+is later. When the output is stalled, reads wait. Reads may be issued up to and including cycle 1,535. The readout is cut when word 511 has not been read by
+then: the bins of every word read are sent, then the trailer with the overrun flag. The sink can therefore
 stall the output for up to 498 cycles in a slot without loss.
 
 If a slot ends before its sweep's readout could start, because the previous trailer is still waiting, that
@@ -316,8 +318,8 @@ The trailer is the word with ``corr_last`` high. It follows the last bin of its 
      - two's complement, 8 fractional bits, -2,048 to +2,048 (plus or minus 8 samples)
    * - [18:8]
      - ready cycle, or bins sent
-     - the slot cycle in which delta was ready (0 after a window error); with the overrun flag, the number of
-       bins sent instead
+     - the slot cycle in which delta was ready, 1 or more after a correlation and 0 after a window error;
+       with the overrun flag, the number of bins sent instead
    * - [7:5]
      - sweep
      - sweep number mod 8, 0 for the first sweep after the start
@@ -332,10 +334,11 @@ The trailer is the word with ``corr_last`` high. It follows the last bin of its 
      - the window was not good, and delta is 0
    * - [1]
      - no peak
-     - the fit's denominator was zero or positive, so its fraction is 0
+     - the fit's denominator was zero or positive, so its fraction is 0; always 0 with a window error
    * - [0]
      - table drop
-     - a table packet was dropped while running since the previous context was taken
+     - a table packet was dropped while running since the previous context was taken; a drop is reported
+       in the first context taken after it, even across a stop and a new start
 
 Arithmetic
 ----------
@@ -426,7 +429,8 @@ Reset
 -----
 
 ``rst_core_n`` clears the block asynchronously when it falls and is released through a two-stage
-synchronizer. It must stay low for at least 2 rising edges of ``clk_core``. While it is low, and until the
+synchronizer. It must stay low for at least 2 rising edges of ``clk_core``. ``spec_ready`` rises within
+4 cycles after ``rst_core_n`` rises. While it is low, and until the
 synchronizer releases, ``spec_ready``, ``cal_ready``, ``corr_valid`` and ``slot_sync`` are low and no word
 moves. A reset stops the block, clears the run request, marks both tables invalid, empties the output
 pipeline and drops every open packet. The SRAM contents are kept. The first cycle in which ``spec_ready`` is
