@@ -15,7 +15,12 @@ module sjs_reset_sync (
     end
   end
 
-  // the tester drives reset directly in test mode
-  assign reset_out_n = test_mode ? reset_in_n : stages[1];
+  // the tester drives reset directly in test mode; a mux cell keeps the select from glitching the reset
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stages[1]),
+    .A1 (reset_in_n),
+    .S  (test_mode),
+    .X  (reset_out_n)
+  );
 
 endmodule
