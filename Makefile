@@ -29,7 +29,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: synth outline floorplan grid place eqcheck picture check-floorplan check-floorplan-selftest early \
-  ci-flow tool-versions FORCE
+  ci-flow tool-versions FORCE ci test-model signoff-function
 
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
@@ -153,3 +153,21 @@ tool-versions:
 	@$(tool_versions)
 
 FORCE:
+
+# model tests
+test-model:
+	python3 -m pytest -q -p no:cacheprovider model
+
+# lock, design, bench, coverage and mutants
+signoff-function:
+	signoff run signoff/sjs.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
+
+# the test command of the README
+CI_STEPS = test-model signoff-function ci-flow
+ci:
+	@pass=0; fail=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); else fail=$$((fail + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0
