@@ -26,6 +26,8 @@ SDC_FILES = $(wildcard constraints/*.sdc)
 SCAN_OUTPUTS = scan_out
 
 include tools/tools.mk
+include flow/handoff.mk
+include tests/checks.mk
 
 .DELETE_ON_ERROR:
 .PHONY: synth outline floorplan grid place eqcheck picture check-floorplan check-floorplan-selftest early \

@@ -1,0 +1,1 @@
+# own checks on the netlists
