@@ -14,6 +14,7 @@ eqcheck_run = $(EQCHECK_TOOL) --config $(1)
 # place and route
 PNR_TOOL = laypnr
 pnr_run = $(PNR_TOOL) -no_splash -threads $(THREADS) --no-guess --run-record $(1)/run.json -exit $(2)
+export PNR_HOOKS = tools/pnr_hooks.tcl
 
 # versions for tools/README.rst
 tool_versions = $(SYNTH_TOOL) --version; $(PNR_TOOL) --version; $(EQCHECK_TOOL) --version
