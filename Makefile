@@ -13,6 +13,8 @@ export CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*
 export CLOCK_GATE_CELL = sg13g2_slgcp_1
 export CLOCK_GATE_INSTANCES = *.u_gate
@@ -30,13 +32,15 @@ include flow/handoff.mk
 include tests/checks.mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth outline floorplan grid place eqcheck picture check-floorplan check-floorplan-selftest early \
+.PHONY: synth outline floorplan grid place cts repair eqcheck picture check-floorplan check-floorplan-selftest early \
   ci-flow tool-versions FORCE ci test-model signoff-function
 
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 grid: $(BUILD)/grid/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
+cts: $(BUILD)/cts/$(TOP).odb
+repair: $(BUILD)/repair/$(TOP).odb
 
 # a stage's stamp changes only with the content of its inputs and settings
 define stamp
@@ -105,6 +109,31 @@ $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
 	$(call run_stage,$(@D),env PREVIOUS_DB=$(BUILD)/grid/$(TOP).odb STAGE_DIR=$(@D) \
 	  $(call pnr_run,$(@D),flow/place.tcl))
 	cat $(@D)/slack.rpt
+	python3 flow/paths_by_unit.py $(@D)/endpoints.rpt | tee $(@D)/units.rpt
+
+# the stages from the clock tree on time both corners
+LAYOUT_COMMON = $(COMMON) flow/layout.tcl $(FAST_LIBS) $(PNR_HOOKS)
+
+# clock tree, early SRAM clocks
+CTS_INPUTS = flow/cts.tcl flow/settings/cts.tcl flow/settings/place.tcl
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).odb FORCE
+	$(call stamp,$< $(CTS_INPUTS) $(LAYOUT_COMMON),$(DONT_USE_CELLS))
+
+$(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
+	$(call run_stage,$(@D),env PREVIOUS_DB=$(BUILD)/place/$(TOP).odb STAGE_DIR=$(@D) \
+	  $(call pnr_run,$(@D),flow/cts.tcl))
+	cat $(@D)/sram_clock.rpt
+
+# setup, then hold at both corners
+REPAIR_INPUTS = flow/repair.tcl flow/settings/repair.tcl flow/settings/place.tcl
+
+$(BUILD)/repair/inputs.sha: $(BUILD)/cts/$(TOP).odb FORCE
+	$(call stamp,$< $(REPAIR_INPUTS) $(LAYOUT_COMMON),$(DONT_USE_CELLS))
+
+$(BUILD)/repair/$(TOP).odb: $(BUILD)/repair/inputs.sha
+	$(call run_stage,$(@D),env PREVIOUS_DB=$(BUILD)/cts/$(TOP).odb STAGE_DIR=$(@D) \
+	  $(call pnr_run,$(@D),flow/repair.tcl))
 	python3 flow/paths_by_unit.py $(@D)/endpoints.rpt | tee $(@D)/units.rpt
 
 # equivalence of the placed netlist with the RTL, scan held off

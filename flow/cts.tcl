@@ -1,0 +1,114 @@
+source $env(FLOW_DIR)/common.tcl
+source $env(FLOW_DIR)/layout.tcl
+read_settings place
+read_settings cts
+read_corners
+read_constraints
+check_constraints
+set_routing_layers -signal $signal_layers
+estimate_parasitics -placement
+
+# tree from clk_core, leaves within the kit's fanout limit of 8
+# The tree builder makes the tree deeper with a buffer distance on this die (12 levels and 0.6 ns more
+# latency at 160 um), so none is given.
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_size $cts_cluster_size \
+  -max_skew $cts_max_skew
+report_cts -out_file $env(STAGE_DIR)/cts.rpt
+
+# clock gates drive a buffer or a few registers, since the gate's own edge is too slow for more
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_master} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && ![string match {sg13g2_buf_*} $master] && ![string match {sg13g2_inv_*} $master]} {
+      incr sinks
+    }
+  }
+  if {$sinks > $clock_gate_sinks_max} {
+    puts "clock gate [$inst getName] drives $sinks registers, buffered"
+    insert_buffer -net [$net getName] -buffer_cell $clock_gate_buffer -buffer_name [$inst getName]_buffer \
+      -net_name [$net getName]_buffered
+  }
+}
+
+read_built_constraints
+estimate_parasitics -placement
+
+# SRAM clocks taken from higher in the tree, ahead of the registers, for the read path
+# The tree builder does not follow a latency set on a pin, so each SRAM's clock pin moves to the tree net
+# whose arrival is the lead plus one buffer earlier, and gets a buffer of its own by the macro.
+proc driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc rise_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
+set moved {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [$inst findITerm $sram_clock_pin]
+  set leaf_arrival [rise_arrival $clock_pin]
+  set target [expr {$leaf_arrival - $sram_clock_lead - $sram_clock_buffer_delay}]
+  set net [$clock_pin getNet]
+  set tap NULL
+  while {1} {
+    set driver [driver_pin $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    if {[rise_arrival $driver] <= $target} {
+      set tap $net
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  if {$tap eq "NULL"} {
+    fail "no tree net early enough for [$inst getName]"
+  }
+  set name [$inst getName]
+  $clock_pin disconnect
+  $clock_pin connect $tap
+  lassign [$clock_pin getAvgXY] found x y
+  set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+  insert_buffer -load_pins [get_pins $name/$sram_clock_pin] -buffer_cell $sram_clock_buffer \
+    -buffer_name sram_clock -net_name sram_clock -location [list [expr {$x / $micron}] [expr {$y / $micron}]]
+  lappend moved $name $leaf_arrival
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+set lead [open $env(STAGE_DIR)/sram_clock.rpt w]
+foreach {name before} $moved {
+  set after [rise_arrival [[$block findInst $name] findITerm $sram_clock_pin]]
+  puts $lead [format "%-20s %6.3f %6.3f %6.3f" $name $before $after [expr {$before - $after}]]
+}
+close $lead
+puts [exec cat $env(STAGE_DIR)/sram_clock.rpt]
+
+global_connect
+check_supplies
+check_constraints
+report_stage
+write_verilog $env(STAGE_DIR)/$env(TOP).v
+stage_checks {placement power_grid clocked}
+save_stage $env(TOP)

@@ -1,0 +1,38 @@
+source $env(FLOW_DIR)/common.tcl
+source $env(FLOW_DIR)/layout.tcl
+read_settings place
+read_settings repair
+read_corners
+read_built_constraints
+check_constraints
+set_routing_layers -signal $signal_layers
+estimate_parasitics -placement
+
+# slew, load and fanout after the tree
+repair_design
+
+# setup at the slow corner, with some slack kept for the routes
+repair_timing -setup -setup_margin $setup_margin
+report_worst_slack -max
+
+# hold at both corners
+# The SRAMs' input hold is over 1 ns at slow, and a margin of 0.03 ns into them was seen to leave misses at
+# sign-off, so the margin is 0.1 ns.
+set block [ord::get_db_block]
+set before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+set hold_cells [expr {[llength [$block getInsts]] - $before}]
+
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+check_constraints
+estimate_parasitics -placement
+report_stage
+set report [open $env(STAGE_DIR)/slack.rpt a]
+puts $report "cells added by hold repair $hold_cells"
+close $report
+write_verilog $env(STAGE_DIR)/$env(TOP).v
+stage_checks {placement power_grid clocked timed}
+save_stage $env(TOP)
