@@ -1,1 +1,87 @@
 # hand-off views
+.PHONY: views views-selftest
+
+FINAL = $(BUILD)/final
+VIEWS = $(BUILD)/views
+VIEW_DB = $(FINAL)/$(TOP).odb
+SESSIONS = $(VIEWS)/sessions
+
+# libraries of each corner, which a session loads alone
+LIBS_slow = $(SLOW_LIBS)
+LIBS_fast = $(FAST_LIBS)
+LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+# capacitance of each corner against the kit's nominal extraction rules
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+RC_SCALE_slow = 1.12
+RC_SCALE_typ = 1.0
+RC_SCALE_fast = 0.88
+
+VIEW_FILES = $(addprefix $(VIEWS)/$(TOP),.gds .lef _slow.lib _fast.lib .v _pg.v _slow.spef _fast.spef .sdc .pins.order)
+
+views: $(VIEW_FILES)
+	@ls -l $^
+
+# one session a view, its log and run record in a folder of its own
+view_run = $(call run_stage,$(SESSIONS)/$(1),env VIEW=$(2) VIEW_DB=$(VIEW_DB) VIEW_OUT=$@ $(3) \
+  $(call pnr_run,$(SESSIONS)/$(1),flow/views.tcl))
+VIEW_INPUTS = $(VIEW_DB) flow/views.tcl flow/check_views.py flow/pins.order
+
+$(VIEWS)/$(TOP).pins.order: flow/pins.order flow/check_views.py
+	@mkdir -p $(@D)
+	cp $< $@
+	python3 flow/check_views.py order $@ flow/pins.order
+
+$(VIEWS)/$(TOP).gds: $(FINAL)/$(TOP).gds flow/check_views.py flow/pins.order
+	@mkdir -p $(@D)
+	cp $< $@
+	python3 flow/check_views.py gds $@ flow/pins.order
+
+$(VIEWS)/$(TOP).lef: $(VIEW_INPUTS)
+	$(call view_run,lef,lef)
+	python3 flow/check_views.py lef $@ flow/pins.order
+
+# the netlist for timing and simulation, without fill and decap cells and supplies, and one with them all
+$(VIEWS)/$(TOP).v: $(VIEW_INPUTS)
+	$(call view_run,netlist,netlist)
+	python3 flow/check_views.py netlist $@ flow/pins.order
+
+$(VIEWS)/$(TOP)_pg.v: $(VIEW_INPUTS)
+	$(call view_run,netlist_pg,netlist_pg)
+	python3 flow/check_views.py netlist $@ flow/pins.order --supplies
+
+# max RC at slow, min RC at fast; the typical one serves the clock report
+$(VIEWS)/$(TOP)_%.spef: $(VIEW_INPUTS)
+	$(call view_run,spef_$*,spef,RC_SCALE=$(RC_SCALE_$*))
+	python3 flow/check_views.py spef $@ flow/pins.order --scale $(RC_SCALE_$*)
+
+# timing models from the functional constraints less set_driving_cell, written at build time
+$(SESSIONS)/model.sdc: constraints/sjs_func.sdc $(SDC_FILES) flow/model_sdc.py
+	@mkdir -p $(@D)
+	python3 flow/model_sdc.py $< $@
+
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(SESSIONS)/model.sdc $(VIEW_INPUTS)
+	$(call view_run,liberty_$*,liberty,CORNER=$* VIEW_LIBS="$(LIBS_$*)" VIEW_SPEF=$< VIEW_SDC=$(SESSIONS)/model.sdc)
+	python3 flow/check_views.py liberty $@ flow/pins.order --library $(firstword $(LIBS_$*))
+
+# the functional constraints as the block is timed with them, at slow
+$(VIEWS)/$(TOP).sdc: $(VIEWS)/$(TOP)_slow.spef $(SDC_FILES) $(VIEW_INPUTS)
+	$(call view_run,sdc,sdc,VIEW_LIBS="$(SLOW_LIBS)" VIEW_SPEF=$< VIEW_SDC=constraints/sjs_func.sdc)
+	python3 flow/check_views.py sdc $@ flow/pins.order
+
+# each check refuses a view with a pin out of order or missing
+SELFTEST = $(VIEWS)/selftest
+
+views-selftest: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP).v
+	@mkdir -p $(SELFTEST)
+	sed -E 's/^( *(PIN|END)) cal_valid$$/\1 swapped/; s/^( *(PIN|END)) cal_last$$/\1 cal_valid/; s/^( *(PIN|END)) swapped$$/\1 cal_last/' \
+	  $(VIEWS)/$(TOP).lef > $(SELFTEST)/swapped.lef
+	! python3 flow/check_views.py lef $(SELFTEST)/swapped.lef flow/pins.order 2> $(SELFTEST)/lef.txt
+	grep 'north pins are out of the pin order from cal_valid' $(SELFTEST)/lef.txt
+	sed -e 's/pin("corr_ready")/pin("corr_taken")/' $(VIEWS)/$(TOP)_slow.lib > $(SELFTEST)/renamed.lib
+	! python3 flow/check_views.py liberty $(SELFTEST)/renamed.lib flow/pins.order 2> $(SELFTEST)/liberty.txt
+	grep "missing \['corr_ready'\], not in the pin order \['corr_taken'\]" $(SELFTEST)/liberty.txt
+	grep -v '^ *input corr_ready;' $(VIEWS)/$(TOP).v > $(SELFTEST)/dropped.v
+	! python3 flow/check_views.py netlist $(SELFTEST)/dropped.v flow/pins.order 2> $(SELFTEST)/netlist.txt
+	grep "missing \['corr_ready'\]" $(SELFTEST)/netlist.txt
