@@ -1,5 +1,5 @@
 # hand-off views
-.PHONY: views views-selftest
+.PHONY: views views-selftest clock-report clock-report-selftest
 
 FINAL = $(BUILD)/final
 VIEWS = $(BUILD)/views
@@ -85,3 +85,29 @@ views-selftest: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP).v
 	grep -v '^ *input corr_ready;' $(VIEWS)/$(TOP).v > $(SELFTEST)/dropped.v
 	! python3 flow/check_views.py netlist $(SELFTEST)/dropped.v flow/pins.order 2> $(SELFTEST)/netlist.txt
 	grep "missing \['corr_ready'\]" $(SELFTEST)/netlist.txt
+
+# clock tree at each corner and mode, against the specification's clock-pin slew limit at typical
+CLOCK_DB ?= $(VIEW_DB)
+CLOCK_LIMIT_PS = 150
+CLOCK_CORNERS = slow typ fast
+CLOCK_SESSIONS = $(foreach corner,$(CLOCK_CORNERS),$(VIEWS)/clock/$(corner)_func $(VIEWS)/clock/$(corner)_shift)
+
+# Before routing, CLOCK_ESTIMATED=1 times the tree on placement estimates instead of the corner's SPEF.
+CLOCK_SPEF = $(if $(CLOCK_ESTIMATED),,$(VIEWS)/$(TOP)_%.spef)
+clock_run = $(call run_stage,$(VIEWS)/clock/$(1)_$(2),env CLOCK_DB=$(CLOCK_DB) CLOCK_LIBS="$(LIBS_$(1))" \
+  CLOCK_SPEF=$(subst %,$(1),$(CLOCK_SPEF)) CLOCK_MODE=$(2) CLOCK_CORNER=$(1) \
+  CLOCK_OUT=$(VIEWS)/clock/$(1)_$(2) $(call pnr_run,$(VIEWS)/clock/$(1)_$(2),flow/clock_report.tcl))
+
+$(VIEWS)/clock/%_func/summary.txt: $(CLOCK_DB) $(CLOCK_SPEF) flow/clock_report.tcl $(SDC_FILES) FORCE
+	$(call clock_run,$*,func)
+
+$(VIEWS)/clock/%_shift/summary.txt: $(CLOCK_DB) $(CLOCK_SPEF) flow/clock_report.tcl $(SDC_FILES) FORCE
+	$(call clock_run,$*,shift)
+
+# the typical SPEF is named here so that make keeps it
+clock-report: $(CLOCK_SESSIONS:=/summary.txt) $(subst %,typ,$(CLOCK_SPEF))
+	python3 flow/clock_report.py $(CLOCK_SESSIONS) --limit-ps $(CLOCK_LIMIT_PS) --out $(VIEWS)/clock_report.txt
+
+clock-report-selftest: $(CLOCK_SESSIONS:=/summary.txt)
+	! python3 flow/clock_report.py $(CLOCK_SESSIONS) --limit-ps 10 --out $(VIEWS)/clock/selftest.txt > /dev/null
+	grep '^FAIL: .* over 10 ps' $(VIEWS)/clock/selftest.txt
