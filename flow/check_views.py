@@ -212,18 +212,31 @@ def check_gds(path, order, args):
     if tops != [args.top]:
         raise Refused(f"top cells {tops}, not {args.top} alone")
     top = layout.cell(args.top)
+    box = top.dbbox()
     labels = {}
     for index in layout.layer_indexes():
         for shape in top.shapes(index).each(db.Shapes.STexts):
-            labels.setdefault(shape.text.string, set()).add(str(layout.get_info(index)))
-    missing = sorted({name for _, name in order} | set(SUPPLIES) - set(labels))
-    if missing:
-        raise Refused(f"no label for {missing[:8]}")
-    extra = sorted(set(labels) - {name for _, name in order} - set(SUPPLIES))
-    if extra:
-        raise Refused(f"labels that name no port: {extra[:8]}")
-    box = top.dbbox()
-    return f"top cell {args.top}, {len(labels)} labelled ports, {box.width():.2f} x {box.height():.2f} um"
+            position = shape.dtext.position()
+            labels.setdefault(shape.text.string, []).append((position.x, position.y))
+    names = {name for _, name in order}
+    missing = sorted((names | set(SUPPLIES)) - set(labels))
+    extra = sorted(set(labels) - names - set(SUPPLIES))
+    if missing or extra:
+        raise Refused(f"no label for {missing[:8]}, labels that name no port {extra[:8]}")
+
+    # signal labels on their edges, west to east in the pin order
+    middle = box.center().y
+    for edge in ("north", "south"):
+        wanted = [name for edge_name, name in order if edge_name == edge]
+        placed = []
+        for name in wanted:
+            ys = {y for _, y in labels[name]}
+            if edge == "north" and min(ys) < middle or edge == "south" and max(ys) > middle:
+                raise Refused(f"label {name} is not on the {edge} edge")
+            placed.append((min(x for x, _ in labels[name]), name))
+        if [name for _, name in sorted(placed)] != wanted:
+            raise Refused(f"{edge} labels are out of the pin order")
+    return f"top cell {args.top}, {len(labels)} labelled ports in order, {box.width():.2f} x {box.height():.2f} um"
 
 
 def check_order(path, order, args):

@@ -1,5 +1,5 @@
 # hand-off views
-.PHONY: views views-selftest clock-report clock-report-selftest
+.PHONY: views views-selftest clock-report clock-report-selftest power-sources
 
 FINAL = $(BUILD)/final
 VIEWS = $(BUILD)/views
@@ -111,3 +111,10 @@ clock-report: $(CLOCK_SESSIONS:=/summary.txt) $(subst %,typ,$(CLOCK_SPEF))
 clock-report-selftest: $(CLOCK_SESSIONS:=/summary.txt)
 	! python3 flow/clock_report.py $(CLOCK_SESSIONS) --limit-ps 10 --out $(VIEWS)/clock/selftest.txt > /dev/null
 	grep '^FAIL: .* over 10 ps' $(VIEWS)/clock/selftest.txt
+
+# IR-drop feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps, at the pitch
+# that the integration notes state
+POWER_PITCH_UM = 100
+
+power-sources: $(FINAL)/$(TOP).def
+	python3 flow/power_sources.py $< --pitch $(POWER_PITCH_UM) --out signoff/sjs.power.toml
