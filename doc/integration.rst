@@ -112,9 +112,11 @@ chip feeds them from its own TopMetal2 straps where these cross them. The block'
 3% on each net (36 mV at 1.20 V), counted from those crossings. The chip's drop down to the crossings comes on
 top and is the chip's to budget.
 
-The IR-drop analysis of the block assumes chip TopMetal2 straps every 100 um. That pitch is a placeholder, not
-yet measured, and is fixed with the block's power grid. The SRAMs are estimated at about 15 mW at typical, and
-the block's total comes from the power run of the sustained workload, which has not run yet.
+The IR-drop analysis of the block assumes chip TopMetal2 straps every 100 um. Each TopMetal1 strap is fed at
+ten points, 100 um apart and centred on the strap, which is the fewest crossings that this pitch gives over the
+strap's 1,021 um at any alignment. A chip grid with a wider pitch needs the block's drop analysed again. The
+SRAMs are estimated at about 15 mW at typical, and the block's total comes from the power run of the sustained
+workload, which has not run yet.
 
 Routing layers
 --------------
