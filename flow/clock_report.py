@@ -78,7 +78,10 @@ def main():
     elif over:
         lines.append(f"FAIL: {len(over)} of {judged} clock pins at the {args.limit_corner} corner are over "
                      f"{args.limit_ps:g} ps")
-        lines += [f"  {slew:.1f} ps {pin} ({mode})" for slew, pin, mode in sorted(over, reverse=True)[:20]]
+        modes = {}
+        for slew, pin, mode in sorted(over, key=lambda item: -item[0]):
+            modes.setdefault((pin, slew), []).append(mode)
+        lines += [f"  {slew:.1f} ps {pin} ({', '.join(names)})" for (pin, slew), names in list(modes.items())[:20]]
         status = 1
     else:
         lines.append(f"pass: all {judged} clock pins at the {args.limit_corner} corner are within {args.limit_ps:g} ps")
