@@ -621,6 +621,12 @@ module sjs_tb;
         send_window(row, 128, 127);
         $display("window row %0d: cal_last in slot cycle 1535", row);
       end
+      // cal_last on sample 255, whose index within a window would again be 127
+      13: begin
+        place(1'b0, 256, lo, hi, SPREAD);
+        send_window(row, 256, 255);
+        $display("window row %0d: long, 256 samples", row);
+      end
       default: fail($sformatf("sweep.hex: unknown window fault %0d on row %0d", fault, row));
     endcase
   endfunction
@@ -1154,12 +1160,12 @@ module sjs_tb;
         expected_mem[row * 1025 + 1024][3] = 1'b1;
       end
     end
-    watchdog = (2 * case_sweeps + 8) * SLOT;
+    watchdog = (2 * case_sweeps + 10) * SLOT;
     power_on();
     if (test_name == "corners") no_peak_reset();
     load_tables(cyc + 2, SPREAD);
     put_control(placed_last + 2, 1'b1);
-    set_run(placed_last, 0, faults ? 2 * case_sweeps + 1 : case_sweeps);
+    set_run(placed_last, 0, faults ? 2 * case_sweeps + 3 : case_sweeps);
 
     // shapes that leave a packet open go on rows 3, 6 and 9, whose next window is good
     if (faults) begin
@@ -1170,6 +1176,9 @@ module sjs_tb;
       window_override[16] = 10;
       window_override[18] = 9;
       window_override[19] = 12;
+
+      // two more slots take row 2 with a window of 256 samples
+      window_override[22] = 13;
     end
     run_slots(0, run_n + 1);
     wait_done(2 * SLOT);
