@@ -1,1 +1,13 @@
 # own checks on the netlists
+CHECKS_DIR = build/checks
+SCAN_NETLIST ?= $(BUILD)/place/$(TOP).v
+
+.PHONY: check-scan check-scan-selftest
+
+# scan shift through every chain of the stitched netlist
+check-scan:
+	python3 tests/scan/shift.py $(SCAN_NETLIST) --out $(CHECKS_DIR)/scan/shift
+
+# the same on a copy with one chain cut, which must fail on that chain
+check-scan-selftest:
+	python3 tests/scan/selftest.py $(SCAN_NETLIST) --out $(CHECKS_DIR)/scan/cut
