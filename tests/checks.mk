@@ -2,7 +2,7 @@
 CHECKS_DIR = build/checks
 SCAN_NETLIST ?= $(BUILD)/place/$(TOP).v
 
-.PHONY: check-scan check-scan-selftest
+.PHONY: check-scan check-scan-selftest check-xprop check-xprop-selftest
 
 # scan shift through every chain of the stitched netlist
 check-scan:
@@ -11,3 +11,11 @@ check-scan:
 # the same on a copy with one chain cut, which must fail on that chain
 check-scan-selftest:
 	python3 tests/scan/selftest.py $(SCAN_NETLIST) --out $(CHECKS_DIR)/scan/cut
+
+# four-state reset of the RTL
+check-xprop:
+	python3 tests/xprop/xprop.py --out $(CHECKS_DIR)/xprop/rtl
+
+# the same on a copy whose slot counter has lost its reset, which must fail
+check-xprop-selftest:
+	python3 tests/xprop/selftest.py --out $(CHECKS_DIR)/xprop/selftest
