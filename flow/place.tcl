@@ -9,6 +9,18 @@ check_macros
 check_supplies
 set_routing_layers -signal $signal_layers
 
+# no logic south of the east work store
+# Wires from there reach the rest of the block only through the channel between the work stores and the
+# core's edges, which hold about 340 upright tracks, and a first route found 554 nets across that row.
+# The density of 0.75 then keeps the engine in its band, where at 0.6 it spread over the table row.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set window [[$block findInst u_window.u_ram] getBBox]
+set work [[$block findInst u_work1.u_ram] getBBox]
+create_blockage -region [list [expr {[$window xMax] / double($dbu) + $macro_halo}] [expr {[$core yMin] / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {[$work yMin] / double($dbu) - $macro_halo}]]
+
 global_placement -timing_driven -density $place_density
 source $env(FLOW_DIR)/scan_stitch.tcl
 
