@@ -32,7 +32,7 @@ include flow/handoff.mk
 include tests/checks.mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth outline floorplan grid place cts repair eqcheck picture check-floorplan check-floorplan-selftest early \
+.PHONY: synth outline floorplan grid place cts repair route finish gds eco layout-picture signoff eqcheck picture check-floorplan check-floorplan-selftest early \
   ci-flow tool-versions FORCE ci test-model signoff-function
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -41,6 +41,9 @@ grid: $(BUILD)/grid/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
 cts: $(BUILD)/cts/$(TOP).odb
 repair: $(BUILD)/repair/$(TOP).odb
+route: $(BUILD)/route/$(TOP).odb
+finish: $(BUILD)/final/$(TOP).odb
+gds: $(BUILD)/final/$(TOP).gds
 
 # a stage's stamp changes only with the content of its inputs and settings
 define stamp
@@ -135,6 +138,65 @@ $(BUILD)/repair/$(TOP).odb: $(BUILD)/repair/inputs.sha
 	$(call run_stage,$(@D),env PREVIOUS_DB=$(BUILD)/cts/$(TOP).odb STAGE_DIR=$(@D) \
 	  $(call pnr_run,$(@D),flow/repair.tcl))
 	python3 flow/paths_by_unit.py $(@D)/endpoints.rpt | tee $(@D)/units.rpt
+
+# global route, antennas, detailed route
+ROUTE_INPUTS = flow/route.tcl flow/settings/route.tcl flow/settings/repair.tcl flow/settings/place.tcl
+
+$(BUILD)/route/inputs.sha: $(BUILD)/repair/$(TOP).odb FORCE
+	$(call stamp,$< $(ROUTE_INPUTS) $(LAYOUT_COMMON),$(DONT_USE_CELLS))
+
+$(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
+	$(call run_stage,$(@D),env PREVIOUS_DB=$(BUILD)/repair/$(TOP).odb STAGE_DIR=$(@D) \
+	  $(call pnr_run,$(@D),flow/route.tcl))
+	cat $(@D)/slack_global.rpt
+
+# an ECO on the routed database, run only with ECO=1
+ECO_INPUTS = flow/eco.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/settings/repair.tcl \
+  flow/settings/finish.tcl flow/settings/place.tcl
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE
+	$(call stamp,$< $(ECO_INPUTS) $(LAYOUT_COMMON),$(DONT_USE_CELLS))
+
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
+	$(call run_stage,$(@D),env PREVIOUS_DB=$(BUILD)/route/$(TOP).odb STAGE_DIR=$(@D) \
+	  $(call pnr_run,$(@D),flow/eco.tcl))
+	cat $(@D)/slack.rpt
+
+eco: $(BUILD)/eco/$(TOP).odb
+
+ROUTED = $(if $(filter 1,$(ECO)),eco,route)
+
+# fill, the final database and DEF, then extraction and timing
+FINISH_INPUTS = flow/finish.tcl flow/settings/finish.tcl flow/settings/place.tcl
+
+$(BUILD)/final/inputs.sha: $(BUILD)/$(ROUTED)/$(TOP).odb FORCE
+	$(call stamp,$< $(FINISH_INPUTS) $(LAYOUT_COMMON),$(DONT_USE_CELLS))
+
+$(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha
+	$(call run_stage,$(@D),env PREVIOUS_DB=$(BUILD)/$(ROUTED)/$(TOP).odb STAGE_DIR=$(@D) \
+	  $(call pnr_run,$(@D),flow/finish.tcl))
+	cat $(@D)/slack.rpt
+
+# GDS from the final DEF and the kit's cell and SRAM layouts
+GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
+
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/final/$(TOP).def $@ --top $(TOP) --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --gds $(GDS_FILES) | tee $(BUILD)/final/gds.log
+
+# picture of the routed layout
+layout-picture: $(BUILD)/final/$(TOP).png
+	cp $< doc/layout.png
+
+$(BUILD)/final/$(TOP).png: $(BUILD)/final/$(TOP).odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final/$(TOP).def IMAGE=$@ \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
+	test -s $@
+
+# every stage to the GDS, then the whole sign-off
+signoff:
+	$(MAKE) $(BUILD)/final/$(TOP).gds
+	signoff run signoff/$(TOP).toml --out build/signoff-full
 
 # equivalence of the placed netlist with the RTL, scan held off
 # the checker refuses paths through links, and build is one

@@ -3,6 +3,7 @@ source $env(FLOW_DIR)/layout.tcl
 read_settings place
 read_settings cts
 read_corners
+stage_checks {placement power_grid clocked}
 read_constraints
 check_constraints
 set_routing_layers -signal $signal_layers
@@ -95,6 +96,36 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 check_placement -verbose
+
+# a tap far from its SRAM loses lead in the wire: such a buffer moves one level further up
+proc parent_net {net} {
+  set driver [driver_pin $net]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  set input [[$driver getInst] findITerm A]
+  if {$input eq "NULL"} {
+    return NULL
+  }
+  return [$input getNet]
+}
+
+foreach {name before} $moved {
+  set clock_pin [[$block findInst $name] findITerm $sram_clock_pin]
+  set buffer_input [[[driver_pin [$clock_pin getNet]] getInst] findITerm A]
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    if {$before - [rise_arrival $clock_pin] >= $sram_clock_lead - $sram_clock_tolerance} {
+      break
+    }
+    set parent [parent_net [$buffer_input getNet]]
+    if {$parent eq "NULL"} {
+      break
+    }
+    $buffer_input disconnect
+    $buffer_input connect $parent
+  }
+}
 estimate_parasitics -placement
 
 set lead [open $env(STAGE_DIR)/sram_clock.rpt w]
@@ -110,5 +141,4 @@ check_supplies
 check_constraints
 report_stage
 write_verilog $env(STAGE_DIR)/$env(TOP).v
-stage_checks {placement power_grid clocked}
 save_stage $env(TOP)

@@ -3,6 +3,7 @@ source $env(FLOW_DIR)/layout.tcl
 read_settings place
 read_settings repair
 read_corners
+stage_checks {placement power_grid clocked timed}
 read_built_constraints
 check_constraints
 set_routing_layers -signal $signal_layers
@@ -34,5 +35,4 @@ set report [open $env(STAGE_DIR)/slack.rpt a]
 puts $report "cells added by hold repair $hold_cells"
 close $report
 write_verilog $env(STAGE_DIR)/$env(TOP).v
-stage_checks {placement power_grid clocked timed}
 save_stage $env(TOP)
