@@ -1,0 +1,57 @@
+source $env(FLOW_DIR)/common.tcl
+source $env(FLOW_DIR)/layout.tcl
+read_settings place
+read_settings repair
+read_settings route
+read_settings finish
+read_settings eco
+read_corners
+stage_checks {placement power_grid clocked routed route_violations antennas}
+read_built_constraints
+check_constraints
+set dir $env(STAGE_DIR)
+
+# parasitics: sign-off's own where given, else extracted here
+if {[info exists env(ECO_SPEF_SLOW)] && [info exists env(ECO_SPEF_FAST)]} {
+  read_spef -corner slow $env(ECO_SPEF_SLOW)
+  read_spef -corner fast $env(ECO_SPEF_FAST)
+} else {
+  extract_parasitics -for_timing -ext_model_file $env(PLATFORM_DIR)/$extraction_rules
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# repairs, with the routes of the nets they touch made again
+remove_fillers
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+set block [ord::get_db_block]
+set before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $eco_hold_margin
+set hold_cells [expr {[llength [$block getInsts]] - $before}]
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+repair_antennas $antenna_cell -ratio_margin $antenna_ratio_margin
+detailed_route -output_drc $dir/drc.rpt -bottom_routing_layer $route_bottom_layer \
+  -top_routing_layer $route_top_layer -droute_time_limit $route_time_limit
+check_antennas -report_file $dir/antennas.rpt
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+write_verilog $dir/$env(TOP).v
+save_stage $env(TOP)
+
+extract_parasitics -for_timing -ext_model_file $env(PLATFORM_DIR)/$extraction_rules
+report_stage
+set report [open $dir/slack.rpt a]
+puts $report "cells added by hold repair $hold_cells"
+close $report
