@@ -1,4 +1,4 @@
-include = "signoff/sjs.limits.toml"
+include = ["signoff/sjs.limits.toml", "signoff/sjs.power.toml"]
 design = "design.json"
 
 [files]
