@@ -54,9 +54,9 @@ module sjs_sequencer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_cycle <= 11'd0;
-    end else if (slot_end) begin
+    end else if (slot_end || !started) begin
       slot_cycle <= 11'd0;
-    end else if (started) begin
+    end else begin
       slot_cycle <= slot_cycle + 11'd1;
     end
   end
