@@ -216,7 +216,8 @@ The block has two tables, each with a valid bit, and a run request bit written b
 reset both tables are invalid and the run request is 0. The SRAMs keep their contents through reset.
 
 The run state changes only in cycle 0 of a slot. In that cycle the block starts running if the run request
-is 1, both tables are valid and no table packet is open, and it stops if the run request is 0. A control word
+is 1, both tables are valid and no table packet is open, and it stops if the run request is 0. The new state
+already applies to words arriving in cycle 0. A control word
 that arrives in cycle c therefore takes effect at the first slot start after cycle c. A run request made
 while a table is invalid has no effect until both tables are valid. The host sees the change at
 ``slot_sync``: the block is stopped from the first slot start after the control word that cleared run.
@@ -259,7 +260,8 @@ Otherwise the spectrum error flag is set for sweep t. Bins arriving in cycles 1,
 A packet still open at the slot's end is dropped up to its ``spec_last`` in the next slot, and the next
 packet then starts again at bin 0. Bins after bin 1,023 are dropped. A second packet in the same slot is
 dropped. A sweep with a spectrum error is still read out whole; its unwritten bins hold whatever the buffer
-held before.
+held before. Words are written in pairs, so a short packet that ends on an even bin leaves that bin
+unwritten too, and the same holds for table words and for the last partial word of a short window.
 
 Correlation
 -----------
@@ -338,7 +340,8 @@ The trailer is the word with ``corr_last`` high. It follows the last bin of its 
    * - [0]
      - table drop
      - a table packet was dropped while running since the previous context was taken; a drop is reported
-       in the first context taken after it, even across a stop and a new start
+       in the first context taken after it, even across a stop and a new start; a drop in cycle 0 goes to
+       the context taken at the next slot start
 
 Arithmetic
 ----------
