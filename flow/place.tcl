@@ -27,6 +27,18 @@ source $env(FLOW_DIR)/scan_stitch.tcl
 # buffers at the ports, then slew, load and fanout, which builds the scan enable and reset trees
 buffer_ports
 repair_design
+
+# setup repair with ideal clocks
+# Timing-driven placement leaves high-fanout selects (the twiddle select of the butterfly, for one) on
+# chains of small rebuffer cells that miss the period by over a nanosecond. Those chains are taken out and
+# the nets repaired again, so that the cloning and sizing come from placed timing.
+estimate_parasitics -placement
+set rebuffers [get_cells -quiet -filter {ref_name =~ sg13g2_buf*} rebuffer*]
+if {[llength $rebuffers] > 0} {
+  remove_buffers {*}$rebuffers
+  repair_design
+}
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement -verbose
 global_connect
