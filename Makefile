@@ -33,7 +33,7 @@ include tests/checks.mk
 
 .DELETE_ON_ERROR:
 .PHONY: synth outline floorplan grid place cts repair route finish gds eco layout-picture signoff eqcheck picture check-floorplan check-floorplan-selftest early \
-  ci-flow tool-versions FORCE ci test-model signoff-function
+  ci-flow tool-versions FORCE ci test-model signoff-function signoff signoff-run
 
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
@@ -194,8 +194,18 @@ $(BUILD)/final/$(TOP).png: $(BUILD)/final/$(TOP).odb flow/picture.tcl
 	test -s $@
 
 # every stage to the GDS, then the whole sign-off
+SIGNOFF_STEPS = signoff-run check-scan check-xprop clock-report views
 signoff:
 	$(MAKE) $(BUILD)/final/$(TOP).gds
+	@pass=0; fail=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(BUILD)/final/$(TOP).v; then pass=$$((pass + 1)); \
+	  else fail=$$((fail + 1)); echo "signoff: $$step failed"; fi; \
+	done; \
+	echo "signoff: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+signoff-run: $(BUILD)/final/$(TOP).gds
 	signoff run signoff/$(TOP).toml --out build/signoff-full
 
 # equivalence of the placed netlist with the RTL, scan held off
@@ -256,7 +266,7 @@ signoff-function:
 	signoff run signoff/sjs.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 # the test command of the README
-CI_STEPS = test-model signoff-function ci-flow
+CI_STEPS = test-model signoff-function ci-flow check-scan check-scan-selftest check-xprop check-xprop-selftest
 ci:
 	@pass=0; fail=0; \
 	for step in $(CI_STEPS); do \
