@@ -15,7 +15,7 @@ import settings
 ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MX": "FS", "MY": "FN",
                 "MXR90": "FW", "MYR90": "FE"}
 LIMITS = Path(__file__).resolve().parent.parent / "signoff" / "sjs.limits.toml"
-PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate)")
+PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate|inv)")
 
 
 class Def:
@@ -203,7 +203,7 @@ def check(layout, sizes, faults):
             if instance == "PIN":
                 found.append((instance, pin))
             elif instance in layout.components and PASS_THROUGH.match(layout.components[instance][0]) and pin == "A":
-                out = loads.get((instance, "X"))
+                out = loads.get((instance, "X")) or loads.get((instance, "Y"))
                 if out and out not in seen:
                     seen.add(out)
                     found.extend(reach(out, seen))
