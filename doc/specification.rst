@@ -5,11 +5,13 @@ Caladesi-SJS removes sweep-to-sweep trigger jitter from the A-line spectra of a 
 every sweep it correlates a 128-sample window of the calibration-mirror fringe against a stored reference,
 finds the sub-sample shift ``delta`` and rotates each of the sweep's 1,024 spectrum bins by
 ``2*pi*k*delta/2048``. The block is one flat level, ``sjs``, on IHP SG13G2. It has one clock, ``clk_core``,
-timed at 8.70 ns (115 MHz), one reset, seven single-port SRAMs and about 30,000 standard cells.
+timed at 8.70 ns (115 MHz), one reset, seven single-port SRAMs and about 25,700 placed standard cells
+(25,656 in run r04). That is below the planned 30,000 cells, and the measured size replaces the planned one
+('Floorplan').
 
 The ports, packets, trailer, run control and arithmetic are defined in *Caladesi-SJS interface*, which is
 the contract between the model, the RTL and the testbench. This document describes how the block meets it.
-Figures marked as planned are replaced by measured ones as the RTL and the layout give them.
+A measured figure names the run or report it comes from. A figure marked as planned has not been measured.
 
 Slot timeline
 -------------
@@ -36,7 +38,7 @@ A sweep passes through three slots, so every slot in steady state holds four job
    * - t+1
      -
      - spectrum t into sweep buffer t mod 2
-     - correlates window t, delta t ready by cycle 1,535
+     - correlates window t, delta t ready by cycle 1,194
      -
    * - t+2
      -
@@ -114,7 +116,7 @@ Units
      - magnitude-squared peak search over lags -8 to +8, three-point parabolic fit, serial divider
    * - corrector
      - ``sjs_corrector``, ``sjs_phase_acc``, ``sjs_cordic``, ``sjs_gain_round``, ``sjs_out_buffer``
-     - 24-bit phase accumulator, pipelined CORDIC, gain compensation, rounding and saturation, trailer,
+     - phase accumulator, pipelined CORDIC, gain compensation, rounding and saturation, trailer,
        two-entry output buffer
    * - wrappers
      - ``sjs_sram_512x64``, ``sjs_sram_64x64``, ``sjs_clock_gate``, ``sjs_reset_sync``
@@ -171,9 +173,15 @@ Correlation engine
 The engine reads one 64-bit word (two complex values) and writes one word a cycle. Passes alternate between
 the two work stores, so each single-port store only reads or only writes during a pass. The arithmetic of
 every pass is defined in the interface document ('Arithmetic'). The butterfly scales by one half with
-rounding half to even, and every rounded result saturates to -32,768 to 32,767. The complex multiplier uses
-four 16x16 multipliers in two pipeline stages, and the pass selects whether it acts after the difference
-(forward) or before the sum (inverse).
+rounding half to even, and every rounded result saturates to -32,768 to 32,767. It has four pipeline stages:
+
+#. difference and sum;
+#. four 17x16 products;
+#. complex sum;
+#. combine, with rounding and saturation.
+
+The pass selects whether the products act after the difference (forward) or before the sum (inverse). For
+the peak search the same multiplier forms m as c times conj(c), whose real part is the magnitude squared.
 
 The forward passes are decimation in frequency in constant geometry. Butterfly j takes positions j and j+64,
 which are the two halves of word j, and produces positions 2j and 2j+1. Butterflies j and j+32 are issued
@@ -185,38 +193,35 @@ The first forward pass reads the window store, which holds four real samples a w
 g+24 hold the operands of the eight butterflies 4g to 4g+3 and 4g+32 to 4g+35. They are read on alternate
 cycles into an eight-word operand buffer, which leaves every other cycle free for the capture's writes.
 
-The cycle budget below is planned, with a pass latency L of 10 cycles from a pass's first read to its last
-write. A pass starts when the previous one has written its last word. The measured count of the RTL replaces
-these figures.
+A word requested in cycle n reaches the registers at the store's pins in cycle n + 3, the butterfly's
+result register four cycles later, and the store one cycle after that, so the pass latency L is 8 cycles. A
+pass starts when the previous one has written its last word. The counts below are measured in simulation of
+the RTL at freeze.
 
 .. list-table::
    :header-rows: 1
 
    * - step
      - cycles
-     - at L = 10
-   * - forward FFT, 7 passes of 64 butterflies, with the first pass's prefetch
-     - 7 x (64 + L) + 8
-     - 526
+   * - first forward pass, with the operand prefetch
+     - 78
+   * - each of the six other forward passes, 64 + L
+     - 72
    * - product with the stored reference, 128 complex products
-     - 128 + L
-     - 138
-   * - inverse FFT, 7 passes
-     - 7 x (64 + L)
-     - 518
-   * - magnitude squared and peak search
-     - 128 + L
-     - 138
+     - 135
+   * - each of the seven inverse passes, 64 + L
+     - 72
+   * - peak search over the 17 lags
+     - 23
    * - neighbour reads, fit and division
-     - about 30
-     - 30
-   * - total, against delta ready by cycle 1,535
-     -
-     - 1,350
+     - 9 to 18
+   * - start to done
+     - 1,184 to 1,193
 
-The margin is 1,536 - 1,350 = 186 cycles. The peak search covers only lags -8 to +8, and the 19 words that
-hold lags -9 to +9 (words 0 to 9 and 55 to 63) are all that its pass must read, in 19 + L cycles. The budget
-keeps 128 + L until the measured count is known.
+The peak search and the neighbour reads fetch only the words that hold lags -9 to +9 (words 0 to 9 and 55
+to 63). The sequencer starts the engine in slot cycle 1, so delta is ready by slot cycle 1,194 at the
+latest, which leaves 1,535 - 1,194 = 341 cycles of margin. The block's bench reports the same figure
+(``delta_cycles`` = 1194).
 
 Peak and fit
 ~~~~~~~~~~~~
@@ -229,50 +234,49 @@ to +8 without a flag.
 
 The fit forms N and D from the three magnitudes, as the interface document defines ('Arithmetic', Fit). A
 zero or positive D gives fraction 0 and the no-peak flag, without a division. The fraction's magnitude is
-``floor(128 * |N| / |D|)`` limited to 128, so the case ``|N| >= |D|`` gives 128 at once, and otherwise a
-serial restoring divider produces the seven quotient bits in seven cycles.
+``floor(128 * |N| / |D|)`` limited to 128. The divider first checks ``|N| >= |D|``, which gives 128 at once,
+and otherwise runs seven restoring steps, one quotient bit a cycle.
 
 Corrector
 ~~~~~~~~~
 
-The phase step is delta x 32 in a 24-bit accumulator, exact because delta has 8 fractional bits. Bin k gets
-the phase k x step modulo 2^24. The rotation directions depend only on the phase, which is known before the
-bin is read, so a direction path computes them ahead of the data. Each rotation stage then holds three
-carry-propagate add-subtract steps of about 21 bits with known directions. The data enter the rotation
-multiplied by 8, which gives three guard bits, and the final ``rnd(x * 39797, 19)`` removes them with the
-gain.
+The phase step is delta x 32, exact because delta has 8 fractional bits. Bin k gets the phase k x step
+modulo 2^24. The step's five low bits are zero, so the accumulator stores only the upper 19 bits. The
+rotation directions depend only on the phase, which is known before the bin is read, so a direction path
+computes them one stage ahead of the data. Each rotation stage then holds up to three carry-propagate
+add-subtract steps on 21-bit x and y with known directions. The data enter the rotation multiplied by 8,
+which gives three guard bits, and the final ``rnd(x * 39797, 19)`` removes them with the gain.
 
-A read in cycle c is taken by the clock edge that starts cycle c, and its word is registered at the macro
-pins at the end of that cycle. The two bins of a word leave one cycle apart.
+Word m is read in cycle c = 2 + 2m, and the macro takes the read at the end of that cycle. Each register
+below loads bin 2m at the end of the cycle given, and bin 2m+1 one cycle later.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - cycles
-     - register holds bin 2m in cycle
-   * - sweep buffer read into the registers at the macro pins
-     - 1
-     - 3 + 2m
-   * - buffer and bin select, quadrant pre-rotation
-     - 1
+     - content
+     - loads bin 2m at the end of cycle
+   * - capture
+     - registers at each sweep buffer's pins
+     - c + 1 = 3 + 2m
+   * - start
+     - buffer and bin select, quadrant pre-rotation, and the directions d0 to d2 and the residual from the
+       phase register
      - 4 + 2m
-   * - micro-rotations, three a cycle, ceil(R/3) stages (6 for R = 16)
-     - 6
+   * - rotation 1 to 6
+     - 3, 3, 3, 3, 3 and 1 micro-rotations for R = 16
      - 10 + 2m
-   * - gain compensation, constant multiply in a carry-save tree
-     - 2
+   * - gain
+     - carry-save tree of x * 39797 with its low 19 bits added, keeping their carry and a tie flag
+     - 11 + 2m
+   * - output
+     - final add, rounding half to even and saturation, as the head of the two-entry output buffer
      - 12 + 2m
-   * - rounding, saturation, output buffer (drives the port)
-     - 1
-     - 13 + 2m
-   * - read to port, bound 14
-     - 11 (12 for bin 2m+1)
-     -
 
-The latency is 5 + ceil(R/3) cycles for an even bin and one more for an odd bin, where R is
-``CORDIC_ROTATIONS``. Counted from the cycle in which the read is requested it is one cycle more, and still
-within the bound.
+Bin 2m is at the port in cycle 13 + 2m, 11 cycles after its read, and bin 2m+1 12 cycles after it, within the
+bound of 14. The latency is 5 + ceil(R/3) cycles for an even bin and one more for an odd bin, where R is
+``CORDIC_ROTATIONS``. The block's bench measures a largest latency of 12 (``latency_cycles``) and the
+trailer in cycle 1,037 (``slot_cycles`` = 1038, counted inclusive from the slot start).
 
 ===  =================  ==========  =========  ======================
 R    rotation stages    even bin    odd bin    trailer, unstalled
@@ -287,24 +291,36 @@ R    rotation stages    even bin    odd bin    trailer, unstalled
 The throughput is one bin a cycle at every R. The stall allowance of 498 cycles holds at R = 16 and grows by
 the cycles saved at smaller R.
 
-``corr_ready`` drives only the output buffer's read side. Every corrector stage and the sweep buffer read
-advance on one registered enable, which is set for the next cycle when the output buffer's next occupancy is
-at most one. The buffer therefore never holds more than two words, and it fills whether ``corr_ready`` is
-high or not, so a sink that waits for ``corr_valid`` before it raises ``corr_ready`` cannot hang the output.
+``corr_ready`` drives only the output buffer and one register. Every corrector stage and the sweep buffer
+read advance on that register's output:
+
+::
+
+  advance <= corr_ready | ~(corr_valid & (skid_valid | push))
+
+where ``push`` is a word entering the buffer and ``skid_valid`` marks its second entry. The enable falls
+only when both entries would still be full after the edge unless the sink takes the head, and
+``corr_ready`` passes through one gate before the register. The buffer therefore never holds more than two
+words, and it fills whether ``corr_ready`` is high or not, so a sink that waits for ``corr_valid`` before it
+raises ``corr_ready`` cannot hang the output.
+
 The advance enable and the phase step have a high fanout. Their registers may be cloned from placed timing,
 and the clones must stay equivalent to the RTL.
 
 The trailer is formed from the active context after the last bin, as the interface document defines
-('Trailer').
+('Trailer'). It passes through the pipeline in the x and y registers, and each stage has a bypass that
+leaves it unchanged.
 
 Wrappers
 ~~~~~~~~
 
 Every SRAM is used through ``sjs_sram_512x64`` or ``sjs_sram_64x64``. A wrapper ties the BIST port off,
 ties the bit masks and ``A_DLY`` high, and drives ``A_REN`` as the inverse of the write, so every access is a
-whole word. Read data appear after the clock edge that takes the read and hold until the next read.
-``sjs_clock_gate`` holds one ``sg13g2_slgcp_1``, with its test enable on ``scan_en``. ``sjs_reset_sync`` is
-the two-stage reset synchronizer.
+whole word. ``sjs_clock_gate`` holds one ``sg13g2_slgcp_1``, with its test enable on ``scan_en``.
+``sjs_reset_sync`` is the two-stage reset synchronizer.
+
+Read data appear after the clock edge that takes the read and hold until the next read, also through
+writes. The corrector relies on that hold ('Known weaknesses').
 
 Memories
 --------
@@ -384,7 +400,9 @@ Clocks, reset and modes
 -----------------------
 
 ``clk_core`` is the only clock, and the block has no asynchronous domain. Setup is met at the slow corner
-(1.08 V, 125 C) and hold at the slow and fast corners, with 5% OCV early and late.
+(1.08 V, 125 C) and hold at the slow and fast corners, with 5% OCV early and late. The sign-off timing of run
+r04 reads a worst setup slack of +0.124 ns at slow and worst hold slacks of +0.193 ns at slow and +0.057 ns at
+fast.
 
 .. list-table::
    :header-rows: 1
@@ -421,7 +439,9 @@ driven directly by a register and has 4.55 ns from its clock to the pin (4.15 ns
 Floorplan
 ---------
 
-The outline below is planned. It is recomputed from the first scan-inserted netlist and fixed at RTL freeze.
+The outline was sized from the netlist synthesized at RTL freeze and is kept in ``flow/settings/outline.tcl``.
+Every flip-flop counts at its scan twin's area, because the scan flip-flops replace the plain ones after
+synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -429,51 +449,63 @@ The outline below is planned. It is recomputed from the first scan-inserted netl
    * - item
      - arithmetic
      - um2
+   * - standard cells, 19,726
+     - flip-flops at their scan twins' area
+     - 343,083
    * - two 512x64 SRAMs
      - 2 x 784.48 x 191.34
      - 300,205
    * - five 64x64 SRAMs
      - 5 x 784.48 x 64.36
      - 252,446
-   * - standard cells, planned
-     - 30,000 x 14
-     - 420,000
    * - total placed
      -
-     - 972,650
+     - 895,734
    * - core at 54% utilization
-     - 972,650 / 0.54
-     - 1,801,205
+     - 895,734 / 0.54
+     - 1,658,766
 
-At 1.6:1 the core is sqrt(1.6 x 1,801,205) = 1,698 um wide and 1,061 um high. The SRAM sizes are those of the
-kit's LEF (``SIZE 784.48 BY 191.34`` and ``SIZE 784.48 BY 64.36``). At the locked ceiling of 60,000 cells the
-same rule would give 2,031 x 1,270 um.
+At 1.6:1 the core is sqrt(1.6 x 1,658,766) = 1,629.12 um wide, in whole sites, and 1,018.20 um high, which
+is rounded up to 270 rows of 3.78 um, 1,020.60 um. The utilization is then 53.9%. The die adds 10.08 um on
+the west and east sides and 11.34 um on the north and south, for 1,649.28 x 1,043.28 um. The SRAM sizes are
+those of the kit's LEF (``SIZE 784.48 BY 191.34`` and ``SIZE 784.48 BY 64.36``).
 
+The planned size was 30,000 placed cells of about 14 um2. Synthesis at RTL freeze gives 19,726 standard
+cells (19,243 without buffers and ties), among them 2,793 flip-flops and 52 clock gates, and the routed
+layout holds about 25,700 cells in about 395,600 um2 (25,656 cells and 395,574 um2 in run r04, 57.0%
+utilization), about 15.4 um2 a cell. This measured size replaces the planned one. The corrector alone is
+8,823 cells at ``CORDIC_ROTATIONS`` = 16 and 7,343 at 12, so 16, the largest value allowed, comes nearest the
+plan and is the value used. No logic is added to reach a size. At the locked ceiling of 60,000 cells and
+15.4 um2 a cell the same rule would give a core of about 2,092 x 1,307 um.
+
+The SRAMs stand in two columns flush with the core's west and east edges. Two 512x64 macros abreast with a
+60 um channel need at least 2 x 784.48 + 60 = 1,628.96 um, and the frozen core leaves a channel of 60.16 um.
 North to south, the core holds:
 
 #. a logic band under the north pins with the stream port registers, the ingress, the sequencer, the
    corrector and the output buffer;
-#. sweep buffers 0 (west) and 1 (east), flush with the core's west and east edges and flipped (MX) so that
-   their pins face the corrector;
-#. the twiddle and reference stores (R0, pins facing south), the engine band, then work stores 0 and 1 (MX,
-   pins facing north);
-#. the window store near the south edge (MX, pins facing north), beside the peak and fit logic.
+#. sweep buffers 0 (west) and 1 (east), flipped (MX) so that their pins face north, toward the corrector;
+#. the twiddle (west) and reference (east) stores, R0 with their pins facing south;
+#. the engine band;
+#. work stores 0 (west) and 1 (east), MX with their pins facing north;
+#. the window store at the south-west, MX with its pins facing north.
+
+No cell is placed south of the east work store, and placement runs at a density of 0.75. At 0.6 the engine
+spread across the SRAM rows, and global routing could not cross them (run r02).
 
 The kit's SRAMs have their signal pins on Metal2 along one long edge and obstruct Metal1 to Metal4 over their
 whole area. Metal5 runs east to west, so no north-south signal can cross a row of macros. The channel between
-the two sweep buffers carries every north-south signal of the block, about 130 wires as planned: 18 for
-calibration samples, 72 for table writes, about 30 for delta with its flags and ready cycle, and the rest for
-run and slot control, reset, clock, ``scan_en`` and the scan chains. Two macros abreast with a 60 um channel
-need 2 x 784.48 + 60 = 1,629 um, and the channel then gives 2 x 60 / 0.48 = 250 tracks on Metal2 and Metal4. At
-the planned width of 1,698 um the channel is 129 um. If the first synthesis makes the core narrower than 1,629
-um (fewer than about 24,500 cells at 14 um2), the macros are stacked in one column on the west side instead.
-That column is 2 x 191.34 + 5 x 64.36 + 6 x 40 = 944 um high with 40 um between macros, which fits a 1.6:1 core
-down to about 15,600 cells.
+the two columns and the core's edges carry every north-south signal of the block. The channel gives
+2 x 60.16 / 0.48 = 250 tracks on Metal2 and Metal4. Its planned load is about 130 wires: 18 for calibration
+samples, 72 for table writes, about 30 for delta with its flags and ready cycle, and the rest for run and
+slot control, reset, clock, ``scan_en`` and the scan chains.
 
-Halos are 20 um or more, and narrow channels get soft blockages. Each SRAM output is captured by registers
-placed at its pin edge ('SRAM timing'). Pins follow the interface document ('Ports'): the three streams,
-``clk_core``, ``rst_core_n`` and ``slot_sync`` on the north edge in the spine's order, and the scan and test
-pins on the south edge.
+Halos are 20 um, and the rows are cut around every SRAM. A channel that leaves less than 40 um between the
+halos gets no rows, so the channel between the columns holds wires alone. Each SRAM output is captured by
+registers placed at its pin edge ('SRAM timing'). Pins follow the interface document ('Ports'). The north
+edge carries the three streams, ``clk_core``, ``rst_core_n`` and ``slot_sync`` from west to east in the order
+of ``flow/pins.order``, each bus from its highest bit down, and the south edge carries the scan and test
+pins.
 
 SRAM timing
 -----------
@@ -512,9 +544,9 @@ from a tree level about 0.4 ns ahead of the register leaves at slow.
    * - left for the wire from ``A_DOUT`` to the capture register
      - 1.43
 
-Without the early clock 1.03 ns would be left. The 64x64 reaches ``A_DOUT`` at most 5.46 ns after its clock and
-leaves 2.76 ns. In both cases the registers must sit at the pin edge and the data must not pass through
-logic before them.
+Without the early clock 1.03 ns would be left, and at the least lead of run r04 ('Clock tree and scan'),
+0.37 ns, 1.40 ns is left. The 64x64 reaches ``A_DOUT`` at most 5.46 ns after its clock and leaves 2.76 ns. In
+both cases the registers must sit at the pin edge and the data must not pass through logic before them.
 
 Input hold
 ~~~~~~~~~~
@@ -551,15 +583,18 @@ most 0.56 ns, which the early clock and the launch register's clock to Q cover.
 
 One delay cell is budgeted on each SRAM data and address pin, 2 x (64 + 9) + 5 x (64 + 6) = 496 cells of
 about 8,100 um2 in all. The clock to Q above is read at a clock transition of 0.097 ns and 23 fF. A lighter
-load shortens it by up to 0.09 ns at slow and 0.04 ns at fast, which the delay cell still covers.
+load shortens it by up to 0.09 ns at slow and 0.04 ns at fast, and the least lead of run r04 raises the delay
+needed at slow to 0.37 ns, which one delay cell still covers.
 
 Setup on these inputs is negative at slow (``A_DIN`` -0.92 to -0.97 ns), so the added delay costs nothing.
-Hold is shown at both corners by the sign-off run, and the run record gives the count of hold cells.
+Hold repair in run r04 added 438 hold cells, 312 of them delay cells on SRAM inputs, against the 496
+budgeted.
 
 Power grid
 ----------
 
-Signals use Metal1 to Metal5. The grid has three layers, and TopMetal2 is left to the chip.
+Signals use Metal1 to Metal5. The grid has three layers. TopMetal2 is left to the chip, and the block draws
+no shape on it.
 
 .. list-table::
    :header-rows: 1
@@ -572,20 +607,28 @@ Signals use Metal1 to Metal5. The grid has three layers, and TopMetal2 is left t
      - followpin rails on every row (3.78 um rows)
    * - Metal5
      - east-west
-     - straps over the macro rows, crossing the SRAMs' Metal4 supply pins
+     - straps over the SRAMs only, 2 um wide at a 9 um pitch, crossing their Metal4 supply pins and tied to
+       TopMetal1
    * - TopMetal1
      - north-south
-     - straps across the core, the block's supply pins, connected down to Metal5 and Metal1
+     - straps over the whole core, 4 um wide at a 75.6 um pitch, the block's supply pins, connected down to
+       Metal5 and Metal1
+
+One pair of TopMetal1 straps runs down the middle of the channel between the SRAM columns, since no other
+strap reaches the rails there. Metal5 straps over the logic are not used, because Metal5 runs parallel to the
+Metal1 rails and the grid generator could not repair the channels between the SRAMs with them in place.
 
 The SRAM supply pins are Metal4 stripes, 2.81 um wide at an 11.24 um pitch. ``VSS!`` runs the macro's full
 height. ``VDD!`` covers the first 38.8 um from the pin edge and ``VDDARRAY!`` the rest, from 45.5 um, which is
-only 18.9 um on a 64x64. The grid therefore places, over every macro, a VDD strap in each of the two bands and
-a VSS strap beside each, and connects ``VDD!`` and ``VDDARRAY!`` to VDD and ``VSS!`` to VSS.
+only 18.9 um on a 64x64. The Metal5 straps therefore cross both bands of every macro, and the grid connects
+``VDD!`` and ``VDDARRAY!`` to VDD and ``VSS!`` to VSS.
 
-Static IR drop is limited to 3% on each supply net, which is 36 mV at the typical corner's 1.20 V. The block is
-fed where the chip's TopMetal2 straps cross its TopMetal1 straps, at the pitch stated in the integration notes.
-The chip's own drop down to those crossings comes on top of the block's 3%. The strap widths and pitches are
-set in the grid script and confirmed by the IR-drop run.
+Static IR drop is limited to 3% on each supply net, which is 36 mV at the typical corner's 1.20 V. The
+analysis feeds the block where the chip's TopMetal2 straps, at a 100 um pitch, cross its TopMetal1 straps,
+with ten points on each strap. The points are listed in ``signoff/sjs.power.toml``, which
+``flow/power_sources.py`` generates from the final DEF. The chip's own drop down to those crossings comes on
+top of the block's 3%. An estimate outside sign-off reads about 0.3% of drop. The sign-off figure has not
+been measured yet and is due with run r05.
 
 The SRAMs draw about 15 mW at typical under the sustained workload, an estimate from the kit's access energies
 (512x64: 80.0 pJ a write, 68.9 pJ a read; 64x64: 50.5 and 39.1 pJ) and the accesses of one slot (1,024 to the
@@ -595,13 +638,16 @@ Clock tree and scan
 -------------------
 
 The tree starts at ``clk_core`` on the north edge and keeps the kit's fanout limit of 8. Clock pins see at most
-150 ps of transition at typical. The SRAM clock pins are taken from a level about 0.4 ns ahead of the register
-leaves at slow (about 0.2 ns at fast), which serves the read path. The clock arrival at the port registers is
-kept close to the tree's mean, because the port budgets count from that mean.
+150 ps of transition at typical (66 ps in the sign-off timing of run r04). The SRAM clock pins are taken from
+a level about 0.4 ns ahead of the register leaves at slow (about 0.2 ns at fast), which serves the read path.
+The clock arrival at the port registers is kept close to the tree's mean, because the port budgets count
+from that mean. The tree of run r04 has 611 buffers in 9 levels, and its SRAM clock pins lead the register
+leaves by 0.37 to 0.56 ns at slow.
 
 Every group of eight or more registers with a common load enable is clocked through ``sjs_clock_gate``, with
 ``scan_en`` as its test enable. ``sg13g2_slgcp_1`` driving eight scan flip-flops over 85 um of wire gives about
-156 ps of transition at typical, so each gate drives a clock buffer or at most five registers.
+156 ps of transition at typical, so each gate drives a clock buffer or at most five registers. In run r04
+every gate drives one buffer, except one that drives a single register.
 
 All flip-flops are scan flip-flops in eight chains of equal length, from ``scan_in[7:0]`` to ``scan_out[7:0]``
 on the south edge. The chains are stitched by location after the first global placement, and ``scan_en`` is
@@ -611,4 +657,16 @@ chain, and their BIST ports are tied off.
 RTL freeze
 ----------
 
-The outline is not frozen yet.
+The RTL is frozen at commit a6f35cd, its last change. The outline was sized from that commit's synthesized
+netlist and frozen at commit ba94b34 ('Floorplan'), and the floorplan check holds every later netlist to it.
+After the freeze an RTL change needs a reason from a report, a review or a failing test, and its commit
+names that reason.
+
+Known weaknesses
+----------------
+
+The corrector relies on the sweep buffers' read data holding from one read to the next, also while the
+macro writes. A capture register that is stalled can load its word after the slot has changed, when the
+ingress already writes that buffer, and the wrapper reads only when it does not write (``A_REN`` is the
+inverse of the write). The kit's simulation model holds ``A_DOUT`` through a write, but the macro's
+datasheet has not been checked for this behaviour.
