@@ -6,8 +6,8 @@ ASIC. It has one clock, one reset, three streams on its north edge and its scan 
 edge. The ports and their behaviour are defined in *Caladesi-SJS interface*, and the block's own budgets in
 *Caladesi-SJS specification*.
 
-The outline is planned at a core of about 1,698 x 1,061 um and is fixed at RTL freeze. At the locked ceiling
-of 60,000 cells the same sizing rule would give a core of about 2,031 x 1,270 um.
+The outline is frozen at a core of 1,629.12 x 1,020.60 um in a die of 1,649.28 x 1,043.28 um. At the locked
+ceiling of 60,000 cells the same sizing rule would give a core of about 2,092 x 1,307 um.
 
 Clock
 -----
@@ -56,8 +56,9 @@ Pins
 The north edge carries, from west to east, the calibration window, the spectrum and configuration stream,
 ``clk_core``, ``rst_core_n``, ``slot_sync`` and the corrected spectrum, in the order of the interface
 document's port table ('Ports'). The pin-order file ``flow/pins.order`` is the reference for that order and
-is agreed with the owner of the spine. The south edge carries ``scan_en``, ``test_mode``, ``scan_in[7:0]``
-and ``scan_out[7:0]``. Pin layers and positions are given by the block's LEF.
+is agreed with the owner of the spine. Each bus runs from its highest bit down, so ``cal_data[15]`` is the
+westernmost bit of its bus. The south edge carries ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and
+``scan_out[7:0]``. Pin layers and positions are given by the block's LEF.
 
 Port budgets
 ------------
@@ -130,44 +131,55 @@ therefore applies to the chip's straps and wires over the block as anywhere else
 Test
 ----
 
-All flip-flops are on eight scan chains, from ``scan_in[7:0]`` to ``scan_out[7:0]``, shifted at 25 MHz with
-``test_mode`` = 1 and ``scan_en`` = 1. ``scan_en`` also forces every clock gate open. The SRAMs are not on the
-chains, and their BIST ports are tied off inside the block, so they cannot be tested through the block's
-pins.
+All 2,793 flip-flops are on eight scan chains, seven of 349 and one of 350, from ``scan_in[7:0]`` to
+``scan_out[7:0]``, shifted at 25 MHz with ``test_mode`` = 1 and ``scan_en`` = 1. ``scan_en`` also forces every
+clock gate open. The SRAMs are not on the chains, and their BIST ports are tied off inside the block, so they
+cannot be tested through the block's pins.
 
 Hand-off views
 --------------
 
-None of these views has been built yet. They are built by the block's make flow from the final routed
-database.
+``make views`` builds the views from the final routed database into ``build/sjs/views/``, each in a session
+of its own, and checks every one against the pin order.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - file
      - content
-     - status
    * - GDS
-     - the block's layout, merged with the kit's SRAM and cell layouts
-     - planned, not yet built
+     - ``sjs.gds``
+     - the block's layout, merged with the kit's cell and SRAM layouts
    * - LEF
-     - outline, signal pins, TopMetal1 supply pins and obstructions
-     - planned, not yet built
-   * - Liberty, slow
-     - 1.08 V, 125 C, ``func`` mode, with the clock's latency to the port registers
-     - planned, not yet built
-   * - Liberty, fast
-     - 1.32 V, cells at -40 C and SRAMs at -55 C as the kit characterizes them
-     - planned, not yet built
+     - ``sjs.lef``
+     - outline, 112 signal pins, VDD and VSS on TopMetal1 only, obstructions over the whole die on Metal1 to
+       TopMetal1, nothing on TopMetal2
+   * - Liberty
+     - ``sjs_slow.lib``, ``sjs_fast.lib``
+     - ``func`` mode at slow (1.08 V, 125 C) and at fast (1.32 V, cells at -40 C and SRAMs at -55 C as the
+       kit characterizes them), each written from the functional constraints without ``set_driving_cell``
    * - netlist
-     - routed Verilog netlist
-     - planned, not yet built
+     - ``sjs.v``
+     - routed Verilog netlist without fill or decap cells and without supplies, for timing and simulation
+   * - netlist with supplies
+     - ``sjs_pg.v``
+     - the same with fill cells and the VDD and VSS connections, for the chip's LVS
    * - SPEF
-     - parasitics extracted from the routed layout
-     - planned, not yet built
+     - ``sjs_slow.spef``, ``sjs_fast.spef``
+     - parasitics extracted with the kit's nominal rules, capacitance scaled by 1.12 at slow and 0.88 at
+       fast, as sign-off times its corners
    * - SDC
-     - the block's constraints for ``func`` and ``shift``
-     - planned, not yet built
+     - ``sjs.sdc``
+     - the block's constraints in ``func`` mode
    * - pin order
-     - ``flow/pins.order``
-     - planned, not yet built
+     - ``sjs.pins.order``
+     - a copy of ``flow/pins.order``
+
+The port delays in ``sjs.sdc`` refer to a register clock pin inside the block. The file therefore goes with
+the netlist and the SPEF, and is not meant for use with the Liberty model.
+
+The kit's Liberty views of the SRAMs give the ``max_capacitance`` of ``A_DOUT`` in farads, in libraries whose
+capacitance unit is the picofarad. A timing session that reads them as they stand reports 448 false
+capacitance violations, one on each ``A_DOUT`` bit. Sign-off's electrical check reads the limit as 64 fF,
+and the block passes it.
