@@ -185,8 +185,10 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --gds $(GDS_FILES) | tee $(BUILD)/final/gds.log
 
 # picture of the routed layout
-layout-picture: $(BUILD)/final/$(TOP).png
-	cp $< doc/layout.png
+layout-picture: $(BUILD)/final/$(TOP).odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final/$(TOP).def IMAGE=doc/layout.png IMAGE_WIDTH=800 \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/final/layout_picture.log 2>&1
+	test -s doc/layout.png
 
 $(BUILD)/final/$(TOP).png: $(BUILD)/final/$(TOP).odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final/$(TOP).def IMAGE=$@ \

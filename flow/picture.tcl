@@ -4,4 +4,9 @@ foreach lef $env(MACRO_LEFS) {
   read_lef $lef
 }
 read_def $env(DEF)
-save_image -width 1600 $env(IMAGE)
+# the README's picture is kept small
+set width 1600
+if {[info exists env(IMAGE_WIDTH)]} {
+  set width $env(IMAGE_WIDTH)
+}
+save_image -width $width $env(IMAGE)
