@@ -207,8 +207,9 @@ signoff:
 	echo "signoff: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
 signoff-run: $(BUILD)/final/$(TOP).gds
-	signoff run signoff/$(TOP).toml --out build/signoff-full
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff-full
 
 # equivalence of the placed netlist with the RTL, scan held off
 # the checker refuses paths through links, and build is one
