@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is a run that decided something, with its record beside this file. Slack is at the slow corner
+with OCV and uncertainty; before the clock tree it is read with ideal clocks. Hold is the worst of the slow
+and fast corners. ``signoff.csv`` is written by the sign-off command's ``--record`` option and compared by
+its ``record`` check; it is not edited by hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC markers
+     - cell area (um2)
+   * - r01
+     - 6576f19
+     - placement
+     - +0.05
+     - 0
+     - -0.65, no tree yet
+     - not routed
+     - not run
+     - 343,719 at synthesis, scan twins counted
+   * - r02
+     - before b089864
+     - global route, did not finish
+     - 
+     - 
+     - 
+     - 554 and 581 nets across SRAM rows
+     - not run
+     - 
+   * - r03
+     - 291f0b0
+     - placement
+     - -1.60, then +0.50
+     - -11.69, then 0
+     - -0.69, no tree yet
+     - not routed
+     - not run
+     - 
+   * - r04
+     - a6f35cd
+     - GDS
+     - +0.124
+     - 0
+     - +0.057
+     - none over real capacity
+     - 0 (one netlist earlier)
+     - 395,574
+   * - r05
+     - ba94b34
+     - whole sign-off, record missing
+     - +0.315
+     - 0
+     - +0.087
+     - none over real capacity
+     - 0
+     - 396,960
+   * - r06
+     - ecd7a6d
+     - whole sign-off, SIGNOFF PASS
+     - +0.256
+     - 0
+     - +0.050
+     - none over real capacity
+     - 0
+     - 396,136
+
+Records: ``r01-trial-placement.rst``, ``r02-global-route-crossings.rst``, ``r03-rebuffer-chains.rst``,
+``r04-first-route.rst``, ``r05-first-signoff.rst``, ``r06-signoff-pass.rst``.
