@@ -401,7 +401,7 @@ Clocks, reset and modes
 
 ``clk_core`` is the only clock, and the block has no asynchronous domain. Setup is met at the slow corner
 (1.08 V, 125 C) and hold at the slow and fast corners, with 5% OCV early and late. The sign-off timing of run
-r04 reads a worst setup slack of +0.124 ns at slow and worst hold slacks of +0.193 ns at slow and +0.057 ns at
+r06 reads a worst setup slack of +0.256 ns at slow and worst hold slacks of +0.194 ns at slow and +0.050 ns at
 fast.
 
 .. list-table::
@@ -544,8 +544,8 @@ from a tree level about 0.4 ns ahead of the register leaves at slow.
    * - left for the wire from ``A_DOUT`` to the capture register
      - 1.43
 
-Without the early clock 1.03 ns would be left, and at the least lead of run r04 ('Clock tree and scan'),
-0.37 ns, 1.40 ns is left. The 64x64 reaches ``A_DOUT`` at most 5.46 ns after its clock and leaves 2.76 ns. In
+Without the early clock 1.03 ns would be left, and at the least lead of run r06 ('Clock tree and scan'),
+0.36 ns, 1.39 ns is left. The 64x64 reaches ``A_DOUT`` at most 5.46 ns after its clock and leaves 2.76 ns. In
 both cases the registers must sit at the pin edge and the data must not pass through logic before them.
 
 Input hold
@@ -583,12 +583,12 @@ most 0.56 ns, which the early clock and the launch register's clock to Q cover.
 
 One delay cell is budgeted on each SRAM data and address pin, 2 x (64 + 9) + 5 x (64 + 6) = 496 cells of
 about 8,100 um2 in all. The clock to Q above is read at a clock transition of 0.097 ns and 23 fF. A lighter
-load shortens it by up to 0.09 ns at slow and 0.04 ns at fast, and the least lead of run r04 raises the delay
+load shortens it by up to 0.09 ns at slow and 0.04 ns at fast, and the least lead of run r06 raises the delay
 needed at slow to 0.37 ns, which one delay cell still covers.
 
 Setup on these inputs is negative at slow (``A_DIN`` -0.92 to -0.97 ns), so the added delay costs nothing.
-Hold repair in run r04 added 438 hold cells, 312 of them delay cells on SRAM inputs, against the 496
-budgeted.
+Hold repair in run r06 added 326 delay cells, against the 496 budgeted (438 in run r04, before the SRAM
+clock buffers moved).
 
 Power grid
 ----------
@@ -627,8 +627,8 @@ Static IR drop is limited to 3% on each supply net, which is 36 mV at the typica
 analysis feeds the block where the chip's TopMetal2 straps, at a 100 um pitch, cross its TopMetal1 straps,
 with ten points on each strap. The points are listed in ``signoff/sjs.power.toml``, which
 ``flow/power_sources.py`` generates from the final DEF. The chip's own drop down to those crossings comes on
-top of the block's 3%. An estimate outside sign-off reads about 0.3% of drop. The sign-off figure has not
-been measured yet and is due with run r05.
+top of the block's 3%. Sign-off reads 0.055% (0.66 mV) in run r06, on 28.9 mW of
+the workload's power.
 
 The SRAMs draw about 15 mW at typical under the sustained workload, an estimate from the kit's access energies
 (512x64: 80.0 pJ a write, 68.9 pJ a read; 64x64: 50.5 and 39.1 pJ) and the accesses of one slot (1,024 to the
@@ -638,11 +638,13 @@ Clock tree and scan
 -------------------
 
 The tree starts at ``clk_core`` on the north edge and keeps the kit's fanout limit of 8. Clock pins see at most
-150 ps of transition at typical (66 ps in the sign-off timing of run r04). The SRAM clock pins are taken from
+150 ps of transition at typical (55 ps at the register clock pins in run r06, and 150 ps at the worst
+tree pin in the own clock report). The SRAM clock pins are taken from
 a level about 0.4 ns ahead of the register leaves at slow (about 0.2 ns at fast), which serves the read path.
 The clock arrival at the port registers is kept close to the tree's mean, because the port budgets count
-from that mean. The tree of run r04 has 611 buffers in 9 levels, and its SRAM clock pins lead the register
-leaves by 0.37 to 0.56 ns at slow.
+from that mean. The tree of run r06 has 678 buffers, and its SRAM clock pins lead the register leaves by 0.36 to
+0.59 ns at slow. Each SRAM clock buffer stands halfway between the tree net it taps and the macro, because
+by the macro the long wire from the tap slowed the buffer's input edge to 182 ps at typical (run r05).
 
 Every group of eight or more registers with a common load enable is clocked through ``sjs_clock_gate``, with
 ``scan_en`` as its test enable. ``sg13g2_slgcp_1`` driving eight scan flip-flops over 85 um of wire gives about
