@@ -42,7 +42,7 @@ estimate_parasitics -placement
 
 # SRAM clocks taken from higher in the tree, ahead of the registers, for the read path
 # The tree builder does not follow a latency set on a pin, so each SRAM's clock pin moves to the tree net
-# whose arrival is the lead plus one buffer earlier, and gets a buffer of its own by the macro.
+# whose arrival is the lead plus one buffer earlier, and gets a buffer of its own.
 proc driver_pin {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

@@ -1,6 +1,7 @@
 #!/bin/sh
 # Corrector unit test: every case at each rotation count in ROTATIONS (default 16 and 12) in
-# Verilator, and with POPPY=1 the same cases at 16 rotations in the simulator.
+# Verilator, and with IN_SIMULATOR=1 the same cases at 16 rotations in the simulator that
+# tools/simulator.env names.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tb/unit/corrector
@@ -40,12 +41,13 @@ for rotations in ${ROTATIONS:-16 12}; do
     "$work/obj_$rotations/tb_corrector" +case="$cases/$name" > "$work/${name}_$rotations.log" 2>&1 || true
     check "R=$rotations $name" "$work/${name}_$rotations.log"
   done
-  if [ "${POPPY:-0}" = 1 ] && [ "$rotations" = 16 ]; then
+  if [ "${IN_SIMULATOR:-0}" = 1 ] && [ "$rotations" = 16 ]; then
+    [ -n "${SIMULATOR:-}" ] || . "$root/tools/simulator.env"
     for name in $names; do
-      (cd "$work" && poppy sim --timescale 1ns/1ps -v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v" \
+      (cd "$work" && $SIMULATOR --timescale 1ns/1ps -v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v" \
          "$here/tb_corrector.sv" $rtl --top tb_corrector --seed 1 +case="$cases/$name") \
-        > "$work/${name}_poppy.log" 2>&1 || true
-      check "simulator R=$rotations $name" "$work/${name}_poppy.log"
+        > "$work/${name}_simulator.log" 2>&1 || true
+      check "simulator R=$rotations $name" "$work/${name}_simulator.log"
     done
   fi
 done

@@ -1,8 +1,8 @@
 #!/bin/sh
 # Unit bench of the correlation engine: builds the cases from the reference model,
 # runs them in Verilator and checks every pass, delta and the no-peak flag.
-# Usage: run.sh [seed] [random case count]; SIMULATOR=poppy runs it in the simulator
-# instead of Verilator.
+# Usage: run.sh [seed] [random case count]; IN_SIMULATOR=1 runs it in the simulator that
+# tools/simulator.env names, instead of Verilator.
 set -e
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -29,9 +29,10 @@ $rtl/sjs_fft_ctrl.sv
 $here/tb_engine.sv"
 
 status=0
-if [ "${SIMULATOR:-verilator}" = poppy ]; then
-  printf '%s\n' -DFUNCTIONAL $sources > "$build/poppy.f"
-  (cd "$build" && poppy sim -f poppy.f --top tb_engine --seed "$seed" \
+if [ "${IN_SIMULATOR:-0}" = 1 ]; then
+  [ -n "${SIMULATOR:-}" ] || . "$root/tools/simulator.env"
+  printf '%s\n' -DFUNCTIONAL $sources > "$build/simulator.f"
+  (cd "$build" && $SIMULATOR -f simulator.f --top tb_engine --seed "$seed" \
     +cases="$build/cases.hex" +results="$build/results.txt") > "$build/sim.log" 2>&1 || status=1
 else
   # shellcheck disable=SC2086
