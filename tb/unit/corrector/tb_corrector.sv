@@ -17,7 +17,7 @@ module tb_corrector;
   localparam int SINK_WAITS = 2;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic [10:0] slot_cycle = '0;
   logic        context_load = 1'b0;
   logic        context_buffer = 1'b0;
@@ -253,6 +253,8 @@ module tb_corrector;
       memory1[a] = {$urandom, $urandom};
     end
 
+    // reset falls after time 0, so that an event-driven simulator sees its edge
+    #1 rst_n = 1'b0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 

@@ -37,8 +37,8 @@ Figures come from the recorded sign-off run r06 on commit ecd7a6d (`runs/r06-sig
 
 The block is signed off: run r06 ended in SIGNOFF PASS, and the own checks (floorplan, scan shift
 through all eight chains on the final netlist, four-state reset, clock-tree slew at every tree pin, hand-off
-views) passed. The block is one flat level, so its timing is its flat timing. `signoff/pending` and
-`tb/pending` are empty.
+views) passed. The block is one flat level, so its timing is its flat timing. The list of open items, `tb/pending`, is
+empty.
 
 The RTL is frozen at commit a6f35cd and the outline at commit ba94b34 (core 1,629.12 x 1,020.60 um, die
 1,649.28 x 1,043.28 um). Closed: the specification, model, RTL, testbench and constraints; the flow from
@@ -90,5 +90,5 @@ changes.
 | `constraints/` | SDC by clock and interface, one file per mode and one for the flow |
 | `flow/` | layout stages, their settings, the pin-order file and the hand-off scripts |
 | `tools/` | what binds the flow to its tools, with versions |
-| `signoff/` | sign-off configuration, the locked limits, feed points and open items (`signoff/pending`) |
+| `signoff/` | sign-off configuration, the locked limits and the IR-drop feed points |
 | `runs/` | run table and records |
