@@ -116,8 +116,8 @@ top and is the chip's to budget.
 The IR-drop analysis of the block assumes chip TopMetal2 straps every 100 um. Each TopMetal1 strap is fed at
 ten points, 100 um apart and centred on the strap, which is the fewest crossings that this pitch gives over the
 strap's 1,021 um at any alignment. A chip grid with a wider pitch needs the block's drop analysed again. On the
-sustained workload at typical the block draws 28.9 mW, 12.2 mW of it in the SRAMs, and its static drop is
-0.055% (0.66 mV) on each net (sign-off run r06).
+sustained workload at typical the block draws 28.9 mW, 12.2 mW of it in the SRAMs, and its worst static drop is
+0.055% (0.66 mV) (sign-off run r06).
 
 Routing layers
 --------------
