@@ -72,6 +72,15 @@ its ``record`` check; it is not edited by hand.
      - none over real capacity
      - 0
      - 396,136
+   * - r07
+     - 5b9dec2
+     - clean checkout, SIGNOFF PASS, record compared
+     - +0.256
+     - 0
+     - +0.050
+     - none over real capacity
+     - 0
+     - 396,136
 
 Records: ``r01-trial-placement.rst``, ``r02-global-route-crossings.rst``, ``r03-rebuffer-chains.rst``,
-``r04-first-route.rst``, ``r05-first-signoff.rst``, ``r06-signoff-pass.rst``.
+``r04-first-route.rst``, ``r05-first-signoff.rst``, ``r06-signoff-pass.rst``, ``r07-clean-checkout.rst``.

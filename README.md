@@ -12,7 +12,8 @@ about 25,700 placed standard cells.
 ## Targets and results
 
 Figures come from the recorded sign-off run r06 on commit ecd7a6d (`runs/r06-signoff-pass.rst`,
-`runs/signoff.csv`), whose bench figures come from the testbench's workload run.
+`runs/signoff.csv`), whose bench figures come from the testbench's workload run. Run r07 repeated
+`make signoff` from a clean checkout of commit 5b9dec2 and gave the same figures.
 
 | target | specification | measured |
 |---|---|---|
@@ -35,7 +36,7 @@ Figures come from the recorded sign-off run r06 on commit ecd7a6d (`runs/r06-sig
 
 ## Status
 
-The block is signed off: run r06 ended in SIGNOFF PASS, and the own checks (floorplan, scan shift
+The block is signed off: runs r06 and r07 ended in SIGNOFF PASS, and the own checks (floorplan, scan shift
 through all eight chains on the final netlist, four-state reset, clock-tree slew at every tree pin, hand-off
 views) passed. The block is one flat level, so its timing is its flat timing. The list of open items, `tb/pending`, is
 empty.
