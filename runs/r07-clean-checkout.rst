@@ -17,3 +17,6 @@ checks in 27 minutes on 8 threads. Every figure equals run r06, and the ``record
 The first attempt at the same commit less one stopped with ``SIGNOFF ERROR: there are two lists of open
 items, tb/pending and signoff/pending; keep one``. The empty ``signoff/pending`` was removed, and
 ``tb/pending`` is the project's one list of open items.
+
+``signoff run signoff/sjs.toml --release`` on the same layout also ended in SIGNOFF PASS (30 passed, DRC
+without the extra rules as the release bar sets for over 10,000 cells) in 6 minutes.

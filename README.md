@@ -36,7 +36,8 @@ Figures come from the recorded sign-off run r06 on commit ecd7a6d (`runs/r06-sig
 
 ## Status
 
-The block is signed off: runs r06 and r07 ended in SIGNOFF PASS, and the own checks (floorplan, scan shift
+The block is signed off: runs r06 and r07 ended in SIGNOFF PASS, a `--release` run on the same layout
+passed too, and the own checks (floorplan, scan shift
 through all eight chains on the final netlist, four-state reset, clock-tree slew at every tree pin, hand-off
 views) passed. The block is one flat level, so its timing is its flat timing. The list of open items, `tb/pending`, is
 empty.
