@@ -5,8 +5,8 @@ Caladesi-SJS removes sweep-to-sweep trigger jitter from the A-line spectra of a 
 every sweep it correlates a 128-sample window of the calibration-mirror fringe against a stored reference,
 finds the sub-sample shift ``delta`` and rotates each of the sweep's 1,024 spectrum bins by
 ``2*pi*k*delta/2048``. The block is one flat level, ``sjs``, on IHP SG13G2. It has one clock, ``clk_core``,
-timed at 8.70 ns (115 MHz), one reset, seven single-port SRAMs and about 25,700 placed standard cells
-(25,656 in run r04). That is below the planned 30,000 cells, and the measured size replaces the planned one
+timed at 8.70 ns (115 MHz), one reset, seven single-port SRAMs and about 25,100 placed standard cells
+(25,109 in run r06). That is below the planned 30,000 cells, and the measured size replaces the planned one
 ('Floorplan').
 
 The ports, packets, trailer, run control and arithmetic are defined in *Caladesi-SJS interface*, which is
@@ -472,7 +472,7 @@ those of the kit's LEF (``SIZE 784.48 BY 191.34`` and ``SIZE 784.48 BY 64.36``).
 
 The planned size was 30,000 placed cells of about 14 um2. Synthesis at RTL freeze gives 19,726 standard
 cells (19,243 without buffers and ties), among them 2,793 flip-flops and 52 clock gates, and the routed
-layout holds about 25,700 cells in about 395,600 um2 (25,656 cells and 395,574 um2 in run r04, 57.0%
+layout holds about 25,100 cells in about 396,100 um2 (25,109 cells and 396,136 um2 in run r06, 57.1%
 utilization), about 15.4 um2 a cell. This measured size replaces the planned one. The corrector alone is
 8,823 cells at ``CORDIC_ROTATIONS`` = 16 and 7,343 at 12, so 16, the largest value allowed, comes nearest the
 plan and is the value used. No logic is added to reach a size. At the locked ceiling of 60,000 cells and

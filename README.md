@@ -5,7 +5,7 @@ sweep it correlates a 128-sample window of the calibration-mirror fringe against
 the sweep's trigger shift with a sub-sample fit, and rotates each of the sweep's 1,024 spectrum bins by the
 matching phase ramp, so that phase stays stable from one A-line to the next. It is hardened as one flat
 macro, `sjs`, on IHP SG13G2 with one clock, `clk_core`, at 8.70 ns (115 MHz), seven single-port SRAMs and
-about 25,700 placed standard cells.
+about 25,100 placed standard cells.
 
 ![Routed layout of sjs: the sweep buffers under the north logic band, the table stores, the engine band, the work stores and the window store](doc/layout.png)
 
@@ -37,10 +37,9 @@ Figures come from the recorded sign-off run r06 on commit ecd7a6d (`runs/r06-sig
 ## Status
 
 The block is signed off: runs r06 and r07 ended in SIGNOFF PASS, a `--release` run on the same layout
-passed too, and the own checks (floorplan, scan shift
-through all eight chains on the final netlist, four-state reset, clock-tree slew at every tree pin, hand-off
-views) passed. The block is one flat level, so its timing is its flat timing. The list of open items, `tb/pending`, is
-empty.
+passed too, and the own checks (floorplan, scan shift through all eight chains on the final netlist,
+four-state reset, clock-tree slew at every tree pin, hand-off views) passed. The block is one flat level, so
+its timing is its flat timing. The list of open items, `tb/pending`, is empty.
 
 The RTL is frozen at commit a6f35cd and the outline at commit ba94b34 (core 1,629.12 x 1,020.60 um, die
 1,649.28 x 1,043.28 um). Closed: the specification, model, RTL, testbench and constraints; the flow from
