@@ -1,4 +1,5 @@
 # shared by every layout stage; the make include passes files and folders as environment variables
+source $env(PNR_HOOKS)
 
 proc read_settings {stage} {
   uplevel #0 [list source [file join $::env(FLOW_DIR) settings $stage.tcl]]

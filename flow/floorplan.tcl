@@ -27,5 +27,5 @@ check_macros
 cut_rows -halo_width_x $row_halo_x -halo_width_y $macro_halo
 source $env(FLOW_DIR)/scan_swap.tcl
 
-check_run {clocked timed}
+early_stage_checks {clocked timed}
 save_stage $env(TOP)

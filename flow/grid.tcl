@@ -37,5 +37,5 @@ add_pdn_connect -grid sram -layers [list $strap_layer $top_layer]
 
 pdngen
 check_supplies
-check_run {clocked timed power_grid}
+early_stage_checks {clocked timed power_grid}
 save_stage $env(TOP)

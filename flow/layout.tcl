@@ -1,5 +1,4 @@
 # shared by the stages from the clock tree on: both corners loaded, timing read at each
-source $env(PNR_HOOKS)
 
 proc read_corners {} {
   define_corners slow fast

@@ -58,5 +58,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/limi
 
 
 write_verilog $dir/$env(TOP).v
-check_run {placement power_grid clocked timed}
+early_stage_checks {placement power_grid clocked timed}
 save_stage $env(TOP)

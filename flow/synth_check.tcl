@@ -4,4 +4,4 @@ read_verilog $env(NETLIST)
 link_design $env(TOP)
 read_constraints
 check_constraints
-check_run {clocked timed}
+early_stage_checks {clocked timed}
