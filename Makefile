@@ -65,7 +65,7 @@ define run_stage
 endef
 
 KIT_FILES = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS)
-COMMON = flow/common.tcl $(SDC_FILES) $(KIT_FILES)
+COMMON = flow/common.tcl $(PNR_HOOKS) $(SDC_FILES) $(KIT_FILES)
 
 # synthesis
 $(BUILD)/synth/inputs.sha: FORCE
@@ -115,7 +115,7 @@ $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
 	python3 flow/paths_by_unit.py $(@D)/endpoints.rpt | tee $(@D)/units.rpt
 
 # the stages from the clock tree on time both corners
-LAYOUT_COMMON = $(COMMON) flow/layout.tcl $(FAST_LIBS) $(PNR_HOOKS)
+LAYOUT_COMMON = $(COMMON) flow/layout.tcl $(FAST_LIBS)
 
 # clock tree, early SRAM clocks
 CTS_INPUTS = flow/cts.tcl flow/settings/cts.tcl flow/settings/place.tcl
