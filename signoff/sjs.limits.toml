@@ -60,6 +60,15 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# every other port in either mode (clk_core, rst_core_n, test_mode, scan ports in func, streams in shift):
+# no budget of its own, but the same driver and load
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[goal]]
 figure = "bench_slot_cycles"
 max = 1536
@@ -75,3 +84,8 @@ max = 1535
 [[goal]]
 figure = "bench_sweeps"
 min = 8
+
+# outline frozen at RTL freeze: die 1,649.28 x 1,043.28 um around a core sized at 54% and 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 1720661

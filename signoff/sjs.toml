@@ -37,13 +37,3 @@ scheme = "other"
 from = ["rst_core_n"]
 modes = ["shift"]
 reason = "in test mode the tester drives the reset directly past the synchronizer"
-
-# Ports that the specification gives no budget: clk_core and rst_core_n, test_mode, the scan ports in
-# functional mode and the stream ports in shift mode. They keep the locked driver and load; the
-# constraints set their delays.
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
-driver = "sg13g2_buf_4"
-load_ff = 20
