@@ -25,6 +25,7 @@
   "bench": {
     "top": "sjs_tb",
     "files": ["tb/sjs_tb.sv"],
+    "defines": ["SJS_SRAM_POISON"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 10,

@@ -7,6 +7,8 @@ module sjs_sram_512x64 (
   output logic [63:0] read_data
 );
 
+  logic [63:0] macro_data;
+
   // whole-word writes, BIST port idle, delay select high as the datasheet asks
   RM_IHPSG13_1P_512x64_c2_bm_bist u_ram (
     .A_CLK       (clk),
@@ -16,7 +18,7 @@ module sjs_sram_512x64 (
     .A_ADDR      (address),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),
-    .A_DOUT      (read_data),
+    .A_DOUT      (macro_data),
     .A_BM        ({64{1'b1}}),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
@@ -27,5 +29,19 @@ module sjs_sram_512x64 (
     .A_BIST_DIN  (64'd0),
     .A_BIST_BM   (64'd0)
   );
+
+`ifdef SJS_SRAM_POISON
+  // The datasheet leaves A_DOUT open after a plain write, so benches replace it with a pattern until the
+  // next read. A register that loads at the write's own edge still gets the old word.
+  logic written = 1'b0;
+
+  always_ff @(posedge clk)
+    if (enable)
+      written <= write;
+
+  assign read_data = written ? 64'ha5a5_5a5a_c3c3_3c3c : macro_data;
+`else
+  assign read_data = macro_data;
+`endif
 
 endmodule

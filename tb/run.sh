@@ -28,7 +28,7 @@ files=$(cat "$out/files.txt")
 period=$(cat "$out/period.txt")
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 8 \
-  +define+FUNCTIONAL --top-module sjs_tb -Mdir "$out/verilator" \
+  +define+FUNCTIONAL +define+SJS_SRAM_POISON --top-module sjs_tb -Mdir "$out/verilator" \
   $models $files > "$out/verilator.log" 2>&1 || { tail -30 "$out/verilator.log"; exit 1; }
 
 status=0
@@ -62,5 +62,5 @@ if [ -z "${SIMULATOR:-}" ]; then
   echo "simulator runs not made: SIMULATOR is not set"
   exit 1
 fi
-run_all simulator $SIMULATOR --top sjs_tb +define+FUNCTIONAL $models $files
+run_all simulator $SIMULATOR --top sjs_tb +define+FUNCTIONAL +define+SJS_SRAM_POISON $models $files
 exit $status
