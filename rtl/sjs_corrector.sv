@@ -51,11 +51,13 @@ module sjs_corrector #(
   logic           odd_phase;
   logic [8:0]     word_address;
   logic           word_at_memory;
+  logic           word_at_pins;
   logic           even_bin;
   logic           odd_bin;
   logic [63:0]    capture0;
   logic [63:0]    capture1;
   logic [63:0]    word;
+  logic [31:0]    odd_half;
   logic [31:0]    trailer;
   logic           item_valid;
   logic [31:0]    item_data;
@@ -72,6 +74,7 @@ module sjs_corrector #(
   logic           address_clk;
   logic           capture0_clk;
   logic           capture1_clk;
+  logic           odd_clk;
 
   assign slot_end      = slot_cycle == 11'd1535;
 
@@ -197,16 +200,26 @@ module sjs_corrector #(
   end
 
   // capture registers at the memory pins
+  // A word is taken in the cycle after its read whether the pipeline advances or not, because the ingress
+  // may write the buffer in the next cycle and the macro leaves its read data open after a write.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_at_pins <= 1'b0;
+    end else begin
+      word_at_pins <= read_fire;
+    end
+  end
+
   sjs_clock_gate u_capture0_gate (
     .clk         (clk),
-    .enable      (advance & word_at_memory & ~active_context.buffer),
+    .enable      (word_at_pins & ~active_context.buffer),
     .test_enable (scan_en),
     .gated_clk   (capture0_clk)
   );
 
   sjs_clock_gate u_capture1_gate (
     .clk         (clk),
-    .enable      (advance & word_at_memory & active_context.buffer),
+    .enable      (word_at_pins & active_context.buffer),
     .test_enable (scan_en),
     .gated_clk   (capture1_clk)
   );
@@ -227,6 +240,22 @@ module sjs_corrector #(
     end
   end
 
+  // the odd bin leaves the capture register free for the next word
+  sjs_clock_gate u_odd_gate (
+    .clk         (clk),
+    .enable      (advance & even_bin),
+    .test_enable (scan_en),
+    .gated_clk   (odd_clk)
+  );
+
+  always_ff @(posedge odd_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      odd_half <= '0;
+    end else begin
+      odd_half <= word[63:32];
+    end
+  end
+
   // bins, then the trailer once every word read has entered
   assign trailer_ready = active_valid & ~reading & ~word_at_memory & ~even_bin & ~odd_bin;
   assign trailer_enter = advance & trailer_ready;
@@ -239,7 +268,7 @@ module sjs_corrector #(
 
   assign word       = active_context.buffer ? capture1 : capture0;
   assign item_valid = even_bin | odd_bin | trailer_ready;
-  assign item_data  = trailer_ready ? trailer : odd_bin ? word[63:32] : word[31:0];
+  assign item_data  = trailer_ready ? trailer : odd_bin ? odd_half : word[31:0];
 
   sjs_phase_acc u_phase_acc (
     .clk           (clk),
