@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who worked only from the requirements and the plan,
 each looking for one kind of fault: ordinary operation, limits, errors and mode changes, and the budgets. A
-second reading of the plan against the requirements found six more cases (R2-1 to R2-6). Every case below
-held for the plan as written and is fixed in the specification. The last column names the bench run
+second reading of the plan against the requirements found six more cases (R2-1 to R2-6), and a reading of
+the finished design, its documents and its run records found three (R3-1 to R3-3). Every case below held
+for the design as written and is fixed in the specification or the design. The last column names the bench run
 (``+test=NAME`` of the testbench), the model test or the flow run that covers it.
 
 .. list-table::
@@ -132,3 +133,28 @@ held for the plan as written and is fixed in the specification. The last column 
      - Run changes only at a slot start; table packets are accepted only while stopped; the host sees the
        stop at ``slot_sync``.
      - ``stop``
+   * - R3-1
+     - serious
+     - With ``corr_ready`` low across the end of a readout slot, the corrector's capture register loaded a
+       sweep-buffer word after the slot change, when the ingress was already writing that macro with its read
+       enable low. The datasheet does not define read data after a plain write. With the bench's read-data
+       rule (pattern after a write), ``stalls`` failed at sweep 4, bin 196.
+     - Every unit takes a read word into its registers in the cycle after the read. The corrector's capture
+       register loads then whether the pipeline advances or not, and the odd bin's half has its own register.
+       Every bench build applies the read-data rule in both SRAM wrappers.
+     - ``stalls`` (failed before the fix), ``rewrite``; every run under the read-data rule
+   * - R3-2
+     - minor
+     - The integration notes called the pin-order file agreed with the owner of the spine, which nothing in
+       the project records.
+     - The notes give the order that the file follows and name it as the block's pin-order file for agreement
+       with the owner of the spine.
+     - integration notes ('Pins')
+   * - R3-3
+     - minor
+     - The record of the first signed-off run gave the sign-off summary but no path, so the margin of the worst
+       paths and of each port group could not be read from it.
+     - Every sign-off record lists the five worst setup paths at slow, the five worst hold paths at fast and the
+       worst path of each port group, with start, end, unit and slack, from the sign-off timing reports
+       (``flow/signoff_paths.py``).
+     - run records from r08 on

@@ -55,8 +55,8 @@ Pins
 
 The north edge carries, from west to east, the calibration window, the spectrum and configuration stream,
 ``clk_core``, ``rst_core_n``, ``slot_sync`` and the corrected spectrum, in the order of the interface
-document's port table ('Ports'). The pin-order file ``flow/pins.order`` is the reference for that order and
-is agreed with the owner of the spine. Each bus runs from its highest bit down, so ``cal_data[15]`` is the
+document's port table ('Ports'). ``flow/pins.order`` lists every pin by edge, west to east, in that order,
+and is the block's pin-order file for agreement with the owner of the spine. Each bus runs from its highest bit down, so ``cal_data[15]`` is the
 westernmost bit of its bus. The south edge carries ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and
 ``scan_out[7:0]``. Pin layers and positions are given by the block's LEF.
 

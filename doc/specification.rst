@@ -248,7 +248,10 @@ add-subtract steps on 21-bit x and y with known directions. The data enter the r
 which gives three guard bits, and the final ``rnd(x * 39797, 19)`` removes them with the gain.
 
 Word m is read in cycle c = 2 + 2m, and the macro takes the read at the end of that cycle. Each register
-below loads bin 2m at the end of the cycle given, and bin 2m+1 one cycle later.
+below loads bin 2m at the end of the cycle given, and bin 2m+1 one cycle later. The capture register loads
+its word in cycle c + 1 even when the pipeline is stalled, because the ingress may write that buffer from the
+next cycle on ('Wrappers'). When bin 2m moves on, the word's upper half is copied into a register of its own
+for bin 2m+1, so the capture register is free for word m+1.
 
 .. list-table::
    :header-rows: 1
@@ -319,8 +322,12 @@ ties the bit masks and ``A_DLY`` high, and drives ``A_REN`` as the inverse of th
 whole word. ``sjs_clock_gate`` holds one ``sg13g2_slgcp_1``, with its test enable on ``scan_en``.
 ``sjs_reset_sync`` is the two-stage reset synchronizer.
 
-Read data appear after the clock edge that takes the read and hold until the next read, also through
-writes. The corrector relies on that hold ('Known weaknesses').
+Read data appear after the clock edge that takes the read. The macro's datasheet defines read, write and
+write-through, but not ``A_DOUT`` after a plain write, so every unit takes a read word into its own
+registers in the cycle after the read, before its macro can be written again. The engine's capture registers
+load on a fixed schedule one cycle after each read, and the corrector's as stated above ('Corrector'). In
+every bench build the wrappers replace read data after a plain write with a fixed pattern until the next
+read, so a design that used such data would fail bit-exactness.
 
 Memories
 --------
@@ -662,13 +669,5 @@ RTL freeze
 The RTL is frozen at commit a6f35cd, its last change. The outline was sized from that commit's synthesized
 netlist and frozen at commit ba94b34 ('Floorplan'), and the floorplan check holds every later netlist to it.
 After the freeze an RTL change needs a reason from a report, a review or a failing test, and its commit
-names that reason.
-
-Known weaknesses
-----------------
-
-The corrector relies on the sweep buffers' read data holding from one read to the next, also while the
-macro writes. A capture register that is stalled can load its word after the slot has changed, when the
-ingress already writes that buffer, and the wrapper reads only when it does not write (``A_REN`` is the
-inverse of the write). The kit's simulation model holds ``A_DOUT`` through a write, but the macro's
-datasheet has not been checked for this behaviour.
+names that reason. The one such change so far is the corrector's capture after a read (review R3-1), at
+commit 427f6dc, and the flow was run again from synthesis on the frozen outline.

@@ -50,8 +50,6 @@ covered by a bench run (`doc/design_review.rst`).
 Known gaps, none of which sign-off judges:
 
 - Metal density was not checked and no metal fill was added; that is left to the chip.
-- The corrector relies on an SRAM's read data holding while the macro is written with its read enable low,
-  as the kit's model does; the macro's datasheet has not been checked for it.
 - The product's saturation at (-1.0)(-1.0) cannot show at the ports (the correlation it feeds is flat
   either way); the model's and the engine's unit tests cover it.
 - The `tone` run checks delta against the true shift within 32 LSB (1/8 sample), not a few LSB: with the
