@@ -38,7 +38,8 @@
       "+test=corners +seed=6",
       "+test=tone +seed=7",
       "+test=errors +seed=8",
-      "+test=stop +seed=9"
+      "+test=stop +seed=9",
+      "+test=rewrite +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -660,6 +660,7 @@ module sjs_tb;
         if (traffic == 1 && r % 3 == 0) place(1'b1, 1024, lo, 0, FULL);
         else if (traffic == 1 && r % 3 == 2) place(1'b1, 1024, pick(0, lo, lo + 400), 0, FULL);
         else if (traffic == 2 && r % 2 == 1) place(1'b1, 1024, lo, hi, END);
+        else if (traffic == 3) place(1'b1, 1024, lo, 0, FULL);
         else place(1'b1, 1024, lo, hi, SPREAD);
         if (placed.size() > 0 && placed_last > hi) fail("bench: spectrum planned past cycle 1529");
         send_bins(row, 0, 1'b1);
@@ -1234,6 +1235,42 @@ module sjs_tb;
     report_run(1'b0);
   endtask
 
+  // corr_ready low from a cycle of the readout slot to a cycle of the next slot, in which the ingress
+  // rewrites the cut readout's buffer from cycle 0, one bin a cycle
+  localparam int REWRITE_SWEEPS = 14;
+  localparam int REWRITE_FROM [REWRITE_SWEEPS] = '{600, 601, 300, 999, 458, 777, 1000, 203, 512, 841, 366, 655,
+                                                   700, 934};
+  localparam int REWRITE_TO [REWRITE_SWEEPS] = '{0, 1, 2, 3, 4, 5, 6, 8, 12, 40, 150, 420, 41, 400};
+
+  task automatic test_rewrite();
+    int k;
+    watchdog = (REWRITE_SWEEPS + 9) * SLOT;
+    traffic = 3;
+    sink_mode = SINK_PLAN;
+    power_on();
+    load_tables(cyc + 2, FULL);
+    put_control(placed_last + 2, 1'b1);
+    set_run(placed_last, 0, REWRITE_SWEEPS + 2);
+    // the sweep after the last stall starts late, so its latency is not measured, but its slot holds fewer
+    // than 498 stall cycles and its trailer must still leave inside that slot
+    for (int s = 0; s <= REWRITE_SWEEPS; s++) sweep_latency_check[s] = 1'b0;
+    for (int s = 0; s < REWRITE_SWEEPS; s++) begin
+      sweep_slot_check[s] = 1'b0;
+      sweep_overrun[s] = 1;
+      sweep_bound[s] = 1'b1;
+    end
+    for (int r = 0; r <= run_n + 1; r++) begin
+      wait_plan_point(run_k0 + r);
+      k = run_k0 + r;
+      if (r >= 2 && r < REWRITE_SWEEPS + 2)
+        low_range(slot_start(k) + REWRITE_FROM[r - 2], slot_start(k + 1) + REWRITE_TO[r - 2]);
+      plan(r);
+    end
+    wait_done(3 * SLOT);
+    if (sweeps_checked != run_n) fail($sformatf("%0d of %0d sweeps checked", sweeps_checked, run_n));
+    report_run(1'b0);
+  endtask
+
   task automatic test_waitsink();
     watchdog = 12 * SLOT;
     sink_mode = SINK_FOLLOW;
@@ -1468,6 +1505,7 @@ module sjs_tb;
     case (test_name)
       "workload": test_workload();
       "stalls": test_stalls();
+      "rewrite": test_rewrite();
       "waitsink": test_waitsink();
       "config": test_config();
       "resets": test_resets();

@@ -31,13 +31,13 @@ $here/tb_engine.sv"
 status=0
 if [ "${IN_SIMULATOR:-0}" = 1 ]; then
   [ -n "${SIMULATOR:-}" ] || . "$root/tools/simulator.env"
-  printf '%s\n' -DFUNCTIONAL $sources > "$build/simulator.f"
+  printf '%s\n' -DFUNCTIONAL -DSJS_SRAM_POISON $sources > "$build/simulator.f"
   (cd "$build" && $SIMULATOR -f simulator.f --top tb_engine --seed "$seed" \
     +cases="$build/cases.hex" +results="$build/results.txt") > "$build/sim.log" 2>&1 || status=1
 else
   # shellcheck disable=SC2086
   verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
-    -DFUNCTIONAL --top-module tb_engine -Mdir "$build/verilator" -j 4 \
+    -DFUNCTIONAL -DSJS_SRAM_POISON --top-module tb_engine -Mdir "$build/verilator" -j 4 \
     $sources > "$build/verilator.log" 2>&1 || { cat "$build/verilator.log"; exit 1; }
   "$build/verilator/Vtb_engine" +cases="$build/cases.hex" +results="$build/results.txt" > "$build/sim.log" 2>&1 || status=1
 fi
