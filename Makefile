@@ -195,8 +195,8 @@ $(BUILD)/final/$(TOP).png: $(BUILD)/final/$(TOP).odb flow/picture.tcl
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
 	test -s $@
 
-# every stage to the GDS, then the whole sign-off
-SIGNOFF_STEPS = signoff-run check-scan check-xprop clock-report views
+# every stage to the GDS, then the hand-off views ahead of the whole sign-off, which compares them with views/
+SIGNOFF_STEPS = views signoff-run check-scan check-xprop clock-report
 signoff:
 	$(MAKE) $(BUILD)/final/$(TOP).gds
 	@pass=0; fail=0; \

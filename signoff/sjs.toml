@@ -1,6 +1,9 @@
 include = ["signoff/sjs.limits.toml", "signoff/sjs.power.toml"]
 design = "design.json"
 
+[vars]
+views = "build/sjs/views"
+
 [files]
 synth = "build/sjs/synth/sjs.v"
 def = "build/sjs/final/sjs.def"
@@ -37,3 +40,20 @@ scheme = "other"
 from = ["rst_core_n"]
 modes = ["shift"]
 reason = "in test mode the tester drives the reset directly past the synchronizer"
+
+# the hand-off views of the release, copied into views/ by make release-views
+[[rebuilt]]
+committed = "views/sjs.lef"
+built = "$views/sjs.lef"
+
+[[rebuilt]]
+committed = "views/sjs_slow.lib"
+built = "$views/sjs_slow.lib"
+
+[[rebuilt]]
+committed = "views/sjs_fast.lib"
+built = "$views/sjs_fast.lib"
+
+[[rebuilt]]
+committed = "views/sjs.pins.order"
+built = "$views/sjs.pins.order"
