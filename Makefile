@@ -33,7 +33,7 @@ include tests/checks.mk
 
 .DELETE_ON_ERROR:
 .PHONY: synth outline floorplan grid place cts repair route finish gds eco layout-picture signoff eqcheck picture check-floorplan check-floorplan-selftest early \
-  ci-flow tool-versions FORCE ci test-model signoff-function signoff signoff-run
+  ci-flow tool-versions FORCE ci test-model signoff-function signoff signoff-run signoff-paths
 
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
@@ -196,7 +196,7 @@ $(BUILD)/final/$(TOP).png: $(BUILD)/final/$(TOP).odb flow/picture.tcl
 	test -s $@
 
 # every stage to the GDS, then the hand-off views ahead of the whole sign-off, which compares them with views/
-SIGNOFF_STEPS = views signoff-run check-scan check-xprop clock-report
+SIGNOFF_STEPS = views signoff-run signoff-paths check-scan check-xprop clock-report
 signoff:
 	$(MAKE) $(BUILD)/final/$(TOP).gds
 	@pass=0; fail=0; \
@@ -210,6 +210,11 @@ signoff:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 signoff-run: $(BUILD)/final/$(TOP).gds
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff-full
+
+# worst paths of the run, for its record
+signoff-paths:
+	python3 flow/signoff_paths.py build/signoff-full > build/signoff-full/paths.rst
+	@echo "worst paths in build/signoff-full/paths.rst"
 
 # equivalence of the placed netlist with the RTL, scan held off
 # the checker refuses paths through links, and build is one
