@@ -167,13 +167,21 @@ eco: $(BUILD)/eco/$(TOP).odb
 ROUTED = $(if $(filter 1,$(ECO)),eco,route)
 
 # fill, the final database and DEF, then extraction and timing
-FINISH_INPUTS = flow/finish.tcl flow/settings/finish.tcl flow/settings/place.tcl
+FINISH_INPUTS = flow/finish.tcl flow/settings/finish.tcl flow/settings/place.tcl $(BUILD)/final/fill.json
 
-$(BUILD)/final/inputs.sha: $(BUILD)/$(ROUTED)/$(TOP).odb FORCE
+# metal fill on the block's own layers, by the flow platform's rules
+FILL_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+
+$(BUILD)/final/fill.json: $(PLATFORM_DIR)/fill.json flow/fill_rules.py
+	@mkdir -p $(@D)
+	python3 flow/fill_rules.py $< $@.new --layers $(FILL_LAYERS)
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/final/inputs.sha: $(BUILD)/$(ROUTED)/$(TOP).odb $(BUILD)/final/fill.json FORCE
 	$(call stamp,$< $(FINISH_INPUTS) $(LAYOUT_COMMON),$(DONT_USE_CELLS))
 
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha
-	$(call run_stage,$(@D),env PREVIOUS_DB=$(BUILD)/$(ROUTED)/$(TOP).odb STAGE_DIR=$(@D) \
+	$(call run_stage,$(@D),env PREVIOUS_DB=$(BUILD)/$(ROUTED)/$(TOP).odb STAGE_DIR=$(@D) FILL_RULES=$(@D)/fill.json \
 	  $(call pnr_run,$(@D),flow/finish.tcl))
 	cat $(@D)/slack.rpt
 

@@ -13,6 +13,9 @@ global_connect
 check_placement -verbose
 check_supplies
 
+# metal fill, since the kit's density rules hold in every 800 um window and the block covers several
+density_fill -rules $env(FILL_RULES)
+
 # the final database and DEF, written before extraction, which drops the router's patches
 write_verilog $dir/$env(TOP).v
 save_stage $env(TOP)

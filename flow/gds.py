@@ -51,6 +51,14 @@ def main():
     layout.read(args.def_file, options)
     top_index = layout.cell(args.top).cell_index()
 
+    # metal fill goes into the top cell itself, as sign-off reads it
+    fill_name = f"{args.top}_DEF_FILL"
+    for instance in list(layout.cell(top_index).each_inst()):
+        if instance.cell.name == fill_name:
+            instance.flatten()
+    if layout.has_cell(fill_name):
+        layout.delete_cell(layout.cell(fill_name).cell_index())
+
     # the cells' own layouts replace the LEF views, vias stay as the DEF made them
     for cell in layout.each_cell():
         if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
