@@ -52,6 +52,16 @@ proc driver_pin {net} {
   return NULL
 }
 
+proc sink_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc rise_arrival {iterm} {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   return [get_property $pin arrival_max_rise]
@@ -72,7 +82,8 @@ foreach inst [$block getInsts] {
     if {$driver eq "NULL"} {
       break
     }
-    if {[rise_arrival $driver] <= $target} {
+    # the SRAM's buffer is one more sink, so a full net is passed over
+    if {[rise_arrival $driver] <= $target && [sink_count $net] < $clock_fanout_max} {
       set tap $net
       break
     }
@@ -123,7 +134,7 @@ foreach {name before} $moved {
       break
     }
     set parent [parent_net [$buffer_input getNet]]
-    if {$parent eq "NULL"} {
+    if {$parent eq "NULL" || [sink_count $parent] >= $clock_fanout_max} {
       break
     }
     $buffer_input disconnect

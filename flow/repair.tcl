@@ -10,7 +10,9 @@ set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
 # slew, load and fanout after the tree
-repair_design
+# Loads are held a margin under the limit, because routed wires and sign-off's slow corner, which scales
+# capacitance by 1.12, add about a fifth to the placement estimate.
+repair_design -cap_margin $cap_margin
 
 # setup at the slow corner, with some slack kept for the routes
 repair_timing -setup -setup_margin $setup_margin
