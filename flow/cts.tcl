@@ -9,11 +9,59 @@ check_constraints
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
+# A clock gate with registers on the far side of an SRAM band gets a copy beside them, so that its branch
+# does not cross the band on one long wire. The capture's holding gate had its address registers 500 um
+# north of it, across the sweep buffers, and that wire's edge was 313 ps at typical (run r09).
+set block [ord::get_db_block]
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne $clock_gate_master} {
+    continue
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  set far {}
+  set far_x 0
+  set far_y 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($y - $gate_y) / double($micron) > $clock_gate_reach} {
+      lappend far $iterm
+      incr far_x $x
+      incr far_y $y
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set name [$gate getName]_far
+  set copy [odb::dbInst_create $block [$gate getMaster] $name]
+  foreach pin {CLK GATE SCE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set far_net [odb::dbNet_create $block ${name}_clock]
+  [$copy findITerm GCLK] connect $far_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  $copy setLocation [expr {$far_x / [llength $far]}] [expr {$far_y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  puts "clock gate [$gate getName]: [llength $far] registers over $clock_gate_reach um north or south, copied as $name"
+}
+global_connect
+detailed_placement
+check_placement -verbose
+
 # tree from clk_core, leaves within the kit's fanout limit of 8
 # The tree builder makes the tree deeper with a buffer distance on this die (12 levels and 0.6 ns more
-# latency at 160 um), so none is given.
+# latency at 160 um), so none is given. Its upper nets run several hundred microns, so every level gets the
+# wide rule, and the slew aim is 0.45/0.6 of the libraries' to keep each buffer's load lower. Without them
+# edges at typical reached 156 to 195 ps inside the tree, over the 150 ps limit.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_size $cts_cluster_size \
-  -max_skew $cts_max_skew
+  -max_skew $cts_max_skew -apply_ndr full -load_ratio $cts_load_ratio
 report_cts -out_file $env(STAGE_DIR)/cts.rpt
 
 # clock gates drive a buffer or a few registers, since the gate's own edge is too slow for more
@@ -99,12 +147,14 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   $clock_pin disconnect
   $clock_pin connect $tap
-  # The buffer stands halfway between the tap's driver and the SRAM's clock pin. By the macro, the long
-  # wire from the tap slowed its input edge to 182 ps at typical.
+  # The buffer stands near the tap's driver, 0.3 of the way to the SRAM's clock pin. By the macro, the
+  # long wire from the tap slowed its input edge to 182 ps at typical, and halfway the tap's net passed
+  # 150 ps for SRAMs across the sweep buffers.
   lassign [$clock_pin getAvgXY] found x y
   lassign [[[driver_pin $tap] getInst] getLocation] tap_x tap_y
   set micron [[ord::get_db_tech] getDbUnitsPerMicron]
-  set location [list [expr {($x + $tap_x) / 2.0 / $micron}] [expr {($y + $tap_y) / 2.0 / $micron}]]
+  set location [list [expr {($tap_x + ($x - $tap_x) * $sram_clock_buffer_share) / $micron}] \
+    [expr {($tap_y + ($y - $tap_y) * $sram_clock_buffer_share) / $micron}]]
   insert_buffer -load_pins [get_pins $name/$sram_clock_pin] -buffer_cell $sram_clock_buffer \
     -buffer_name sram_clock -net_name sram_clock -location $location
   lappend moved $name $leaf_arrival
