@@ -29,6 +29,15 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
   global_route -end_incremental
   estimate_parasitics -global_routing
 }
+
+# loads on the global routes, with the margin used after the tree
+# A register input 1.5 mm from its placement buffer reached 342 fF at slow after routing (run r10 trial).
+global_route -start_incremental
+repair_design -cap_margin $cap_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 if {[worst_slack -max] < $global_setup_floor} {
   fail "setup misses by [worst_slack -max] ns at global route"
 }
