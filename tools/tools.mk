@@ -7,9 +7,9 @@ synth_run = $(SYNTH_TOOL) --no-guess --run-record $(1)/run.json $(SYNTH_SCRIPT)
 reference_run = $(SYNTH_TOOL) ref --top $(TOP) --ignore-assertions $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
   $(foreach port,$(2),--remove-port $(port)) -o $(1) $(RTL_FILES)
 EQCHECK_TOOL = eqcheck
-EQCHECK_TEMPLATE = tools/eqcheck.yaml
-EQCHECK_WALL_S = 3000
-eqcheck_run = $(EQCHECK_TOOL) --config $(1)
+EQUIV_TEMPLATE = tools/eqcheck.yaml
+EQUIV_WALL_S = 3000
+equiv_run = $(EQCHECK_TOOL) --config $(1)
 
 # place and route
 PNR_TOOL = laypnr
