@@ -32,7 +32,7 @@ include flow/handoff.mk
 include tests/checks.mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth outline floorplan grid place cts repair route finish gds eco layout-picture signoff eqcheck picture check-floorplan check-floorplan-selftest early \
+.PHONY: synth outline floorplan grid place cts repair route finish gds eco layout-picture signoff equivalence picture check-floorplan check-floorplan-selftest early \
   ci-flow tool-versions FORCE ci test-model signoff-function signoff signoff-run signoff-paths
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -226,17 +226,17 @@ signoff-paths:
 
 # equivalence of the placed netlist with the RTL, scan held off
 # the checker refuses paths through links, and build is one
-EQCHECK_DIR = $(shell realpath -m $(BUILD))/eqcheck
+EQUIV_DIR = $(shell realpath -m $(BUILD))/equivalence
 
-eqcheck: $(BUILD)/place/$(TOP).odb
-	@rm -rf $(EQCHECK_DIR); mkdir -p $(EQCHECK_DIR)/in
-	$(call reference_run,$(EQCHECK_DIR)/in/reference.v,$(SCAN_OUTPUTS)) > $(EQCHECK_DIR)/reference.log 2>&1
-	python3 flow/remove_ports.py $(BUILD)/place/$(TOP).v $(EQCHECK_DIR)/in/placed.v $(SCAN_OUTPUTS)
+equivalence: $(BUILD)/place/$(TOP).odb
+	@rm -rf $(EQUIV_DIR); mkdir -p $(EQUIV_DIR)/in
+	$(call reference_run,$(EQUIV_DIR)/in/reference.v,$(SCAN_OUTPUTS)) > $(EQUIV_DIR)/reference.log 2>&1
+	python3 flow/remove_ports.py $(BUILD)/place/$(TOP).v $(EQUIV_DIR)/in/placed.v $(SCAN_OUTPUTS)
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(subst $(space),$(comma)$(space),$(SLOW_LIBS))|' \
-	  -e 's|@HINTS@|$(shell realpath -m $(BUILD))/synth/stages|' -e 's|@WALL@|$(EQCHECK_WALL_S)|' \
-	  -e 's|@THREADS@|$(THREADS)|' $(EQCHECK_TEMPLATE) > $(EQCHECK_DIR)/job.yaml
-	cd $(EQCHECK_DIR) && $(call eqcheck_run,job.yaml) > log 2>&1 || { tail -30 log; exit 1; }
-	tail -5 $(EQCHECK_DIR)/log
+	  -e 's|@HINTS@|$(shell realpath -m $(BUILD))/synth/stages|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
+	  -e 's|@THREADS@|$(THREADS)|' $(EQUIV_TEMPLATE) > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(call equiv_run,job.yaml) > log 2>&1 || { tail -30 log; exit 1; }
+	tail -5 $(EQUIV_DIR)/log
 
 # picture of the placed layout
 picture: $(BUILD)/place/$(TOP).png
@@ -265,7 +265,7 @@ ci-flow:
 	$(MAKE) $(BUILD)/place/$(TOP).png
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-selftest
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 
 tool-versions:
