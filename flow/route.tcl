@@ -31,7 +31,8 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
 }
 
 # loads on the global routes, with the margin used after the tree
-# A register input 1.5 mm from its placement buffer reached 342 fF at slow after routing (run r10 trial).
+# A register input 1.5 mm from its placement buffer reached 342 fF at slow after routing, on the layout
+# with the rebuilt clock tree.
 global_route -start_incremental
 repair_design -cap_margin $cap_margin
 detailed_placement
