@@ -81,6 +81,43 @@ its ``record`` check; it is not edited by hand.
      - none over real capacity
      - 0
      - 396,136
+   * - r08
+     - 7fb0b8c
+     - clean checkout, SIGNOFF FAIL (electrical), clock report failed
+     - +0.421
+     - 0
+     - +0.051
+     - none over real capacity
+     - 0
+     - 402,178
+   * - r09
+     - faead22
+     - clean checkout, metal fill, SIGNOFF PASS, clock report failed
+     - +0.190
+     - 0
+     - +0.041
+     - none over real capacity
+     - 0
+     - 400,195
+   * - r10
+     - fc60124
+     - clean checkout, SIGNOFF PASS, own checks passed, recorded
+     - +0.098
+     - 0
+     - +0.080
+     - none over real capacity
+     - 0
+     - 408,969
+   * - r11
+     - fc60124
+     - density rules alone on r10's GDS (and on 44c9ad8's without fill)
+     - 
+     - 
+     - 
+     - 
+     - density only
+     - 
 
 Records: ``r01-trial-placement.rst``, ``r02-global-route-crossings.rst``, ``r03-rebuffer-chains.rst``,
-``r04-first-route.rst``, ``r05-first-signoff.rst``, ``r06-signoff-pass.rst``, ``r07-clean-checkout.rst``.
+``r04-first-route.rst``, ``r05-first-signoff.rst``, ``r06-signoff-pass.rst``, ``r07-clean-checkout.rst``,
+``r08-electrical.rst``, ``r09-clock-slew.rst``, ``r10-signoff-pass.rst``, ``r11-density.rst``.
