@@ -100,3 +100,9 @@ LEF does not obstruct), and TopMetal2. Two Metal2 windows, with markers at (800.
 (1200.00, 643.28) in the north half of the block, stay under 25% with the platform's rules. The deck places
 its windows from the block's corner, so the chip's windows will fall differently, and the chip's own run
 decides them. The chip's global densities must count the block's figures above.
+
+Not checked: the sign-off command's extraction does not count the fill. Its setup slack at slow was +0.421 ns
+on the layout of commit 7fb0b8c without fill (run r08) and on the same layout with fill, to the picosecond.
+The flow's own extraction at the finish stage read +0.436 ns without and +0.418 ns with the fill. The
+effect of the fill on timing therefore rests on the flow's extraction, and run r10's setup slack of
++0.098 ns covers it.
