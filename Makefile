@@ -192,16 +192,18 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/final/$(TOP).def $@ --top $(TOP) --tech $(PLATFORM_DIR)/sg13g2.lyt \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --gds $(GDS_FILES) | tee $(BUILD)/final/gds.log
 
-# picture of the routed layout
+# picture of a stage's DEF: the DEF, the image, its log and any other setting of flow/picture.tcl
+define draw_picture
+	QT_QPA_PLATFORM=offscreen DEF=$(1) IMAGE=$(2) $(4) openroad -no_init -no_splash -exit flow/picture.tcl > $(3) 2>&1
+	test -s $(2)
+endef
+
+# picture of the routed layout, the small one for the README
 layout-picture: $(BUILD)/final/$(TOP).odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final/$(TOP).def IMAGE=doc/layout.png IMAGE_WIDTH=800 \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/final/layout_picture.log 2>&1
-	test -s doc/layout.png
+	$(call draw_picture,$(BUILD)/final/$(TOP).def,doc/layout.png,$(BUILD)/final/layout_picture.log,IMAGE_WIDTH=800)
 
 $(BUILD)/final/$(TOP).png: $(BUILD)/final/$(TOP).odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final/$(TOP).def IMAGE=$@ \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
-	test -s $@
+	$(call draw_picture,$(BUILD)/final/$(TOP).def,$@,$(BUILD)/final/picture.log)
 
 # every stage to the GDS, then the hand-off views ahead of the whole sign-off, which compares them with views/
 SIGNOFF_STEPS = views signoff-run signoff-paths check-scan check-xprop clock-report
@@ -240,12 +242,9 @@ equivalence: $(BUILD)/place/$(TOP).odb
 
 # picture of the placed layout
 picture: $(BUILD)/place/$(TOP).png
-	cp $< doc/layout.png
 
 $(BUILD)/place/$(TOP).png: $(BUILD)/place/$(TOP).odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/place/$(TOP).def IMAGE=$@ \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
-	test -s $@
+	$(call draw_picture,$(BUILD)/place/$(TOP).def,$@,$(BUILD)/place/picture.log)
 
 # floorplan and scan targets held against the placed layout
 check-floorplan: $(BUILD)/place/$(TOP).odb
