@@ -1,10 +1,11 @@
 Caladesi-SJS release 1.0
 ========================
 
-Release 1.0 is the hard macro ``sjs`` as signed off in run r10: the RTL with the corrector change of review
-R3-1, the frozen outline, metal fill on Metal1 to TopMetal1 and the clock tree of runs r08 and r09. Every
-view of the release is built from the repository's own files by ``make views`` and ``make signoff``, and the
-release run repeats both from a clean checkout of the release commit ('Release run').
+Release 1.0 is commit 7a9d8dc, the hard macro ``sjs`` as signed off in runs r10 and r12: the RTL with the
+corrector change of review R3-1, the frozen outline, metal fill on Metal1 to TopMetal1 and the clock tree of
+runs r08 and r09. Every view of the release is built from the repository's own files by ``make views`` and
+``make signoff``, and the release run repeats both from a clean checkout of the release commit ('Release
+run').
 
 Contents
 --------
@@ -66,7 +67,8 @@ Release run
 The release commit is checked out clean beside the locked limits, and ``make signoff`` is run there. It
 rebuilds every stage, the views and the whole sign-off run, whose ``record`` check compares the figures with
 ``runs/signoff.csv`` of run r10, and then the own checks. ``signoff run signoff/sjs.toml --release`` follows
-on the same build, with nothing open. The run and its excerpts are recorded in ``runs/``.
+on the same build, with nothing open. Run r12 did this for commit 7a9d8dc: both sign-off runs passed, the
+record compared 20 of 20 figures equal, and ``make views views-selftest`` passed (``runs/r12-release.rst``).
 
 Known limitations
 -----------------

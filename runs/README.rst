@@ -117,7 +117,17 @@ its ``record`` check; it is not edited by hand.
      - 
      - density only
      - 
+   * - r12
+     - 7a9d8dc
+     - release run: clean checkout, SIGNOFF PASS with record compared, --release passed
+     - +0.098
+     - 0
+     - +0.080
+     - none over real capacity
+     - 0
+     - 408,969
 
 Records: ``r01-trial-placement.rst``, ``r02-global-route-crossings.rst``, ``r03-rebuffer-chains.rst``,
 ``r04-first-route.rst``, ``r05-first-signoff.rst``, ``r06-signoff-pass.rst``, ``r07-clean-checkout.rst``,
-``r08-electrical.rst``, ``r09-clock-slew.rst``, ``r10-signoff-pass.rst``, ``r11-density.rst``.
+``r08-electrical.rst``, ``r09-clock-slew.rst``, ``r10-signoff-pass.rst``, ``r11-density.rst``,
+``r12-release.rst``.

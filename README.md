@@ -5,7 +5,7 @@ sweep it correlates a 128-sample window of the calibration-mirror fringe against
 the sweep's trigger shift with a sub-sample fit, and rotates each of the sweep's 1,024 spectrum bins by the
 matching phase ramp, so that phase stays stable from one A-line to the next. It is hardened as one flat
 macro, `sjs`, on IHP SG13G2 with one clock, `clk_core`, at 8.70 ns (115 MHz), seven single-port SRAMs and
-about 26,400 placed standard cells. This is release 1.0 of the block.
+about 26,400 placed standard cells. This is release 1.0 of the block, at commit 7a9d8dc.
 
 ![Routed layout of sjs: the sweep buffers under the north logic band, the table stores, the engine band, the work stores and the window store](doc/layout.png)
 
@@ -13,7 +13,9 @@ about 26,400 placed standard cells. This is release 1.0 of the block.
 
 Figures come from the recorded sign-off run r10 on commit fc60124 (`runs/r10-signoff-pass.rst`,
 `runs/signoff.csv`), made from a clean checkout with `make signoff SIGNOFF_FLAGS=--record`, and its bench
-figures from the testbench's workload run. Densities come from run r11 on the same layout.
+figures from the testbench's workload run. The release run r12 repeated `make signoff` from a clean checkout
+of the release commit 7a9d8dc and gave the same figures (`runs/r12-release.rst`). Densities come from run
+r11 on the same layout.
 
 | target | specification | measured |
 |---|---|---|
@@ -40,8 +42,11 @@ figures from the testbench's workload run. Densities come from run r11 on the sa
 Release 1.0 is signed off: run r10 ended in SIGNOFF PASS at the final limits, with the committed views equal
 to the rebuilt ones, and every own check passed (floorplan, scan shift through all eight chains on the final
 netlist, four-state reset, clock-tree slew at every tree pin, hand-off views). The block is one flat level, so
-its timing is its flat timing. The list of open items, `tb/pending`, is empty. The release run is recorded in
-`runs/`, and `doc/release.rst` lists the release's contents.
+its timing is its flat timing. The list of open items, `tb/pending`, is empty. The release run r12, from a
+clean checkout of commit 7a9d8dc, passed `make signoff` with the record compared, then
+`signoff run signoff/sjs.toml --release` with nothing open, then `make views` with every view check
+(`runs/r12-release.rst`). Later commits change only documents, run records and the Makefile's picture rules.
+`doc/release.rst` lists the release's contents.
 
 The RTL was frozen at commit a6f35cd and changed once after, at commit 427f6dc, for review R3-1 (read data
 after a write); the outline is frozen at commit ba94b34 (core 1,629.12 x 1,020.60 um). Closed: the
