@@ -39,9 +39,9 @@ these uncertainties and the port budgets below. The block is signed off at 8.70 
 line rate of 74.8 kHz with slots of 1,536 cycles. A clock of exactly 115.2 MHz, for 75.0 kHz, has a period of
 8.681 ns, 19 ps shorter than the timed one, and is not covered by the block's sign-off.
 
-The chip's tree must allow for the block's own insertion delay. The own clock report of run r10 gives it
-from the ``clk_core`` pin, on the extracted parasitics of each corner, in both modes alike. The skew is the
-spread of arrival over the block's 2,826 registers.
+The chip's tree must allow for the block's own insertion delay. The own clock report of the release run r12
+(the same as run r10's) gives it from the ``clk_core`` pin, on the extracted parasitics of each corner, in
+both modes alike. The skew is the spread of arrival over the block's 2,826 registers.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +129,7 @@ that the chip needs after the block's pin, its own setup included. All ports are
 The calibration inputs have the longest budget because the digitizer's capture logic is across the die.
 ``test_mode`` is a constant in each mode, and ``rst_core_n`` is asynchronous.
 
-The block meets these budgets with the slack below, from the sign-off timing of run r10 (setup at slow, hold
+The block meets these budgets with the slack below, from the sign-off timing of runs r10 and r12 (setup at slow, hold
 at fast). Each figure is the worst over the endpoints whose worst path starts or ends at a port of the group.
 
 .. list-table::
