@@ -4,6 +4,7 @@ import pathlib
 import re
 import sys
 
+import liberty
 import settings
 
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
@@ -259,21 +260,15 @@ def power_unit(text, path):
     return int(unit[1]) * POWER_UNITS[unit[2]]
 
 
-CELL_OR_LEAKAGE = r'^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)|^\s*cell_leakage_power\s*:\s*([-+.\deE]+)'
 AREA_AND_LEAKAGE = re.compile(r"^(\s*)area\s*:[^;]*;\n(\s*cell_leakage_power\s*:[^;]*;\n)?", re.M)
 
 
 def cell_leakage(libraries):
     leakage = {}
     for library in libraries:
-        text = pathlib.Path(library).read_text()
-        unit = power_unit(text, library)
-        cell = None
-        for found in re.finditer(CELL_OR_LEAKAGE, text, re.M):
-            if found[1]:
-                cell = found[1]
-            elif cell and cell not in leakage:
-                leakage[cell] = float(found[2]) * unit
+        unit = power_unit(pathlib.Path(library).read_text(), library)
+        for cell, value in liberty.cell_attribute([library], "cell_leakage_power").items():
+            leakage.setdefault(cell, value * unit)
     return leakage
 
 

@@ -38,7 +38,7 @@ release-views: $(RELEASE_VIEWS)
 # one session a view, its log and run record in a folder of its own
 view_run = $(call run_stage,$(SESSIONS)/$(1),env VIEW=$(2) VIEW_DB=$(VIEW_DB) VIEW_OUT=$@ $(3) \
   $(call pnr_run,$(SESSIONS)/$(1),flow/views.tcl))
-VIEW_INPUTS = $(VIEW_DB) flow/views.tcl flow/check_views.py flow/pins.order
+VIEW_INPUTS = $(VIEW_DB) flow/views.tcl flow/check_views.py flow/liberty.py flow/pins.order
 
 $(VIEWS)/$(TOP).pins.order: flow/pins.order $(VIEWS)/$(TOP).lef flow/check_views.py
 	@mkdir -p $(@D)

@@ -11,26 +11,10 @@ import re
 import sys
 from pathlib import Path
 
+import liberty
 import settings
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(")
-CELL = re.compile(r"^\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)")
-AREA = re.compile(r"^\s*area\s*:\s*([0-9.eE+-]+)")
-
-
-def liberty_areas(paths):
-    areas = {}
-    for path in paths:
-        cell = None
-        for line in Path(path).read_text().splitlines():
-            match = CELL.match(line)
-            if match:
-                cell = match.group(1)
-                continue
-            match = AREA.match(line)
-            if match and cell and cell not in areas:
-                areas[cell] = float(match.group(1))
-    return areas
 
 
 def netlist_masters(path, areas):
@@ -84,7 +68,7 @@ def main():
     floorplan = settings.read("floorplan")
     scan = settings.read("scan")
     twins = dict(zip(scan["scan_twins"][0::2], scan["scan_twins"][1::2]))
-    areas = liberty_areas(args.liberty)
+    areas = liberty.cell_attribute(args.liberty, "area")
     masters = netlist_masters(args.netlist, areas)
     figures = summary(masters, areas, set(floorplan["macro_masters"]), twins)
 
