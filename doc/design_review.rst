@@ -4,8 +4,11 @@ Design review
 The plan was reviewed before design work by reviewers who worked only from the requirements and the plan,
 each looking for one kind of fault: ordinary operation, limits, errors and mode changes, and the budgets. A
 second reading of the plan against the requirements found six more cases (R2-1 to R2-6), and a reading of
-the finished design, its documents and its run records found three (R3-1 to R3-3). Every case below held
-for the design as written and is fixed in the specification or the design. The last column names the bench run
+the finished design, its documents and its run records found three (R3-1 to R3-3). The plan of the memory
+test was reviewed the same way before its RTL, for faults at limits, errors and mode changes, against the
+specification, the interface document, the wrappers, the constraints and the macros' Liberty, Verilog and
+datasheet (MT-1 to MT-9). Every case below held for the design as written and is fixed in the specification
+or the design, but for MT-9, which the interface document rules out. The last column names the bench run
 (``+test=NAME`` of the testbench), the model test or the flow run that covers it.
 
 .. list-table::
@@ -158,3 +161,73 @@ for the design as written and is fixed in the specification or the design. The l
        worst path of each port group, with start, end, unit and slack, from the sign-off timing reports
        (``flow/signoff_paths.py``).
      - run records from r08 on
+   * - MT-1
+     - serious
+     - The macro switches to ``A_BIST_CLK`` while ``A_BIST_EN`` is high, but its Liberty gives the ``A_DOUT``
+       arcs from ``A_CLK`` alone. A separate tree sink for ``A_BIST_CLK`` would arrive up to 0.65 ns after the
+       early ``A_CLK``, so the 512x64's test reads would be timed from the wrong edge.
+     - ``A_BIST_CLK`` is on the net of its macro's ``A_CLK``, with no gate or buffer between them, and the clock
+       tree stage moves both pins together.
+     - sign-off slack on the routed layout; the own clock report, which fails where the two pins are on
+       different nets
+   * - MT-2
+     - serious
+     - A reset one cycle after a test write cleared ``A_BIST_EN`` together with the memory enables, which the
+       datasheet forbids ('Operation Tables'), and no Liberty check covers ``A_BIST_EN``.
+     - The cycles before, at and after every change of ``A_BIST_EN`` carry no access. An abort clears the
+       memory enable at once and ``A_BIST_EN`` two edges later, through two registers without reset beside
+       the macro. A ``set_max_delay`` bounds its arrival.
+     - ``mbist`` (reset during the test) under the SRAM models' rule on ``A_BIST_EN``; the SRAM models' unit
+       bench, in which an access at each of the three cycles is flagged
+   * - MT-3
+     - serious
+     - Port delays for the new ports in the functional SDC alone would leave them unconstrained in the flow
+       and in shift, and "at most 4.3 ns" reversed the budget rule.
+     - ``input_ns`` and ``output_ns`` of [0.0, 4.3] for ``mbist_*``, and the delays in the port-delay file
+       that every mode and the flow read.
+     - sign-off ``sdc`` and ``constrained`` in both modes
+   * - MT-4
+     - serious
+     - With the controller on the scan chains and its clock gates open in shift, shift and capture load random
+       bits into the registers that drive ``A_BIST_EN`` and ``A_BIST_MEN``, switching ports and writing the
+       macros.
+     - ``test_mode`` holds ``A_BIST_EN`` and ``A_BIST_MEN`` low through a gate after their registers, and a
+       start is ignored while it is 1.
+     - scan-shift check on the final netlist, which also fails on a BIST enable; ``mbist`` (start while
+       ``test_mode`` is 1)
+   * - MT-5
+     - serious
+     - A shared 64-bit data and mask bus adds about 141 wires to the channel between the SRAM columns, which
+       gives 250 tracks and already plans about 130.
+     - Only address, operation and background go to the collars. Data, mask and expected word are formed and
+       compared beside each macro, and one fail bit returns from each.
+     - global route without overflow (run r13); ``mbist_faults``
+   * - MT-6
+     - moderate
+     - A test started while the block processes a workload would share the SRAMs with the running function.
+     - The controller holds the function in reset from the cycle after the start until the test ends. Transfers
+       in progress are lost as at a reset, and the stream outputs are low from edge 2 of the test.
+     - ``mbist_then_function`` (a test in the middle of the workload, then reset, reload and bit-exact
+       operation)
+   * - MT-7
+     - moderate
+     - In a read-then-write element the write follows the read at the same address in the next cycle. A compare
+       one cycle later would take the read data after that write, which the datasheet leaves undefined.
+     - Each collar compares the read word at the edge after the read, in registers at the pin edge, as the
+       function takes its own.
+     - ``mbist`` under the SRAM models' read-data rule, which covers the BIST port
+   * - MT-8
+     - moderate
+     - A fail flag shared between macros, or a 64-word macro driven at addresses 64 to 511 (where its upper
+       address bits are missing and it would see eight times the operations), flags a macro without a fault.
+     - One comparator and one sticky flag in each collar; a 64-word macro is idle while the upper address bits
+       are set.
+     - ``mbist`` (every flag clear on good memories); ``mbist_faults`` (each fault in each macro raises exactly
+       that macro's flag)
+   * - MT-9
+     - moderate
+     - A rise of ``test_mode`` during a test clears ``A_BIST_EN`` and ``A_BIST_MEN`` in the same cycle, because
+       the test-mode gate that MT-4 needs cannot wait for a clock edge.
+     - None in the design. The interface document allows ``test_mode`` to change only while no test runs or
+       while ``rst_core_n`` is low, and the integration notes repeat it.
+     - not covered by a test; the rule stands in the interface document ('Memory test')

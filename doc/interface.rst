@@ -121,6 +121,21 @@ Outputs are driven by registers.
      - 8
      - south
      - scan chain outputs
+   * - ``mbist_start``
+     - in
+     - 1
+     - south
+     - starts the memory test, held high until ``mbist_done``
+   * - ``mbist_done``
+     - out
+     - 1
+     - south
+     - the memory test has ended
+   * - ``mbist_fail``
+     - out
+     - 7
+     - south
+     - one fail flag for each SRAM, valid with ``mbist_done``
 
 The north edge carries the ports from west to east in the order of this table. The pin-order file
 ``flow/pins.order`` is the reference for that order.
@@ -439,3 +454,135 @@ moves. A reset stops the block, clears the run request, marks both tables invali
 pipeline and drops every open packet. The SRAM contents are kept. The first cycle in which ``spec_ready`` is
 high is cycle 0 of a slot, and a word may move in it. In test mode (``test_mode`` = 1) the synchronizer is
 bypassed so that the tester controls reset directly.
+
+Memory test
+-----------
+
+The block tests its seven SRAMs with a built-in March C- test through the macros' BIST ports. The chip's test
+controller runs it in the functional mode (``test_mode`` = 0, ``scan_en`` = 0) at the functional clock, so
+the test is at speed. The test overwrites every SRAM, the reference and twiddle tables among them.
+
+Protocol
+~~~~~~~~
+
+Edges are counted from edge 0, the first rising edge of ``clk_core`` at which ``mbist_start`` is sampled
+high and ``test_mode`` low while the block is out of reset and the test is idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - what happens
+   * - 0
+     - ``mbist_start`` is sampled high
+   * - 1
+     - the function is reset, as by ``rst_core_n``, until the test ends; from edge 2 on ``spec_ready``,
+       ``cal_ready``, ``corr_valid``, ``corr_last`` and ``slot_sync`` are low and no word moves
+   * - 7 to 10,246
+     - the March C- operations, one a cycle, 10,240 in all
+   * - 10,255
+     - ``mbist_done`` is sampled high; ``mbist_fail`` is valid from the same edge
+
+``mbist_cycles``, the number of edges from edge 0 to the first edge at which ``mbist_done`` is sampled high,
+is therefore 10,255. ``mbist_done`` and ``mbist_fail`` then hold until ``mbist_start`` is sampled low at an
+edge d. They clear at edge d + 1, so they are sampled low from edge d + 2, and the function leaves reset
+through its synchronizer in the state that a reset leaves: stopped, run request clear and both tables
+invalid. ``spec_ready`` and ``cal_ready`` rise within 4 cycles after that, in cycle 0 of a slot. Because the test has overwritten the tables, functional operation needs new reference and
+twiddle packets and a control word, and the chip's test controller should pulse ``rst_core_n`` first.
+
+The chip's test controller must drive ``mbist_start`` synchronous to ``clk_core`` and hold it high until
+``mbist_done`` is high. If ``mbist_start`` falls earlier, the test still runs to its end, and ``mbist_done``
+is then high for exactly one cycle. A test starts at any edge at which the test is idle and ``mbist_start`` is
+sampled high, so a start held high through a reset starts a new test after the reset.
+
+A test may be started while the block is processing a workload. Every transfer in progress is then lost as
+at a reset, a word that moves at edge 0 or 1 is lost with it, and ``corr_data`` holds whatever it held.
+
+``mbist_fail`` has one flag for each SRAM:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - SRAM
+   * - 0
+     - sweep buffer 0
+   * - 1
+     - sweep buffer 1
+   * - 2
+     - reference table
+   * - 3
+     - twiddle table
+   * - 4
+     - window store
+   * - 5
+     - work store 0
+   * - 6
+     - work store 1
+
+A flag is set when any bit of any word that the test reads from that SRAM differs from the word expected.
+
+Reset, test mode and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_core_n`` aborts a test at once and clears ``mbist_done`` and ``mbist_fail``. The SRAM contents are then
+undefined. While ``test_mode`` is 1, ``mbist_start`` is ignored and the SRAMs' BIST ports are held disabled,
+so scan shift and capture never start a test access. ``test_mode`` must change only while no test runs or
+while ``rst_core_n`` is low. A rise of ``test_mode`` during a test disables the BIST port and its memory
+enable in the same cycle, which the macro's datasheet forbids, and leaves the SRAM contents undefined.
+
+Algorithm
+~~~~~~~~~
+
+The test runs March C- twice, first with the solid background and then with the checkerboard background,
+on all seven SRAMs at once. Each element visits the addresses 0 to 511 in the order given, one operation a
+cycle. A 64-word SRAM takes part only at addresses 0 to 63 and is idle at the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - order
+     - operations at each address
+     - cycles
+   * - 1
+     - up
+     - write 0
+     - 512
+   * - 2
+     - up
+     - read 0, write 1
+     - 1,024
+   * - 3
+     - up
+     - read 1, write 0
+     - 1,024
+   * - 4
+     - down
+     - read 0, write 1
+     - 1,024
+   * - 5
+     - down
+     - read 1, write 0
+     - 1,024
+   * - 6
+     - up
+     - read 0
+     - 512
+
+"0" at address a is the background word B(a) and "1" its complement. For the solid background B(a) is all
+zeros. For the checkerboard background bit i of B(a) is (i + a) mod 2, so even addresses hold
+``64'haaaa_aaaa_aaaa_aaaa`` and odd addresses ``64'h5555_5555_5555_5555``. Every write is a whole word. A read
+expects the word last written, and its data are taken one cycle after the read, as the function takes its
+own.
+
+Fault classes
+~~~~~~~~~~~~~
+
+March C- with these two backgrounds detects, in every word of every SRAM, a bit stuck at 0 or at 1, a bit
+that fails to rise or to fall (transition fault), an address that reaches another word or no word (address
+decoder fault), and an inversion, idempotent or state coupling fault between two bits in different words.
+It does not detect a bit that loses its value over time (data retention), since no element waits, a fault
+that shows only for a pattern of neighbouring cells, a read that disturbs a cell but returns the right value,
+or coupling between two bits of one word in general. The functional port's pins and the logic that drives them
+are observed by neither the memory test nor scan.

@@ -118,6 +118,10 @@ Units
      - ``sjs_corrector``, ``sjs_phase_acc``, ``sjs_cordic``, ``sjs_gain_round``, ``sjs_out_buffer``
      - phase accumulator, pipelined CORDIC, gain compensation, rounding and saturation, trailer,
        two-entry output buffer
+   * - memory test
+     - ``sjs_mbist``, ``sjs_mbist_collar``
+     - March C- controller, and in each SRAM wrapper a collar that drives the BIST port and compares the
+       read data
    * - wrappers
      - ``sjs_sram_512x64``, ``sjs_sram_64x64``, ``sjs_clock_gate``, ``sjs_reset_sync``
      - the kit's SRAMs and clock gate, and the reset synchronizer
@@ -317,9 +321,9 @@ leaves it unchanged.
 Wrappers
 ~~~~~~~~
 
-Every SRAM is used through ``sjs_sram_512x64`` or ``sjs_sram_64x64``. A wrapper ties the BIST port off,
-ties the bit masks and ``A_DLY`` high, and drives ``A_REN`` as the inverse of the write, so every access is a
-whole word. ``sjs_clock_gate`` holds one ``sg13g2_slgcp_1``, with its test enable on ``scan_en``.
+Every SRAM is used through ``sjs_sram_512x64`` or ``sjs_sram_64x64``. A wrapper ties the bit masks of both
+ports and ``A_DLY`` high, and drives ``A_REN`` as the inverse of the write, so every access is a whole word.
+It holds the memory test's collar, which drives the BIST port ('Memory test'). ``sjs_clock_gate`` holds one ``sg13g2_slgcp_1``, with its test enable on ``scan_en``.
 ``sjs_reset_sync`` is the two-stage reset synchronizer.
 
 Read data appear after the clock edge that takes the read. The macro's datasheet defines read, write and
@@ -327,7 +331,8 @@ write-through, but not ``A_DOUT`` after a plain write, so every unit takes a rea
 registers in the cycle after the read, before its macro can be written again. The engine's capture registers
 load on a fixed schedule one cycle after each read, and the corrector's as stated above ('Corrector'). In
 every bench build the wrappers replace read data after a plain write with a fixed pattern until the next
-read, so a design that used such data would fail bit-exactness.
+read, so a design that used such data would fail bit-exactness. The bench's own models of the two macros
+enforce this rule, in RTL and in gate-level simulation alike.
 
 Memories
 --------
@@ -676,7 +681,94 @@ store.
 All flip-flops are scan flip-flops in eight chains of equal length (two of 354 and six of 353 in run r10), from ``scan_in[7:0]`` to ``scan_out[7:0]``
 on the south edge. The chains are stitched by location after the first global placement, and ``scan_en`` is
 buffered as a tree. The shift mode runs at 40 ns with 10 ns budgets on the scan ports. The SRAMs are not on a
-chain, and their BIST ports are tied off.
+chain. The memory test reaches them ('Memory test'), and its own registers are on the chains.
+
+Memory test
+-----------
+
+The memory test runs March C- with a solid and a checkerboard background on all seven SRAMs at once, through
+their BIST ports, in the functional mode at 8.70 ns. Its protocol, algorithm and the fault classes it detects
+are defined in the interface document ('Memory test'). ``sjs_mbist`` is the controller, and each SRAM
+wrapper holds a ``sjs_mbist_collar``.
+
+Controller
+~~~~~~~~~~
+
+The controller registers ``mbist_start`` in every cycle in which ``test_mode`` is 0 and has five states: idle,
+enter (6 cycles), march (10,240 cycles), leave (8 cycles) and done. A registered start in the idle state enters
+the test. From then until it returns to idle, the controller clears the function's reset synchronizer, so every
+functional unit is reset at once and every functional memory enable is low, and the function leaves reset
+through the synchronizer's two stages after the hold ends. The controller, the collars and the port registers
+of ``mbist_done`` and ``mbist_fail`` have a reset synchronizer of their own, on ``rst_core_n`` alone. Both
+synchronizers are bypassed in test mode, where the hold has no effect. In the march state the controller steps through background, element, address
+and operation, one operation a cycle, and sends the collars a bus of 16 wires: the operation (access, write
+and data polarity), the background, the address, the BIST enable request, the collars' clock-gate enable and
+the clear of their fail flags. The data word, the bit mask and the expected word are formed beside each
+macro, so no 64-bit bus crosses the block. Every collar returns one fail flag, which the controller takes into
+``mbist_fail`` when it enters the done state.
+
+The controller's registers are clocked through a clock gate that is open while a start is seen or the
+controller is not idle, and each collar's registers through a gate that is open from the start of a test to
+its end. Both gates open in scan shift, as every gate does, and all these registers are on the scan chains.
+
+Collars
+~~~~~~~
+
+A collar registers the operation, address and data polarity beside its macro, and its outputs drive the BIST
+port directly. Bits 0, 2, 4 and so on of ``A_BIST_DIN`` come from one register and the odd bits from another,
+because both backgrounds alternate at most from bit to bit. ``A_BIST_BM`` is tied high, so every test write is
+a whole word. A 64-word SRAM takes part only while the address's upper three bits are zero. The read data are
+compared one cycle after the read, as the function takes its own, in eight groups of eight neighbouring
+``A_DOUT`` pins, each into a register at the pin edge. Each group has its own copy of the expected bits, so
+that its compare stays beside its pins. The eight results are combined one cycle later into the collar's
+sticky fail flag. The test's path from ``A_DOUT`` therefore has the length of the function's capture
+path plus one exclusive-or and an eight-input reduction.
+
+The macro selects its clock with ``A_BIST_EN`` inside itself, but its Liberty models give the ``A_DOUT`` arcs
+from ``A_CLK`` alone. Each wrapper therefore connects ``A_BIST_CLK`` to the net of ``A_CLK``, and the clock
+tree stage moves both pins together, so no gate or buffer stands between them and every test read is timed from
+the functional clock edge. A separate tree sink would arrive up to 0.65 ns after the early SRAM clock, and the
+512x64's read path would be timed from the wrong edge.
+
+BIST enable
+~~~~~~~~~~~
+
+The macro's datasheet forbids a read, write or write-through in the cycle before and the cycle after
+``A_BIST_EN`` changes ('Operation Tables'). The design keeps the cycle before the change, the cycle of the
+change and the cycle after it free of accesses on both ports. The controller raises its enable request two
+cycles after it holds the function in reset, and the first test access reaches the macro four cycles after the
+enable changes. At the end it clears the request three cycles after the last access. In each collar the
+request passes two registers without reset, so that an abort by ``rst_core_n``, which clears the memory enable
+at once, changes ``A_BIST_EN`` only two edges later. No Liberty check covers ``A_BIST_EN``, so the
+constraints bound its arrival at every macro with a ``set_max_delay`` of half a period from the launching
+edge. The bench's SRAM models flag any access in the three cycles around a change of ``A_BIST_EN``.
+
+``test_mode`` holds ``A_BIST_EN`` and ``A_BIST_MEN`` low through a gate after their registers, so scan shift
+and capture never switch a macro's port or start a test access, and a start while ``test_mode`` is 1 is
+ignored. The same gate keeps the hold off the function's reset in test mode, so the tester controls that reset
+directly. A rise of ``test_mode`` during a test clears ``A_BIST_EN`` and ``A_BIST_MEN`` together, which the
+datasheet forbids, so the interface document allows ``test_mode`` to change only while no test runs or in
+reset.
+
+What the design relies on from the datasheet: with ``A_BIST_EN`` high the macro takes address, data, mask,
+enables and clock from the BIST port and ignores the functional port; the BIST port's timing equals the
+functional port's ('Timing Diagrams': all timings are identical for BIST mode), which the Liberty's checks on
+the BIST pins against ``A_BIST_CLK`` also give; read data appear after the edge that takes the read, and are
+taken at the next edge. The datasheet's translation from addresses to physical cells is not consistent for
+this macro, so the checkerboard background is defined by address and bit index and no physical pattern is
+claimed.
+
+Placement and timing
+~~~~~~~~~~~~~~~~~~~~
+
+The collars' registers are placed at their macros' pin edges before global placement, and the controller in a
+region of the engine band by the channel between the columns. Every
+controller output reaches its collars in one cycle, over up to about 1.6 mm, and every collar drives its
+macro's pins from registers a few hundred microns away at most, so no wire crosses the block inside one
+stage. The bus adds about 16 wires northward through the channel between the SRAM columns, and two fail
+flags return, so the channel's planned load rises from about 130 to about 150 of its 250 tracks. The
+``mbist_*`` ports have budgets of 4.3 ns in and out, like the calibration stream, and the test runs under the
+``func`` constraints, with no clock or mode of its own.
 
 RTL freeze
 ----------
@@ -684,5 +776,7 @@ RTL freeze
 The RTL is frozen at commit a6f35cd, its last change. The outline was sized from that commit's synthesized
 netlist and frozen at commit ba94b34 ('Floorplan'), and the floorplan check holds every later netlist to it.
 After the freeze an RTL change needs a reason from a report, a review or a failing test, and its commit
-names that reason. The one such change so far is the corrector's capture after a read (review R3-1), at
-commit 427f6dc, and the flow was run again from synthesis on the frozen outline.
+names that reason. The first such change was the corrector's capture after a read (review R3-1), at commit
+427f6dc. Release 1.0 is commit 7a9d8dc. The memory test, a functional change after that release, added the
+controller, the collars and three ports. After each change the flow was run again from synthesis on the frozen
+outline.
