@@ -20,17 +20,64 @@ module sjs #(
   input  logic        scan_en,
   input  logic        test_mode,
   input  logic [7:0]  scan_in,
-  output logic [7:0]  scan_out
+  output logic [7:0]  scan_out,
+  input  logic        mbist_start,
+  output logic        mbist_done,
+  output logic [6:0]  mbist_fail
 );
 
   // scan chains are stitched after placement
   assign scan_out = 8'd0;
 
+  // memory test, which holds the function in reset while it runs
+  logic rst_test_n;
+
+  sjs_reset_sync u_test_reset_sync (
+    .clk         (clk_core),
+    .reset_in_n  (rst_core_n),
+    .clear       (1'b0),
+    .test_mode   (test_mode),
+    .reset_out_n (rst_test_n)
+  );
+
+  logic       function_hold;
+  logic       test_active;
+  logic       test_clear;
+  logic       test_port_enable;
+  logic       test_access;
+  logic       test_write;
+  logic       test_polarity;
+  logic       test_checkerboard;
+  logic [8:0] test_address;
+  logic [6:0] test_fail;
+
+  sjs_mbist u_mbist (
+    .clk           (clk_core),
+    .rst_n         (rst_test_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .mbist_start   (mbist_start),
+    .mbist_done    (mbist_done),
+    .mbist_fail    (mbist_fail),
+    .function_hold (function_hold),
+    .test_active   (test_active),
+    .test_clear    (test_clear),
+    .port_enable   (test_port_enable),
+    .access        (test_access),
+    .write         (test_write),
+    .polarity      (test_polarity),
+    .checkerboard  (test_checkerboard),
+    .address       (test_address),
+    .macro_fail    (test_fail)
+  );
+
+  // the function's reset, asserted at once by the memory test and released through the synchronizer
   logic rst_n;
 
   sjs_reset_sync u_reset_sync (
     .clk         (clk_core),
     .reset_in_n  (rst_core_n),
+    .clear       (function_hold),
     .test_mode   (test_mode),
     .reset_out_n (rst_n)
   );
@@ -248,69 +295,153 @@ module sjs #(
   assign buffer1_write = sweep_write && sweep_write_select;
 
   sjs_sram_512x64 u_sweep0 (
-    .clk        (clk_core),
-    .enable     (buffer0_read || buffer0_write),
-    .write      (!buffer0_read && buffer0_write),
-    .address    (buffer0_read ? buffer_read_address : ingress_address),
-    .write_data (ingress_data),
-    .read_data  (buffer0_read_data)
+    .clk               (clk_core),
+    .enable            (buffer0_read || buffer0_write),
+    .write             (!buffer0_read && buffer0_write),
+    .address           (buffer0_read ? buffer_read_address : ingress_address),
+    .write_data        (ingress_data),
+    .read_data         (buffer0_read_data),
+    .test_rst_n        (rst_test_n),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .test_active       (test_active),
+    .test_clear        (test_clear),
+    .test_port_enable  (test_port_enable),
+    .test_access       (test_access),
+    .test_write        (test_write),
+    .test_polarity     (test_polarity),
+    .test_checkerboard (test_checkerboard),
+    .test_address      (test_address),
+    .test_fail         (test_fail[0])
   );
 
   sjs_sram_512x64 u_sweep1 (
-    .clk        (clk_core),
-    .enable     (buffer1_read || buffer1_write),
-    .write      (!buffer1_read && buffer1_write),
-    .address    (buffer1_read ? buffer_read_address : ingress_address),
-    .write_data (ingress_data),
-    .read_data  (buffer1_read_data)
+    .clk               (clk_core),
+    .enable            (buffer1_read || buffer1_write),
+    .write             (!buffer1_read && buffer1_write),
+    .address           (buffer1_read ? buffer_read_address : ingress_address),
+    .write_data        (ingress_data),
+    .read_data         (buffer1_read_data),
+    .test_rst_n        (rst_test_n),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .test_active       (test_active),
+    .test_clear        (test_clear),
+    .test_port_enable  (test_port_enable),
+    .test_access       (test_access),
+    .test_write        (test_write),
+    .test_polarity     (test_polarity),
+    .test_checkerboard (test_checkerboard),
+    .test_address      (test_address),
+    .test_fail         (test_fail[1])
   );
 
   // tables, written while stopped and read while running
   sjs_sram_64x64 u_reference (
-    .clk        (clk_core),
-    .enable     (reference_write || reference_read),
-    .write      (reference_write),
-    .address    (reference_write ? ingress_address[5:0] : reference_read_address),
-    .write_data (ingress_data),
-    .read_data  (reference_read_data)
+    .clk               (clk_core),
+    .enable            (reference_write || reference_read),
+    .write             (reference_write),
+    .address           (reference_write ? ingress_address[5:0] : reference_read_address),
+    .write_data        (ingress_data),
+    .read_data         (reference_read_data),
+    .test_rst_n        (rst_test_n),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .test_active       (test_active),
+    .test_clear        (test_clear),
+    .test_port_enable  (test_port_enable),
+    .test_access       (test_access),
+    .test_write        (test_write),
+    .test_polarity     (test_polarity),
+    .test_checkerboard (test_checkerboard),
+    .test_address      (test_address),
+    .test_fail         (test_fail[2])
   );
 
   sjs_sram_64x64 u_twiddle (
-    .clk        (clk_core),
-    .enable     (twiddle_write || twiddle_read),
-    .write      (twiddle_write),
-    .address    (twiddle_write ? ingress_address[5:0] : twiddle_read_address),
-    .write_data (ingress_data),
-    .read_data  (twiddle_read_data)
+    .clk               (clk_core),
+    .enable            (twiddle_write || twiddle_read),
+    .write             (twiddle_write),
+    .address           (twiddle_write ? ingress_address[5:0] : twiddle_read_address),
+    .write_data        (ingress_data),
+    .read_data         (twiddle_read_data),
+    .test_rst_n        (rst_test_n),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .test_active       (test_active),
+    .test_clear        (test_clear),
+    .test_port_enable  (test_port_enable),
+    .test_access       (test_access),
+    .test_write        (test_write),
+    .test_polarity     (test_polarity),
+    .test_checkerboard (test_checkerboard),
+    .test_address      (test_address),
+    .test_fail         (test_fail[3])
   );
 
   // window store, the engine's read wins
   sjs_sram_64x64 u_window (
-    .clk        (clk_core),
-    .enable     (window_read || window_write),
-    .write      (window_write),
-    .address    (window_read ? window_read_address : window_write_address),
-    .write_data (window_write_data),
-    .read_data  (window_read_data)
+    .clk               (clk_core),
+    .enable            (window_read || window_write),
+    .write             (window_write),
+    .address           (window_read ? window_read_address : window_write_address),
+    .write_data        (window_write_data),
+    .read_data         (window_read_data),
+    .test_rst_n        (rst_test_n),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .test_active       (test_active),
+    .test_clear        (test_clear),
+    .test_port_enable  (test_port_enable),
+    .test_access       (test_access),
+    .test_write        (test_write),
+    .test_polarity     (test_polarity),
+    .test_checkerboard (test_checkerboard),
+    .test_address      (test_address),
+    .test_fail         (test_fail[4])
   );
 
   // work stores
   sjs_sram_64x64 u_work0 (
-    .clk        (clk_core),
-    .enable     (work0_enable),
-    .write      (work0_write),
-    .address    (work0_address),
-    .write_data (work0_write_data),
-    .read_data  (work0_read_data)
+    .clk               (clk_core),
+    .enable            (work0_enable),
+    .write             (work0_write),
+    .address           (work0_address),
+    .write_data        (work0_write_data),
+    .read_data         (work0_read_data),
+    .test_rst_n        (rst_test_n),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .test_active       (test_active),
+    .test_clear        (test_clear),
+    .test_port_enable  (test_port_enable),
+    .test_access       (test_access),
+    .test_write        (test_write),
+    .test_polarity     (test_polarity),
+    .test_checkerboard (test_checkerboard),
+    .test_address      (test_address),
+    .test_fail         (test_fail[5])
   );
 
   sjs_sram_64x64 u_work1 (
-    .clk        (clk_core),
-    .enable     (work1_enable),
-    .write      (work1_write),
-    .address    (work1_address),
-    .write_data (work1_write_data),
-    .read_data  (work1_read_data)
+    .clk               (clk_core),
+    .enable            (work1_enable),
+    .write             (work1_write),
+    .address           (work1_address),
+    .write_data        (work1_write_data),
+    .read_data         (work1_read_data),
+    .test_rst_n        (rst_test_n),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .test_active       (test_active),
+    .test_clear        (test_clear),
+    .test_port_enable  (test_port_enable),
+    .test_access       (test_access),
+    .test_write        (test_write),
+    .test_polarity     (test_polarity),
+    .test_checkerboard (test_checkerboard),
+    .test_address      (test_address),
+    .test_fail         (test_fail[6])
   );
 
   sweep_buffers_apart: assert property (@(posedge clk_core) disable iff (!rst_n) !(buffer0_read && buffer0_write) && !(buffer1_read && buffer1_write));

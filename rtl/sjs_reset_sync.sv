@@ -1,14 +1,19 @@
 module sjs_reset_sync (
   input  logic clk,
   input  logic reset_in_n,
+  input  logic clear,
   input  logic test_mode,
   output logic reset_out_n
 );
 
+  // clear asserts the reset at once as well and is released through both stages
+  logic       stages_reset_n;
   logic [1:0] stages;
 
-  always_ff @(posedge clk or negedge reset_in_n) begin
-    if (!reset_in_n) begin
+  assign stages_reset_n = reset_in_n && !clear;
+
+  always_ff @(posedge clk or negedge stages_reset_n) begin
+    if (!stages_reset_n) begin
       stages <= 2'b00;
     end else begin
       stages <= {stages[0], 1'b1};
