@@ -1,9 +1,10 @@
 {
   "top": "sjs",
   "files": [
+    "rtl/sjs_clock_gate.sv",
+    "rtl/sjs_mbist_collar.sv",
     "rtl/sjs_sram_64x64.sv",
     "rtl/sjs_sram_512x64.sv",
-    "rtl/sjs_clock_gate.sv",
     "rtl/sjs_reset_sync.sv",
     "rtl/sjs_butterfly.sv",
     "rtl/sjs_divider.sv",
@@ -17,6 +18,7 @@
     "rtl/sjs_spec_ingress.sv",
     "rtl/sjs_cal_capture.sv",
     "rtl/sjs_sequencer.sv",
+    "rtl/sjs_mbist.sv",
     "rtl/sjs.sv"
   ],
   "inc": [],
@@ -25,7 +27,7 @@
   "bench": {
     "top": "sjs_tb",
     "files": ["tb/sjs_tb.sv"],
-    "defines": ["SJS_SRAM_POISON"],
+    "defines": [],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 10,
@@ -35,11 +37,13 @@
       "+test=waitsink +seed=3",
       "+test=config +seed=4 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=corners +seed=6",
-      "+test=tone +seed=7",
+      "+test=corners_tone +seed=6",
       "+test=errors +seed=8",
       "+test=stop +seed=9",
-      "+test=rewrite +seed=10"
+      "+test=rewrite +seed=10",
+      "+test=mbist +seed=11 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=mbist_faults +seed=12 +sram_faults",
+      "+test=mbist_then_function +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5,9 +5,7 @@ cd "$(dirname "$0")/.."
 out=build/tb
 mkdir -p "$out"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-models="$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
-$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
-$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+models="tb/sram_model.sv
 $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
 
@@ -23,12 +21,15 @@ with open(out + "/runs.txt", "w") as f:
     f.write("\n".join(bench["plusargs"]) + "\n")
 with open(out + "/period.txt", "w") as f:
     f.write("%g\n" % design["clocks"][0]["period_ns"])
+with open(out + "/defines.txt", "w") as f:
+    f.write("".join(" +define+" + name for name in bench.get("defines", [])) + "\n")
 PY
 files=$(cat "$out/files.txt")
 period=$(cat "$out/period.txt")
+defines=$(cat "$out/defines.txt")
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 8 \
-  +define+FUNCTIONAL +define+SJS_SRAM_POISON --top-module sjs_tb -Mdir "$out/verilator" \
+  $defines --top-module sjs_tb -Mdir "$out/verilator" \
   $models $files > "$out/verilator.log" 2>&1 || { tail -30 "$out/verilator.log"; exit 1; }
 
 status=0
@@ -62,5 +63,5 @@ if [ -z "${SIMULATOR:-}" ]; then
   echo "simulator runs not made: SIMULATOR is not set"
   exit 1
 fi
-run_all simulator $SIMULATOR --top sjs_tb +define+FUNCTIONAL +define+SJS_SRAM_POISON $models $files
+run_all simulator $SIMULATOR --top sjs_tb $defines $models $files
 exit $status

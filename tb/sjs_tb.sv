@@ -50,6 +50,9 @@ module sjs_tb;
   logic test_mode = 1'b1;
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
+  logic mbist_start = 1'b0;
+  logic mbist_done;
+  logic [6:0] mbist_fail;
 
   sjs dut (
     .cal_valid(cal_valid),
@@ -71,7 +74,10 @@ module sjs_tb;
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in),
-    .scan_out(scan_out)
+    .scan_out(scan_out),
+    .mbist_start(mbist_start),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail)
   );
 
   // run settings
@@ -841,6 +847,180 @@ module sjs_tb;
     prev_last = corr_last;
   endfunction
 
+  // memory test, edges counted from edge 0
+  localparam int MBIST_CYCLES = 10255;
+  localparam int MBIST_LIMIT = 30000;
+  localparam int MBIST_START_WINDOW = 4;
+
+  localparam int MBIST_IDLE = 0;
+  localparam int MBIST_RUNNING = 1;
+  localparam int MBIST_PENDING = 2;
+  localparam int MBIST_DONE = 3;
+  localparam int MBIST_CLEARING = 4;
+
+  localparam int PORTS_FREE = 0;
+  localparam int PORTS_IGNORED = 1;
+  localparam int PORTS_LOW = 2;
+
+  int mbist_state = MBIST_IDLE;
+  int ports_mode = PORTS_FREE;
+  int mbist_edge0 = -1;
+  int mbist_release = -1;
+  int mbist_active_last = -1;
+  int mbist_low_edge = -1;
+  int mbist_done_edge = -1;
+  int mbist_clear_edge = -1;
+  logic [6:0] mbist_flags = '0;
+  logic [31:0] mbist_data = '0;
+  int mbist_tests = 0;
+  int max_mbist_cycles = -1;
+  int ignored_starts = 0;
+  bit faults_injected = 1'b0;
+
+  function automatic int max_of(input int a, input int b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic void mbist_lose_transfers();
+    expect_q.delete();
+    drop_q.delete();
+    out_bins = 0;
+    hold_active = 1'b0;
+    flush_schedules();
+  endfunction
+
+  function automatic void mbist_enter_done(input int edge_number, input bit measured);
+    mbist_state = MBIST_DONE;
+    mbist_done_edge = cyc;
+    mbist_flags = mbist_fail;
+    mbist_tests++;
+    if ($isunknown(mbist_fail)) fail($sformatf("mbist_fail %b unknown with mbist_done", mbist_fail));
+    else if (!faults_injected && mbist_fail !== 7'd0) fail($sformatf("mbist_fail %b with fault-free memories", mbist_fail));
+    if (measured && edge_number > max_mbist_cycles) max_mbist_cycles = edge_number;
+    $display("memory test: mbist_done at edge %0d (cycle %0d), mbist_fail %b", edge_number, cyc, mbist_fail);
+  endfunction
+
+  // the function leaves the test's reset, and check_ports checks its release
+  function automatic void mbist_release_function();
+    mbist_state = MBIST_IDLE;
+    ports_mode = PORTS_FREE;
+    mbist_clear_edge = cyc;
+    out_of_reset = 1'b0;
+    release_edges = 0;
+    slot_base = -1;
+  endfunction
+
+  function automatic void check_mbist();
+    int n;
+    int clear_at;
+    bit active;
+    if (rst_core_n !== 1'b1) begin
+      if (mbist_done !== 1'b0 || mbist_fail !== 7'd0)
+        fail($sformatf("mbist_done %b and mbist_fail %b not cleared in reset", mbist_done, mbist_fail));
+      if (mbist_state == MBIST_RUNNING || mbist_state == MBIST_DONE)
+        $display("memory test aborted by a reset sampled at its edge %0d", cyc - mbist_edge0);
+      else if (mbist_state == MBIST_PENDING && mbist_release >= 0)
+        $display("memory test aborted by a reset %0d edges after the previous reset", cyc - mbist_release);
+      mbist_state = (mbist_start === 1'b1) ? MBIST_PENDING : MBIST_IDLE;
+      mbist_release = -1;
+      mbist_active_last = -1;
+      mbist_low_edge = -1;
+      ports_mode = PORTS_FREE;
+      return;
+    end
+    active = {spec_ready, cal_ready, corr_valid, corr_last, slot_sync} !== 5'd0;
+    case (mbist_state)
+      MBIST_IDLE: begin
+        ports_mode = PORTS_FREE;
+        if (powered && (mbist_done !== 1'b0 || mbist_fail !== 7'd0))
+          fail($sformatf("mbist_done %b, mbist_fail %b with no memory test", mbist_done, mbist_fail));
+        if (mbist_start === 1'b1) begin
+          if (test_mode !== 1'b0) begin
+            ignored_starts++;
+          end else if (!out_of_reset) begin
+            fail("bench: mbist_start raised while the function leaves reset");
+          end else begin
+            mbist_state = MBIST_RUNNING;
+            mbist_edge0 = cyc;
+            mbist_low_edge = -1;
+            ports_mode = PORTS_IGNORED;
+            mbist_lose_transfers();
+            $display("memory test: edge 0 at cycle %0d, slot cycle %0d", cyc, cycle_in_slot(cyc));
+          end
+        end
+      end
+      MBIST_RUNNING: begin
+        n = cyc - mbist_edge0;
+        if (mbist_start !== 1'b1 && mbist_low_edge < 0) mbist_low_edge = cyc;
+        ports_mode = (n >= 2) ? PORTS_LOW : PORTS_IGNORED;
+        if (n == 2) mbist_data = corr_data;
+        if (mbist_done === 1'b1) begin
+          if (n != MBIST_CYCLES) fail($sformatf("mbist_done first high at edge %0d, expected at edge %0d", n, MBIST_CYCLES));
+          mbist_enter_done(n, 1'b1);
+        end else if (mbist_done !== 1'b0) begin
+          fail($sformatf("mbist_done unknown at edge %0d", n));
+        end else if (n == MBIST_CYCLES) begin
+          fail($sformatf("mbist_done low at edge %0d", n));
+        end else if (n > MBIST_LIMIT) begin
+          fail($sformatf("no mbist_done by edge %0d", n));
+          mbist_release_function();
+        end
+      end
+      MBIST_PENDING: begin
+        if (mbist_release < 0) mbist_release = cyc;
+        ports_mode = PORTS_IGNORED;
+        if (active) mbist_active_last = cyc;
+        if (mbist_done === 1'b1) begin
+          mbist_edge0 = cyc - MBIST_CYCLES;
+          $display("memory test after a reset with mbist_start held high: edge 0 at cycle %0d, %0d edges after rst_core_n was first sampled high",
+                   mbist_edge0, mbist_edge0 - mbist_release);
+          if (mbist_edge0 < mbist_release || mbist_edge0 > mbist_release + MBIST_START_WINDOW)
+            fail($sformatf("edge 0 of a test held through reset at %0d edges after the reset, expected 0 to %0d",
+                           mbist_edge0 - mbist_release, MBIST_START_WINDOW));
+          if (mbist_active_last >= mbist_edge0 + 2)
+            fail($sformatf("stream output high at edge %0d of a test held through reset", mbist_active_last - mbist_edge0));
+          mbist_data = corr_data;
+          mbist_enter_done(MBIST_CYCLES, 1'b0);
+        end else if (cyc > mbist_release + MBIST_START_WINDOW + MBIST_LIMIT) begin
+          fail("no mbist_done after a reset with mbist_start held high");
+          mbist_release_function();
+        end
+      end
+      MBIST_DONE: begin
+        n = cyc - mbist_edge0;
+        ports_mode = PORTS_LOW;
+        if (mbist_start !== 1'b1 && mbist_low_edge < 0) mbist_low_edge = cyc;
+        clear_at = (mbist_low_edge >= 0) ? max_of(mbist_low_edge, mbist_done_edge - 1) + 2 : NEVER;
+        if (cyc < clear_at) begin
+          if (mbist_done !== 1'b1 || mbist_fail !== mbist_flags)
+            fail($sformatf("mbist_done %b, mbist_fail %b at edge %0d, to hold 1 and %b %s", mbist_done, mbist_fail, n,
+                           mbist_flags, (clear_at == NEVER) ? "while mbist_start is high" :
+                           $sformatf("until edge %0d", clear_at - mbist_edge0 - 1)));
+        end else if (mbist_done === 1'b0 && mbist_fail === 7'd0) begin
+          $display("memory test: mbist_done high at edges %0d to %0d, mbist_start first sampled low at edge %0d",
+                   mbist_done_edge - mbist_edge0, n - 1, mbist_low_edge - mbist_edge0);
+          mbist_release_function();
+        end else begin
+          fail($sformatf("mbist_done %b, mbist_fail %b at edge %0d, expected low from this edge (mbist_start low at edge %0d)",
+                         mbist_done, mbist_fail, n, mbist_low_edge - mbist_edge0));
+          mbist_state = MBIST_CLEARING;
+        end
+      end
+      MBIST_CLEARING: begin
+        n = cyc - mbist_edge0;
+        ports_mode = PORTS_IGNORED;
+        if (mbist_done === 1'b0 && mbist_fail === 7'd0) begin
+          $display("memory test: mbist_done and mbist_fail clear at edge %0d", n);
+          mbist_release_function();
+        end else if (n > mbist_done_edge - mbist_edge0 + MBIST_LIMIT) begin
+          fail("mbist_done never clears");
+          mbist_release_function();
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
   function automatic void check_ports();
     if (rst_core_n !== 1'b1) begin
       reset_edges++;
@@ -855,6 +1035,19 @@ module sjs_tb;
       return;
     end
     reset_edges = 0;
+    if (ports_mode != PORTS_FREE) begin
+      if (ports_mode == PORTS_LOW) begin
+        if ({spec_ready, cal_ready, corr_valid, corr_last, slot_sync} !== 5'd0)
+          fail($sformatf("stream output high at edge %0d of the memory test (ready %b %b, corr_valid %b, corr_last %b, slot_sync %b)",
+                         cyc - mbist_edge0, spec_ready, cal_ready, corr_valid, corr_last, slot_sync));
+        if (corr_data !== mbist_data)
+          fail($sformatf("corr_data changed at edge %0d of the memory test", cyc - mbist_edge0));
+      end
+      out_of_reset = 1'b0;
+      slot_base = -1;
+      release_edges = 0;
+      return;
+    end
     if (!out_of_reset) begin
       release_edges++;
       if (release_edges > 16) begin
@@ -867,6 +1060,10 @@ module sjs_tb;
         out_of_reset = 1'b1;
         powered = 1'b1;
         slot_base = cyc;
+        if (mbist_clear_edge >= 0) begin
+          $display("memory test: spec_ready high %0d edges after mbist_done cleared", cyc - mbist_clear_edge);
+          mbist_clear_edge = -1;
+        end
         if (slot_sync !== 1'b1) fail("first cycle with spec_ready high has no slot_sync");
         if (hold_active && spec_valid === 1'b1) begin
           hold_active = 1'b0;
@@ -959,6 +1156,7 @@ module sjs_tb;
   endfunction
 
   always @(posedge clk_core) begin
+    check_mbist();
     check_ports();
     check_output();
     if (cyc >= watchdog) begin
@@ -1151,7 +1349,9 @@ module sjs_tb;
     report_run(1'b1);
   endtask
 
-  task automatic test_case(input bit faults);
+  task automatic test_case(input bit faults, input bit report);
+    int checked_before;
+    checked_before = sweeps_checked;
     use_faults = faults;
     traffic = faults ? 2 : 0;
     if (faults) begin
@@ -1161,9 +1361,7 @@ module sjs_tb;
         expected_mem[row * 1025 + 1024][3] = 1'b1;
       end
     end
-    watchdog = (2 * case_sweeps + 10) * SLOT;
-    power_on();
-    if (test_name == "corners") no_peak_reset();
+    watchdog = cyc + (2 * case_sweeps + 10) * SLOT;
     load_tables(cyc + 2, SPREAD);
     put_control(placed_last + 2, 1'b1);
     set_run(placed_last, 0, faults ? 2 * case_sweeps + 3 : case_sweeps);
@@ -1183,7 +1381,23 @@ module sjs_tb;
     end
     run_slots(0, run_n + 1);
     wait_done(2 * SLOT);
-    if (sweeps_checked < run_n) fail($sformatf("%0d of %0d sweeps checked", sweeps_checked, run_n));
+    if (sweeps_checked - checked_before < run_n)
+      fail($sformatf("%0d of %0d sweeps of %s checked", sweeps_checked - checked_before, run_n, case_name));
+    if (report) report_run(1'b0);
+  endtask
+
+  // the corner vectors, then after a reset the tone vectors
+  task automatic test_corners_tone();
+    power_on();
+    no_peak_reset();
+    test_case(1'b0, 1'b0);
+    pulse_reset(1'b0, TYPE_BIN, 1'b0, 32'd0);
+    load_case("tone");
+    check_model_bins();
+    tone_shifts();
+    check_shift = 1'b1;
+    for (int i = 0; i < SWEEPS; i++) window_override[i] = -1;
+    test_case(1'b0, 1'b0);
     report_run(1'b0);
   endtask
 
@@ -1474,6 +1688,257 @@ module sjs_tb;
     report_run(1'b0);
   endtask
 
+  // memory test sequences
+  task automatic mbist_begin();
+    int deadline;
+    deadline = cyc + 64;
+    while (!out_of_reset || mbist_state != MBIST_IDLE) begin
+      @(cycle_done);
+      if (cyc > deadline) begin
+        fail("bench: the block is not ready for a memory test");
+        return;
+      end
+    end
+    mbist_start <= 1'b1;
+    @(cycle_done);
+    if (mbist_state != MBIST_RUNNING) fail("memory test did not begin");
+  endtask
+
+  task automatic mbist_wait_done();
+    int deadline;
+    deadline = cyc + MBIST_LIMIT + 100;
+    while (mbist_state == MBIST_RUNNING || mbist_state == MBIST_PENDING) begin
+      @(cycle_done);
+      if (cyc > deadline) begin
+        fail("bench: no end of the memory test");
+        return;
+      end
+    end
+  endtask
+
+  // mbist_start held for `hold` edges past mbist_done, then the function's return
+  task automatic mbist_finish(input int hold);
+    int deadline;
+    mbist_wait_done();
+    repeat (hold) @(cycle_done);
+    mbist_start <= 1'b0;
+    deadline = cyc + 100;
+    while (mbist_state != MBIST_IDLE || !out_of_reset) begin
+      @(cycle_done);
+      if (cyc > deadline) begin
+        fail("bench: the function did not come back after the memory test");
+        return;
+      end
+    end
+  endtask
+
+  // minimum reset, first sampled at the given edge of the test
+  task automatic mbist_reset_at(input int test_edge, input bit keep_start);
+    wait_cycle(mbist_edge0 + test_edge);
+    if (!keep_start) mbist_start <= 1'b0;
+    rst_core_n <= 1'b0;
+    repeat (2) @(cycle_done);
+    rst_core_n <= 1'b1;
+  endtask
+
+  localparam int MBIST_RESET_EDGES [26] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 100, 5127, 10246, 10247, 10248, 10249,
+                                            10250, 10251, 10252, 10253, 10254, 10255, 10256, 10300};
+
+  task automatic test_mbist();
+    int at;
+    watchdog = 250 * SLOT;
+    power_on();
+    load_tables(cyc + 2, FULL);
+    put_control(placed_last + 2, 1'b1);
+    set_run(placed_last, 0, 4);
+    run_slots(0, 3);
+
+    // start ignored in test mode, during the first readout
+    wait_cycle(slot_start(run_k0 + 2) + 100);
+    test_mode <= 1'b1;
+    wait_cycle(cyc + 2);
+    mbist_start <= 1'b1;
+    wait_cycle(cyc + 300);
+    mbist_start <= 1'b0;
+    wait_cycle(cyc + 2);
+    test_mode <= 1'b0;
+    $display("mbist_start high at %0d edges with test_mode 1: ignored", ignored_starts);
+    if (ignored_starts != 300) fail($sformatf("bench: %0d edges of an ignored start, planned 300", ignored_starts));
+
+    // test in the second readout, start held past done
+    wait_cycle(slot_start(run_k0 + 3) + 600);
+    mbist_begin();
+    mbist_finish(40);
+    if (sweeps_checked != 1) fail($sformatf("%0d of 1 sweep checked before the memory test", sweeps_checked));
+
+    // run request clear: valid tables start nothing
+    load_tables(cyc + 2, FULL);
+    observe_no_start(placed_last);
+
+    // start falling at edge 5000, then the reference table invalid
+    mbist_begin();
+    wait_cycle(mbist_edge0 + 5000);
+    mbist_start <= 1'b0;
+    mbist_finish(0);
+    put_control(cyc + 2, 1'b1);
+    table_packet(TYPE_TWIDDLE, 0, 128, 1'b1, 1'b0, placed_last + 1, 0, FULL);
+    observe_no_start(placed_last);
+
+    // start falling at edge 10254, then the twiddle table invalid
+    mbist_begin();
+    wait_cycle(mbist_edge0 + 10254);
+    mbist_start <= 1'b0;
+    mbist_finish(0);
+    table_packet(TYPE_REFERENCE, 0, 128, 1'b1, 1'b0, cyc + 2, 0, FULL);
+    put_control(placed_last + 2, 1'b1);
+    observe_no_start(placed_last);
+
+    // twiddle table starts the block
+    at = slot_start(run_k0 + 2) + 200;
+    table_packet(TYPE_TWIDDLE, 0, 128, 1'b1, 1'b0, at, at + 300, SPREAD);
+    set_run(placed_last, 0, 2);
+    run_slots(0, run_n + 1);
+    stop_after_last();
+    wait_done(2 * SLOT);
+    if (sweeps_checked != 3) fail($sformatf("%0d of 3 sweeps checked after the memory tests", sweeps_checked));
+
+    // aborts, start falling with the reset
+    for (int i = 0; i < 26; i++) begin
+      mbist_begin();
+      mbist_reset_at(MBIST_RESET_EDGES[i], 1'b0);
+      wait_ready();
+    end
+
+    // start held through a reset in the march and in the done hold
+    mbist_begin();
+    mbist_reset_at(3000, 1'b1);
+    mbist_finish(20);
+    mbist_begin();
+    mbist_wait_done();
+    repeat (10) @(cycle_done);
+    rst_core_n <= 1'b0;
+    repeat (2) @(cycle_done);
+    rst_core_n <= 1'b1;
+    mbist_finish(0);
+
+    // function after the tests
+    load_tables(cyc + 2, FULL);
+    put_control(placed_last + 2, 1'b1);
+    set_run(placed_last, 0, 2);
+    run_slots(0, run_n + 1);
+    stop_after_last();
+    wait_done(2 * SLOT);
+    if (sweeps_checked != 5) fail($sformatf("%0d of 5 sweeps checked", sweeps_checked));
+    if (mbist_tests != 8) fail($sformatf("%0d of 8 memory tests reached mbist_done", mbist_tests));
+    $display("FIGURE mbist_cycles %0d", max_mbist_cycles);
+    report_run(1'b0);
+  endtask
+
+  // fault schedule of the SRAM models: class and mbist_fail bit of test n
+  function automatic int fault_class_of(input int n);
+    if (n >= 1 && n <= 35) return (n - 1) / 7;
+    if (n >= 36 && n <= 42) return 5;
+    if (n == 43 || n == 44) return 6;
+    return -1;
+  endfunction
+
+  function automatic int fault_macro_of(input int n);
+    if (n >= 1 && n <= 35) return (n - 1) % 7;
+    if (n >= 36 && n <= 42) return n - 36;
+    if (n == 43) return 1;
+    if (n == 44) return 5;
+    return -1;
+  endfunction
+
+  localparam int FAULT_TESTS = 44;
+  localparam int DETECTED_CLASSES = 5;
+
+  task automatic test_mbist_faults();
+    int kind;
+    int macro;
+    logic [6:0] want;
+    string outcome;
+    string class_names [7];
+    string macro_names [7];
+    class_names = '{"stuck-at-0", "stuck-at-1", "transition", "address decoder", "inversion coupling",
+                    "data retention", "deceptive read disturbance"};
+    macro_names = '{"sweep buffer 0", "sweep buffer 1", "reference table", "twiddle table", "window store",
+                    "work store 0", "work store 1"};
+    if (!faults_injected) fail("mbist_faults needs +sram_faults");
+    watchdog = (FAULT_TESTS + 2) * (MBIST_CYCLES + 100);
+    power_on();
+    for (int n = 1; n <= FAULT_TESTS; n++) begin
+      kind = fault_class_of(n);
+      macro = fault_macro_of(n);
+      want = (kind < DETECTED_CLASSES) ? 7'(1 << macro) : 7'd0;
+      mbist_begin();
+      mbist_wait_done();
+      if (mbist_flags !== want) begin
+        fail($sformatf("test %0d, %s fault in %s: mbist_fail %b, expected %b", n, class_names[kind], macro_names[macro],
+                       mbist_flags, want));
+      end else begin
+        outcome = (kind < DETECTED_CLASSES) ? "detected" :
+                  "not detected, listed non-detection of March C- ('Fault classes')";
+        $display("test %0d, %s fault in %s: mbist_fail %b, %s", n, class_names[kind], macro_names[macro], mbist_flags,
+                 outcome);
+      end
+
+      // reset in the done hold
+      if (n == 1) begin
+        repeat (5) @(cycle_done);
+        mbist_start <= 1'b0;
+        rst_core_n <= 1'b0;
+        repeat (2) @(cycle_done);
+        rst_core_n <= 1'b1;
+        wait_ready();
+      end else begin
+        mbist_finish(0);
+      end
+    end
+    if (mbist_tests != FAULT_TESTS) fail($sformatf("%0d of %0d memory tests reached mbist_done", mbist_tests, FAULT_TESTS));
+    report_run(1'b0);
+  endtask
+
+  task automatic test_mbist_then_function();
+    traffic = 1;
+    watchdog = 80 * SLOT;
+    power_on();
+    mbist_begin();
+    mbist_finish(0);
+
+    // reset, tables, control word, sustained workload
+    pulse_reset(1'b0, TYPE_BIN, 1'b0, 32'd0);
+    load_tables(cyc + 2, FULL);
+    put_control(placed_last + 2, 1'b1);
+    set_run(placed_last, 0, case_sweeps + 4);
+    run_slots(0, case_sweeps + 3);
+
+    // test during a readout, with every unit busy
+    wait_cycle(slot_start(run_k0 + case_sweeps + 3) + 700);
+    mbist_begin();
+    mbist_finish(0);
+    if (sweeps_checked != case_sweeps + 1)
+      fail($sformatf("%0d of %0d sweeps checked before the memory test", sweeps_checked, case_sweeps + 1));
+
+    // reset, reload, operation again
+    pulse_reset(1'b0, TYPE_BIN, 1'b0, 32'd0);
+    load_tables(cyc + 2, FULL);
+    put_control(placed_last + 2, 1'b1);
+    set_run(placed_last, 0, 4);
+    run_slots(0, run_n + 1);
+    wait_done(2 * SLOT);
+    if (sweeps_checked != case_sweeps + 5)
+      fail($sformatf("%0d of %0d sweeps checked", sweeps_checked, case_sweeps + 5));
+    if (max_latency > LATENCY_LIMIT) fail("latency over the limit");
+    if (max_slot_cycles > SLOT_LIMIT) fail("slot time over the limit");
+
+    // unstalled, the interface's read schedule gives these figures at 16 rotations
+    if (config_mem[1][31:0] == 32'd16 && (max_latency != 12 || max_slot_cycles != 1038))
+      fail($sformatf("latency %0d and slot cycles %0d, the unstalled schedule gives 12 and 1038", max_latency,
+                     max_slot_cycles));
+    report_run(1'b1);
+  endtask
+
   initial begin
     rng[0] = 32'h1234_5678;
     rng[1] = 32'h9abc_def1;
@@ -1482,6 +1947,7 @@ module sjs_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("error_limit=%d", error_limit));
     void'($value$plusargs("period_ns=%f", period_ns));
+    faults_injected = $test$plusargs("sram_faults");
     for (int i = 0; i < 3; i++) begin
       rng[i] = rng[i] ^ (32'(seed) * 32'h9e37_79b9);
       if (rng[i] == 0) rng[i] = 1;
@@ -1494,13 +1960,10 @@ module sjs_tb;
     flush_schedules();
     default_sweep_options();
     $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
-    if (test_name == "corners" || test_name == "tone" || test_name == "errors") load_case(test_name);
+    if (test_name == "corners_tone") load_case("corners");
+    else if (test_name == "errors") load_case("errors");
     else load_case("workload");
     check_model_bins();
-    if (test_name == "tone") begin
-      tone_shifts();
-      check_shift = 1'b1;
-    end
     @(cycle_done);
     case (test_name)
       "workload": test_workload();
@@ -1509,10 +1972,15 @@ module sjs_tb;
       "waitsink": test_waitsink();
       "config": test_config();
       "resets": test_resets();
-      "corners": test_case(1'b0);
-      "tone": test_case(1'b0);
-      "errors": test_case(1'b1);
+      "corners_tone": test_corners_tone();
+      "errors": begin
+        power_on();
+        test_case(1'b1, 1'b1);
+      end
       "stop": test_stop();
+      "mbist": test_mbist();
+      "mbist_faults": test_mbist_faults();
+      "mbist_then_function": test_mbist_then_function();
       default: fail({"unknown test ", test_name});
     endcase
     repeat (20) @(cycle_done);

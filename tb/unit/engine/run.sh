@@ -11,15 +11,14 @@ build=${ENGINE_BUILD:-$root/build/engine}
 seed=${1:-1}
 count=${2:-200}
 rtl=${ENGINE_RTL:-$root/rtl}
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 mkdir -p "$build"
 
 python3 "$here/engine_cases.py" generate --cases "$build/cases.hex" --seed "$seed" --count "$count"
 
 sources="$here/sg13g2_slgcp_1.sv
-$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+$root/tb/sram_model.sv
+$rtl/sjs_mbist_collar.sv
 $rtl/sjs_sram_64x64.sv
 $rtl/sjs_clock_gate.sv
 $rtl/sjs_butterfly.sv
@@ -31,13 +30,13 @@ $here/tb_engine.sv"
 status=0
 if [ "${IN_SIMULATOR:-0}" = 1 ]; then
   [ -n "${SIMULATOR:-}" ] || . "$root/tools/simulator.env"
-  printf '%s\n' -DFUNCTIONAL -DSJS_SRAM_POISON $sources > "$build/simulator.f"
+  printf '%s\n' $sources > "$build/simulator.f"
   (cd "$build" && $SIMULATOR -f simulator.f --top tb_engine --seed "$seed" \
     +cases="$build/cases.hex" +results="$build/results.txt") > "$build/sim.log" 2>&1 || status=1
 else
   # shellcheck disable=SC2086
   verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
-    -DFUNCTIONAL -DSJS_SRAM_POISON --top-module tb_engine -Mdir "$build/verilator" -j 4 \
+    --top-module tb_engine -Mdir "$build/verilator" -j 4 \
     $sources > "$build/verilator.log" 2>&1 || { cat "$build/verilator.log"; exit 1; }
   "$build/verilator/Vtb_engine" +cases="$build/cases.hex" +results="$build/results.txt" > "$build/sim.log" 2>&1 || status=1
 fi

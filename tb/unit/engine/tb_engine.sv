@@ -85,48 +85,108 @@ module tb_engine;
   assign capture_write = capture_active && !window_read;
 
   sjs_sram_64x64 u_window (
-    .clk        (clk),
-    .enable     (loading || window_read || capture_write),
-    .write      (loading || !window_read),
-    .address    (loading ? load_address : (window_read ? window_address : capture_address)),
-    .write_data (loading ? load_window : capture_data),
-    .read_data  (window_read_data)
+    .clk               (clk),
+    .enable            (loading || window_read || capture_write),
+    .write             (loading || !window_read),
+    .address           (loading ? load_address : (window_read ? window_address : capture_address)),
+    .write_data        (loading ? load_window : capture_data),
+    .read_data         (window_read_data),
+    .test_rst_n        (1'b0),
+    .scan_en           (1'b0),
+    .test_mode         (1'b0),
+    .test_active       (1'b0),
+    .test_clear        (1'b0),
+    .test_port_enable  (1'b0),
+    .test_access       (1'b0),
+    .test_write        (1'b0),
+    .test_polarity     (1'b0),
+    .test_checkerboard (1'b0),
+    .test_address      (9'd0),
+    .test_fail         ()
   );
 
   sjs_sram_64x64 u_twiddle (
-    .clk        (clk),
-    .enable     (loading || twiddle_read),
-    .write      (loading),
-    .address    (loading ? load_address : twiddle_address),
-    .write_data (load_twiddle),
-    .read_data  (twiddle_read_data)
+    .clk               (clk),
+    .enable            (loading || twiddle_read),
+    .write             (loading),
+    .address           (loading ? load_address : twiddle_address),
+    .write_data        (load_twiddle),
+    .read_data         (twiddle_read_data),
+    .test_rst_n        (1'b0),
+    .scan_en           (1'b0),
+    .test_mode         (1'b0),
+    .test_active       (1'b0),
+    .test_clear        (1'b0),
+    .test_port_enable  (1'b0),
+    .test_access       (1'b0),
+    .test_write        (1'b0),
+    .test_polarity     (1'b0),
+    .test_checkerboard (1'b0),
+    .test_address      (9'd0),
+    .test_fail         ()
   );
 
   sjs_sram_64x64 u_reference (
-    .clk        (clk),
-    .enable     (loading || reference_read),
-    .write      (loading),
-    .address    (loading ? load_address : reference_address),
-    .write_data (load_reference),
-    .read_data  (reference_read_data)
+    .clk               (clk),
+    .enable            (loading || reference_read),
+    .write             (loading),
+    .address           (loading ? load_address : reference_address),
+    .write_data        (load_reference),
+    .read_data         (reference_read_data),
+    .test_rst_n        (1'b0),
+    .scan_en           (1'b0),
+    .test_mode         (1'b0),
+    .test_active       (1'b0),
+    .test_clear        (1'b0),
+    .test_port_enable  (1'b0),
+    .test_access       (1'b0),
+    .test_write        (1'b0),
+    .test_polarity     (1'b0),
+    .test_checkerboard (1'b0),
+    .test_address      (9'd0),
+    .test_fail         ()
   );
 
   sjs_sram_64x64 u_work0 (
-    .clk        (clk),
-    .enable     (loading || work0_enable),
-    .write      (loading || work0_write),
-    .address    (loading ? load_address : work0_address),
-    .write_data (loading ? load_work : work0_write_data),
-    .read_data  (work0_read_data)
+    .clk               (clk),
+    .enable            (loading || work0_enable),
+    .write             (loading || work0_write),
+    .address           (loading ? load_address : work0_address),
+    .write_data        (loading ? load_work : work0_write_data),
+    .read_data         (work0_read_data),
+    .test_rst_n        (1'b0),
+    .scan_en           (1'b0),
+    .test_mode         (1'b0),
+    .test_active       (1'b0),
+    .test_clear        (1'b0),
+    .test_port_enable  (1'b0),
+    .test_access       (1'b0),
+    .test_write        (1'b0),
+    .test_polarity     (1'b0),
+    .test_checkerboard (1'b0),
+    .test_address      (9'd0),
+    .test_fail         ()
   );
 
   sjs_sram_64x64 u_work1 (
-    .clk        (clk),
-    .enable     (loading || work1_enable),
-    .write      (loading || work1_write),
-    .address    (loading ? load_address : work1_address),
-    .write_data (loading ? ~load_work : work1_write_data),
-    .read_data  (work1_read_data)
+    .clk               (clk),
+    .enable            (loading || work1_enable),
+    .write             (loading || work1_write),
+    .address           (loading ? load_address : work1_address),
+    .write_data        (loading ? ~load_work : work1_write_data),
+    .read_data         (work1_read_data),
+    .test_rst_n        (1'b0),
+    .scan_en           (1'b0),
+    .test_mode         (1'b0),
+    .test_active       (1'b0),
+    .test_clear        (1'b0),
+    .test_port_enable  (1'b0),
+    .test_access       (1'b0),
+    .test_write        (1'b0),
+    .test_polarity     (1'b0),
+    .test_checkerboard (1'b0),
+    .test_address      (9'd0),
+    .test_fail         ()
   );
 
   // case file: count, then per case a control word and 64 words of each table
