@@ -1,7 +1,9 @@
 # synthesis
 SYNTH_TOOL = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
-synth_run = $(SYNTH_TOOL) --no-guess --run-record $(1)/run.json $(SYNTH_SCRIPT)
+# The SRAMs' Liberty gives A_BIST_EN no setup time, so the bound on its arrival ends at the pin itself, as
+# GUESS-223 says; it stays a warning.
+synth_run = $(SYNTH_TOOL) --no-guess --allow GUESS-223 --run-record $(1)/run.json $(SYNTH_SCRIPT)
 
 # equivalence reference and job
 reference_run = $(SYNTH_TOOL) ref --top $(TOP) --ignore-assertions $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
@@ -13,7 +15,8 @@ equiv_run = $(EQCHECK_TOOL) --config $(1)
 
 # place and route
 PNR_TOOL = laypnr
-pnr_run = $(PNR_TOOL) -no_splash -threads $(THREADS) --no-guess --run-record $(1)/run.json -exit $(2)
+# STA-3441 tells that the bound on A_BIST_EN ends paths at that pin, which is its purpose; it stays a warning.
+pnr_run = $(PNR_TOOL) -no_splash -threads $(THREADS) --no-guess --allow STA-3441 --run-record $(1)/run.json -exit $(2)
 export PNR_HOOKS = tools/pnr_hooks.tcl
 
 # versions for tools/README.rst
