@@ -35,6 +35,16 @@ set_input_delay {*}$outside -min 0.0 $corr_inputs
 set_output_delay {*}$outside -max 3.9 $corr_outputs
 set_output_delay {*}$outside -min 0.0 $corr_outputs
 
+# memory test
+# The chip's test controller drives mbist_start and reads mbist_done and mbist_fail on clk_core from
+# anywhere on the die, so these ports get the calibration inputs' budget in both modes.
+set mbist_inputs [get_ports mbist_start]
+set mbist_outputs [get_ports {mbist_done mbist_fail[*]}]
+set_input_delay {*}$outside -max 4.3 $mbist_inputs
+set_input_delay {*}$outside -min 0.0 $mbist_inputs
+set_output_delay {*}$outside -max 4.3 $mbist_outputs
+set_output_delay {*}$outside -min 0.0 $mbist_outputs
+
 # reset
 # rst_core_n is asynchronous to clk_core and its release is synchronized by u_reset_sync, so it gets a
 # bound of half a period in place of a clocked budget, and no hold check.

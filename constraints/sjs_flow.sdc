@@ -2,9 +2,13 @@ set clk_core_period 8.70
 source constraints/clk_core.sdc
 source constraints/ports.sdc
 source constraints/scan.sdc
+source constraints/sram.sdc
 
 # test mode
 # test_mode is held by the tester in both sign-off modes. Here it is left free, with no outside delay,
 # so that placement builds and repairs the reset tree behind the bypass for both modes.
 set_input_delay {*}$outside -max 0.0 [get_ports test_mode]
 set_input_delay {*}$outside -min 0.0 [get_ports test_mode]
+# test_mode also reaches A_BIST_EN, through the gate that holds it low in test mode. Both sign-off modes hold
+# test_mode constant, so that path exists only here, and it gets a whole period.
+set_max_delay $clk_core_period -from [get_ports test_mode] -to [get_pins */A_BIST_EN]

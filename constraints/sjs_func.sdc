@@ -8,3 +8,4 @@ set_case_analysis 0 [get_ports scan_en]
 
 source constraints/ports.sdc
 source constraints/scan.sdc
+source constraints/sram.sdc

@@ -7,3 +7,4 @@ set_case_analysis 1 [get_ports test_mode]
 
 source constraints/ports.sdc
 source constraints/scan.sdc
+source constraints/sram.sdc

@@ -9,11 +9,15 @@ synth = "build/sjs/synth/sjs.v"
 def = "build/sjs/final/sjs.def"
 gds = "build/sjs/final/sjs.gds"
 
+# the bench's own models of the two macros, with the datasheet's rules on read data and on A_BIST_EN, and
+# the faults of the memory test's fault run
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/sram_model.sv"]
 
 [[mode]]
 name = "func"
@@ -22,6 +26,20 @@ sdc = ["constraints/sjs_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/sjs_shift.sdc"]
+
+# memory test ports, timed by the chip's test controller on clk_core
+[[timing.port]]
+name = "mbist_*"
+modes = ["func"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# the cycles of one memory test, at most the specification's bound
+[[goal]]
+figure = "bench_mbist_cycles"
+max = 10255
 
 [[inserted]]
 hold = { scan_en = 0 }
