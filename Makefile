@@ -1,4 +1,7 @@
 TOP = sjs
+# a recipe's pipe fails when any of its commands fails, as where a check's output goes through tee
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
 THREADS ?= 8
 BUILD = build/$(TOP)
 comma = ,
@@ -150,7 +153,7 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 	  $(call pnr_run,$(@D),flow/route.tcl))
 	cat $(@D)/slack_global.rpt
 
-# an ECO on the routed database, run only with ECO=1
+# an ECO on the routed database
 ECO_INPUTS = flow/eco.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/settings/repair.tcl \
   flow/settings/finish.tcl flow/settings/place.tcl
 
@@ -164,6 +167,9 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
 
 eco: $(BUILD)/eco/$(TOP).odb
 
+# The ECO stage is on by default: it mends the last setup and hold misses on the routed database with the
+# flow's extraction. ECO=0 takes the routed database as it is.
+ECO ?= 1
 ROUTED = $(if $(filter 1,$(ECO)),eco,route)
 
 # fill, the final database and DEF, then extraction and timing

@@ -11,7 +11,7 @@ def read_session(folder):
     for line in (folder / "summary.txt").read_text().splitlines():
         key, _, value = line.partition(" ")
         summary[key] = value
-    for key in ("corner", "mode", "parasitics", "unclocked", "register", "sram"):
+    for key in ("corner", "mode", "parasitics", "unclocked", "bist_clock_paired", "bist_clock_split", "register", "sram"):
         if key not in summary:
             raise ValueError(f"{folder}/summary.txt has no {key} line")
     latencies = {}
@@ -39,12 +39,14 @@ def main():
     parser.add_argument("sessions", nargs="+", type=pathlib.Path)
     parser.add_argument("--limit-ps", type=float, required=True)
     parser.add_argument("--limit-corner", default="typ")
+    parser.add_argument("--srams", type=int, default=7)
     parser.add_argument("--out", type=pathlib.Path, required=True)
     args = parser.parse_args()
 
     rows = []
     over = []
     judged = 0
+    split = []
     sources = {}
     for folder in args.sessions:
         try:
@@ -61,6 +63,11 @@ def main():
             f"{sram[1]:.3f} {sram[2]:.3f} {sram[3]:.3f}",
             *(worst(pins, kind) for kind in KINDS), worst(pins),
         ])
+        paired = int(summary["bist_clock_paired"])
+        split_count, *split_names = summary["bist_clock_split"].split()
+        if paired != args.srams or int(split_count) != 0:
+            split.append(f'{summary["corner"]} {summary["mode"]}: {paired} of {args.srams} SRAMs have A_BIST_CLK '
+                         f'on the net of A_CLK; split: {" ".join(split_names) or "none"}')
         if summary["corner"] == args.limit_corner:
             judged += len(pins)
             over += [(slew, pin, summary["mode"]) for _, pin, slew in pins if slew > args.limit_ps]
@@ -86,6 +93,11 @@ def main():
     else:
         lines.append(f"pass: all {judged} clock pins at the {args.limit_corner} corner are within {args.limit_ps:g} ps")
         status = 0
+    if split:
+        lines += [f"FAIL: {line}" for line in split]
+        status = 1
+    else:
+        lines.append(f"pass: in every session all {args.srams} SRAMs have A_BIST_CLK on the net of A_CLK")
     text = "\n".join(lines) + "\n"
     args.out.write_text(text)
     print(text, end="")

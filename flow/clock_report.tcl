@@ -79,6 +79,20 @@ foreach net [sta::find_all_clk_nets] {
 }
 close $pins_file
 
+# each SRAM's BIST clock on the net of its functional clock, so that test reads are timed from A_CLK
+set paired 0
+set split {}
+foreach inst [get_cells -filter "is_memory || is_macro" *] {
+  set name [get_full_name $inst]
+  set functional [get_nets -of_objects [get_pins $name/A_CLK]]
+  set bist [get_nets -of_objects [get_pins $name/A_BIST_CLK]]
+  if {[get_full_name $functional] eq [get_full_name $bist]} {
+    incr paired
+  } else {
+    lappend split $name
+  }
+}
+
 # insertion delay and skew
 set summary [open $out/summary.txt w]
 puts $summary "corner $env(CLOCK_CORNER)"
@@ -86,6 +100,8 @@ puts $summary "mode $env(CLOCK_MODE)"
 puts $summary "database $env(CLOCK_DB)"
 puts $summary "parasitics $parasitics"
 puts $summary "unclocked $unclocked"
+puts $summary "bist_clock_paired $paired"
+puts $summary "bist_clock_split [llength $split] $split"
 foreach kind {register sram} {
   set values [dict get $latencies $kind]
   if {[llength $values] == 0} {

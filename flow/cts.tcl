@@ -90,7 +90,8 @@ estimate_parasitics -placement
 
 # SRAM clocks taken from higher in the tree, ahead of the registers, for the read path
 # The tree builder does not follow a latency set on a pin, so each SRAM's clock pin moves to the tree net
-# whose arrival is the lead plus one buffer earlier, and gets a buffer of its own.
+# whose arrival is the lead plus one buffer earlier, and gets a buffer of its own. The BIST clock pin shares
+# the functional clock pin's net, so both move together.
 proc driver_pin {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -145,8 +146,13 @@ foreach inst [$block getInsts] {
     fail "no tree net early enough for [$inst getName]"
   }
   set name [$inst getName]
-  $clock_pin disconnect
-  $clock_pin connect $tap
+  set load_pins {}
+  foreach pin_name $sram_clock_pins {
+    set iterm [$inst findITerm $pin_name]
+    $iterm disconnect
+    $iterm connect $tap
+    lappend load_pins $name/$pin_name
+  }
   # The buffer stands near the tap's driver, 0.3 of the way to the SRAM's clock pin. By the macro, the
   # long wire from the tap slowed its input edge to 182 ps at typical, and halfway the tap's net passed
   # 150 ps for SRAMs across the sweep buffers.
@@ -155,7 +161,7 @@ foreach inst [$block getInsts] {
   set micron [[ord::get_db_tech] getDbUnitsPerMicron]
   set location [list [expr {($tap_x + ($x - $tap_x) * $sram_clock_buffer_share) / $micron}] \
     [expr {($tap_y + ($y - $tap_y) * $sram_clock_buffer_share) / $micron}]]
-  insert_buffer -load_pins [get_pins $name/$sram_clock_pin] -buffer_cell $sram_clock_buffer \
+  insert_buffer -load_pins [get_pins $load_pins] -buffer_cell $sram_clock_buffer \
     -buffer_name sram_clock -net_name sram_clock -location $location
   lappend moved $name $leaf_arrival
 }

@@ -24,7 +24,8 @@ def def_vias(def_file):
                 break
             elif in_nets:
                 for name in via.findall(line):
-                    if name != "MASK":
+                    # a patch of metal (RECT) and a mask number follow a point like a via's name
+                    if name not in ("MASK", "RECT", "VIRTUAL"):
                         counts[name] = counts.get(name, 0) + 1
     return counts
 

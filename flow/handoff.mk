@@ -180,6 +180,12 @@ clock-report: $(CLOCK_SESSIONS:=/summary.txt) $(subst %,typ,$(CLOCK_SPEF))
 clock-report-selftest: $(CLOCK_SESSIONS:=/summary.txt)
 	! python3 flow/clock_report.py $(CLOCK_SESSIONS) --limit-ps 10 --out $(VIEWS)/clock/selftest.txt > /dev/null
 	grep '^FAIL: .* over 10 ps' $(VIEWS)/clock/selftest.txt
+	rm -rf $(VIEWS)/clock/split
+	cp -r $(VIEWS)/clock/typ_func $(VIEWS)/clock/split
+	sed -i 's/^bist_clock_paired .*/bist_clock_paired 6/; s/^bist_clock_split .*/bist_clock_split 1 u_sweep0.u_ram/' \
+	  $(VIEWS)/clock/split/summary.txt
+	! python3 flow/clock_report.py $(VIEWS)/clock/split --limit-ps $(CLOCK_LIMIT_PS) --out $(VIEWS)/clock/selftest_split.txt > /dev/null
+	grep '^FAIL: .*split: u_sweep0.u_ram' $(VIEWS)/clock/selftest_split.txt
 
 # IR-drop feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps, at the pitch
 # that the integration notes state

@@ -31,6 +31,9 @@ set die_y1 [expr {[$die yMax] / double($dbu)}]
 dict for {edge names} $order {
   set y [expr {$edge eq "north" ? $die_y1 : $die_y0}]
   set span [expr {$die_x1 - $die_x0 - 2 * $pin_corner_keepout}]
+  if {$edge eq "south"} {
+    set span [expr {$south_pin_extent - $die_x0 - $pin_corner_keepout}]
+  }
   set pitch [expr {$span / max(1, [llength $names] - 1)}]
   set index 0
   foreach name $names {

@@ -21,11 +21,130 @@ set work [[$block findInst u_work1.u_ram] getBBox]
 create_blockage -region [list [expr {[$window xMax] / double($dbu) + $macro_halo}] [expr {[$core yMin] / double($dbu)}] \
   [expr {[$core xMax] / double($dbu)}] [expr {[$work yMin] / double($dbu) - $macro_halo}]]
 
+# memory test controller in the engine band by the channel between the columns
+# From there every collar is one stage away, and its bus of 16 wires is the only memory test wiring that
+# crosses an SRAM row. Left free, the controller went to the north band and pulled the table collars'
+# registers with it, so that about 80 more nets had to cross the table row through the channel, which global
+# routing could not hold. A region fences other cells out, so it is kept to the controller's own size.
+set block [ord::get_db_block]
+set twiddle [[$block findInst u_twiddle.u_ram] getBBox]
+set work [[$block findInst u_work0.u_ram] getBBox]
+set channel_x0 [expr {[$twiddle xMax] / double($dbu)}]
+set engine_y [expr {([$work yMax] + [$twiddle yMin]) / 2.0 / $dbu}]
+lassign $mbist_controller_size width height
+set region [odb::dbRegion_create $block mbist_controller]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round(($channel_x0 - $width) * $dbu)}] [expr {round(($engine_y - $height / 2) * $dbu)}] \
+  [expr {round($channel_x0 * $dbu)}] [expr {round(($engine_y + $height / 2) * $dbu)}]
+set group [odb::dbGroup_create $block mbist_controller]
+$region addGroup $group
+foreach inst [$block getInsts] {
+  if {[string match u_mbist.* [$inst getName]]} {
+    $group addInst $inst
+  }
+}
+if {[llength [$group getInsts]] == 0} {
+  fail "no cell of the memory test controller"
+}
+
+# memory test collars at their macros' pin edges
+# The collars' registers are the stage beside each macro. Left to the placer, the table collars' registers
+# went to the north band, beyond the sweep buffers, and their nets to the table pins crossed the table row
+# through the channel. Each register is put in the first rows outside its macro's halo: a compare register
+# and its expected bits by their group of eight A_DOUT pins, an address register by its address pin, the rest by A_BIST_EN. They
+# stay fixed through global placement and are legalized with the rest.
+proc pin_x {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    fail "[$inst getName] has no pin $pin"
+  }
+  lassign [$iterm getAvgXY] found x y
+  return $x
+}
+
+set collar_registers {}
+foreach ram [$block getInsts] {
+  if {![[$ram getMaster] isBlock]} {
+    continue
+  }
+  set name [string range [$ram getName] 0 end-6]
+  set box [$ram getBBox]
+  set row_step [expr {round($row_height * $dbu)}]
+  if {[$ram getOrient] eq "MX"} {
+    set first_y [expr {[$box yMax] + round($macro_halo * $dbu)}]
+    set step $row_step
+  } else {
+    set first_y [expr {[$box yMin] - round($macro_halo * $dbu) - $row_step}]
+    set step [expr {-$row_step}]
+  }
+  set rows_up [expr {($first_y - [$core yMin]) / double($row_step)}]
+  set rows_up [expr {$step > 0 ? int(ceil($rows_up)) : int(floor($rows_up))}]
+  set first_y [expr {[$core yMin] + $rows_up * $row_step}]
+  set next_x {}
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {![string match $name.u_collar.* $inst_name] || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[regexp {\.(?:mismatch|expect_even|expect_odd)\[(\d)\]} $inst_name -> group]} {
+      set x 0
+      for {set bit [expr {8 * $group}]} {$bit < 8 * $group + 8} {incr bit} {
+        set x [expr {$x + [pin_x $ram A_DOUT\[$bit\]] / 8}]
+      }
+      set row 0
+    } elseif {[regexp {\.address_held\[(\d)\]} $inst_name -> bit]} {
+      set x [pin_x $ram A_BIST_ADDR\[$bit\]]
+      set row 1
+    } else {
+      set x [pin_x $ram A_BIST_EN]
+      set row 2
+    }
+    # registers of one row stand side by side from their wanted place eastward
+    set width [[$inst getMaster] getWidth]
+    if {[dict exists $next_x $row] && [dict get $next_x $row] > $x} {
+      set x [dict get $next_x $row]
+    }
+    set x [expr {([$core xMin] + (($x - [$core xMin]) / round($site_width * $dbu)) * round($site_width * $dbu))}]
+    $inst setLocation $x [expr {$first_y + $row * $step}]
+    $inst setPlacementStatus FIRM
+    dict set next_x $row [expr {$x + $width}]
+    lappend collar_registers $inst
+  }
+}
+if {[llength $collar_registers] != $collar_register_count} {
+  fail "[llength $collar_registers] collar registers found, where $collar_register_count were expected"
+}
+
 global_placement -timing_driven -density $place_density
+foreach inst $collar_registers {
+  $inst setPlacementStatus PLACED
+}
 source $env(FLOW_DIR)/scan_stitch.tcl
 
 # buffers at the ports, then slew, load and fanout, which builds the scan enable and reset trees
-buffer_ports
+buffer_ports -buffer_cell $port_buffer_cell
+
+# each south input's buffer at its pin, so that the chip drives a short wire and one buffer
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+foreach bterm [$block getBTerms] {
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  if {[$bterm getIoType] ne "INPUT" || $pin_y > [$core yMin]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] getName] ne $port_buffer_cell} {
+    # a port that buffer_ports passes over, such as test_mode
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name south_input
+    set loads [$net getITerms]
+  }
+  set buffer [[lindex $loads 0] getInst]
+  set width [[$buffer getMaster] getWidth]
+  $buffer setLocation [expr {$pin_x - $width / 2}] [expr {round($core_y0 * $dbu)}]
+  $buffer setPlacementStatus PLACED
+}
+detailed_placement
+
 repair_design
 
 # setup repair with ideal clocks

@@ -14,6 +14,7 @@ set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
 global_route -congestion_report_file $dir/congestion.rpt -verbose
 
 # timing on the global routes, repaired in place if the wires took the margin
@@ -39,6 +40,8 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 3 \
+  > $dir/setup_global_repaired.rpt
 if {[worst_slack -max] < $global_setup_floor} {
   fail "setup misses by [worst_slack -max] ns at global route"
 }

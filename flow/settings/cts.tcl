@@ -9,6 +9,7 @@ set clock_gate_sinks_max 5
 set clock_gate_buffer sg13g2_buf_4
 set clock_gate_reach 300
 set sram_clock_pin A_CLK
+set sram_clock_pins {A_CLK A_BIST_CLK}
 set sram_clock_lead 0.40
 set sram_clock_tolerance 0.05
 set sram_clock_buffer sg13g2_buf_16
