@@ -8,9 +8,9 @@ SCAN_NETLIST ?= $(BUILD)/place/$(TOP).v
 check-scan:
 	python3 tests/scan/shift.py $(SCAN_NETLIST) --out $(CHECKS_DIR)/scan/shift
 
-# the same on a copy with one chain cut, which must fail on that chain
+# the same on a copy with one chain cut and on a copy with one BIST pin past its gate, each of which must fail
 check-scan-selftest:
-	python3 tests/scan/selftest.py $(SCAN_NETLIST) --out $(CHECKS_DIR)/scan/cut
+	python3 tests/scan/selftest.py $(SCAN_NETLIST) --out $(CHECKS_DIR)/scan/selftest
 
 # four-state reset of the RTL
 check-xprop:

@@ -7,8 +7,17 @@ module scan_tb;
   localparam int LEAD = 16;
   localparam int PATTERN = 256;
   localparam int SPAN = LEAD + CHAINS + PATTERN + 16;
+  localparam int SETTLE = 4;
+  localparam int RESET_EDGES = 2;
+  localparam int CAPTURE_EDGES = 8;
+  localparam int SHIFT_EDGES = 16;
+  localparam int MACROS = 7;
 
   logic clk_core = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic scan_en = 1'b1;
+  logic test_mode = 1'b1;
+  logic mbist_start = 1'b1;
   logic [7:0] scan_in = '0;
   wire [7:0] scan_out;
   wire cal_ready;
@@ -17,8 +26,10 @@ module scan_tb;
   wire corr_valid;
   wire corr_last;
   wire [31:0] corr_data;
+  wire mbist_done;
+  wire [6:0] mbist_fail;
 
-  // shift mode, reset held off by the tester
+  // shift mode, reset held off by the tester, a test start requested throughout
   sjs dut (
     .cal_valid(1'b0),
     .cal_data(16'd0),
@@ -30,19 +41,60 @@ module scan_tb;
     .spec_data(32'd0),
     .spec_ready(spec_ready),
     .clk_core(clk_core),
-    .rst_core_n(1'b1),
+    .rst_core_n(rst_core_n),
     .slot_sync(slot_sync),
     .corr_valid(corr_valid),
     .corr_last(corr_last),
     .corr_data(corr_data),
     .corr_ready(1'b0),
-    .scan_en(1'b1),
-    .test_mode(1'b1),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
     .scan_in(scan_in),
-    .scan_out(scan_out)
+    .scan_out(scan_out),
+    .mbist_start(mbist_start),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail)
   );
 
   always #(PERIOD_NS / 2.0) clk_core = ~clk_core;
+
+  // BIST enable pins of every macro
+  bit bist_armed = 1'b0;
+  int bist_edges = 0;
+  int bist_macros = 0;
+  int bist_failures = 0;
+  event bist_report;
+
+  bind RM_IHPSG13_1P_512x64_c2_bm_bist scan_bist_monitor u_scan_bist_monitor (
+    .clk(scan_tb.clk_core),
+    .armed(scan_tb.bist_armed),
+    .bist_enable(A_BIST_EN),
+    .bist_memory_enable(A_BIST_MEN)
+  );
+
+  bind RM_IHPSG13_1P_64x64_c2_bm_bist scan_bist_monitor u_scan_bist_monitor (
+    .clk(scan_tb.clk_core),
+    .armed(scan_tb.bist_armed),
+    .bist_enable(A_BIST_EN),
+    .bist_memory_enable(A_BIST_MEN)
+  );
+
+  // mbist_done at reset and capture edges, since in shift its register holds scan data
+  bit done_armed = 1'b0;
+  int done_edges = 0;
+  int done_high = 0;
+  int done_unknown = 0;
+  int edge_count = 0;
+
+  always @(posedge clk_core) begin
+    edge_count++;
+    if ($sampled(bist_armed)) bist_edges++;
+    if ($sampled(done_armed)) begin
+      done_edges++;
+      if ($sampled(mbist_done) === 1'b1) done_high++;
+      else if ($sampled(mbist_done) !== 1'b0) done_unknown++;
+    end
+  end
 
   int length [CHAINS];
   bit invert [CHAINS];
@@ -71,6 +123,9 @@ module scan_tb;
     int source;
     logic observed;
     bit failed;
+    int reset_first;
+    int capture_first;
+    int last_edge;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     state = state ^ (32'(seed) * 32'h9e37_79b9);
@@ -95,6 +150,7 @@ module scan_tb;
 
     // n counts the rising edges so far; the bit driven now is taken at edge n + 1
     for (int n = 0; n <= cycles; n++) begin
+      bist_armed = (n >= SETTLE);
       for (int i = 0; i < CHAINS; i++) begin
         source = n - length[i];
         observed = scan_out[i];
@@ -123,6 +179,46 @@ module scan_tb;
         $error("scan chain %0d", i);
       end
     end
+
+    // reset by the tester, capture, more shift, with the start still requested
+    reset_first = edge_count + 1;
+    rst_core_n = 1'b0;
+    done_armed = 1'b1;
+    repeat (RESET_EDGES) @(negedge clk_core);
+    capture_first = edge_count + 1;
+    rst_core_n = 1'b1;
+    scan_en = 1'b0;
+    scan_in = '0;
+    repeat (CAPTURE_EDGES) @(negedge clk_core);
+    done_armed = 1'b0;
+    scan_en = 1'b1;
+    repeat (SHIFT_EDGES) @(negedge clk_core);
+    bist_armed = 1'b0;
+    last_edge = edge_count;
+
+    $display("bist edges: shift %0d to %0d, reset %0d to %0d, capture %0d to %0d, shift %0d to %0d", SETTLE + 1,
+             reset_first - 1, reset_first, capture_first - 1, capture_first, capture_first + CAPTURE_EDGES - 1,
+             capture_first + CAPTURE_EDGES, last_edge);
+    -> bist_report;
+    #1;
+    if (bist_macros < MACROS) begin
+      bist_failures++;
+      $display("bist macros: %0d found, at least %0d expected, FAIL", bist_macros, MACROS);
+      $error("bist macros");
+    end else begin
+      $display("bist macros: %0d found, pass", bist_macros);
+    end
+    if (done_high + done_unknown == 0 && done_edges == RESET_EDGES + CAPTURE_EDGES) begin
+      $display("bist mbist_done: low at %0d of %0d reset and capture edges, pass", done_edges,
+               RESET_EDGES + CAPTURE_EDGES);
+    end else begin
+      bist_failures++;
+      $display("bist mbist_done: high at %0d and unknown at %0d of %0d reset and capture edges, FAIL", done_high,
+               done_unknown, done_edges);
+      $error("mbist_done");
+    end
+    if (bist_failures > 0) failed = 1'b1;
+
     if (failed) $display("SCAN FAIL");
     else $display("SCAN PASS");
     $finish;

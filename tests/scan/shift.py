@@ -13,6 +13,7 @@ CHAINS = 8
 SCAN_FLOPS = ("sg13g2_sdfrbpq_", "sg13g2_sdfrbp_", "sg13g2_sdfbbp_")
 BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate4sd")
 INVERTERS = ("sg13g2_inv_",)
+MACROS = ("RM_IHPSG13_1P_",)
 
 
 def trace(netlist, index):
@@ -50,6 +51,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--out", required=True)
     parser.add_argument("--testbench", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_tb.sv"))
+    parser.add_argument("--monitor",
+                        default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_bist_monitor.sv"))
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -61,7 +64,7 @@ def main():
         f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v",
         f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
     ]
-    for path in models + [args.netlist]:
+    for path in models + [args.netlist, args.testbench, args.monitor]:
         if not os.path.isfile(path):
             sys.exit(f"scan shift: {path} is missing")
     os.makedirs(args.out, exist_ok=True)
@@ -86,10 +89,17 @@ def main():
     if len(chained) != len(scan_flops):
         faults.append(f"{len(scan_flops) - len(chained)} of {len(scan_flops)} scan flip-flops are on no chain")
 
+    # SRAM macros whose BIST pins the simulation watches
+    macros = sorted(name for name, (master, _) in netlist.cells.items() if master.startswith(MACROS))
+    print(f"macros: {len(macros)}, {', '.join(macros)}")
+    if len(macros) < 7:
+        faults.append(f"{len(macros)} SRAM macros in the netlist, at least 7 expected")
+
     # shift simulation
     files = os.path.join(args.out, "files.f")
     with open(files, "w") as f:
-        f.write("\n".join(models + [os.path.abspath(args.netlist), os.path.abspath(args.testbench)]) + "\n")
+        sources = [os.path.abspath(path) for path in (args.netlist, args.monitor, args.testbench)]
+        f.write("\n".join(models + sources) + "\n")
     plusargs = [f"+length{i}={lengths[i]}" for i in range(CHAINS)]
     plusargs += [f"+invert{i}={inverts[i]}" for i in range(CHAINS)]
     simulate = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "tools", "simulate.sh")
@@ -103,7 +113,7 @@ def main():
     seconds = time.time() - start
     lines = open(log_path, errors="replace").read().splitlines()
     for line in lines:
-        if line.startswith("shift ") or line.startswith("SCAN "):
+        if line.startswith(("shift ", "bist ", "SCAN ")):
             print(line)
     if result.returncode != 0:
         faults.append(f"simulation exit {result.returncode}, see {log_path}")
@@ -111,6 +121,11 @@ def main():
         faults.append(f"simulation did not end with SCAN PASS, see {log_path}")
     if sum(line.startswith("shift chain ") and line.endswith(" pass") for line in lines) != CHAINS:
         faults.append("not every chain passed the shift")
+    for macro in macros:
+        if not any(line.startswith(f"bist {macro}: ") and line.endswith(", pass") for line in lines):
+            faults.append(f"the BIST pins of {macro} did not pass")
+    if sum(line.startswith("bist ") and line.endswith(", pass") for line in lines) != len(macros) + 2:
+        faults.append("not every BIST line passed")
     print(f"simulation {seconds:.1f} s")
 
     for fault in faults:
