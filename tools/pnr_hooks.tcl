@@ -11,3 +11,8 @@ proc early_stage_checks {checks} {
 proc stage_checks {checks} {
   check_run -allow {STA-1556 DRT-9890} $checks
 }
+
+# repairs that trade area for period more readily than the tool's default, where the core has room
+proc favour_period {percent} {
+  set_opt_config -area_per_period $percent -effort high
+}
