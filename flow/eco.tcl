@@ -16,7 +16,9 @@ if {[info exists env(ECO_SPEF_SLOW)] && [info exists env(ECO_SPEF_FAST)]} {
   read_spef -corner slow $env(ECO_SPEF_SLOW)
   read_spef -corner fast $env(ECO_SPEF_FAST)
 } else {
-  extract_parasitics -for_timing -ext_model_file $env(PLATFORM_DIR)/$extraction_rules
+  extract_parasitics -ext_model_file $env(PLATFORM_DIR)/$extraction_rules
+  write_spef $dir/nominal.spef
+  read_corner_parasitics $dir/nominal.spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -28,12 +30,18 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+# Single-drive gates on long wires in the engine gave slews up to 2 ns at slow and missed setup once the
+# metal fill's coupling counted; the ECO holds data slews to a tighter bound than the libraries'.
+set_max_transition $eco_max_slew [current_design]
 repair_design
+favour_period $eco_area_per_period
 repair_timing -setup -setup_margin $eco_setup_margin
 set block [ord::get_db_block]
 set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $eco_hold_margin
 set hold_cells [expr {[llength [$block getInsts]] - $before}]
+# a hold buffer on a long wire to an SRAM data pin broke the macro's slew limit of 0.595 ns at slow
+repair_design
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -50,7 +58,9 @@ check_supplies
 write_verilog $dir/$env(TOP).v
 save_stage $env(TOP)
 
-extract_parasitics -for_timing -ext_model_file $env(PLATFORM_DIR)/$extraction_rules
+extract_parasitics -ext_model_file $env(PLATFORM_DIR)/$extraction_rules
+write_spef $dir/nominal.spef
+read_corner_parasitics $dir/nominal.spef
 report_stage
 set report [open $dir/slack.rpt a]
 puts $report "cells added by hold repair $hold_cells"

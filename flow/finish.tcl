@@ -25,7 +25,7 @@ detailed_route -check_only -output_drc $dir/drc.rpt
 check_antennas -report_file $dir/antennas.rpt
 extract_parasitics -ext_model_file $env(PLATFORM_DIR)/$extraction_rules
 write_spef $dir/$env(TOP).spef
-read_spef $dir/$env(TOP).spef
+read_corner_parasitics $dir/$env(TOP).spef
 report_stage
 
 set block [ord::get_db_block]

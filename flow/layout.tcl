@@ -63,3 +63,22 @@ proc report_stage {} {
   report_clock_latency -digits 3 >> $dir/clock.rpt
   puts [exec cat $dir/slack.rpt]
 }
+
+# The sign-off extraction scales the kit's nominal rules: more capacitance at the slow corner, less at the fast
+# one. The nominal SPEF gets each corner's factor in its capacitance unit.
+proc read_corner_parasitics {nominal} {
+  foreach {corner scale} $::corner_capacitance_scale {
+    set scaled [file rootname $nominal]_$corner.spef
+    set header [open $nominal]
+    set unit ""
+    while {[gets $header line] >= 0 && $unit eq ""} {
+      regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> number unit
+    }
+    close $header
+    if {$unit eq ""} {
+      fail "$nominal has no capacitance unit"
+    }
+    exec sed "s/^\\*C_UNIT .*/*C_UNIT [expr {$number * $scale}] $unit/" $nominal > $scaled
+    read_spef -corner $corner $scaled
+  }
+}
