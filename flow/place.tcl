@@ -12,7 +12,9 @@ set_routing_layers -signal $signal_layers
 # no logic south of the east work store
 # Wires from there reach the rest of the block only through the channel between the work stores and the
 # core's edges, which hold about 340 upright tracks, and a first route found 554 nets across that row.
-# The density of 0.75 then keeps the engine in its band, where at 0.6 it spread over the table row.
+# The density of 0.82 then keeps the engine in its band, where at 0.6 it spread over the table row, and at
+# 0.75, with the memory test's collars in the band, about 130 more nets than the channel holds had to cross
+# the table row.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
