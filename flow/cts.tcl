@@ -11,9 +11,29 @@ estimate_parasitics -placement
 
 # A clock gate with registers on the far side of an SRAM band gets a copy beside them, so that its branch
 # does not cross the band on one long wire. The capture's holding gate had its address registers 500 um
-# north of it, across the sweep buffers, and that wire's edge was 313 ps at typical (run r09).
+# north of it, across the sweep buffers, and that wire's edge was 313 ps at typical (run r09). With the
+# memory test, the same gate and a window slot gate had registers 150 um away across the work store row,
+# whose wire around the row reached 184 ps, so any SRAM between gate and register counts as well.
 set block [ord::get_db_block]
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend sram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc sram_between {x0 y0 x1 y1} {
+  foreach box $::sram_boxes {
+    lassign $box left bottom right top
+    set spans_x [expr {($x0 >= $left && $x0 <= $right) || ($x1 >= $left && $x1 <= $right)}]
+    if {$spans_x && $bottom >= min($y0, $y1) && $top <= max($y0, $y1)} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach gate [$block getInsts] {
   if {[[$gate getMaster] getName] ne $clock_gate_master} {
     continue
@@ -27,7 +47,7 @@ foreach gate [$block getInsts] {
       continue
     }
     lassign [[$iterm getInst] getLocation] x y
-    if {abs($y - $gate_y) / double($micron) > $clock_gate_reach} {
+    if {abs($y - $gate_y) / double($micron) > $clock_gate_reach || [sram_between $gate_x $gate_y $x $y]} {
       lappend far $iterm
       incr far_x $x
       incr far_y $y
@@ -49,7 +69,7 @@ foreach gate [$block getInsts] {
   }
   $copy setLocation [expr {$far_x / [llength $far]}] [expr {$far_y / [llength $far]}]
   $copy setPlacementStatus PLACED
-  puts "clock gate [$gate getName]: [llength $far] registers over $clock_gate_reach um north or south, copied as $name"
+  puts "clock gate [$gate getName]: [llength $far] registers over $clock_gate_reach um north or south or past an SRAM, copied as $name"
 }
 global_connect
 detailed_placement
