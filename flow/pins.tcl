@@ -30,14 +30,16 @@ set die_y0 [expr {[$die yMin] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
 dict for {edge names} $order {
   set y [expr {$edge eq "north" ? $die_y1 : $die_y0}]
+  set start [expr {$die_x0 + $pin_corner_keepout}]
   set span [expr {$die_x1 - $die_x0 - 2 * $pin_corner_keepout}]
   if {$edge eq "south"} {
-    set span [expr {$south_pin_extent - $die_x0 - $pin_corner_keepout}]
+    lassign $south_pin_span start end
+    set span [expr {$end - $start}]
   }
   set pitch [expr {$span / max(1, [llength $names] - 1)}]
   set index 0
   foreach name $names {
-    set x [expr {$die_x0 + $pin_corner_keepout + $index * $pitch}]
+    set x [expr {$start + $index * $pitch}]
     place_pin -pin_name $name -layer $pin_layer -location [list $x $y] -force_to_die_boundary
     incr index
   }

@@ -20,8 +20,8 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set window [[$block findInst u_window.u_ram] getBBox]
 set work [[$block findInst u_work1.u_ram] getBBox]
-create_blockage -region [list [expr {[$window xMax] / double($dbu) + $macro_halo}] [expr {[$core yMin] / double($dbu)}] \
-  [expr {[$core xMax] / double($dbu)}] [expr {[$work yMin] / double($dbu) - $macro_halo}]]
+set south_east [create_blockage -region [list [expr {[$window xMax] / double($dbu) + $macro_halo}] \
+  [expr {[$core yMin] / double($dbu)}] [expr {[$core xMax] / double($dbu)}] [expr {[$work yMin] / double($dbu) - $macro_halo}]]]
 
 # memory test controller in the engine band by the channel between the columns
 # From there every collar is one stage away, and its bus of 16 wires is the only memory test wiring that
@@ -127,6 +127,9 @@ source $env(FLOW_DIR)/scan_stitch.tcl
 buffer_ports -buffer_cell $port_buffer_cell
 
 # each south input's buffer at its pin, so that the chip drives a short wire and one buffer
+# The pins stand over the rows east of the window store, which the blockage kept free of logic through global
+# placement; it goes now, so that the buffers can stand there.
+odb::dbBlockage_destroy $south_east
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 foreach bterm [$block getBTerms] {
   lassign [$bterm getFirstPinLocation] found pin_x pin_y

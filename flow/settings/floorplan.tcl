@@ -16,8 +16,9 @@ set pin_layer Metal4
 set pin_width 0.26
 set pin_depth 1.0
 set pin_corner_keepout 40.0
-# the south pins stand over the rows under the window store, the only rows along that edge
-set south_pin_extent 780.0
+# The south pins stand east of the window store, over the only rows along that edge, so that each input's
+# buffer can stand at its pin; no row is left under the window store.
+set south_pin_span {860.0 1600.0}
 
 # macros
 set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
