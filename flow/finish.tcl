@@ -16,6 +16,16 @@ check_supplies
 # metal fill, since the kit's density rules hold in every 800 um window and the block covers several
 density_fill -rules $env(FILL_RULES)
 
+# The memory test controller's placement region has served. Left in, it would make every repair buffer that
+# landed inside it an illegal placement.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # the final database and DEF, written before extraction, which drops the router's patches
 write_verilog $dir/$env(TOP).v
 save_stage $env(TOP)
