@@ -521,6 +521,7 @@ at a reset, a word that moves at edge 0 or 1 is lost with it, and ``corr_data`` 
      - work store 1
 
 A flag is set when any bit of any word that the test reads from that SRAM differs from the word expected.
+``mbist_fail`` is 0 whenever ``mbist_done`` is 0.
 
 Reset, test mode and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
