@@ -8,7 +8,8 @@ from collections import namedtuple
 SLOW = "slow_1p08V_125C"
 FAST = "fast_1p32V_m40C"
 LISTED = 5
-GROUPS = (("cal_*", "func"), ("spec_*", "func"), ("corr_*", "func"), ("slot_sync", "func"), ("scan_*", "shift"))
+GROUPS = (("cal_*", "func"), ("spec_*", "func"), ("corr_*", "func"), ("slot_sync", "func"), ("mbist_*", "func"),
+          ("scan_*", "shift"))
 REPORTS = {"max": "setup.rpt", "min": "hold.rpt"}
 
 Path = namedtuple("Path", "check slack text end start")

@@ -126,8 +126,45 @@ its ``record`` check; it is not edited by hand.
      - none over real capacity
      - 0
      - 408,969
+   * - r13
+     - e15def8
+     - clean checkout, memory test, SIGNOFF FAIL (slack, placement), clock report failed
+     - -0.142
+     - -0.142
+     - +0.102
+     - none over real capacity
+     - 0
+     - 449,528
+   * - r14
+     - ba86d80
+     - clean checkout, SIGNOFF FAIL on the placement region, stopped in DRC
+     - +0.333
+     - 0
+     - +0.119
+     - none over real capacity
+     - not finished
+     - 450,378
+   * - r15
+     - 4cb0e78
+     - clean checkout, SIGNOFF PASS, own checks passed, recorded
+     - +0.333
+     - 0
+     - +0.119
+     - none over real capacity
+     - 0
+     - 450,378
+   * - r16
+     - 4cb0e78
+     - density rules alone on r15's layout
+     - 
+     - 
+     - 
+     - 
+     - density only
+     - 
 
 Records: ``r01-trial-placement.rst``, ``r02-global-route-crossings.rst``, ``r03-rebuffer-chains.rst``,
 ``r04-first-route.rst``, ``r05-first-signoff.rst``, ``r06-signoff-pass.rst``, ``r07-clean-checkout.rst``,
 ``r08-electrical.rst``, ``r09-clock-slew.rst``, ``r10-signoff-pass.rst``, ``r11-density.rst``,
-``r12-release.rst``.
+``r12-release.rst``, ``r13-memory-test-first-signoff.rst`` (also r14), ``r15-signoff-pass.rst``,
+``r16-density.rst``.
