@@ -39,9 +39,9 @@ these uncertainties and the port budgets below. The block is signed off at 8.70 
 line rate of 74.8 kHz with slots of 1,536 cycles. A clock of exactly 115.2 MHz, for 75.0 kHz, has a period of
 8.681 ns, 19 ps shorter than the timed one, and is not covered by the block's sign-off.
 
-The chip's tree must allow for the block's own insertion delay. The own clock report of the release run r12
-(the same as run r10's) gives it from the ``clk_core`` pin, on the extracted parasitics of each corner, in
-both modes alike. The skew is the spread of arrival over the block's 2,826 registers.
+The chip's tree must allow for the block's own insertion delay. The own clock report of run r15 gives it from
+the ``clk_core`` pin, on the extracted parasitics of each corner, in both modes alike. The skew is the spread
+of arrival over the block's 3,132 registers.
 
 .. list-table::
    :header-rows: 1
@@ -51,13 +51,13 @@ both modes alike. The skew is the spread of arrival over the block's 2,826 regis
      - SRAM ``A_CLK`` pins, min / mean / max
      - skew at the registers
    * - slow (1.08 V, 125 C)
-     - 1.584 / 1.697 / 1.852 ns
-     - 0.886 / 1.044 / 1.136 ns
-     - 0.268 ns
+     - 1.646 / 1.750 / 1.953 ns
+     - 1.012 / 1.118 / 1.204 ns
+     - 0.307 ns
    * - fast (1.32 V, -40 C)
-     - 0.639 / 0.684 / 0.781 ns
-     - 0.352 / 0.410 / 0.446 ns
-     - 0.142 ns
+     - 0.690 / 0.721 / 0.783 ns
+     - 0.422 / 0.461 / 0.504 ns
+     - 0.093 ns
 
 The clock report times ``clk_core`` through the ``sg13g2_buf_4`` that the constraints assume as its driver.
 The Liberty models are written without that driver, so their clock-tree arcs leave its delay to the chip's
@@ -81,8 +81,11 @@ The north edge carries, from west to east, the calibration window, the spectrum 
 ``clk_core``, ``rst_core_n``, ``slot_sync`` and the corrected spectrum, in the order of the interface
 document's port table ('Ports'). ``flow/pins.order`` lists every pin by edge, west to east, in that order,
 and is the block's pin-order file for agreement with the owner of the spine. Each bus runs from its highest
-bit down, so ``cal_data[15]`` is the westernmost bit of its bus. The south edge carries ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and
-``scan_out[7:0]``. Every signal pin is on Metal4, and positions are given by the block's LEF.
+bit down, so ``cal_data[15]`` is the westernmost bit of its bus. The south edge carries, from west to east,
+``scan_en``, ``test_mode``, ``mbist_start``, ``mbist_done``, ``mbist_fail[6:0]``, ``scan_in[7:0]`` and
+``scan_out[7:0]``, between 860 and 1,600 um from the die's west edge, east of the window store. Every signal
+pin is on Metal4, and positions are given by the block's LEF. Release 1.1 moved the south pins there from
+their positions of release 1.0, which spread over the whole edge.
 
 Port budgets
 ------------
@@ -120,16 +123,24 @@ that the chip needs after the block's pin, its own setup included. All ports are
      - ``func``
      -
      - 0.0, 3.9 ns
+   * - memory test
+     - ``mbist_start`` in, ``mbist_done``, ``mbist_fail`` out
+     - ``func``
+     - 0.0, 4.3 ns
+     - 0.0, 4.3 ns
    * - scan
      - ``scan_en``, ``scan_in`` in, ``scan_out`` out
      - ``shift``
      - 0.0, 10.0 ns
      - 0.0, 10.0 ns
 
-The calibration inputs have the longest budget because the digitizer's capture logic is across the die.
-``test_mode`` is a constant in each mode, and ``rst_core_n`` is asynchronous.
+The calibration inputs have the longest budget because the digitizer's capture logic is across the die. The
+memory test ports get the same budget, because the chip's test controller may stand anywhere on the die and
+the test runs at the functional clock; the budget is set in the port-delay file that both modes and the flow
+read, so that no mode leaves these ports unconstrained. ``test_mode`` is a constant in each mode, and
+``rst_core_n`` is asynchronous.
 
-The block meets these budgets with the slack below, from the sign-off timing of runs r10 and r12 (setup at slow, hold
+The block meets these budgets with the slack below, from the sign-off timing of run r15 (setup at slow, hold
 at fast). Each figure is the worst over the endpoints whose worst path starts or ends at a port of the group.
 
 .. list-table::
@@ -141,27 +152,32 @@ at fast). Each figure is the worst over the endpoints whose worst path starts or
      - hold at fast, worst path
    * - ``cal_*``
      - ``func``
-     - +0.562 ns, ``cal_valid`` to the capture's holding gate
-     - +0.123 ns, ``cal_data[10]`` to the sample packer
+     - +0.719 ns, ``cal_valid`` to the capture's holding gate
+     - +0.173 ns, ``cal_data[13]`` to the sample packer
    * - ``spec_*``
      - ``func``
-     - +1.282 ns, ``spec_type[1]`` to the table word count
-     - +0.091 ns, ``spec_data[19]`` to the ingress write data
+     - +0.876 ns, ``spec_type[0]`` to the ingress's pair gate
+     - +0.156 ns, ``spec_data[6]`` to the ingress write data
    * - ``corr_*``
      - ``func``
-     - +3.099 ns, ``corr_ready`` to the output buffer
-     - +0.135 ns, output register to ``corr_data[12]``
+     - +3.038 ns, ``corr_ready`` to the output buffer
+     - +0.213 ns, output register to ``corr_data[3]``
    * - ``slot_sync``
      - ``func``
-     - +3.127 ns
-     - +0.368 ns
+     - +3.089 ns
+     - +0.397 ns
+   * - ``mbist_*``
+     - ``func``
+     - +2.671 ns, fail register to ``mbist_fail[1]``
+     - +0.244 ns, ``mbist_start`` to its input register
    * - ``scan_*``
      - ``shift``
-     - +23.852 ns, ``scan_en`` to a scan enable
-     - +0.130 ns, ``scan_in[5]`` to the first flip-flop of its chain
+     - +24.268 ns, ``scan_en`` to a scan enable
+     - +0.119 ns, ``scan_in[6]`` to the first flip-flop of its chain
 
-The ``scan_in`` pins drive a wire to the first flip-flop of their chain and load the chip with up to 104 fF
-at slow (about 4 fF on the stream inputs), as the Liberty models state.
+Every south-edge input drives one buffer that stands at its pin, so it loads the chip with 2.9 to 4.1 fF at
+slow, as the Liberty models state (about 4 fF on the stream inputs). In release 1.0 the ``scan_in`` pins
+drove a wire to the first flip-flop of their chain and reached 104 fF.
 
 Power
 -----
@@ -174,8 +190,8 @@ top and is the chip's to budget.
 The IR-drop analysis of the block assumes chip TopMetal2 straps every 100 um. Each TopMetal1 strap is fed at
 ten points, 100 um apart and centred on the strap, which is the fewest crossings that this pitch gives over the
 strap's 1,021 um at any alignment. A chip grid with a wider pitch needs the block's drop analysed again. On the
-sustained workload at typical the block draws 29.6 mW, and its worst static drop is 0.045% (0.53 mV) (sign-off
-run r10). The activity comes from the testbench's workload run without cell delays, so glitch power is left
+sustained workload at typical the block draws 31.1 mW, and its worst static drop is 0.044% (0.53 mV) (sign-off
+run r15). The activity comes from the testbench's workload run without cell delays, so glitch power is left
 out.
 
 .. list-table::
@@ -184,17 +200,17 @@ out.
    * - part
      - power at typical
    * - SRAMs
-     - 12.2 mW
+     - 12.5 mW
    * - registers
      - 7.5 mW
    * - combinational logic
-     - 6.1 mW
+     - 6.6 mW
    * - clock tree
-     - 3.8 mW
+     - 4.5 mW
    * - leakage, included above
-     - 6 uW
+     - 7 uW
 
-By kind, 22.9 mW is internal and 6.8 mW is switching power.
+By kind, 23.8 mW is internal and 7.4 mW is switching power.
 
 Routing layers
 --------------
@@ -210,7 +226,7 @@ Fill
 ----
 
 The block carries its own metal fill on Metal1 to TopMetal1, inserted by the flow platform's fill rules before
-the GDS, and it is signed off with that fill (DRC with the kit's extra rules, LVS and timing in run r10). The
+the GDS, and it is signed off with that fill (DRC with the kit's extra rules, LVS and timing in run r15). The
 chip's metal fill must not enter the block, and the LEF's obstructions keep it out. The chip's fill must
 cover the block on Activ and GatPoly, which the block does not fill and the LEF does not obstruct, and
 TopMetal2 is the chip's. The block's own densities over its die are below the kit's global minimums on every
@@ -220,38 +236,74 @@ layer, so the chip's global figures must count them:
    :header-rows: 1
 
    * - layer
-     - block density (run r11)
+     - block density (run r16)
      - kit's global minimum
    * - Activ
-     - 26.3%
+     - 28.7%
      - 35%
    * - GatPoly
-     - 14.2%
+     - 16.1%
      - 15%
    * - Metal1, Metal2, Metal3
-     - 31.8%, 27.1%, 32.0%
+     - 32.5%, 27.2%, 32.2%
      - 35%
    * - Metal4, Metal5
-     - 33.7%, 34.2%
+     - 33.0%, 33.7%
      - 35%
    * - TopMetal1
      - 43.5%
      - 25%
 
 In the deck's 800 x 800 um windows, placed from the block's corner, the block with its fill breaks the
-window minimum of 25% in two Activ windows and two Metal2 windows and in no other. The chip's own density run
+window minimum of 25% in one Metal2 window and in no other. The chip's own density run
 decides the windows as they fall on the die.
 
 Reset, test and SRAMs
 ---------------------
 
-All 2,826 flip-flops are on eight scan chains, two of 354 and six of 353, from ``scan_in[7:0]`` to
+All 3,132 flip-flops, the memory test's among them, are on eight scan chains, four of 392 and four of 391, from ``scan_in[7:0]`` to
 ``scan_out[7:0]``, shifted at 25 MHz with ``test_mode`` = 1 and ``scan_en`` = 1. ``scan_en`` also forces every
 clock gate open. In test mode ``rst_core_n`` reaches the flip-flops directly ('Reset').
 
-The seven SRAMs are not on the chains. Their BIST ports are tied off inside the block, so they cannot be
-tested through the block's pins, and a memory test of the chip must reach them through the functional
-streams or not at all. This is a limitation of the block as delivered.
+The seven SRAMs are not on the chains. The block tests them with its own memory test ('Memory test').
+
+Memory test
+-----------
+
+Release 1.1 adds a built-in test of the seven SRAMs (86,016 bits) through their BIST ports. Release 1.0 has
+no memory test: its BIST ports are tied off, and its SRAMs cannot be tested through the block's pins.
+
+The test runs March C- with a solid and a checkerboard background on all seven SRAMs at once, at the
+functional clock of 8.70 ns in the ``func`` mode (``test_mode`` = 0, ``scan_en`` = 0), so it is at speed. The
+protocol is defined in the interface document ('Memory test'). The chip's test controller must:
+
+#. hold ``test_mode`` and ``scan_en`` at 0, with the clock running and ``rst_core_n`` released;
+#. raise ``mbist_start`` synchronous to ``clk_core`` and hold it high until ``mbist_done`` is high;
+#. read ``mbist_fail[6:0]`` while ``mbist_done`` is high, one flag for each SRAM (bit 0 sweep buffer 0,
+   bit 1 sweep buffer 1, bit 2 reference table, bit 3 twiddle table, bit 4 window store, bit 5 work store 0,
+   bit 6 work store 1);
+#. lower ``mbist_start``, pulse ``rst_core_n`` and load new reference and twiddle packets and a control word
+   before functional operation, since the test overwrites every SRAM;
+#. change ``test_mode`` only while no test runs or while ``rst_core_n`` is low, because a rise of
+   ``test_mode`` during a test disables a macro's BIST port and memory enable in the same cycle, which the
+   macro's datasheet forbids.
+
+A test takes 10,255 cycles from the edge that samples ``mbist_start`` to the edge that samples
+``mbist_done`` high, 89.2 us at 8.70 ns (figure ``bench_mbist_cycles``). While it runs the function is held in
+reset: ``spec_ready``, ``cal_ready``, ``corr_valid``, ``corr_last`` and ``slot_sync`` are low, no word moves,
+and transfers in progress are lost. ``rst_core_n`` aborts a test and clears its flags.
+
+The test detects, in every word of every SRAM, bits stuck at 0 or 1, transition faults, address decoder
+faults, and inversion, idempotent and state coupling faults between bits of different words. It does not
+detect data retention faults, neighbourhood pattern faults, reads that disturb a cell but return the right
+value, or coupling between bits of one word in general, and it does not reach the functional port's pins or
+the logic that drives them, which scan does not observe either. The bench injects each detected class into
+each SRAM in turn and checks that exactly that SRAM's flag rises, and shows a retention fault and a disturbing
+read staying undetected (*Caladesi-SJS interface*, 'Fault classes').
+
+During a test the block draws 32.6 mW at typical, from the test's own activity (the first whole test of the
+bench's ``mbist`` run, ``signoff/sjs_mbist_power.toml``, on the layout of run r15), against 31.1 mW on the
+functional workload; every SRAM is accessed in every cycle in which its addresses are tested.
 
 Hand-off views
 --------------
@@ -273,7 +325,7 @@ with a comment line that names ``make views`` as its generator. Every sign-off r
      - the block's layout, merged with the kit's cell and SRAM layouts
    * - LEF
      - ``sjs.lef``
-     - outline, 112 signal pins, VDD and VSS on TopMetal1 only, obstructions over the whole die on Metal1 to
+     - outline, 121 signal pins, VDD and VSS on TopMetal1 only, obstructions over the whole die on Metal1 to
        TopMetal1, nothing on TopMetal2
    * - Liberty
      - ``sjs_slow.lib``, ``sjs_fast.lib``
@@ -314,13 +366,15 @@ Known weaknesses
 ----------------
 
 - The sign-off command's extraction does not count the metal fill: its setup slack was the same to the
-  picosecond on the layout with and without fill. The flow's own extraction counts it, and at the finish
-  stage it read 18 ps less setup slack with the fill than without. Run r10's setup slack of +0.098 ns at slow
-  covers that.
-- The SRAMs' BIST ports are tied off and the SRAMs are on no scan chain ('Reset, test and SRAMs').
+  picosecond on the layout with and without fill (run r11). The flow's own extraction counts it, with the
+  sign-off corner factors, and at the finish stage it reads +0.198 ns of setup slack at slow on the layout of
+  run r15, against sign-off's +0.333 ns without the fill.
+- The memory test does not detect data retention, neighbourhood pattern or read disturb faults, nor faults in
+  the functional port's pins and the logic that drives them ('Memory test').
+- A rise of ``test_mode`` during a memory test breaks the macros' rule on ``A_BIST_EN``; the chip's test
+  controller must not do it ('Memory test').
 - The block's densities are below the kit's global minimums, and two Activ and two Metal2 windows stay under
   25% in the block's own window grid ('Fill').
 - The block is timed at 8.70 ns, which gives 74.8 kHz rather than 75.0 kHz ('Clock').
-- The ``scan_in`` pins load the chip's scan drivers with up to 104 fF at slow.
 - The bench, the equivalence checks and the sign-off figures cover the block alone; the chip's own runs must
   cover its clock, fill and supply network around it.
