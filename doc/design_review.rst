@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who worked only from the requirements and the plan,
 each looking for one kind of fault: ordinary operation, limits, errors and mode changes, and the budgets. A
 second reading of the plan against the requirements found six more cases (R2-1 to R2-6), and a reading of
-the finished design, its documents and its run records found three (R3-1 to R3-3). The plan of the memory
+the finished design, its documents and its run records found three (R3-1 to R3-3), and a reading of release
+1.0 three more (R4-1 to R4-3). The plan of the memory
 test was reviewed the same way before its RTL, for faults at limits, errors and mode changes, against the
 specification, the interface document, the wrappers, the constraints and the macros' Liberty, Verilog and
 datasheet (MT-1 to MT-9). Every case below held for the design as written and is fixed in the specification
@@ -161,6 +162,26 @@ or the design, but for MT-9, which the interface document rules out. The last co
        worst path of each port group, with start, end, unit and slack, from the sign-off timing reports
        (``flow/signoff_paths.py``).
      - run records from r08 on
+   * - R4-1
+     - minor
+     - The README's status said that the commits after release 1.0 changed only documents, run records and the
+       picture rules, while commit 0d72e71 changed ``flow/liberty.py``, ``flow/outline.py``,
+       ``flow/check_views.py`` and ``flow/handoff.mk``.
+     - The README names what each commit after release 1.0 changed.
+     - README ('Status')
+   * - R4-2
+     - minor
+     - The README gave 19,363 logic cells synthesized, while sign-off's ``synth_cells`` was 19,854; the first
+       count leaves out buffers and tie cells.
+     - Every cell count says whether it holds all cells of the netlist or leaves buffers and ties out.
+     - README, specification ('Floorplan'), run records from r13 on
+   * - R4-3
+     - moderate
+     - The ``scan_in`` pins loaded the chip with up to 104 fF, a long wire before the first cell, because no
+       row lies at the south edge under the window store and the rows east of it were kept free of logic.
+     - The south pins stand east of the window store, the blockage there is lifted after global placement,
+       and each south input's buffer stands at its pin; they load the chip with 2.9 to 4.1 fF.
+     - the Liberty models' input capacitances (``make views``); run r15
    * - MT-1
      - serious
      - The macro switches to ``A_BIST_CLK`` while ``A_BIST_EN`` is high, but its Liberty gives the ``A_DOUT``
@@ -201,7 +222,7 @@ or the design, but for MT-9, which the interface document rules out. The last co
        gives 250 tracks and already plans about 130.
      - Only address, operation and background go to the collars. Data, mask and expected word are formed and
        compared beside each macro, and one fail bit returns from each.
-     - global route without overflow (run r13); ``mbist_faults``
+     - global route without overflow (runs r13 to r15); ``mbist_faults``
    * - MT-6
      - moderate
      - A test started while the block processes a workload would share the SRAMs with the running function.

@@ -1,11 +1,16 @@
-Caladesi-SJS release 1.0
+Caladesi-SJS release 1.1
 ========================
 
-Release 1.0 is commit 7a9d8dc, the hard macro ``sjs`` as signed off in runs r10 and r12: the RTL with the
-corrector change of review R3-1, the frozen outline, metal fill on Metal1 to TopMetal1 and the clock tree of
-runs r08 and r09. Every view of the release is built from the repository's own files by ``make views`` and
-``make signoff``, and the release run repeats both from a clean checkout of the release commit ('Release
-run').
+Release 1.1 adds a built-in memory test of the seven SRAMs through their BIST ports, with the ports
+``mbist_start``, ``mbist_done`` and ``mbist_fail[6:0]`` on the south edge, and moves the south pins east of
+the window store with a buffer at each south input. It is the hard macro ``sjs`` as signed off in run r15 on
+commit 4cb0e78, and its release commit is the one that the release run repeats ('Release run'). Every view of
+the release is built from the repository's own files by ``make views`` and ``make signoff``.
+
+Release 1.0, the previous release, is commit 7a9d8dc, signed off in runs r10 and r12. It has no memory test:
+its SRAMs' BIST ports are tied off. Its figures stand in ``runs/r10-signoff-pass.rst`` and
+``runs/r12-release.rst`` (setup +0.098 ns, hold +0.080 ns, 26,445 placed cells, 29.6 mW), and it stays
+buildable from its commit, with the limits that this release also uses.
 
 Contents
 --------
@@ -66,14 +71,13 @@ Release run
 
 The release commit is checked out clean beside the locked limits, and ``make signoff`` is run there. It
 rebuilds every stage, the views and the whole sign-off run, whose ``record`` check compares the figures with
-``runs/signoff.csv`` of run r10, and then the own checks. ``signoff run signoff/sjs.toml --release`` follows
-on the same build, with nothing open. Run r12 did this for commit 7a9d8dc: both sign-off runs passed, the
-record compared 20 of 20 figures equal, and ``make views views-selftest`` passed (``runs/r12-release.rst``).
+``runs/signoff.csv`` of run r15, and then the own checks. ``signoff run signoff/sjs.toml --release`` follows
+on the same build, with nothing open, and then ``make views``. Run r12 did this for release 1.0.
 
 Known limitations
 -----------------
 
-The integration notes list them ('Known weaknesses'): the block's densities under the kit's global
-minimums and the fill left to the chip, the fill that the sign-off extraction does not count, the SRAMs'
-tied-off BIST ports, the line rate of 74.8 kHz at the signed-off 8.70 ns, and the load of the ``scan_in``
-pins. The README lists the verification gaps.
+The integration notes list them ('Known weaknesses'): the fault classes that the memory test does not
+detect, the rule on ``test_mode`` during a test, the block's densities under the kit's global minimums and the
+fill left to the chip, the fill that the sign-off extraction does not count, and the line rate of 74.8 kHz at
+the signed-off 8.70 ns. The README lists the verification gaps.
