@@ -16,9 +16,7 @@ if {[info exists env(ECO_SPEF_SLOW)] && [info exists env(ECO_SPEF_FAST)]} {
   read_spef -corner slow $env(ECO_SPEF_SLOW)
   read_spef -corner fast $env(ECO_SPEF_FAST)
 } else {
-  extract_parasitics -ext_model_file $env(PLATFORM_DIR)/$extraction_rules
-  write_spef $dir/nominal.spef
-  read_corner_parasitics $dir/nominal.spef
+  extract_at_corners $dir/nominal.spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -58,9 +56,7 @@ check_supplies
 write_verilog $dir/$env(TOP).v
 save_stage $env(TOP)
 
-extract_parasitics -ext_model_file $env(PLATFORM_DIR)/$extraction_rules
-write_spef $dir/nominal.spef
-read_corner_parasitics $dir/nominal.spef
+extract_at_corners $dir/nominal.spef
 report_stage
 set report [open $dir/slack.rpt a]
 puts $report "cells added by hold repair $hold_cells"

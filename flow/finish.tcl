@@ -33,9 +33,7 @@ save_stage $env(TOP)
 # routing, antennas and timing of the final layout
 detailed_route -check_only -output_drc $dir/drc.rpt
 check_antennas -report_file $dir/antennas.rpt
-extract_parasitics -ext_model_file $env(PLATFORM_DIR)/$extraction_rules
-write_spef $dir/$env(TOP).spef
-read_corner_parasitics $dir/$env(TOP).spef
+extract_at_corners $dir/$env(TOP).spef
 report_stage
 
 set block [ord::get_db_block]

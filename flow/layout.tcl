@@ -66,7 +66,9 @@ proc report_stage {} {
 
 # The sign-off extraction scales the kit's nominal rules: more capacitance at the slow corner, less at the fast
 # one. The nominal SPEF gets each corner's factor in its capacitance unit.
-proc read_corner_parasitics {nominal} {
+proc extract_at_corners {nominal} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/$::extraction_rules
+  write_spef $nominal
   foreach {corner scale} $::corner_capacitance_scale {
     set scaled [file rootname $nominal]_$corner.spef
     set header [open $nominal]

@@ -28,11 +28,10 @@ set south_east [create_blockage -region [list [expr {[$window xMax] / double($db
 # crosses an SRAM row. Left free, the controller went to the north band and pulled the table collars'
 # registers with it, so that about 80 more nets had to cross the table row through the channel, which global
 # routing could not hold. A region fences other cells out, so it is kept to the controller's own size.
-set block [ord::get_db_block]
 set twiddle [[$block findInst u_twiddle.u_ram] getBBox]
-set work [[$block findInst u_work0.u_ram] getBBox]
+set work0 [[$block findInst u_work0.u_ram] getBBox]
 set channel_x0 [expr {[$twiddle xMax] / double($dbu)}]
-set engine_y [expr {([$work yMax] + [$twiddle yMin]) / 2.0 / $dbu}]
+set engine_y [expr {([$work0 yMax] + [$twiddle yMin]) / 2.0 / $dbu}]
 lassign $mbist_controller_size width height
 set region [odb::dbRegion_create $block mbist_controller]
 $region setRegionType INCLUSIVE
@@ -88,9 +87,9 @@ foreach ram [$block getInsts] {
     if {![string match $name.u_collar.* $inst_name] || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
       continue
     }
-    if {[regexp {\.(?:mismatch|expect_even|expect_odd)\[(\d)\]} $inst_name -> group]} {
+    if {[regexp {\.(?:mismatch|expect_even|expect_odd)\[(\d)\]} $inst_name -> pin_group]} {
       set x 0
-      for {set bit [expr {8 * $group}]} {$bit < 8 * $group + 8} {incr bit} {
+      for {set bit [expr {8 * $pin_group}]} {$bit < 8 * $pin_group + 8} {incr bit} {
         set x [expr {$x + [pin_x $ram A_DOUT\[$bit\]] / 8}]
       }
       set row 0
