@@ -145,7 +145,8 @@ or the design, but for MT-9, which the interface document rules out. The last co
        rule (pattern after a write), ``stalls`` failed at sweep 4, bin 196.
      - Every unit takes a read word into its registers in the cycle after the read. The corrector's capture
        register loads then whether the pipeline advances or not, and the odd bin's half has its own register.
-       Every bench build applies the read-data rule in both SRAM wrappers.
+       Every bench build applies the read-data rule, in both SRAM wrappers until release 1.0 and in the
+       bench's own SRAM models since.
      - ``stalls`` (failed before the fix), ``rewrite``; every run under the read-data rule
    * - R3-2
      - minor

@@ -330,9 +330,9 @@ Read data appear after the clock edge that takes the read. The macro's datasheet
 write-through, but not ``A_DOUT`` after a plain write, so every unit takes a read word into its own
 registers in the cycle after the read, before its macro can be written again. The engine's capture registers
 load on a fixed schedule one cycle after each read, and the corrector's as stated above ('Corrector'). In
-every bench build the wrappers replace read data after a plain write with a fixed pattern until the next
-read, so a design that used such data would fail bit-exactness. The bench's own models of the two macros
-enforce this rule, in RTL and in gate-level simulation alike.
+every bench build the bench's own models of the two macros replace read data after a plain write with a
+fixed pattern until the next read, on both ports and in RTL and gate-level simulation alike, so a design
+that used such data would fail bit-exactness.
 
 Memories
 --------
