@@ -4,7 +4,8 @@ Caladesi-SJS release 1.1
 Release 1.1 adds a built-in memory test of the seven SRAMs through their BIST ports, with the ports
 ``mbist_start``, ``mbist_done`` and ``mbist_fail[6:0]`` on the south edge, and moves the south pins east of
 the window store with a buffer at each south input. It is the hard macro ``sjs`` as signed off in run r15 on
-commit 4cb0e78, and its release commit is the one that the release run repeats ('Release run'). Every view of
+commit 4cb0e78. Release 1.1 is commit b35635c, whose release run r17 gave the same layout and figures
+('Release run'). Every view of
 the release is built from the repository's own files by ``make views`` and ``make signoff``.
 
 Release 1.0, the previous release, is commit 7a9d8dc, signed off in runs r10 and r12. It has no memory test:
@@ -72,7 +73,9 @@ Release run
 The release commit is checked out clean beside the locked limits, and ``make signoff`` is run there. It
 rebuilds every stage, the views and the whole sign-off run, whose ``record`` check compares the figures with
 ``runs/signoff.csv`` of run r15, and then the own checks. ``signoff run signoff/sjs.toml --release`` follows
-on the same build, with nothing open, and then ``make views``. Run r12 did this for release 1.0.
+on the same build, with nothing open, and then ``make views``. Run r17 did this for commit b35635c: both
+sign-off runs passed, the record compared 21 of 21 figures equal, and ``make views views-selftest`` passed
+(``runs/r17-release.rst``). Run r12 did the same for release 1.0.
 
 Known limitations
 -----------------

@@ -162,9 +162,18 @@ its ``record`` check; it is not edited by hand.
      - 
      - density only
      - 
+   * - r17
+     - b35635c
+     - release run: clean checkout, SIGNOFF PASS with record compared, --release passed
+     - +0.333
+     - 0
+     - +0.119
+     - none over real capacity
+     - 0
+     - 450,378
 
 Records: ``r01-trial-placement.rst``, ``r02-global-route-crossings.rst``, ``r03-rebuffer-chains.rst``,
 ``r04-first-route.rst``, ``r05-first-signoff.rst``, ``r06-signoff-pass.rst``, ``r07-clean-checkout.rst``,
 ``r08-electrical.rst``, ``r09-clock-slew.rst``, ``r10-signoff-pass.rst``, ``r11-density.rst``,
 ``r12-release.rst``, ``r13-memory-test-first-signoff.rst`` (also r14), ``r15-signoff-pass.rst``,
-``r16-density.rst``.
+``r16-density.rst``, ``r17-release.rst``.

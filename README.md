@@ -5,8 +5,8 @@ sweep it correlates a 128-sample window of the calibration-mirror fringe against
 the sweep's trigger shift with a sub-sample fit, and rotates each of the sweep's 1,024 spectrum bins by the
 matching phase ramp, so that phase stays stable from one A-line to the next. It is hardened as one flat
 macro, `sjs`, on IHP SG13G2 with one clock, `clk_core`, at 8.70 ns (115 MHz), seven single-port SRAMs with a
-built-in March C- memory test, and about 28,600 placed standard cells. This is release 1.1 of the block;
-`doc/release.rst` names its commit. Release 1.0, without the memory test, is commit 7a9d8dc.
+built-in March C- memory test, and about 28,600 placed standard cells. This is release 1.1 of the block, at
+commit b35635c. Release 1.0, without the memory test, is commit 7a9d8dc.
 
 ![Routed layout of sjs: the sweep buffers under the north logic band, the table stores, the engine band, the work stores and the window store, with the south pins east of the window store](doc/layout.png)
 
@@ -14,7 +14,8 @@ built-in March C- memory test, and about 28,600 placed standard cells. This is r
 
 Figures come from the recorded sign-off run r15 on commit 4cb0e78 (`runs/r15-signoff-pass.rst`,
 `runs/signoff.csv`), made from a clean checkout with `make signoff SIGNOFF_FLAGS=--record`, and its bench
-figures from the testbench's runs. Densities come from run r16 on the same layout, and the memory test's
+figures from the testbench's runs. The release run r17 repeated `make signoff` from a clean checkout of the
+release commit b35635c and gave the same layout and figures (`runs/r17-release.rst`). Densities come from run r16 on the same layout, and the memory test's
 power from `signoff/sjs_mbist_power.toml` on it.
 
 | target | specification | measured |
@@ -46,7 +47,11 @@ locked limits, with the committed views equal to the rebuilt ones, and every own
 scan shift through all eight chains on the final netlist with every SRAM's BIST enables held low, four-state
 reset, clock-tree slew at every tree pin with each SRAM's BIST clock on its functional clock's net, hand-off
 views). The block is one flat level, so its timing is its flat timing. The list of open items, `tb/pending`, is
-empty. `doc/release.rst` describes the release and its release run.
+empty. The release run r17, from a clean checkout of commit b35635c, passed `make signoff` with the record
+compared, then `signoff run signoff/sjs.toml --release` with nothing open, then `make views` with every view
+check (`runs/r17-release.rst`). The commits after b35635c change only documents and run records: the read-data
+rule's place in the specification and the review table, and the records of run r17 with the README and
+`doc/release.rst` that name the release. `doc/release.rst` describes the release.
 
 The RTL was frozen at commit a6f35cd and changed after it twice, each change named in its commit: at commit
 427f6dc for review R3-1 (read data after a write), and for the memory test (commit 754cae7, with the start
@@ -83,8 +88,9 @@ Known gaps, none of which sign-off judges:
   the specified arithmetic a shift of one sample reads -281 and +274.
 - Three mutants survive and change no port behaviour (`tb/README.rst`, 'Mutants'); none lies in the memory
   test's RTL.
-- Sign-off's `rtl` check rests 126 of 11,399 compare points, in the corrector's rotation registers, on
-  20,000 random cycles rather than a proof; `equiv` proves the final netlist against the synthesized one.
+- Sign-off's `rtl` check rests 106 to 126 of 11,399 compare points (runs r13 to r17), in the corrector's
+  rotation registers or the butterfly's products, on 20,000 random cycles rather than a proof; `equiv`
+  proves the final netlist against the synthesized one.
 - At the locked 8.70 ns a slot of 1,536 cycles lasts 13.36 us (74.8 kHz); 75.0 kHz exactly needs 8.681 ns,
   which is not signed off.
 
