@@ -54,8 +54,7 @@ rule's place in the specification and the review table, and the records of run r
 `doc/release.rst` that name the release. `doc/release.rst` describes the release.
 
 The RTL was frozen at commit a6f35cd and changed after it twice, each change named in its commit: at commit
-427f6dc for review R3-1 (read data after a write), and for the memory test (commit 754cae7, with the start
-gated by `test_mode` and the function's reset synchronizer in the same commit). The outline is frozen at
+427f6dc for review R3-1 (read data after a write), and at commit 754cae7 for the memory test. The outline is frozen at
 commit ba94b34 (core 1,629.12 x 1,020.60 um), and the flow was run again from synthesis on it after each
 change. Closed: the specification, model, RTL, testbench and constraints; the memory test with its own
 review cases MT-1 to MT-9; the flow from synthesis through scan, floorplan, grid, placement, clock tree,
