@@ -8,8 +8,11 @@ the finished design, its documents and its run records found three (R3-1 to R3-3
 1.0 three more (R4-1 to R4-3). The plan of the memory
 test was reviewed the same way before its RTL, for faults at limits, errors and mode changes, against the
 specification, the interface document, the wrappers, the constraints and the macros' Liberty, Verilog and
-datasheet (MT-1 to MT-9). Every case below held for the design as written and is fixed in the specification
-or the design, but for MT-9, which the interface document rules out. The last column names the bench run
+datasheet (MT-1 to MT-9). The plan of the spare cells was reviewed against the requirements, the
+specification, the integration notes and the layout flow's scripts and checks (SC-1 to SC-6), and the cases
+that the spares raise in each later stage of the flow and in sign-off were added to it (SC-7 to SC-10). A
+reading of release 1.1 found three more (R5-1 to R5-3). Every case below held for the design as written and
+is fixed in the specification or the design, but for MT-9, which the interface document rules out. The last column names the bench run
 (``+test=NAME`` of the testbench), the model test or the flow run that covers it.
 
 .. list-table::
@@ -253,3 +256,93 @@ or the design, but for MT-9, which the interface document rules out. The last co
      - None in the design. The interface document allows ``test_mode`` to change only while no test runs or
        while ``rst_core_n`` is low, and the integration notes repeat it.
      - not covered by a test; the rule stands in the interface document ('Memory test')
+   * - SC-1
+     - serious
+     - The scan stitcher takes every scan flip-flop after global placement. Spare flip-flops inserted before it
+       with a tied scan enable break every chain, and inserted after it they are on no chain, so the floorplan
+       check and the scan-shift check fail on 52 unchained flip-flops.
+     - Spare flip-flops go in before the chains are stitched, with ``SCE`` on ``scan_en``, and are stitched like
+       every other. The scan checks count them (eight chains of 398).
+     - scan-shift check through all chains on the final netlist; floorplan check at placement in CI
+   * - SC-2
+     - serious
+     - A spare flip-flop with a tied clock is an unclocked register pin, so every stage stops on its constraint
+       check, and joining it later to a leaf of eight sinks breaks the fanout limit of 8.
+     - Spare flip-flops are ungated sinks of the clock tree ('Spare cells').
+     - placement's constraint check; sign-off ``electrical`` and ``clocks``
+   * - SC-3
+     - serious
+     - A reach of 200 um counted straight through a work store row. No wire crosses an SRAM row, so the path
+       by the channel is about 900 um, and the strip south of the work stores got no group of its own.
+     - The reach counts only within the flip-flop's own band, and every band that holds logic has groups.
+     - floorplan check of the reach on the placed and final layouts, whose self-test fails once on a group
+       removed
+   * - SC-4
+     - serious
+     - The groups held no delay cell. A metal-only fix that drives an SRAM data or address pin needs about
+       0.34 ns more at slow, which a buffer of drive 4 cannot give.
+     - One ``sg13g2_dlygate4sd3_1`` in every group, 0.54 to 0.74 ns at slow.
+     - arithmetic of 'Input hold'; sign-off hold slack at both corners
+   * - SC-5
+     - serious
+     - Metal-only changes were allowed up to TopMetal1, the grid's layer, above the locked top routing layer
+       Metal5.
+     - A metal-only change touches signal wires and vias on Metal1 to Metal5 and their fill only.
+     - sign-off ``routing``; floorplan check of the routing layers
+   * - SC-6
+     - moderate
+     - One tie-high and one tie-low cell a group would each drive about 15 inputs, against the fanout limit of
+       8. The placed utilization of release 1.1 (0.579 against the floorplan check's 0.58) has no room for
+       about 0.45 points of spares.
+     - Four tie cells a group, at most 7 inputs each, in the group's three rows. The floorplan check leaves out
+       the measured area of the memory test and of the spares, the two additions since the freeze.
+     - sign-off ``electrical``; floorplan check of every tie net's loads and wire and of the utilization
+   * - SC-7
+     - serious
+     - A spare that the detailed placement moves, a repair resizes or removes, or the ECO stage uses as a
+       buffer, is no longer where the spare list says, or no longer a spare.
+     - Spares are fixed at insertion; combinational spares, tie cells and tie nets are ``dont_touch``.
+     - floorplan check on the final layout (each spare's place, master and ``FIXED`` status against the list
+       of the placed layout), whose self-test fails once on a spare moved
+   * - SC-8
+     - serious
+     - A spare input left open floats in the silicon and draws current; one tied straight to a rail cannot be
+       cut free on Metal1 to Metal5 without cutting the rail.
+     - Every spare input is on a tie cell of its group.
+     - floorplan check of every spare input, whose self-test fails once on an input tied to a rail
+   * - SC-9
+     - moderate
+     - 52 more clock sinks change the tree: the skew, the insertion delay and the clock-to-SRAM lead could
+       move past their release 1.1 figures.
+     - The spares are ungated sinks that the tree builder clusters with their neighbours.
+     - own clock report and sign-off ``clocks`` on the final layout; figures in the run record against r15
+   * - SC-10
+     - moderate
+     - The netlist after placement holds cells that the RTL lacks: 52 flip-flops with a tied data input and
+       416 combinational and tie cells with open outputs. Equivalence or sign-off's ``rtl`` check could count
+       them as unmatched.
+     - None needed if both checks take them as they are: the spare flip-flops drive only the scan chain,
+       which is held off, and no spare drives an output.
+     - equivalence of the placed netlist in CI; sign-off ``equivalence`` and ``rtl`` on the final netlist
+   * - R5-1
+     - moderate
+     - Every bench run and sign-off simulation uses the bench's own SRAM models, and no run compared them with
+       the kit's behavioural model, so a difference between the two would go unseen.
+     - The SRAM models' unit bench drives the kit's behavioural model and the own model with the same random
+       legal sequence and compares ``A_DOUT`` wherever the own model does not poison it.
+     - SRAM models' unit bench (the comparison fails on a model with one rule changed); ``workload`` and
+       ``mbist`` once with the kit's models, recorded in the testbench notes
+   * - R5-2
+     - minor
+     - The record of run r15 named a machine's absolute folder for the reports that it read.
+     - Run records name build folders relative to the checkout.
+     - run records
+   * - R5-3
+     - serious
+     - The placement stage matched the collar registers' names without the escaped brackets that the
+       database holds, so every collar register went to the third row from its ``A_BIST_EN`` pin eastward,
+       and a compare register stood up to about 870 um from its group of ``A_DOUT`` pins (sweep buffer 0, group 0).
+     - The names are matched as the database writes them: compare and expected registers by their group of
+       eight ``A_DOUT`` pins, address registers by their pin, the rest by ``A_BIST_EN``.
+     - placement stage, which fails unless every compare and address register is placed by its pins; slack
+       of the ``A_DOUT`` paths in the run record

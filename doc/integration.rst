@@ -305,6 +305,30 @@ During a test the block draws 32.6 mW at typical, from the test's own activity (
 bench's ``mbist`` run, ``signoff/sjs_mbist_power.toml``, on the layout of run r15), against 31.1 mW on the
 functional workload; every SRAM is accessed in every cycle in which its addresses are tested.
 
+Spare cells
+-----------
+
+Release 1.2 holds 26 groups of spare cells in its base layers for metal-only changes ('Spare cells' of the
+specification gives their contents, count and placement). ``make views`` writes ``sjs.spares.csv``, which
+lists every spare with its group, band, cell, place and orientation, and the release commits it in
+``views/``.
+
+A metal-only change may use:
+
+- the combinational spares (inverters, NAND2, NOR2, ``a21oi``, ``o21ai``, exclusive-or, 2:1 multiplexer,
+  buffer of drive 4, delay cell), each cut free of its tie cell;
+- the spare flip-flops, which are already on the clock tree and a scan chain: connect ``D`` to the new logic
+  and ``RESET_B`` to the reset net of the neighbouring flip-flops (the output of the reset synchronizer's
+  buffer tree);
+- the tie cells of a group, for new constant inputs, within the fanout limit of 8.
+
+It may touch the signal wires and vias on Metal1 to Metal5 and the metal fill on those layers. TopMetal1
+with its grid and fill, TopMetal2, every base layer, every cell's place and the clock tree's cells stay as
+they are. A spare serves only logic in its own band of rows, because no wire crosses an SRAM row; every
+flip-flop of the block has a complete group within 200 um in its band. A fix that drives an SRAM data or
+address pin needs a delay cell on its path for hold at slow. A used spare flip-flop keeps its place on its
+chain, so the chains keep their lengths and order.
+
 Hand-off views
 --------------
 

@@ -774,6 +774,158 @@ flags return, so the channel's planned load rises from about 130 to about 150 of
 ``mbist_*`` ports have budgets of 4.3 ns in and out, like the calibration stream, and the test runs under the
 ``func`` constraints, with no clock or mode of its own.
 
+Spare cells
+-----------
+
+The base layers hold groups of spare cells, so that a later change of the function can be made in metal
+alone. A spare is an ordinary kit cell with its inputs tied and its outputs open. A metal-only change cuts a
+spare's inputs free of their tie cells and connects the spare into the logic.
+
+Contents of a group
+~~~~~~~~~~~~~~~~~~~
+
+The cells are the functions that synthesis uses most (the netlist of release 1.1: 3,100 ``sg13g2_dfrbpq_1``
+flip-flops, 3,107 exclusive-ors and exclusive-nors, 2,539 inverters, 1,868 ``o21ai``, 1,865 NAND2, 1,547 NOR2,
+1,470 ``a21oi``), with a multiplexer, a buffer and a delay cell, which a fix needs more often than its share
+of the netlist says. A multiplexer forms any function of two signals with the group's inverters and adds a
+select to an existing path. The buffer of drive 4 drives a long wire or a high fanout. The delay cell is
+there because hold repair, not synthesis, puts delay cells in: a fix that drives an SRAM's data or address
+pin needs about 0.34 ns more on its path at slow ('Input hold'), which one ``sg13g2_dlygate4sd3_1`` gives
+(0.54 to 0.74 ns) and a buffer of drive 4 does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - inputs tied
+     - um2
+   * - ``sg13g2_inv_1``
+     - 2
+     - low
+     - 10.89
+   * - ``sg13g2_nand2_1``
+     - 2
+     - high
+     - 14.52
+   * - ``sg13g2_nor2_1``
+     - 2
+     - low
+     - 14.52
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - low
+     - 9.07
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - low
+     - 9.07
+   * - ``sg13g2_xor2_1``
+     - 1
+     - low
+     - 14.52
+   * - ``sg13g2_mux2_1``
+     - 1
+     - low
+     - 18.14
+   * - ``sg13g2_buf_4``
+     - 1
+     - low
+     - 14.52
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - low
+     - 16.33
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - ``D`` low, ``RESET_B`` high
+     - 127.01
+   * - ``sg13g2_tiehi``
+     - 1
+     -
+     - 7.26
+   * - ``sg13g2_tielo``
+     - 3
+     -
+     - 21.77
+   * - group
+     - 18
+     -
+     - 277.56
+
+Every spare input is tied through a tie cell of its group, never to a rail, so that a metal-only change can
+cut it free on Metal1 to Metal5. The group has 6 inputs tied high (the NAND gates' and the flip-flops' reset)
+and 21 tied low, on one ``sg13g2_tiehi`` and three ``sg13g2_tielo``, so no tie cell drives more than 7 inputs
+against the fanout limit of 8. The cells of a group stand in three neighbouring rows, which keeps every tie
+net under 40 um. Every spare output is left open, except the flip-flops' ``Q``, which carries the scan chain.
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+A spare flip-flop is an ``sg13g2_sdfrbpq_1``, the design's own scan flip-flop with asynchronous reset. Its
+clock pin is an ungated sink of the clock tree, its ``SCE`` is on ``scan_en`` and its ``SCD`` and ``Q`` are
+on a scan chain, like those of every other flip-flop, so a metal-only change that uses it never reroutes the
+tree or the chains. Its ``D`` is tied low and its ``RESET_B`` high. A change that uses it connects ``D`` to its
+logic and ``RESET_B`` to the reset net of its neighbours, and the flip-flop is already scanned.
+
+The flip-flops are not clock-gated. A gate with its enable tied low would give them a constant clock in the
+``func`` mode, where ``scan_en`` is 0, and every stage stops on an unclocked register pin. A flip-flop whose
+clock is tied cannot be built for the same reason, and joining it later to a leaf of eight sinks would break
+the fanout limit. The 52 ungated spares add their clock pins' power to the block's (run r18).
+
+The spare flip-flops go in before the chains are stitched, so the chains hold 3,184 flip-flops, eight chains
+of 398, and the scan checks count them.
+
+Count and placement
+~~~~~~~~~~~~~~~~~~~
+
+The block has 26 groups, 7,217 um2 of cells in all, 1.6% of the standard-cell area of release 1.1
+(450,378 um2 in run r15): 468 cells, among them 52 flip-flops, 26 delay cells and 104 tie cells.
+
+No wire can cross a row of SRAMs, so a spare serves only logic in its own band of rows. The bands are the
+strips of rows between the SRAM rows ('Floorplan'): the north band (ingress, sequencer, corrector, output
+buffer and the sweep buffers' collars), the engine band (butterfly, transform control, memory test
+controller, the table and work stores' collars) and the strip between the window store and the west work
+store (calibration capture, peak and fit, the window store's collar). The groups are shared out among the
+bands in proportion to their flip-flops after global placement (in run r18: north 1,097, engine 1,657, south
+378 of 3,132, which gives 9, 14 and 3 groups). In each band the flip-flops are sorted from west to east and
+cut into as many slices of equal count as the band has groups, and a group stands at the median place of
+its slice's flip-flops, at least three rows inside the band and outside the memory test controller's region
+and the placement blockage south of the east work store. Every flip-flop must then lie within 200 um of a
+group's centre in its own band, measured as a wire runs (Manhattan, cell centre to group centre), with a
+margin of 15 um for the moves of later stages. A band that misses this gets one group more, until none misses.
+No group stands in the channel between the SRAM columns or south of the east work store, where the floorplan
+places no logic.
+
+The spares are inserted after global placement and before the chains are stitched. Their places are on the
+rows' sites and they are fixed at once, so the detailed placement moves the other cells off them and no
+later stage moves them. The combinational spares and the tie cells are marked ``dont_touch`` and the tie nets
+as well, so that no repair resizes, removes or uses them. The flip-flops stay free for the clock tree
+builder, which stops on a ``dont_touch`` flip-flop, and no repair has a reason to change them, because their
+only timed path is the scan chain.
+
+Utilization
+~~~~~~~~~~~
+
+The floorplan check holds the placed cells and macros to the 54% at which the outline was sized, within 4
+points for the port, tie and repair buffers that placement adds. Two additions since the freeze come on
+top, and the check leaves out exactly their measured area: the memory test's controller and collars
+(19,574 um2 at placement, 1.18 points of the core in the layout of release 1.1) and the spares (7,217 um2,
+0.43 points). The layout of release 1.1 placed at 57.9% with the memory test and 56.7% without it. With the
+spares the placed utilization is about 58.3%, and 56.7% without both additions, which stays within the
+bound of the freeze.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change may touch the signal wires and vias on Metal1 to Metal5, the locked routing layers, and
+the metal fill on those layers. TopMetal1 with its grid and fill, TopMetal2, every base layer and every
+cell's place and master stay as they are. A spare cell is used where it stands. The floorplan check holds the
+spares on the placed and the final layout: the count of groups and the cells of each, every spare fixed at
+its place with its master, every tied input on a tie cell of its group with at most 7 loads and under 40 um
+of wire, no spare output but a flip-flop's ``Q`` connected, and the 200 um reach of every flip-flop in its
+band.
+
 RTL freeze
 ----------
 
