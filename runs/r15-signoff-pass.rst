@@ -105,7 +105,7 @@ The tables below were written by ``flow/signoff_paths.py`` from this run's timin
 ``mbist_*`` group was added to the script. The report keeps one path for each endpoint, so a group's figure
 is the worst over the endpoints whose worst path touches the group.
 
-Read from ``/var/cache/sjs-r15/signoff-full``:
+Read from the run's ``build/signoff-full``, relative to its checkout:
 
 - ``timing/func/slow_1p08V_125C/sta.tsv``
 - ``timing/func/slow_1p08V_125C/setup.rpt``
