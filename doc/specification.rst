@@ -329,10 +329,11 @@ It holds the memory test's collar, which drives the BIST port ('Memory test'). `
 Read data appear after the clock edge that takes the read. The macro's datasheet defines read, write and
 write-through, but not ``A_DOUT`` after a plain write, so every unit takes a read word into its own
 registers in the cycle after the read, before its macro can be written again. The engine's capture registers
-load on a fixed schedule one cycle after each read, and the corrector's as stated above ('Corrector'). In
-every bench build the bench's own models of the two macros replace read data after a plain write with a
-fixed pattern until the next read, on both ports and in RTL and gate-level simulation alike, so a design
-that used such data would fail bit-exactness.
+load on a fixed schedule one cycle after each read, and the corrector's as stated above ('Corrector'). In the bench's builds and in sign-off the bench's
+own models of the two macros replace read data after a plain write with a fixed pattern until the next read,
+on both ports and in RTL and gate-level simulation alike, so a design that used such data would fail
+bit-exactness. The SRAM models' unit bench compares them with the kit's behavioural models, and the workload
+and memory test runs also pass with the kit's models (testbench notes).
 
 Memories
 --------

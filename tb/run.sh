@@ -2,23 +2,44 @@
 set -eu
 cd "$(dirname "$0")/.."
 
-out=build/tb
-mkdir -p "$out"
+# SRAM_MODELS=kit takes the kit's behavioural SRAM models, read from the kit, in place of the bench's own
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-models="tb/sram_model.sv
+case ${SRAM_MODELS:-own} in
+  own)
+    out=${WORK:-build/tb}
+    sram_models=tb/sram_model.sv
+    ;;
+  kit)
+    out=${WORK:-build/tb-kit}
+    sram_models="+define+FUNCTIONAL
+$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+    ;;
+  *)
+    echo "SRAM_MODELS must be own or kit"
+    exit 1
+    ;;
+esac
+mkdir -p "$out"
+models="$sram_models
 $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
 
-# sources, runs and clock period from design.json
-python3 - "$out" <<'PY'
+# sources, runs and clock period from design.json; TESTS limits the runs to the tests that it names
+python3 - "$out" "${TESTS:-}" <<'PY'
 import json, sys
 design = json.load(open("design.json"))
 bench = design["bench"]
 out = sys.argv[1]
+tests = sys.argv[2].split()
+runs = [run for run in bench["plusargs"] if not tests or run.split()[0].removeprefix("+test=") in tests]
+if len(runs) < len(tests):
+    sys.exit("no run for some of the tests " + " ".join(tests))
 with open(out + "/files.txt", "w") as f:
     f.write("\n".join(design["files"] + bench["files"]) + "\n")
 with open(out + "/runs.txt", "w") as f:
-    f.write("\n".join(bench["plusargs"]) + "\n")
+    f.write("\n".join(runs) + "\n")
 with open(out + "/period.txt", "w") as f:
     f.write("%g\n" % design["clocks"][0]["period_ns"])
 with open(out + "/defines.txt", "w") as f:
@@ -28,7 +49,7 @@ files=$(cat "$out/files.txt")
 period=$(cat "$out/period.txt")
 defines=$(cat "$out/defines.txt")
 
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 8 \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "${THREADS:-8}" \
   $defines --top-module sjs_tb -Mdir "$out/verilator" \
   $models $files > "$out/verilator.log" 2>&1 || { tail -30 "$out/verilator.log"; exit 1; }
 
