@@ -29,6 +29,7 @@ export FLOW_DIR = flow
 export FLOW_SDC = constraints/sjs_flow.sdc
 SDC_FILES = $(wildcard constraints/*.sdc)
 SCAN_OUTPUTS = scan_out
+SPARE_PREFIX = spare
 
 include tools/tools.mk
 include flow/handoff.mk
@@ -36,7 +37,7 @@ include tests/checks.mk
 
 .DELETE_ON_ERROR:
 .PHONY: synth outline floorplan grid place cts repair route finish gds eco layout-picture signoff equivalence picture check-floorplan check-floorplan-selftest early \
-  ci-flow tool-versions FORCE ci test-model signoff-function signoff signoff-run signoff-paths
+  ci-flow tool-versions FORCE ci test-model test-sram-models signoff-function signoff signoff-run signoff-paths
 
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
@@ -105,8 +106,8 @@ $(BUILD)/grid/$(TOP).odb: $(BUILD)/grid/inputs.sha
 	  $(call pnr_run,$(@D),flow/grid.tcl))
 
 # placement, scan stitching and timing
-PLACE_INPUTS = flow/place.tcl flow/scan_stitch.tcl flow/paths_by_unit.py flow/settings/place.tcl flow/settings/scan.tcl \
-  flow/settings/floorplan.tcl
+PLACE_INPUTS = flow/place.tcl flow/bands.tcl flow/band_repair.tcl flow/spares.tcl flow/scan_stitch.tcl \
+  flow/paths_by_unit.py flow/settings/place.tcl flow/settings/scan.tcl flow/settings/spares.tcl flow/settings/floorplan.tcl
 
 $(BUILD)/place/inputs.sha: $(BUILD)/grid/$(TOP).odb FORCE
 	$(call stamp,$< $(PLACE_INPUTS) $(COMMON),$(DONT_USE_CELLS))
@@ -239,7 +240,7 @@ EQUIV_DIR = $(shell realpath -m $(BUILD))/equivalence
 equivalence: $(BUILD)/place/$(TOP).odb
 	@rm -rf $(EQUIV_DIR); mkdir -p $(EQUIV_DIR)/in
 	$(call reference_run,$(EQUIV_DIR)/in/reference.v,$(SCAN_OUTPUTS)) > $(EQUIV_DIR)/reference.log 2>&1
-	python3 flow/remove_ports.py $(BUILD)/place/$(TOP).v $(EQUIV_DIR)/in/placed.v $(SCAN_OUTPUTS)
+	python3 flow/remove_ports.py $(BUILD)/place/$(TOP).v $(EQUIV_DIR)/in/placed.v $(SCAN_OUTPUTS) --spares $(SPARE_PREFIX)
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(subst $(space),$(comma)$(space),$(SLOW_LIBS))|' \
 	  -e 's|@HINTS@|$(shell realpath -m $(BUILD))/synth/stages|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
 	  -e 's|@THREADS@|$(THREADS)|' $(EQUIV_TEMPLATE) > $(EQUIV_DIR)/job.yaml
@@ -286,8 +287,12 @@ test-model:
 signoff-function:
 	signoff run signoff/sjs.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
+# the bench's SRAM models against their rules and against the kit's behavioural models
+test-sram-models:
+	sh tb/unit/sram/run.sh
+
 # the test command of the README
-CI_STEPS = test-model signoff-function ci-flow check-scan check-scan-selftest check-xprop check-xprop-selftest
+CI_STEPS = test-model test-sram-models signoff-function ci-flow check-scan check-scan-selftest check-xprop check-xprop-selftest
 ci:
 	@pass=0; fail=0; \
 	for step in $(CI_STEPS); do \

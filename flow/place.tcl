@@ -2,6 +2,7 @@ source $env(FLOW_DIR)/common.tcl
 read_settings floorplan
 read_settings scan
 read_settings place
+read_settings spares
 read_previous
 read_constraints
 check_constraints
@@ -12,9 +13,9 @@ set_routing_layers -signal $signal_layers
 # no logic south of the east work store
 # Wires from there reach the rest of the block only through the channel between the work stores and the
 # core's edges, which hold about 340 upright tracks, and a first route found 554 nets across that row.
-# The density of 0.82 then keeps the engine in its band, where at 0.6 it spread over the table row, and at
+# The density of 0.85 then keeps the engine in its band, where at 0.6 it spread over the table row, and at
 # 0.75, with the memory test's collars in the band, about 130 more nets than the channel holds had to cross
-# the table row.
+# the table row. With the collars' registers by their pins, 0.82 left about 100 nets too many there.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -51,9 +52,11 @@ if {[llength [$group getInsts]] == 0} {
 # memory test collars at their macros' pin edges
 # The collars' registers are the stage beside each macro. Left to the placer, the table collars' registers
 # went to the north band, beyond the sweep buffers, and their nets to the table pins crossed the table row
-# through the channel. Each register is put in the first rows outside its macro's halo: a compare register
-# and its expected bits by their group of eight A_DOUT pins, an address register by its address pin, the rest by A_BIST_EN. They
-# stay fixed through global placement and are legalized with the rest.
+# through the channel. Each register is put in the third to fifth rows outside its macro's halo: a compare
+# register and its expected bits by their group of eight A_DOUT pins, an address register by its address
+# pin, the rest by A_BIST_EN. The first two rows stay free for the function's capture registers, which the
+# placer otherwise pushed over the table row. The collars' registers stay fixed through global placement and
+# are legalized with the rest.
 proc pin_x {inst pin} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
@@ -80,10 +83,12 @@ foreach ram [$block getInsts] {
   }
   set rows_up [expr {($first_y - [$core yMin]) / double($row_step)}]
   set rows_up [expr {$step > 0 ? int(ceil($rows_up)) : int(floor($rows_up))}]
-  set first_y [expr {[$core yMin] + $rows_up * $row_step}]
-  set next_x {}
+  set first_y [expr {[$core yMin] + ($rows_up + $collar_first_row * ($step > 0 ? 1 : -1)) * $row_step}]
+  set wanted {}
+  set by_pins 0
   foreach inst [$block getInsts] {
-    set inst_name [$inst getName]
+    # the database keeps the brackets of a register's name escaped
+    set inst_name [string map {\\ {}} [$inst getName]]
     if {![string match $name.u_collar.* $inst_name] || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
       continue
     }
@@ -92,24 +97,34 @@ foreach ram [$block getInsts] {
       for {set bit [expr {8 * $pin_group}]} {$bit < 8 * $pin_group + 8} {incr bit} {
         set x [expr {$x + [pin_x $ram A_DOUT\[$bit\]] / 8}]
       }
-      set row 0
+      dict lappend wanted 0 [list $inst $x]
+      incr by_pins
     } elseif {[regexp {\.address_held\[(\d)\]} $inst_name -> bit]} {
-      set x [pin_x $ram A_BIST_ADDR\[$bit\]]
-      set row 1
+      dict lappend wanted 1 [list $inst [pin_x $ram A_BIST_ADDR\[$bit\]]]
+      incr by_pins
     } else {
-      set x [pin_x $ram A_BIST_EN]
-      set row 2
+      dict lappend wanted 2 [list $inst [pin_x $ram A_BIST_EN]]
     }
-    # registers of one row stand side by side from their wanted place eastward
-    set width [[$inst getMaster] getWidth]
-    if {[dict exists $next_x $row] && [dict get $next_x $row] > $x} {
-      set x [dict get $next_x $row]
+  }
+
+  # registers of one row stand side by side, west to east, each at its wanted place or east of its neighbour
+  dict for {row registers} $wanted {
+    set next_x [$core xMin]
+    foreach register [lsort -integer -index 1 $registers] {
+      lassign $register inst x
+      set x [expr {max($x, $next_x)}]
+      set x [expr {([$core xMin] + (($x - [$core xMin]) / round($site_width * $dbu)) * round($site_width * $dbu))}]
+      $inst setLocation $x [expr {$first_y + $row * $step}]
+      $inst setPlacementStatus FIRM
+      set next_x [expr {$x + [[$inst getMaster] getWidth]}]
+      lappend collar_registers $inst
     }
-    set x [expr {([$core xMin] + (($x - [$core xMin]) / round($site_width * $dbu)) * round($site_width * $dbu))}]
-    $inst setLocation $x [expr {$first_y + $row * $step}]
-    $inst setPlacementStatus FIRM
-    dict set next_x $row [expr {$x + $width}]
-    lappend collar_registers $inst
+  }
+
+  # three registers for each group of eight A_DOUT pins, one for each address pin
+  set address_pins [llength [lsearch -all [lmap mterm [[$ram getMaster] getMTerms] {$mterm getName}] {A_BIST_ADDR*}]]
+  if {$by_pins != 3 * 8 + $address_pins} {
+    fail "$by_pins registers of $name.u_collar placed by their pins, where [expr {3 * 8 + $address_pins}] were expected"
   }
 }
 if {[llength $collar_registers] != $collar_register_count} {
@@ -120,6 +135,9 @@ global_placement -timing_driven -density $place_density
 foreach inst $collar_registers {
   $inst setPlacementStatus PLACED
 }
+source $env(FLOW_DIR)/bands.tcl
+source $env(FLOW_DIR)/band_repair.tcl
+source $env(FLOW_DIR)/spares.tcl
 source $env(FLOW_DIR)/scan_stitch.tcl
 
 # buffers at the ports, then slew, load and fanout, which builds the scan enable and reset trees

@@ -75,3 +75,7 @@ built = "$views/sjs_fast.lib"
 [[rebuilt]]
 committed = "views/sjs.pins.order"
 built = "$views/sjs.pins.order"
+
+[[rebuilt]]
+committed = "views/sjs.spares.csv"
+built = "$views/sjs.spares.csv"
