@@ -260,9 +260,9 @@ is fixed in the specification or the design, but for MT-9, which the interface d
      - serious
      - The scan stitcher takes every scan flip-flop after global placement. Spare flip-flops inserted before it
        with a tied scan enable break every chain, and inserted after it they are on no chain, so the floorplan
-       check and the scan-shift check fail on 52 unchained flip-flops.
+       check and the scan-shift check fail on 54 unchained flip-flops.
      - Spare flip-flops go in before the chains are stitched, with ``SCE`` on ``scan_en``, and are stitched like
-       every other. The scan checks count them (eight chains of 398).
+       every other. The scan checks count them (two chains of 399 and six of 398).
      - scan-shift check through all chains on the final netlist; floorplan check at placement in CI
    * - SC-2
      - serious
@@ -312,18 +312,21 @@ is fixed in the specification or the design, but for MT-9, which the interface d
      - floorplan check of every spare input, whose self-test fails once on an input tied to a rail
    * - SC-9
      - moderate
-     - 52 more clock sinks change the tree: the skew, the insertion delay and the clock-to-SRAM lead could
+     - 54 more clock sinks change the tree: the skew, the insertion delay and the clock-to-SRAM lead could
        move past their release 1.1 figures.
      - The spares are ungated sinks that the tree builder clusters with their neighbours.
      - own clock report and sign-off ``clocks`` on the final layout; figures in the run record against r15
    * - SC-10
      - moderate
-     - The netlist after placement holds cells that the RTL lacks: 52 flip-flops with a tied data input and
-       416 combinational and tie cells with open outputs. Equivalence or sign-off's ``rtl`` check could count
-       them as unmatched.
-     - None needed if both checks take them as they are: the spare flip-flops drive only the scan chain,
-       which is held off, and no spare drives an output.
-     - equivalence of the placed netlist in CI; sign-off ``equivalence`` and ``rtl`` on the final netlist
+     - The netlist after placement holds cells that the RTL lacks: 54 flip-flops with a tied data input and
+       432 combinational and tie cells with open outputs. The equivalence checker of the flow took each spare
+       flip-flop as a register with no partner in the RTL and gave no verdict.
+     - The copy of the placed netlist that the flow's equivalence check reads leaves the spares out, and the
+       scan chain passes each spare flip-flop's scan input on to the next flip-flop. The floorplan check holds
+       the spares apart from the function: inputs on tie cells, outputs open but the chain. Sign-off's
+       equivalence reads the final netlist with the spares in.
+     - equivalence of the placed netlist in CI; sign-off ``equiv`` and ``rtl`` on the final netlist;
+       floorplan check of the spares' pins
    * - R5-1
      - moderate
      - Every bench run and sign-off simulation uses the bench's own SRAM models, and no run compared them with
@@ -341,8 +344,12 @@ is fixed in the specification or the design, but for MT-9, which the interface d
      - serious
      - The placement stage matched the collar registers' names without the escaped brackets that the
        database holds, so every collar register went to the third row from its ``A_BIST_EN`` pin eastward,
-       and a compare register stood up to about 870 um from its group of ``A_DOUT`` pins (sweep buffer 0, group 0).
+       and a compare register stood up to about 870 um from its group of ``A_DOUT`` pins (sweep buffer 0,
+       group 0).
      - The names are matched as the database writes them: compare and expected registers by their group of
-       eight ``A_DOUT`` pins, address registers by their pin, the rest by ``A_BIST_EN``.
+       eight ``A_DOUT`` pins, address registers by their pin, the rest by ``A_BIST_EN``, in the third to fifth
+       rows, which leaves the first two to the function's capture registers. So placed, they crowded the
+       engine band, and about 380 nets had to cross the table row (run r18). The band repair after global
+       placement and a density of 0.85 bring that to about 280.
      - placement stage, which fails unless every compare and address register is placed by its pins; slack
        of the ``A_DOUT`` paths in the run record

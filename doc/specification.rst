@@ -506,8 +506,12 @@ North to south, the core holds:
 #. work stores 0 (west) and 1 (east), MX with their pins facing north;
 #. the window store at the south-west, MX with its pins facing north.
 
-No cell is placed south of the east work store, and placement runs at a density of 0.75. At 0.6 the engine
-spread across the SRAM rows, and global routing could not cross them (run r02).
+No cell is placed south of the east work store, and placement runs at a density of 0.85. At 0.6 the engine
+spread across the SRAM rows, and global routing could not cross them (run r02). The global placer sees an
+SRAM row as full, not as a wall, so a crowded band still pushes some cells over a row into the next band. After
+global placement each cell whose pins lie mostly in another band, across a row of SRAMs that spans the core, is
+moved back to that band, at the mean place of those pins (about 150 cells in run r19). The density and this
+step keep the nets across the table row within what the channel holds (run r18).
 
 The kit's SRAMs have their signal pins on Metal2 along one long edge and obstruct Metal1 to Metal4 over their
 whole area. Metal5 runs east to west, so no north-south signal can cross a row of macros. The channel between
@@ -683,8 +687,8 @@ is built, so that its branch does not cross or go round an SRAM row on one wire.
 among them one for the capture's window address registers, which sit by the calibration ports while their
 gate sits by the window store.
 
-All flip-flops are scan flip-flops in eight chains of equal length (four of 392 and four of 391 in run r15),
-from ``scan_in[7:0]`` to ``scan_out[7:0]`` on the south edge. The chains are stitched by location after the first global placement, and ``scan_en`` is
+All flip-flops are scan flip-flops in eight chains of equal length (two of 399 and six of 398 in run r19,
+with the 54 spare flip-flops), from ``scan_in[7:0]`` to ``scan_out[7:0]`` on the south edge. The chains are stitched by location after the first global placement, and ``scan_en`` is
 buffered as a tree. The shift mode runs at 40 ns with 10 ns budgets on the scan ports. The SRAMs are not on a
 chain. The memory test reaches them ('Memory test'), and its own registers are on the chains.
 
@@ -766,8 +770,10 @@ claimed.
 Placement and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-The collars' registers are placed at their macros' pin edges before global placement, and the controller in a
-region of the engine band by the channel between the columns. Every
+The collars' registers are placed at their macros' pin edges before global placement, in the third to fifth
+rows from the halo: each group's compare register and expected bits by its eight ``A_DOUT`` pins, each address
+register by its pin, and the rest by ``A_BIST_EN``. The first two rows are left to the function's capture
+registers. The controller stands in a region of the engine band by the channel between the columns. Every
 controller output reaches its collars in one cycle, over up to about 1.6 mm, and every collar drives its
 macro's pins from registers a few hundred microns away at most, so no wire crosses the block inside one
 stage. The bus adds about 16 wires northward through the channel between the SRAM columns, and two fail
@@ -872,31 +878,35 @@ logic and ``RESET_B`` to the reset net of its neighbours, and the flip-flop is a
 The flip-flops are not clock-gated. A gate with its enable tied low would give them a constant clock in the
 ``func`` mode, where ``scan_en`` is 0, and every stage stops on an unclocked register pin. A flip-flop whose
 clock is tied cannot be built for the same reason, and joining it later to a leaf of eight sinks would break
-the fanout limit. The 52 ungated spares add their clock pins' power to the block's (run r18).
+the fanout limit. The 54 ungated spares add their clock pins' power to the block's (run r20).
 
-The spare flip-flops go in before the chains are stitched, so the chains hold 3,184 flip-flops, eight chains
-of 398, and the scan checks count them.
+The spare flip-flops go in before the chains are stitched, so the chains hold 3,186 flip-flops, two chains
+of 399 and six of 398, and the scan checks count them.
 
 Count and placement
 ~~~~~~~~~~~~~~~~~~~
 
-The block has 26 groups, 7,217 um2 of cells in all, 1.6% of the standard-cell area of release 1.1
-(450,378 um2 in run r15): 468 cells, among them 52 flip-flops, 26 delay cells and 104 tie cells.
+The block has 27 groups, 7,495 um2 of cells in all, 1.7% of the standard-cell area of release 1.1
+(450,378 um2 in run r15): 486 cells, among them 54 flip-flops, 27 delay cells and 108 tie cells. The
+groups are planned as 26, 1.6% of that area, and the reach below asks for one more.
 
 No wire can cross a row of SRAMs, so a spare serves only logic in its own band of rows. The bands are the
 strips of rows between the SRAM rows ('Floorplan'): the north band (ingress, sequencer, corrector, output
 buffer and the sweep buffers' collars), the engine band (butterfly, transform control, memory test
 controller, the table and work stores' collars) and the strip between the window store and the west work
-store (calibration capture, peak and fit, the window store's collar). The groups are shared out among the
-bands in proportion to their flip-flops after global placement (in run r18: north 1,097, engine 1,657, south
-378 of 3,132, which gives 9, 14 and 3 groups). In each band the flip-flops are sorted from west to east and
-cut into as many slices of equal count as the band has groups, and a group stands at the median place of
-its slice's flip-flops, at least three rows inside the band and outside the memory test controller's region
-and the placement blockage south of the east work store. Every flip-flop must then lie within 200 um of a
-group's centre in its own band, measured as a wire runs (Manhattan, cell centre to group centre), with a
-margin of 15 um for the moves of later stages. A band that misses this gets one group more, until none misses.
-No group stands in the channel between the SRAM columns or south of the east work store, where the floorplan
-places no logic.
+store (calibration capture, peak and fit, the window store's collar). Every flip-flop must lie within 200 um
+of a group's centre in its own band, measured as a wire runs (Manhattan, cell centre to group centre).
+
+The groups stand on the middle rows of their band. In each band the script first places the fewest groups
+that bring every flip-flop within 185 um, which leaves 15 um for the moves of later stages: each group as
+far east as the westmost flip-flop not yet served allows. The 26 planned groups are shared out among the
+bands in proportion to their flip-flops after global placement, and a band whose share is larger than its
+count for the reach gets the rest at the medians of equal slices of its flip-flops from west to east. In run
+r19 the bands hold 1,110, 1,692 and 330 of the 3,132 flip-flops (north, engine, south), which gives shares
+of 9, 14 and 3. The north band needs 10 groups for the reach and the engine band 8, so the bands get 10, 14
+and 3. A group keeps clear of the memory test controller's region and of the other groups. The groups stand
+only in the bands as wide as both SRAM rows that bound them, so none stands in the channel between the SRAM
+columns or south of the east work store, where the floorplan places no logic.
 
 The spares are inserted after global placement and before the chains are stitched. Their places are on the
 rows' sites and they are fixed at once, so the detailed placement moves the other cells off them and no
@@ -911,10 +921,10 @@ Utilization
 The floorplan check holds the placed cells and macros to the 54% at which the outline was sized, within 4
 points for the port, tie and repair buffers that placement adds. Two additions since the freeze come on
 top, and the check leaves out exactly their measured area: the memory test's controller and collars
-(19,574 um2 at placement, 1.18 points of the core in the layout of release 1.1) and the spares (7,217 um2,
-0.43 points). The layout of release 1.1 placed at 57.9% with the memory test and 56.7% without it. With the
-spares the placed utilization is about 58.3%, and 56.7% without both additions, which stays within the
-bound of the freeze.
+(19,574 um2 at placement, 1.18 points of the core in the layout of release 1.1) and the spares (7,495 um2,
+0.45 points). The layout of release 1.1 placed at 57.9% with the memory test and 56.7% without it. With the
+spares the layout of run r19 places at 58.1%, and at 56.5% without both additions, within the bound of
+the freeze.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~

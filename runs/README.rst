@@ -171,9 +171,18 @@ its ``record`` check; it is not edited by hand.
      - none over real capacity
      - 0
      - 450,378
+   * - r18
+     - before b7a1a1c
+     - global route, overflow; then global-route trials of collar rows, density and band repair
+     - +0.43 at placement; +0.247 at global route in the chosen trial
+     -
+     -
+     - 384 nets across the table row against 208 tracks; 284 by the own count in the chosen trial
+     - not routed
+     -
 
 Records: ``r01-trial-placement.rst``, ``r02-global-route-crossings.rst``, ``r03-rebuffer-chains.rst``,
 ``r04-first-route.rst``, ``r05-first-signoff.rst``, ``r06-signoff-pass.rst``, ``r07-clean-checkout.rst``,
 ``r08-electrical.rst``, ``r09-clock-slew.rst``, ``r10-signoff-pass.rst``, ``r11-density.rst``,
 ``r12-release.rst``, ``r13-memory-test-first-signoff.rst`` (also r14), ``r15-signoff-pass.rst``,
-``r16-density.rst``, ``r17-release.rst``.
+``r16-density.rst``, ``r17-release.rst``, ``r18-spares-global-route.rst``.
