@@ -36,7 +36,8 @@ include flow/handoff.mk
 include tests/checks.mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth outline floorplan grid place cts repair route finish gds eco layout-picture signoff equivalence picture check-floorplan check-floorplan-selftest early \
+.PHONY: synth outline floorplan grid place cts repair route finish gds eco layout-picture signoff equivalence picture check-floorplan check-floorplan-selftest \
+  check-floorplan-final early \
   ci-flow tool-versions FORCE ci test-model test-sram-models signoff-function signoff signoff-run signoff-paths
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -213,7 +214,7 @@ $(BUILD)/final/$(TOP).png: $(BUILD)/final/$(TOP).odb flow/picture.tcl
 	$(call draw_picture,$(BUILD)/final/$(TOP).def,$@,$(BUILD)/final/picture.log)
 
 # every stage to the GDS, then the hand-off views ahead of the whole sign-off, which compares them with views/
-SIGNOFF_STEPS = views signoff-run signoff-paths check-scan check-xprop clock-report
+SIGNOFF_STEPS = views signoff-run signoff-paths check-scan check-xprop clock-report check-floorplan-final
 signoff:
 	$(MAKE) $(BUILD)/final/$(TOP).gds
 	@pass=0; fail=0; \
@@ -253,12 +254,16 @@ picture: $(BUILD)/place/$(TOP).png
 $(BUILD)/place/$(TOP).png: $(BUILD)/place/$(TOP).odb flow/picture.tcl
 	$(call draw_picture,$(BUILD)/place/$(TOP).def,$@,$(BUILD)/place/picture.log)
 
-# floorplan and scan targets held against the placed layout
+# floorplan, scan and spare cell targets held against the placed layout
 check-floorplan: $(BUILD)/place/$(TOP).odb
 	python3 flow/check_floorplan.py $(BUILD)/place/$(TOP).def $(CELL_LEF) $(MACRO_LEFS)
 
 check-floorplan-selftest: $(BUILD)/place/$(TOP).odb
 	python3 tests/flow/check_floorplan_selftest.py $(BUILD)/place/$(TOP).def $(CELL_LEF) $(MACRO_LEFS)
+
+# the same on the final layout, with every spare where placement fixed it
+check-floorplan-final: $(BUILD)/final/$(TOP).odb
+	python3 flow/check_floorplan.py --final $(BUILD)/place/$(TOP).def $(BUILD)/final/$(TOP).def $(CELL_LEF) $(MACRO_LEFS)
 
 early: $(BUILD)/place/$(TOP).odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out build/signoff-early

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Holds a placed DEF to the floorplan and scan targets of the flow's settings.
+"""Holds a placed or final DEF to the floorplan, scan and spare cell targets of the flow's settings.
 
 Exits 1 with one line for each fault, 2 if the DEF or a setting cannot be read.
 """
 
 import argparse
+import math
 import re
 import sys
 import tomllib
@@ -16,6 +17,8 @@ ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MX": "FS", "MY
                 "MXR90": "FW", "MYR90": "FE"}
 LIMITS = Path(__file__).resolve().parent.parent / "signoff" / "sjs.limits.toml"
 PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate|inv)")
+CLOCK_BUFFERS = re.compile(r"sg13g2_(buf|inv)")
+SPARE = re.compile(r"spare(\d\d)_([a-z0-9]+)_(\d+)$")
 
 
 class Def:
@@ -31,14 +34,16 @@ class Def:
                      for row in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)",
                                            text, re.M)]
         self.components = {}
+        self.status = {}
         for statement in self.section(text, "COMPONENTS"):
             match = re.match(r"- (\S+) (\S+) .*\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
             if not match:
                 unplaced = re.match(r"- (\S+) (\S+)", statement)
                 self.components[unplaced.group(1)] = (unplaced.group(2), None, None, None)
                 continue
-            name, master, _, x, y, orientation = match.groups()
+            name, master, status, x, y, orientation = match.groups()
             self.components[name] = (master, int(x) / self.dbu, int(y) / self.dbu, orientation)
+            self.status[name] = status
         self.pins = {}
         for statement in self.section(text, "PINS"):
             if "+ SPECIAL" in statement:
@@ -59,25 +64,42 @@ class Def:
             self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])
             self.net_layers.update(re.findall(r"(?:ROUTED|NEW) (\S+)", statement))
         self.special_layers = set()
+        self.special_nets = {}
         for statement in self.section(text, "SPECIALNETS"):
+            name = re.match(r"- (\S+)", statement).group(1)
+            self.special_nets[name] = re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])
             self.special_layers.update(re.findall(r"(?:ROUTED|NEW) (\S+)", statement))
 
     @staticmethod
     def section(text, name):
-        match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
+        match = re.search(rf"^{name} (\d+) ;(.*?)^END {name}", text, re.M | re.S)
         if not match:
-            return []
-        body = " ".join(match.group(1).split())
-        return [part.strip() for part in body.split(";") if part.strip()]
+            raise ValueError(f"no {name} section")
+        body = " ".join(match.group(2).split())
+        statements = [part.strip() for part in body.split(";") if part.strip()]
+        if len(statements) != int(match.group(1)):
+            raise ValueError(f"{name} declares {match.group(1)} statements and holds {len(statements)}")
+        return statements
 
 
-def lef_sizes(paths):
+def read_lef(paths):
+    """Sizes of the masters, and the directions of their signal pins."""
     sizes = {}
+    directions = {}
     for path in paths:
-        for name, width, height in re.findall(r"^MACRO (\S+).*?^\s*SIZE ([\d.]+) BY ([\d.]+)", Path(path).read_text(),
-                                              re.M | re.S):
-            sizes[name] = (float(width), float(height))
-    return sizes
+        for name, body in re.findall(r"^MACRO (\S+)\s*$(.*?)^END \1\s*$", Path(path).read_text(), re.M | re.S):
+            size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+)", body, re.M)
+            if not size:
+                raise ValueError(f"{path}: no SIZE of {name}")
+            sizes[name] = (float(size.group(1)), float(size.group(2)))
+            directions[name] = {}
+            for pin, pin_body in re.findall(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", body, re.M | re.S):
+                use = re.search(r"USE (\w+)", pin_body)
+                direction = re.search(r"DIRECTION (\w+)", pin_body)
+                if use and use.group(1) in ("POWER", "GROUND"):
+                    continue
+                directions[name][pin] = direction.group(1) if direction else None
+    return sizes, directions
 
 
 def box(master, x, y, orientation, sizes):
@@ -92,7 +114,7 @@ def overlaps(first, second, slack=1e-3):
             and second[1] < first[3] - slack)
 
 
-def check(layout, sizes, faults):
+def check(layout, sizes, directions, faults, placed_layout=None):
     floorplan = settings.read("floorplan")
     outline = settings.read("outline")
     scan = settings.read("scan")
@@ -118,8 +140,12 @@ def check(layout, sizes, faults):
     if abs(aspect / number(floorplan, "core_aspect") - 1) > 0.02:
         faults.append(f"core aspect {aspect:.3f}, planned {floorplan['core_aspect']} within 2%")
 
-    # utilization of cells and macros
+    print(f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}")
+
+    # utilization of cells and macros, less the memory test and the spares added since the freeze
     used = 0.0
+    memory_test = 0.0
+    spare_area = 0.0
     for name, (master, x, y, orientation) in layout.components.items():
         if x is None:
             faults.append(f"{name} is not placed")
@@ -127,13 +153,25 @@ def check(layout, sizes, faults):
         if master not in sizes:
             faults.append(f"{name}: no LEF size of {master}")
             continue
-        used += sizes[master][0] * sizes[master][1]
-    utilization = used / (core_width * core_height)
-    target = number(floorplan, "core_utilization")
-    if abs(utilization - target) > number(floorplan, "utilization_tolerance"):
-        faults.append(f"utilization {utilization:.3f}, the outline was sized for {target} within "
-                      f"{floorplan['utilization_tolerance']}")
-    print(f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}, utilization {utilization:.3f}")
+        area = sizes[master][0] * sizes[master][1]
+        used += area
+        if name.startswith("u_mbist.") or ".u_collar." in name:
+            memory_test += area
+        elif SPARE.match(name):
+            spare_area += area
+    core_area = core_width * core_height
+    utilization = used / core_area
+    frozen = (used - memory_test - spare_area) / core_area
+    if placed_layout is None:
+        target = number(floorplan, "core_utilization")
+        if abs(frozen - target) > number(floorplan, "utilization_tolerance"):
+            faults.append(f"utilization {frozen:.3f} without the memory test and the spares, the outline was sized "
+                          f"for {target} within {floorplan['utilization_tolerance']}")
+        print(f"utilization {utilization:.3f} ({used:,.0f} um2), memory test {memory_test:,.0f} um2, spares "
+              f"{spare_area:,.0f} um2, {frozen:.3f} without them")
+    else:
+        print(f"utilization not checked on the final layout, which holds fill, clock tree and hold cells "
+              f"({utilization:.3f} with them)")
 
     # macros and their halos
     halo = number(floorplan, "macro_halo")
@@ -267,20 +305,289 @@ def check(layout, sizes, faults):
     if "TopMetal2" in layout.special_layers:
         faults.append("the grid uses TopMetal2")
 
+    check_spares(layout, sizes, directions, core, flops, faults)
+    if placed_layout is not None:
+        compare_spares(layout, placed_layout, faults)
+
+
+def centre(component, sizes):
+    master, x, y, orientation = component
+    cell = box(master, x, y, orientation, sizes)
+    return ((cell[0] + cell[2]) / 2, (cell[1] + cell[3]) / 2)
+
+
+def find_bands(layout, sizes, core):
+    """Strips of rows between the rows of SRAMs, each as (y0, y1, x0, x1)."""
+    floorplan = settings.read("floorplan")
+    halo = settings.number(floorplan, "macro_halo")
+    spans = []
+    for master, x, y, orientation in layout.components.values():
+        if master in floorplan["macro_masters"] and x is not None:
+            outline_box = box(master, x, y, orientation, sizes)
+            span = [outline_box[1] - halo, outline_box[3] + halo, outline_box[0] - halo, outline_box[2] + halo]
+            for other in [other for other in spans if other[0] < span[1] and span[0] < other[1]]:
+                spans.remove(other)
+                span = [min(span[0], other[0]), max(span[1], other[1]), min(span[2], other[2]),
+                        max(span[3], other[3])]
+            spans.append(span)
+    spans.sort()
+
+    # a strip counts only where it is a row high and holds rows, which leaves out the gap under the window store
+    row_height = settings.number(floorplan, "row_height")
+    dbu = layout.dbu
+    bands = []
+    below = [core[1], core[1], core[0], core[2]]
+    for above in spans + [[core[3], core[3], core[0], core[2]]]:
+        y0, y1 = below[1], above[0]
+        x0, x1 = max(below[2], above[2], core[0]), min(below[3], above[3], core[2])
+        rows = [row for row in layout.rows if y0 - 1e-6 <= row[1] / dbu < y1
+                and row[0] / dbu < x1 and x0 < (row[0] + row[2] * row[4]) / dbu]
+        if y1 - y0 >= row_height - 1e-6 and x1 > x0 and rows:
+            bands.append((y0, y1, x0, x1))
+        below = above
+    return bands
+
+
+def band_of(point, bands):
+    for index, (y0, y1, x0, x1) in enumerate(bands):
+        if y0 <= point[1] < y1 and x0 <= point[0] < x1:
+            return index
+    return None
+
+
+def trace(layout, directions, terminal_nets, net, port, allowed):
+    """None if the net comes from the port through allowed cells with an even count of inverters, else why not."""
+    inversions = 0
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        terminals = layout.nets.get(net, [])
+        if ("PIN", port) in terminals:
+            return None if inversions % 2 == 0 else f"inverted {inversions} times"
+        drivers = [(instance, pin) for instance, pin in terminals if instance in layout.components
+                   and directions.get(layout.components[instance][0], {}).get(pin) == "OUTPUT"]
+        if len(drivers) != 1:
+            return f"net {net} has {len(drivers)} drivers"
+        instance, pin = drivers[0]
+        master = layout.components[instance][0]
+        if not allowed.match(master):
+            return f"through {instance} ({master})"
+        inversions += master.startswith("sg13g2_inv")
+        nets = terminal_nets.get((instance, "A"), [])
+        if len(nets) != 1:
+            return f"{instance} has {len(nets)} input nets"
+        net = nets[0]
+    return f"net {net} is in a loop"
+
+
+def check_spares(layout, sizes, directions, core, flops, faults):
+    spares = settings.read("spares")
+    scan = settings.read("scan")
+    number = settings.number
+    loads_max = int(spares["spare_tie_loads_max"])
+    wire_max = number(spares, "spare_tie_wire_max")
+    twins = set(scan["scan_twins"][1::2])
+    free_pins = set(spares["spare_flop_free_pins"])
+    high_pins = set(spares["spare_flop_high_pins"])
+    tie_masters = {"high": spares["spare_tie_high"], "low": spares["spare_tie_low"]}
+    tie_kinds = {"high": "tiehi", "low": "tielo"}
+
+    # the list of one group, with the level of every tied input
+    listed = {}
+    tied = {}
+    inputs = {"high": 0, "low": 0}
+    cells = spares["spare_cells"]
+    for name, master, count, level in zip(cells[0::4], cells[1::4], cells[2::4], cells[3::4]):
+        if master not in directions:
+            faults.append(f"spare cell {master} is in no LEF")
+            continue
+        for index in range(int(count)):
+            listed[f"{name}_{index}"] = master
+        tied[master] = {}
+        for pin, direction in directions[master].items():
+            if direction != "INPUT" or (master in twins and pin in free_pins):
+                continue
+            tied[master][pin] = "high" if level == "high" or (master in twins and pin in high_pins) else "low"
+            inputs[tied[master][pin]] += int(count)
+    for level, kind in tie_kinds.items():
+        for index in range(-(-inputs[level] // loads_max)):
+            listed[f"{kind}_{index}"] = tie_masters[level]
+
+    # groups as found, by name
+    groups = {}
+    for name in layout.components:
+        match = SPARE.match(name)
+        if match:
+            groups.setdefault(match.group(1), {})[f"{match.group(2)}_{match.group(3)}"] = name
+        elif name.startswith("spare"):
+            faults.append(f"{name} has no spare cell's name")
+    terminal_nets = {}
+    for net, terminals in layout.nets.items():
+        for terminal in terminals:
+            terminal_nets.setdefault(terminal, []).append(net)
+    rails = {}
+    for net, terminals in layout.special_nets.items():
+        for terminal in terminals:
+            rails[terminal] = net
+
+    complete = {}
+    tie_nets = []
+    for group, members in sorted(groups.items()):
+        whole = True
+        for key in sorted(set(listed) - set(members)):
+            faults.append(f"spare group {group} lacks {key}")
+            whole = False
+        for key in sorted(set(members) - set(listed)):
+            faults.append(f"spare group {group} holds {members[key]}, which the list does not name")
+            whole = False
+        for key, name in sorted(members.items()):
+            master = layout.components[name][0]
+            if key in listed and master != listed[key]:
+                faults.append(f"{name} is {master}, the list says {listed[key]}")
+                whole = False
+            if layout.status.get(name) != "FIXED":
+                faults.append(f"{name} is {layout.status.get(name, 'unplaced')}, not FIXED")
+            if layout.components[name][1] is None or master not in sizes:
+                whole = False
+
+        # tied inputs, each on a tie cell of its own group at its level
+        ties = {name: level for level, kind in tie_kinds.items() for key, name in members.items()
+                if key.startswith(kind + "_") and layout.components[name][0] == tie_masters[level]}
+        for key, name in sorted(members.items()):
+            master = layout.components[name][0]
+            for pin, level in tied.get(master, {}).items():
+                nets = terminal_nets.get((name, pin), [])
+                if (name, pin) in rails:
+                    faults.append(f"{name} {pin} is tied to the rail {rails[(name, pin)]}")
+                elif not nets:
+                    faults.append(f"{name} {pin} is on no net")
+                elif len(nets) > 1 or not [instance for instance, _ in layout.nets[nets[0]]
+                                           if ties.get(instance) == level]:
+                    faults.append(f"{name} {pin} is on {' '.join(nets)}, not on a tie-{level} cell of its group")
+
+        # tie nets: loads of the own group and level only, within the load and wire limits
+        for tie, level in sorted(ties.items()):
+            outputs = [pin for pin, direction in directions[tie_masters[level]].items() if direction == "OUTPUT"]
+            nets = [net for pin in outputs for net in terminal_nets.get((tie, pin), [])]
+            if len(nets) != 1:
+                faults.append(f"{tie} drives {len(nets)} nets")
+                continue
+            net = nets[0]
+            if not re.fullmatch(rf"spare{group}_{level}_\d+", net):
+                faults.append(f"{tie} drives {net}, which is not a tie net of its group")
+            terminals = [terminal for terminal in layout.nets[net] if terminal[0] != tie]
+            for instance, pin in terminals:
+                master = layout.components.get(instance, (None,))[0]
+                if instance not in members.values() or tied.get(master, {}).get(pin) != level:
+                    faults.append(f"tie net {net} reaches {instance} {pin}")
+            if len(terminals) > loads_max:
+                faults.append(f"tie net {net} drives {len(terminals)} inputs, more than {loads_max}")
+            points = [centre(layout.components[instance], sizes) for instance in [tie] + [t[0] for t in terminals]
+                      if instance in layout.components and layout.components[instance][1] is not None]
+            wire = (max(p[0] for p in points) - min(p[0] for p in points)
+                    + max(p[1] for p in points) - min(p[1] for p in points))
+            if wire > wire_max:
+                faults.append(f"tie net {net} spans {wire:.1f} um, more than {wire_max}")
+            tie_nets.append((len(terminals), wire))
+
+        # outputs open, but the flip-flops' scan output; flip-flops on the ungated clock and on scan_en
+        for key, name in sorted(members.items()):
+            master = layout.components[name][0]
+            if name in ties:
+                continue
+            for pin, direction in directions.get(master, {}).items():
+                if direction != "OUTPUT" or (master in twins and pin == scan["scan_output_pin"]):
+                    continue
+                if terminal_nets.get((name, pin)) or (name, pin) in rails:
+                    faults.append(f"{name} {pin} is connected")
+            if master in twins:
+                for pin, port, allowed in ((scan["scan_enable_pin"], scan["scan_enable_port"], PASS_THROUGH),
+                                           ("CLK", spares["spare_clock_port"], CLOCK_BUFFERS)):
+                    nets = terminal_nets.get((name, pin), [])
+                    if len(nets) != 1:
+                        faults.append(f"{name} {pin} is on {len(nets)} nets")
+                        continue
+                    reason = trace(layout, directions, terminal_nets, nets[0], port, allowed)
+                    if reason:
+                        faults.append(f"{name} {pin} is not driven from {port} by buffers alone: {reason}")
+        if whole:
+            points = [centre(layout.components[name], sizes) for name in members.values()]
+            complete[group] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    wanted = int(spares["spare_groups"])
+    if len(complete) < wanted:
+        faults.append(f"{len(complete)} complete spare groups, {wanted} planned")
+
+    # every group in a band, and every other scan flip-flop in reach of one in its own band
+    bands = find_bands(layout, sizes, core)
+    homes = {}
+    for group, point in sorted(complete.items()):
+        band = band_of(point, bands)
+        if band is None:
+            faults.append(f"spare group {group} stands at ({point[0]:.2f}, {point[1]:.2f}) um, in no band")
+        else:
+            homes.setdefault(band, []).append(point)
+    reach = number(spares, "spare_reach")
+    worst = {}
+    for flop in sorted(flops):
+        if SPARE.match(flop) or layout.components[flop][1] is None:
+            continue
+        point = centre(layout.components[flop], sizes)
+        band = band_of(point, bands)
+        if band is None:
+            faults.append(f"flip-flop {flop} at ({point[0]:.2f}, {point[1]:.2f}) um lies in no band")
+            continue
+        distance = min((abs(point[0] - x) + abs(point[1] - y) for x, y in homes.get(band, [])), default=math.inf)
+        if distance > reach:
+            faults.append(f"flip-flop {flop} has no spare group within {reach} um in its band "
+                          f"(nearest {distance:.1f} um)")
+        count, far = worst.get(band, (0, (-1.0, "")))
+        worst[band] = (count + 1, max(far, (distance, flop)))
+    for index, (y0, y1, x0, x1) in enumerate(bands):
+        count, (distance, flop) = worst.get(index, (0, (0.0, "none")))
+        print(f"band {y0:.2f} to {y1:.2f} um, x {x0:.2f} to {x1:.2f}: {count} flip-flops, "
+              f"{len(homes.get(index, []))} spare groups, farthest {distance:.1f} um ({flop})")
+    most = max((loads for loads, _ in tie_nets), default=0)
+    longest = max((wire for _, wire in tie_nets), default=0.0)
+    print(f"spare groups: {len(groups)} found, {len(complete)} complete; {len(tie_nets)} tie nets, at most {most} "
+          f"loads and {longest:.1f} um")
+
+
+def compare_spares(layout, placed_layout, faults):
+    before = {name: component for name, component in placed_layout.components.items() if SPARE.match(name)}
+    after = {name: component for name, component in layout.components.items() if SPARE.match(name)}
+    for name in sorted(set(before) - set(after)):
+        faults.append(f"{name} of the placed layout is missing")
+    for name in sorted(set(after) - set(before)):
+        faults.append(f"{name} is not in the placed layout")
+    moved = 0
+    for name in sorted(set(before) & set(after)):
+        if after[name] != before[name]:
+            faults.append(f"{name} is {after[name][0]} at ({after[name][1]}, {after[name][2]}) {after[name][3]}, "
+                          f"placed as {before[name][0]} at ({before[name][1]}, {before[name][2]}) {before[name][3]}")
+            moved += 1
+    print(f"spares against the placed layout: {len(before)} placed, {len(after)} final, {moved} changed")
+
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--final", metavar="PLACED_DEF", help="check a final DEF, with its spares against this one")
     parser.add_argument("def_file")
     parser.add_argument("lef", nargs="+")
     args = parser.parse_args()
     try:
         layout = Def(args.def_file)
-        sizes = lef_sizes(args.lef)
+        placed_layout = Def(args.final) if args.final else None
+        sizes, directions = read_lef(args.lef)
     except (OSError, ValueError, AttributeError) as error:
         print(f"check_floorplan: cannot read the layout: {error}")
         return 2
     faults = []
-    check(layout, sizes, faults)
+    try:
+        check(layout, sizes, directions, faults, placed_layout)
+    except (OSError, ValueError, KeyError) as error:
+        print(f"check_floorplan: cannot read a setting or the layout: {error!r}")
+        return 2
     for fault in faults[:50]:
         print(f"FAIL {fault}")
     if len(faults) > 50:
