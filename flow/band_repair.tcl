@@ -2,6 +2,7 @@
 # The placer's density model sees an SRAM row as full, not as a wall, so a crowded band pushes some cells
 # over the row into the next band, and their wires then go round through the channel between the columns.
 # Each such cell goes back to the strip that holds most of the pins it connects to, at their mean place there.
+
 # strips between walls, each the rows from one wall to the next
 set strips {}
 set strip_y0 [$core yMin]
@@ -22,13 +23,15 @@ proc strip_of {y} {
   return $index
 }
 
+# A pin counts at its cell's centre, an SRAM's too. Each SRAM's centre lies on the side of its row that its
+# pins face (a work store's exactly on the row's middle, which counts as the side above). Counting SRAM pins
+# where they stand moved the same cells to other places and cost 0.18 ns of setup at slow.
 proc pin_place {iterm} {
   set inst [$iterm getInst]
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set moved_total 0
 for {set pass 0} {$pass < $band_repair_passes} {incr pass} {
   set moves {}
   foreach inst [$block getInsts] {
@@ -91,6 +94,5 @@ for {set pass 0} {$pass < $band_repair_passes} {incr pass} {
     lassign $move inst x y
     $inst setLocation $x $y
   }
-  incr moved_total [llength $moves]
   puts "band repair pass $pass: [llength $moves] cells moved"
 }
