@@ -1,8 +1,5 @@
 # bands of rows between the SRAM rows, which no wire crosses
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set row_step [expr {round($row_height * $dbu)}]
+# The block, its core and its units come from flow/place.tcl.
 set halo [expr {round($macro_halo * $dbu)}]
 
 # rows of SRAMs, each with its halo; macros whose spans overlap in y form one row
