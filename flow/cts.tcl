@@ -136,6 +136,52 @@ proc rise_arrival {iterm} {
   return [get_property $pin arrival_max_rise]
 }
 
+# leaves across an SRAM row from their driver
+# The tree builder clusters sinks by distance, through the SRAM rows. Two spare flip-flops in the engine band
+# got a leaf buffer driven from the south strip, whose wire went round the work store row through the channel,
+# and its input edge reached 183 ps at typical (run r20). Such a leaf buffer moves to the net of the nearest
+# buffer of its driver's level on its own side of the rows, where that net has room for one more sink.
+foreach leaf [$block getInsts] {
+  if {![regexp {^clkbuf_leaf_\d+_(.*)$} [$leaf getName] -> tree]} {
+    continue
+  }
+  set input [$leaf findITerm A]
+  set driver [driver_pin [$input getNet]]
+  if {$driver eq "NULL" || ![regexp {^clkbuf_(\d+)_} [[$driver getInst] getName] -> level]} {
+    continue
+  }
+  lassign [$leaf getLocation] leaf_x leaf_y
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  if {![sram_between $driver_x $driver_y $leaf_x $leaf_y]} {
+    continue
+  }
+  set nearest NULL
+  set least {}
+  foreach other [$block getInsts] {
+    if {![string match clkbuf_${level}_*_$tree [$other getName]]} {
+      continue
+    }
+    lassign [$other getLocation] x y
+    set net [[$other findITerm X] getNet]
+    if {[sram_between $x $y $leaf_x $leaf_y] || [sink_count $net] >= $clock_fanout_max} {
+      continue
+    }
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$least eq "" || $distance < $least} {
+      set least $distance
+      set nearest $net
+    }
+  }
+  if {$nearest eq "NULL"} {
+    puts "clock leaf [$leaf getName]: no net of level $level on its side of the SRAM rows, left as it is"
+    continue
+  }
+  $input disconnect
+  $input connect $nearest
+  puts "clock leaf [$leaf getName]: moved from [[$driver getInst] getName] to [[[driver_pin $nearest] getInst] getName]"
+}
+estimate_parasitics -placement
+
 set moved {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
