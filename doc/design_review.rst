@@ -314,7 +314,9 @@ is fixed in the specification or the design, but for MT-9, which the interface d
      - moderate
      - 54 more clock sinks change the tree: the skew, the insertion delay and the clock-to-SRAM lead could
        move past their release 1.1 figures.
-     - The spares are ungated sinks that the tree builder clusters with their neighbours.
+     - The spares are ungated sinks that the tree builder clusters with their neighbours. It clustered one
+       pair with a leaf driven from across the work store row, whose edge reached 183 ps (run r20), so a leaf
+       whose driver stands across an SRAM row moves to a net of the same level on its own side.
      - own clock report and sign-off ``clocks`` on the final layout; figures in the run record against r15
    * - SC-10
      - moderate

@@ -261,7 +261,8 @@ decides the windows as they fall on the die.
 Reset, test and SRAMs
 ---------------------
 
-All 3,132 flip-flops, the memory test's among them, are on eight scan chains, four of 392 and four of 391, from ``scan_in[7:0]`` to
+All 3,186 flip-flops, the memory test's and the 54 spare flip-flops among them, are on eight scan chains, two of
+399 and six of 398, from ``scan_in[7:0]`` to
 ``scan_out[7:0]``, shifted at 25 MHz with ``test_mode`` = 1 and ``scan_en`` = 1. ``scan_en`` also forces every
 clock gate open. In test mode ``rst_core_n`` reaches the flip-flops directly ('Reset').
 
@@ -308,7 +309,7 @@ functional workload; every SRAM is accessed in every cycle in which its addresse
 Spare cells
 -----------
 
-Release 1.2 holds 26 groups of spare cells in its base layers for metal-only changes ('Spare cells' of the
+Release 1.2 holds 27 groups of spare cells in its base layers for metal-only changes ('Spare cells' of the
 specification gives their contents, count and placement). ``make views`` writes ``sjs.spares.csv``, which
 lists every spare with its group, band, cell, place and orientation, and the release commits it in
 ``views/``.
@@ -333,8 +334,8 @@ Hand-off views
 --------------
 
 ``make views`` builds the views from the final routed database into ``build/sjs/views/``, each in a session
-of its own, and checks every one against the pin order. The LEF, the two Liberty models and the pin-order
-file of the release are also committed in ``views/``, copied there by ``make release-views``, and each begins
+of its own, and checks every one against the pin order. The LEF, the two Liberty models, the pin-order file
+and the spare list of the release are also committed in ``views/``, copied there by ``make release-views``, and each begins
 with a comment line that names ``make views`` as its generator. Every sign-off run rebuilds them and its
 ``rebuilt`` check holds the committed files equal to the rebuilt ones.
 
@@ -374,6 +375,9 @@ with a comment line that names ``make views`` as its generator. Every sign-off r
    * - pin order
      - ``sjs.pins.order``
      - ``flow/pins.order`` with a comment line, which the LEF's pins follow
+   * - spare cells
+     - ``sjs.spares.csv``
+     - every spare cell with its group, cell, lower left corner and orientation ('Spare cells')
 
 For the chip's timing at slow and fast, the block is read as its Liberty model of that corner, with the LEF
 for placement. For flat timing of the chip, or to check the block's models, ``sjs.v`` is read with the SPEF of

@@ -675,7 +675,9 @@ nets run several hundred microns, so every level is routed with the wide rule, a
 level about 0.4 ns ahead of the register leaves at slow (about 0.2 ns at fast), which serves the read path.
 The clock arrival at the port registers is kept close to the tree's mean, because the port budgets count
 from that mean. The tree of run r15 has 716 buffers, and its SRAM clock pins lead the register leaves of their
-taps by 0.42 to 0.55 ns at slow. Each SRAM's ``A_BIST_CLK`` shares the net of its ``A_CLK`` ('Memory test'). Each SRAM clock buffer is an ``sg13g2_buf_16`` 0.3 of the way from the tap's
+taps by 0.42 to 0.55 ns at slow. Each SRAM's ``A_BIST_CLK`` shares the net of its ``A_CLK`` ('Memory test'). The tree builder clusters sinks
+by distance, through the SRAM rows, so after the tree is built a leaf buffer whose driver stands across an
+SRAM row moves to the nearest net of its driver's level on its own side (run r20). Each SRAM clock buffer is an ``sg13g2_buf_16`` 0.3 of the way from the tap's
 driver to the macro. By the macro, the tap's wire slowed the buffer's input edge to 182 ps at typical (run
 r05), and halfway the tap's net passed 150 ps for SRAMs across the sweep buffers (run r09).
 
@@ -878,7 +880,8 @@ logic and ``RESET_B`` to the reset net of its neighbours, and the flip-flop is a
 The flip-flops are not clock-gated. A gate with its enable tied low would give them a constant clock in the
 ``func`` mode, where ``scan_en`` is 0, and every stage stops on an unclocked register pin. A flip-flop whose
 clock is tied cannot be built for the same reason, and joining it later to a leaf of eight sinks would break
-the fanout limit. The 54 ungated spares add their clock pins' power to the block's (run r20).
+the fanout limit. The 54 ungated spares draw 0.28 mW at typical on the workload, 0.9% of the block's
+31.4 mW, in their own clock pins (run r20); the tree's buffers that reach them are not counted apart.
 
 The spare flip-flops go in before the chains are stitched, so the chains hold 3,186 flip-flops, two chains
 of 399 and six of 398, and the scan checks count them.
