@@ -180,9 +180,28 @@ its ``record`` check; it is not edited by hand.
      - 384 nets across the table row against 208 tracks; 284 by the own count in the chosen trial
      - not routed
      -
+   * - r19
+     - b7a1a1c
+     - GDS, sign-off timing checks only
+     - +0.463
+     - 0
+     - +0.129
+     - none over real capacity
+     - not run
+     - 447,997
+   * - r20
+     - b7a1a1c
+     - whole sign-off from a clean checkout, FAIL (rebuilt, record), own clock report failed
+     - +0.463
+     - 0
+     - +0.129
+     - none over real capacity
+     - 0
+     - 447,997
 
 Records: ``r01-trial-placement.rst``, ``r02-global-route-crossings.rst``, ``r03-rebuffer-chains.rst``,
 ``r04-first-route.rst``, ``r05-first-signoff.rst``, ``r06-signoff-pass.rst``, ``r07-clean-checkout.rst``,
 ``r08-electrical.rst``, ``r09-clock-slew.rst``, ``r10-signoff-pass.rst``, ``r11-density.rst``,
 ``r12-release.rst``, ``r13-memory-test-first-signoff.rst`` (also r14), ``r15-signoff-pass.rst``,
-``r16-density.rst``, ``r17-release.rst``, ``r18-spares-global-route.rst``.
+``r16-density.rst``, ``r17-release.rst``, ``r18-spares-global-route.rst``, ``r19-spares-layout.rst``,
+``r20-clean-checkout.rst``.
