@@ -5,16 +5,16 @@ sjs,bench_latency_cycles,12
 sjs,bench_mbist_cycles,10255
 sjs,bench_slot_cycles,1038
 sjs,bench_sweeps,10
-sjs,cell_area_um2,450378
+sjs,cell_area_um2,449204
 sjs,core_area_um2,1.66268e+06
 sjs,die_area_um2,1.72066e+06
 sjs,excepted_endpoints,5543
 sjs,exceptions,6
-sjs,hold_slack_ns,0.1191
+sjs,hold_slack_ns,0.123512
 sjs,max_delays_ns,24.35
 sjs,period_ns,8.7
-sjs,power_mw,31.1238
-sjs,setup_slack_ns,0.333328
-sjs,synth_cells,21647
-sjs,timed_endpoints,23057
-sjs,wire_length_um,1.98771e+06
+sjs,power_mw,31.4661
+sjs,setup_slack_ns,0.438003
+sjs,synth_cells,21713
+sjs,timed_endpoints,23222
+sjs,wire_length_um,1.94777e+06
