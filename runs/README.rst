@@ -198,10 +198,28 @@ its ``record`` check; it is not edited by hand.
      - none over real capacity
      - 0
      - 447,997
+   * - r21
+     - f262732
+     - whole sign-off from a clean checkout, recorded, SIGNOFF PASS and every own check
+     - +0.438
+     - 0
+     - +0.124
+     - none over real capacity
+     - 0
+     - 449,204
+   * - r22
+     - f262732 and changes
+     - trials on test_mode's buffer from placement on, not taken
+     - +0.249 in the last trial
+     - 0
+     - +0.121 in the last trial
+     - none over real capacity
+     - not run
+     -
 
 Records: ``r01-trial-placement.rst``, ``r02-global-route-crossings.rst``, ``r03-rebuffer-chains.rst``,
 ``r04-first-route.rst``, ``r05-first-signoff.rst``, ``r06-signoff-pass.rst``, ``r07-clean-checkout.rst``,
 ``r08-electrical.rst``, ``r09-clock-slew.rst``, ``r10-signoff-pass.rst``, ``r11-density.rst``,
 ``r12-release.rst``, ``r13-memory-test-first-signoff.rst`` (also r14), ``r15-signoff-pass.rst``,
 ``r16-density.rst``, ``r17-release.rst``, ``r18-spares-global-route.rst``, ``r19-spares-layout.rst``,
-``r20-clean-checkout.rst``.
+``r20-clean-checkout.rst``, ``r21-signoff-pass.rst``, ``r22-south-input-trial.rst``.

@@ -1,0 +1,40 @@
+r22: trials to keep test_mode's buffer at its pin, not taken
+===========================================================
+
+After run r21, ``test_mode`` was found driving a repair buffer 118 um north of its pin, 16.1 fF at the chip
+(run r21, 'South inputs'). The placement stage takes each south input's single buffer, if it is an
+``sg13g2_buf_1``, for the port's buffer and puts it at the pin. On ``test_mode`` that buffer was
+``rebuffer424``, left by the timing repair inside global placement, and the stage's later removal of rebuffer
+chains took every ``rebuffer*`` buffer away, that one too.
+
+Each trial ran from placement on in the working folder, at eight threads, on the flow of commit f262732 with
+the change named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - result
+   * - 1
+     - the south inputs' buffers marked ``dont_touch`` and their ports' nets too
+     - the buffer was removed all the same: the chain removal does not read ``dont_touch``
+   * - 2
+     - the south inputs' buffers kept out of the chain removal, and ``dont_touch``
+     - ``test_mode`` drives its buffer at the pin; the placement changed, and the tree builder gave a clock
+       gate copy in the south strip (``u_capture.u_packer_gate.u_gate_far``) a leaf in the engine band across
+       the work store row: 204 ps at typical, own clock report failed; sign-off hold +0.086 ns
+   * - 3
+     - 2, and a sink across an SRAM row from its leaf moved to the nearest leaf on its side
+     - clock report passed; sign-off ``clocks`` failed on the port skew, 0.533 ns against 0.5, because the
+       gate copy's new leaf was late (``u_capture.packer[47]`` at 2.316 ns against a mean of 1.783 ns)
+   * - 4
+     - 2, and such a sink moved to the leaf within 300 um on its side whose arrival is nearest its own
+       leaf's
+     - clock report and sign-off's timing checks passed, with setup +0.249 ns at slow, below release 1.1's
+       +0.333 ns and run r21's +0.438 ns
+
+None was taken. Release 1.2 keeps the layout of run r21, and ``test_mode``'s load of 16.1 fF stands as a known
+weakness: ``test_mode`` is held constant in both modes, the Liberty models give its real load, and no limit
+binds it. The fix to the buffer is known (trial 2); with it the clock tree needs the sink move of trial 4 and
+the setup margin lost there to be won back, which is work for a later layout.
