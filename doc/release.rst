@@ -1,17 +1,19 @@
-Caladesi-SJS release 1.1
+Caladesi-SJS release 1.2
 ========================
 
-Release 1.1 adds a built-in memory test of the seven SRAMs through their BIST ports, with the ports
-``mbist_start``, ``mbist_done`` and ``mbist_fail[6:0]`` on the south edge, and moves the south pins east of
-the window store with a buffer at each south input. It is the hard macro ``sjs`` as signed off in run r15 on
-commit 4cb0e78. Release 1.1 is commit b35635c, whose release run r17 gave the same layout and figures
-('Release run'). Every view of
-the release is built from the repository's own files by ``make views`` and ``make signoff``.
+Release 1.2 adds 27 groups of spare cells to the base layers of ``sjs``, so that a later change of its
+function can be made in metal alone, and places the memory test collars' registers by their pins. Its RTL,
+function, ports, limits and outline are release 1.1's. It is the hard macro ``sjs`` as signed off in run r21
+on commit f262732. Release 1.2 is commit 1fdd9f4, whose release run r23 gave the same layout and figures
+('Release run'). Every view of the release is built from the repository's own files by ``make views`` and
+``make signoff``.
 
-Release 1.0, the previous release, is commit 7a9d8dc, signed off in runs r10 and r12. It has no memory test:
-its SRAMs' BIST ports are tied off. Its figures stand in ``runs/r10-signoff-pass.rst`` and
-``runs/r12-release.rst`` (setup +0.098 ns, hold +0.080 ns, 26,445 placed cells, 29.6 mW), and it stays
-buildable from its commit, with the limits that this release also uses.
+Release 1.1, the previous release, is commit b35635c, signed off in runs r15 and r17. It adds the memory test
+to release 1.0 and has no spare cells. Its figures stand in ``runs/r15-signoff-pass.rst`` and
+``runs/r17-release.rst`` (setup +0.333 ns, hold +0.119 ns, 28,624 placed cells, 31.1 mW). Release 1.0 is
+commit 7a9d8dc, signed off in runs r10 and r12, without the memory test (setup +0.098 ns, hold +0.080 ns,
+26,445 placed cells, 29.6 mW). Both stay buildable from their commits, with the limits that this release also
+uses.
 
 Contents
 --------
@@ -35,6 +37,10 @@ Contents
      - ``views/sjs.pins.order``
      - committed
      - ``make views`` from ``flow/pins.order``
+   * - spare cells
+     - ``views/sjs.spares.csv``
+     - committed
+     - ``make views`` from the final DEF, copied by ``make release-views``
    * - GDS
      - ``build/sjs/views/sjs.gds``
      - built only
@@ -72,10 +78,9 @@ Release run
 
 The release commit is checked out clean beside the locked limits, and ``make signoff`` is run there. It
 rebuilds every stage, the views and the whole sign-off run, whose ``record`` check compares the figures with
-``runs/signoff.csv`` of run r15, and then the own checks. ``signoff run signoff/sjs.toml --release`` follows
-on the same build, with nothing open, and then ``make views``. Run r17 did this for commit b35635c: both
-sign-off runs passed, the record compared 21 of 21 figures equal, and ``make views views-selftest`` passed
-(``runs/r17-release.rst``). Run r12 did the same for release 1.0.
+``runs/signoff.csv`` of run r21, and then the own checks. ``signoff run signoff/sjs.toml --release`` follows
+on the same build, with nothing open, and then ``make views``. Run r23 did this for commit 1fdd9f4
+(``runs/r23-release.rst``). Runs r17 and r12 did the same for releases 1.1 and 1.0.
 
 Known limitations
 -----------------
@@ -83,4 +88,5 @@ Known limitations
 The integration notes list them ('Known weaknesses'): the fault classes that the memory test does not
 detect, the rule on ``test_mode`` during a test, the block's densities under the kit's global minimums and the
 fill left to the chip, the fill that the sign-off extraction does not count, and the line rate of 74.8 kHz at
-the signed-off 8.70 ns. The README lists the verification gaps.
+the signed-off 8.70 ns. A spare serves only logic in its own band of rows ('Spare cells'). The README lists the
+verification gaps.

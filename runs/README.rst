@@ -216,10 +216,20 @@ its ``record`` check; it is not edited by hand.
      - none over real capacity
      - not run
      -
+   * - r23
+     - 1fdd9f4
+     - release run: clean checkout, SIGNOFF PASS with record compared, --release passed
+     - +0.438
+     - 0
+     - +0.124
+     - none over real capacity
+     - 0
+     - 449,204
 
 Records: ``r01-trial-placement.rst``, ``r02-global-route-crossings.rst``, ``r03-rebuffer-chains.rst``,
 ``r04-first-route.rst``, ``r05-first-signoff.rst``, ``r06-signoff-pass.rst``, ``r07-clean-checkout.rst``,
 ``r08-electrical.rst``, ``r09-clock-slew.rst``, ``r10-signoff-pass.rst``, ``r11-density.rst``,
 ``r12-release.rst``, ``r13-memory-test-first-signoff.rst`` (also r14), ``r15-signoff-pass.rst``,
 ``r16-density.rst``, ``r17-release.rst``, ``r18-spares-global-route.rst``, ``r19-spares-layout.rst``,
-``r20-clean-checkout.rst``, ``r21-signoff-pass.rst``, ``r22-south-input-trial.rst``.
+``r20-clean-checkout.rst``, ``r21-signoff-pass.rst``, ``r22-south-input-trial.rst``,
+``r23-release.rst``.
