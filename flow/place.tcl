@@ -148,6 +148,7 @@ buffer_ports -buffer_cell $port_buffer_cell
 # placement; it goes now, so that the buffers can stand there.
 odb::dbBlockage_destroy $south_east
 set core_y0 [expr {[$core yMin] / double($dbu)}]
+set south_inputs {}
 foreach bterm [$block getBTerms] {
   lassign [$bterm getFirstPinLocation] found pin_x pin_y
   if {[$bterm getIoType] ne "INPUT" || $pin_y > [$core yMin]} {
@@ -164,6 +165,7 @@ foreach bterm [$block getBTerms] {
   set width [[$buffer getMaster] getWidth]
   $buffer setLocation [expr {$pin_x - $width / 2}] [expr {round($core_y0 * $dbu)}]
   $buffer setPlacementStatus PLACED
+  lappend south_inputs $bterm
 }
 detailed_placement
 
@@ -180,8 +182,43 @@ if {[llength $rebuffers] > 0} {
   repair_design
 }
 repair_timing -setup -setup_margin $place_setup_margin
+
+# a south input whose buffer the repairs took away gets a new one at its pin
+# Global placement's own timing repair left a rebuffer cell as test_mode's only load, which the step above
+# took for the port's buffer and the chain removal then took away, so that the port drove a repair buffer
+# 118 um off. Keeping that cell out of the removal changed the whole placement and cost setup slack after
+# the clock tree (run r22), so the buffer goes back here.
+proc pin_buffer {bterm} {
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} {
+    return NULL
+  }
+  set inst [[lindex $loads 0] getInst]
+  lassign [$inst getLocation] x y
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || $y != [[[ord::get_db_block] getCoreArea] yMin]
+      || abs($x - $pin_x) > 20 * [[ord::get_db_block] getDbUnitsPerMicron]} {
+    return NULL
+  }
+  return $inst
+}
+foreach bterm $south_inputs {
+  if {[pin_buffer $bterm] ne "NULL"} {
+    continue
+  }
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer_cell -buffer_name south_input
+  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth] / 2}] [$core yMin]
+  puts "south input [$bterm getName]: buffer [$buffer getName] put back at its pin"
+}
 detailed_placement
 check_placement -verbose
+foreach bterm $south_inputs {
+  if {[pin_buffer $bterm] eq "NULL"} {
+    fail "south input [$bterm getName] drives no buffer at its pin"
+  }
+}
 global_connect
 check_supplies
 check_constraints
