@@ -5,16 +5,16 @@ sjs,bench_latency_cycles,12
 sjs,bench_mbist_cycles,10255
 sjs,bench_slot_cycles,1038
 sjs,bench_sweeps,10
-sjs,cell_area_um2,449204
+sjs,cell_area_um2,447997
 sjs,core_area_um2,1.66268e+06
 sjs,die_area_um2,1.72066e+06
 sjs,excepted_endpoints,5543
 sjs,exceptions,6
-sjs,hold_slack_ns,0.123512
+sjs,hold_slack_ns,0.125934
 sjs,max_delays_ns,24.35
 sjs,period_ns,8.7
-sjs,power_mw,31.4661
-sjs,setup_slack_ns,0.438003
+sjs,power_mw,31.3153
+sjs,setup_slack_ns,0.397809
 sjs,synth_cells,21713
 sjs,timed_endpoints,23222
-sjs,wire_length_um,1.94777e+06
+sjs,wire_length_um,1.93119e+06
