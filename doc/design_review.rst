@@ -184,10 +184,10 @@ is fixed in the specification or the design, but for MT-9, which the interface d
      - The ``scan_in`` pins loaded the chip with up to 104 fF, a long wire before the first cell, because no
        row lies at the south edge under the window store and the rows east of it were kept free of logic.
      - The south pins stand east of the window store, the blockage there is lifted after global placement,
-       and each south input's buffer stands at its pin; they load the chip with 2.9 to 4.1 fF. In release 1.2
-       ``test_mode`` drives a buffer 118 um from its pin (16.1 fF), since the placement stage took its buffer
-       out with the rebuffer chains; the trials to keep it cost setup slack (run r22), and it stays open.
-     - the Liberty models' input capacitances (``make views``); runs r15 and r21
+       and each south input's buffer stands at its pin; they load the chip with 2.9 to 4.1 fF. The placement
+       stage once took ``test_mode``'s buffer out with the rebuffer chains (16.1 fF, run r21); it now puts a
+       new buffer at any south input that lost its own and fails unless every one has its buffer at its pin.
+     - the Liberty models' input capacitances (``make views``); the placement stage; runs r15, r22 and r24
    * - MT-1
      - serious
      - The macro switches to ``A_BIST_CLK`` while ``A_BIST_EN`` is high, but its Liberty gives the ``A_DOUT``

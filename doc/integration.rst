@@ -39,7 +39,7 @@ these uncertainties and the port budgets below. The block is signed off at 8.70 
 line rate of 74.8 kHz with slots of 1,536 cycles. A clock of exactly 115.2 MHz, for 75.0 kHz, has a period of
 8.681 ns, 19 ps shorter than the timed one, and is not covered by the block's sign-off.
 
-The chip's tree must allow for the block's own insertion delay. The own clock report of run r21 gives it from
+The chip's tree must allow for the block's own insertion delay. The own clock report of run r24 gives it from
 the ``clk_core`` pin, on the extracted parasitics of each corner, in both modes alike. The skew is the spread
 of arrival over the block's 3,186 registers.
 
@@ -51,13 +51,13 @@ of arrival over the block's 3,186 registers.
      - SRAM ``A_CLK`` pins, min / mean / max
      - skew at the registers
    * - slow (1.08 V, 125 C)
-     - 1.690 / 1.835 / 2.063 ns
-     - 1.140 / 1.210 / 1.310 ns
-     - 0.373 ns
+     - 1.726 / 1.852 / 2.117 ns
+     - 1.141 / 1.221 / 1.311 ns
+     - 0.391 ns
    * - fast (1.32 V, -40 C)
-     - 0.685 / 0.752 / 0.820 ns
-     - 0.459 / 0.495 / 0.526 ns
-     - 0.135 ns
+     - 0.710 / 0.758 / 0.840 ns
+     - 0.460 / 0.497 / 0.526 ns
+     - 0.130 ns
 
 The clock report times ``clk_core`` through the ``sg13g2_buf_4`` that the constraints assume as its driver.
 The Liberty models are written without that driver, so their clock-tree arcs leave its delay to the chip's
@@ -140,7 +140,7 @@ the test runs at the functional clock; the budget is set in the port-delay file 
 read, so that no mode leaves these ports unconstrained. ``test_mode`` is a constant in each mode, and
 ``rst_core_n`` is asynchronous.
 
-The block meets these budgets with the slack below, from the sign-off timing of run r21 (setup at slow, hold
+The block meets these budgets with the slack below, from the sign-off timing of run r24 (setup at slow, hold
 at fast). Each figure is the worst over the endpoints whose worst path starts or ends at a port of the group.
 
 .. list-table::
@@ -152,34 +152,33 @@ at fast). Each figure is the worst over the endpoints whose worst path starts or
      - hold at fast, worst path
    * - ``cal_*``
      - ``func``
-     - +0.633 ns, ``cal_data[7]`` to the sample packer
-     - +0.168 ns, ``cal_data[12]`` to the capture's window write data
+     - +0.705 ns, ``cal_data[13]`` to the sample packer
+     - +0.184 ns, ``cal_data[11]`` to the capture's window write data
    * - ``spec_*``
      - ``func``
-     - +1.473 ns, ``spec_valid`` to the ingress's pair gate
-     - +0.168 ns, ``spec_type[0]`` to the ingress's twiddle write
+     - +1.273 ns, ``spec_valid`` to the ingress's pair gate
+     - +0.195 ns, ``spec_type[0]`` to the ingress's twiddle write
    * - ``corr_*``
      - ``func``
-     - +3.194 ns, ``corr_ready`` to the output buffer
-     - +0.229 ns, output register to ``corr_data[26]``
+     - +3.236 ns, ``corr_ready`` to the output buffer
+     - +0.209 ns, output register to ``corr_data[23]``
    * - ``slot_sync``
      - ``func``
-     - +3.053 ns
-     - +0.406 ns
+     - +3.047 ns
+     - +0.410 ns
    * - ``mbist_*``
      - ``func``
-     - +2.671 ns, ``mbist_start`` to its input register
-     - +0.237 ns, ``mbist_start`` to its input register
+     - +2.650 ns, fail register to ``mbist_fail[3]``
+     - +0.238 ns, ``mbist_start`` to its input register
    * - ``scan_*``
      - ``shift``
-     - +25.124 ns, ``scan_en`` to a scan enable
-     - +0.144 ns, ``scan_in[5]`` to the first flip-flop of its chain
+     - +25.470 ns, ``scan_en`` to a clock gate's test enable
+     - +0.139 ns, ``scan_en`` to a scan enable
 
-Every south-edge input but ``test_mode`` drives one buffer that stands at its pin, so it loads the chip with 2.8
-to 4.1 fF at slow (9.6 fF on ``scan_en``, whose buffer drives the scan enable tree), as the Liberty models
-state (about 4 fF on the stream inputs). ``test_mode`` drives a buffer 118 um north of its pin and loads
-16.1 fF; it is held constant in both modes. In release 1.0 the ``scan_in`` pins drove a wire to the first
-flip-flop of their chain and reached 104 fF.
+Every south-edge input drives one buffer that stands at its pin, so it loads the chip with 2.9 to 4.0 fF at
+slow (9.6 fF on ``scan_en``, whose buffer drives the scan enable tree), as the Liberty models state (about 4
+fF on the stream inputs). In release 1.0 the ``scan_in`` pins drove a wire to the first flip-flop of their
+chain and reached 104 fF.
 
 Power
 -----
@@ -192,8 +191,8 @@ top and is the chip's to budget.
 The IR-drop analysis of the block assumes chip TopMetal2 straps every 100 um. Each TopMetal1 strap is fed at
 ten points, 100 um apart and centred on the strap, which is the fewest crossings that this pitch gives over the
 strap's 1,021 um at any alignment. A chip grid with a wider pitch needs the block's drop analysed again. On the
-sustained workload at typical the block draws 31.5 mW, and its worst static drop is 0.08% (0.99 mV) (sign-off
-run r21). The activity comes from the testbench's workload run without cell delays, so glitch power is left
+sustained workload at typical the block draws 31.3 mW, and its worst static drop is 0.07% (0.79 mV) (sign-off
+run r24). The activity comes from the testbench's workload run without cell delays, so glitch power is left
 out.
 
 .. list-table::
@@ -206,13 +205,13 @@ out.
    * - registers, the spare flip-flops' 0.28 mW among them
      - 7.8 mW
    * - combinational logic
-     - 6.6 mW
+     - 6.5 mW
    * - clock tree
-     - 4.7 mW
+     - 4.6 mW
    * - leakage, included above
      - 7 uW
 
-By kind, 24.1 mW is internal and 7.3 mW is switching power.
+By kind, 24.1 mW is internal and 7.2 mW is switching power.
 
 Routing layers
 --------------
@@ -228,7 +227,7 @@ Fill
 ----
 
 The block carries its own metal fill on Metal1 to TopMetal1, inserted by the flow platform's fill rules before
-the GDS, and it is signed off with that fill (DRC with the kit's extra rules, LVS and timing in run r21). The
+the GDS, and it is signed off with that fill (DRC with the kit's extra rules, LVS and timing in run r24). The
 chip's metal fill must not enter the block, and the LEF's obstructions keep it out. The chip's fill must
 cover the block on Activ and GatPoly, which the block does not fill and the LEF does not obstruct, and
 TopMetal2 is the chip's. The block's own densities over its die are below the kit's global minimums on every
@@ -238,7 +237,7 @@ layer, so the chip's global figures must count them:
    :header-rows: 1
 
    * - layer
-     - block density (layout of run r21)
+     - block density (layout of run r24)
      - kit's global minimum
    * - Activ
      - 28.7%
@@ -247,10 +246,10 @@ layer, so the chip's global figures must count them:
      - 16.1%
      - 15%
    * - Metal1, Metal2, Metal3
-     - 32.5%, 27.6%, 32.3%
+     - 32.5%, 27.5%, 32.3%
      - 35%
    * - Metal4, Metal5
-     - 33.3%, 33.6%
+     - 33.2%, 33.7%
      - 35%
    * - TopMetal1
      - 43.5%
@@ -305,7 +304,7 @@ each SRAM in turn and checks that exactly that SRAM's flag rises, and shows a re
 read staying undetected (*Caladesi-SJS interface*, 'Fault classes').
 
 During a test the block draws 32.7 mW at typical, from the test's own activity (the first whole test of the
-bench's ``mbist`` run, ``signoff/sjs_mbist_power.toml``, on the layout of run r21), against 31.5 mW on the
+bench's ``mbist`` run, ``signoff/sjs_mbist_power.toml``, on the layout of run r24), against 31.3 mW on the
 functional workload; every SRAM is accessed in every cycle in which its addresses are tested.
 
 Spare cells
@@ -397,15 +396,14 @@ Known weaknesses
 
 - The sign-off command's extraction does not count the metal fill: its setup slack was the same to the
   picosecond on the layout with and without fill (run r11). The flow's own extraction counts it, with the
-  sign-off corner factors, and at the finish stage it reads +0.277 ns of setup slack at slow on the layout of
-  run r21, against sign-off's +0.438 ns without the fill.
+  sign-off corner factors, and at the finish stage it reads +0.274 ns of setup slack at slow on the layout of
+  run r24, against sign-off's +0.398 ns without the fill.
 - The memory test does not detect data retention, neighbourhood pattern or read disturb faults, nor faults in
   the functional port's pins and the logic that drives them ('Memory test').
 - A rise of ``test_mode`` during a memory test breaks the macros' rule on ``A_BIST_EN``; the chip's test
   controller must not do it ('Memory test').
 - The block's densities are below the kit's global minimums, and one Metal2 window stays under 25% in the
   block's own window grid ('Fill').
-- ``test_mode`` loads the chip with 16.1 fF, through a buffer 118 um from its pin ('Port budgets').
 - A spare serves only logic in its own band of rows ('Spare cells').
 - The block is timed at 8.70 ns, which gives 74.8 kHz rather than 75.0 kHz ('Clock').
 - The bench, the equivalence checks and the sign-off figures cover the block alone; the chip's own runs must

@@ -6,7 +6,7 @@ every sweep it correlates a 128-sample window of the calibration-mirror fringe a
 finds the sub-sample shift ``delta`` and rotates each of the sweep's 1,024 spectrum bins by
 ``2*pi*k*delta/2048``. The block is one flat level, ``sjs``, on IHP SG13G2. It has one clock, ``clk_core``,
 timed at 8.70 ns (115 MHz), one reset, seven single-port SRAMs and about 28,200 placed standard cells
-(28,246 in run r21, with the memory test and 486 spare cells). That is below the planned 30,000 cells, and the measured size replaces the planned one
+(28,239 in run r24, with the memory test and 486 spare cells). That is below the planned 30,000 cells, and the measured size replaces the planned one
 ('Floorplan').
 
 The ports, packets, trailer, run control and arithmetic are defined in *Caladesi-SJS interface*, which is
@@ -414,7 +414,7 @@ Clocks, reset and modes
 
 ``clk_core`` is the only clock, and the block has no asynchronous domain. Setup is met at the slow corner
 (1.08 V, 125 C) and hold at the slow and fast corners, with 5% OCV early and late. The sign-off timing of run
-r21 reads a worst setup slack of +0.438 ns at slow and worst hold slacks of +0.362 ns at slow and +0.124 ns at
+r24 reads a worst setup slack of +0.398 ns at slow and worst hold slacks of +0.403 ns at slow and +0.126 ns at
 fast.
 
 .. list-table::
@@ -490,8 +490,8 @@ and with the memory test 21,647 cells (21,154), 3,132 flip-flops and 61 clock ga
 the reset through the synchronizers' bypass by the shift mode's 20 ns, and synthesis, which reads the flow's
 constraints, then gives 21,713 cells (21,251). The first count is
 sign-off's ``synth_cells``, all cells of the synthesized netlist; the one in parentheses leaves out buffers
-and tie cells. The routed layout holds about 28,200 cells in about 450,000 um2 (28,246 cells and 449,204 um2
-in run r21, 60.3% utilization, the 486 spare cells among them), about 15.9 um2 a cell. This measured size replaces the planned one. The corrector alone is
+and tie cells. The routed layout holds about 28,200 cells in about 450,000 um2 (28,239 cells and 447,997 um2
+in run r24, 60.2% utilization, the 486 spare cells among them), about 15.9 um2 a cell. This measured size replaces the planned one. The corrector alone is
 8,823 cells at ``CORDIC_ROTATIONS`` = 16 and 7,343 at 12, so 16, the largest value allowed, comes nearest the
 plan and is the value used. No logic is added to reach a size. At the locked ceiling of 60,000 cells and
 15.4 um2 a cell the same rule would give a core of about 2,092 x 1,307 um.
@@ -528,8 +528,7 @@ registers placed at its pin edge ('SRAM timing'). Pins follow the interface docu
 edge carries the three streams, ``clk_core``, ``rst_core_n`` and ``slot_sync`` from west to east in the order
 of ``flow/pins.order``, each bus from its highest bit down. The south edge carries the scan, test and memory
 test pins between 860 and 1,600 um from the die's west edge, east of the window store, over the only rows
-along that edge, and each south input drives one buffer at its pin. In release 1.2 ``test_mode`` does not: its
-buffer stands 118 um north of the pin (run r21).
+along that edge, and each south input drives one buffer at its pin.
 
 SRAM timing
 -----------
@@ -612,7 +611,7 @@ the delay needed at slow to 0.35 ns, which one delay cell still covers.
 
 Setup on these inputs is negative at slow (``A_DIN`` -0.92 to -0.97 ns), so the added delay costs nothing.
 Hold repair in run r10 added 258 delay cells, against the 496 budgeted (326 in run r06 and 438 in run r04).
-With the memory test's BIST inputs, which need the same hold, run r15 has 372, and run r21 266.
+With the memory test's BIST inputs, which need the same hold, run r15 has 372, and run r24 249.
 
 Power grid
 ----------
@@ -651,7 +650,7 @@ Static IR drop is limited to 3% on each supply net, which is 36 mV at the typica
 analysis feeds the block where the chip's TopMetal2 straps, at a 100 um pitch, cross its TopMetal1 straps,
 with ten points on each strap. The points are listed in ``signoff/sjs.power.toml``, which
 ``flow/power_sources.py`` generates from the final DEF. The chip's own drop down to those crossings comes on
-top of the block's 3%. Sign-off reads 0.08% (0.99 mV) in run r21, on 31.5 mW of the workload's power.
+top of the block's 3%. Sign-off reads 0.07% (0.79 mV) in run r24, on 31.3 mW of the workload's power.
 
 The SRAMs draw about 15 mW at typical under the sustained workload, an estimate from the kit's access energies
 (512x64: 80.0 pJ a write, 68.9 pJ a read; 64x64: 50.5 and 39.1 pJ) and the accesses of one slot (1,024 to the
@@ -672,13 +671,13 @@ Clock tree and scan
 
 The tree starts at ``clk_core`` on the north edge and keeps the kit's fanout limit of 8, also where an SRAM's
 clock buffer joins a tree net. Every clock pin sees at most 150 ps of transition at typical (42 ps at the
-register clock pins in run r21, and 140 ps at the worst tree pin in the own clock report). The tree's upper
+register clock pins in run r24, and 104 ps at the worst tree pin in the own clock report). The tree's upper
 nets run several hundred microns, so every level is routed with the wide rule, and the tree builder aims at
 0.45/0.6 of the libraries' slew, which keeps each buffer's load lower. The SRAM clock pins are taken from a
 level about 0.4 ns ahead of the register leaves at slow (about 0.2 ns at fast), which serves the read path.
 The clock arrival at the port registers is kept close to the tree's mean, because the port budgets count
-from that mean. The tree of run r21 has 761 buffers from the tree builder and 14 SRAM clock buffers, and its SRAM
-clock pins lead the register leaves of their taps by 0.38 to 0.56 ns at slow. Each SRAM's ``A_BIST_CLK`` shares the net of its ``A_CLK`` ('Memory test'). The tree builder clusters sinks
+from that mean. The tree of run r24 has 761 buffers from the tree builder and 14 SRAM clock buffers, and its SRAM
+clock pins lead the register leaves of their taps by 0.39 to 0.62 ns at slow. Each SRAM's ``A_BIST_CLK`` shares the net of its ``A_CLK`` ('Memory test'). The tree builder clusters sinks
 by distance, through the SRAM rows, so after the tree is built a leaf buffer whose driver stands across an
 SRAM row moves to the nearest net of its driver's level on its own side (run r20). Each SRAM clock buffer is an ``sg13g2_buf_16`` 0.3 of the way from the tap's
 driver to the macro. By the macro, the tap's wire slowed the buffer's input edge to 182 ps at typical (run
@@ -688,7 +687,7 @@ Every group of eight or more registers with a common load enable is clocked thro
 ``scan_en`` as its test enable. ``sg13g2_slgcp_1`` driving eight scan flip-flops over 85 um of wire gives about
 156 ps of transition at typical, so each gate drives a clock buffer or at most five registers. A gate whose
 registers lie over 300 um north or south of it, or past an SRAM row, gets a copy beside them before the tree
-is built, so that its branch does not cross or go round an SRAM row on one wire. Run r21 has 14 such copies,
+is built, so that its branch does not cross or go round an SRAM row on one wire. Run r24 has 14 such copies,
 among them one for the capture's window address registers, which sit by the calibration ports while their
 gate sits by the window store.
 

@@ -200,7 +200,7 @@ its ``record`` check; it is not edited by hand.
      - 447,997
    * - r21
      - f262732
-     - whole sign-off from a clean checkout, recorded, SIGNOFF PASS and every own check
+     - whole sign-off from a clean checkout, recorded, SIGNOFF PASS and every own check; first candidate
      - +0.438
      - 0
      - +0.124
@@ -209,7 +209,7 @@ its ``record`` check; it is not edited by hand.
      - 449,204
    * - r22
      - f262732 and changes
-     - trials on test_mode's buffer from placement on, not taken
+     - trials on test_mode's buffer from placement on, the fifth taken
      - +0.249 in the last trial
      - 0
      - +0.121 in the last trial
@@ -218,13 +218,22 @@ its ``record`` check; it is not edited by hand.
      -
    * - r23
      - 1fdd9f4
-     - release run: clean checkout, SIGNOFF PASS with record compared, --release passed
+     - release run of the first candidate: clean checkout, SIGNOFF PASS with record compared, --release passed
      - +0.438
      - 0
      - +0.124
      - none over real capacity
      - 0
      - 449,204
+   * - r24
+     - 9d7d6d8
+     - whole sign-off from a clean checkout, recorded, SIGNOFF PASS and every own check
+     - +0.398
+     - 0
+     - +0.126
+     - none over real capacity
+     - 0
+     - 447,997
 
 Records: ``r01-trial-placement.rst``, ``r02-global-route-crossings.rst``, ``r03-rebuffer-chains.rst``,
 ``r04-first-route.rst``, ``r05-first-signoff.rst``, ``r06-signoff-pass.rst``, ``r07-clean-checkout.rst``,
@@ -232,4 +241,4 @@ Records: ``r01-trial-placement.rst``, ``r02-global-route-crossings.rst``, ``r03-
 ``r12-release.rst``, ``r13-memory-test-first-signoff.rst`` (also r14), ``r15-signoff-pass.rst``,
 ``r16-density.rst``, ``r17-release.rst``, ``r18-spares-global-route.rst``, ``r19-spares-layout.rst``,
 ``r20-clean-checkout.rst``, ``r21-signoff-pass.rst``, ``r22-south-input-trial.rst``,
-``r23-release.rst``.
+``r23-release.rst``, ``r24-signoff-pass.rst``.

@@ -1,5 +1,9 @@
-r21: recorded sign-off of release 1.2, SIGNOFF PASS
-===================================================
+r21: recorded sign-off of a first release 1.2 candidate, SIGNOFF PASS
+=====================================================================
+
+This layout became release 1.2's first candidate (commit 1fdd9f4, release run r23). Its ``test_mode`` drives
+a buffer 118 um from its pin ('South inputs'), and run r24's layout, with that buffer back at the pin,
+replaced it as release 1.2.
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of commit f262732 beside the locked limits,
 with an empty home folder and eight threads, in 43 minutes. It rebuilt every stage from synthesis to the GDS,

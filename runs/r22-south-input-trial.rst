@@ -1,5 +1,5 @@
-r22: trials to keep test_mode's buffer at its pin, not taken
-===========================================================
+r22: trials to keep test_mode's buffer at its pin
+================================================
 
 After run r21, ``test_mode`` was found driving a repair buffer 118 um north of its pin, 16.1 fF at the chip
 (run r21, 'South inputs'). The placement stage takes each south input's single buffer, if it is an
@@ -34,7 +34,13 @@ the change named.
      - clock report and sign-off's timing checks passed, with setup +0.249 ns at slow, below release 1.1's
        +0.333 ns and run r21's +0.438 ns
 
-None was taken. Release 1.2 keeps the layout of run r21, and ``test_mode``'s load of 16.1 fF stands as a known
-weakness: ``test_mode`` is held constant in both modes, the Liberty models give its real load, and no limit
-binds it. The fix to the buffer is known (trial 2); with it the clock tree needs the sink move of trial 4 and
-the setup margin lost there to be won back, which is work for a later layout.
+None of the four was taken, and the first release run of release 1.2 (run r23, commit 1fdd9f4) kept the
+layout of run r21 with ``test_mode`` at 16.1 fF.
+
+A fifth way then left the placement as it was up to the setup repair: after it, a south input that no longer
+drives a buffer at its pin gets a new one there, and the stage fails unless every south input has one
+(commit 4ca57c9). Only ``test_mode`` needed it, and the placed layout differs from run r21's by that one
+buffer alone. The clock tree stage moved the same three leaves as in run r21, the own clock report passed,
+and, after the repairs and routing that followed, sign-off's timing
+read +0.398 ns of setup at slow and +0.126 ns of hold at fast, with ``test_mode`` at 3.6 fF. Run r24 records
+that layout, which replaced run r21's as release 1.2.

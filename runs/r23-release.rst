@@ -1,5 +1,8 @@
-r23: release run of release 1.2
-===============================
+r23: release run of a first release 1.2 candidate
+=================================================
+
+Commit 1fdd9f4, with run r21's record, was the first candidate of release 1.2. Run r24's layout replaced it
+(run r22).
 
 The release commit 1fdd9f4 was checked out clean beside the locked limits, with an empty home folder, and
 three commands were run there in turn:
