@@ -3,9 +3,10 @@ Caladesi-SJS release 1.2
 
 Release 1.2 adds 27 groups of spare cells to the base layers of ``sjs``, so that a later change of its
 function can be made in metal alone, and places the memory test collars' registers by their pins. Its RTL,
-function, ports, limits and outline are release 1.1's. It is the hard macro ``sjs`` as signed off in run r21
-on commit f262732. Release 1.2 is commit 1fdd9f4, whose release run r23 gave the same layout and figures
-('Release run'). Every view of the release is built from the repository's own files by ``make views`` and
+function, ports, limits and outline are release 1.1's. It is the hard macro ``sjs`` as signed off in run r24
+on commit 9d7d6d8. Release 1.2 is commit 700e4c5, whose release run r25 gave the same layout and figures
+('Release run'). A first candidate, commit 1fdd9f4 (runs r21 and r23), is not the release: its ``test_mode``
+drove a buffer 118 um from its pin. Every view of the release is built from the repository's own files by ``make views`` and
 ``make signoff``.
 
 Release 1.1, the previous release, is commit b35635c, signed off in runs r15 and r17. It adds the memory test
@@ -78,9 +79,9 @@ Release run
 
 The release commit is checked out clean beside the locked limits, and ``make signoff`` is run there. It
 rebuilds every stage, the views and the whole sign-off run, whose ``record`` check compares the figures with
-``runs/signoff.csv`` of run r21, and then the own checks. ``signoff run signoff/sjs.toml --release`` follows
-on the same build, with nothing open, and then ``make views``. Run r23 did this for commit 1fdd9f4
-(``runs/r23-release.rst``). Runs r17 and r12 did the same for releases 1.1 and 1.0.
+``runs/signoff.csv`` of run r24, and then the own checks. ``signoff run signoff/sjs.toml --release`` follows
+on the same build, with nothing open, and then ``make views``. Run r25 did this for commit 700e4c5
+(``runs/r25-release.rst``). Runs r17 and r12 did the same for releases 1.1 and 1.0.
 
 Known limitations
 -----------------
