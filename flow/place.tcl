@@ -147,7 +147,13 @@ buffer_ports -buffer_cell $port_buffer_cell
 # The pins stand over the rows east of the window store, which the blockage kept free of logic through global
 # placement; it goes now, so that the buffers can stand there.
 odb::dbBlockage_destroy $south_east
-set core_y0 [expr {[$core yMin] / double($dbu)}]
+proc put_at_pin {bterm} {
+  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth] / 2}] [[[ord::get_db_block] getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
 set south_inputs {}
 foreach bterm [$block getBTerms] {
   lassign [$bterm getFirstPinLocation] found pin_x pin_y
@@ -159,12 +165,8 @@ foreach bterm [$block getBTerms] {
   if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] getName] ne $port_buffer_cell} {
     # a port that buffer_ports passes over, such as test_mode
     insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name south_input
-    set loads [$net getITerms]
   }
-  set buffer [[lindex $loads 0] getInst]
-  set width [[$buffer getMaster] getWidth]
-  $buffer setLocation [expr {$pin_x - $width / 2}] [expr {round($core_y0 * $dbu)}]
-  $buffer setPlacementStatus PLACED
+  put_at_pin $bterm
   lappend south_inputs $bterm
 }
 detailed_placement
@@ -207,10 +209,7 @@ foreach bterm $south_inputs {
     continue
   }
   insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer_cell -buffer_name south_input
-  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
-  lassign [$bterm getFirstPinLocation] found pin_x pin_y
-  $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth] / 2}] [$core yMin]
-  puts "south input [$bterm getName]: buffer [$buffer getName] put back at its pin"
+  puts "south input [$bterm getName]: buffer [[put_at_pin $bterm] getName] put back at its pin"
 }
 detailed_placement
 check_placement -verbose
