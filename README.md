@@ -52,8 +52,9 @@ enables held low, four-state reset, clock-tree slew at every tree pin with each 
 functional clock's net, hand-off views). The block is one flat level, so its timing is its flat timing. The
 list of open items, `tb/pending`, is empty. The release run r25, from a clean checkout of commit 700e4c5,
 passed `make signoff` with the record compared, then `signoff run signoff/sjs.toml --release` with nothing
-open, then `make views` with every view check (`runs/r25-release.rst`). The commits after 700e4c5 change only
-documents and run records. `doc/release.rst` describes the release. A first candidate of release 1.2, commit
+open, then `make views` with every view check (`runs/r25-release.rst`). The commits after 700e4c5 change
+documents and run records, and commit 61f0559 lets one procedure of the placement stage put each south
+input's buffer at its pin, with a byte-identical layout. `doc/release.rst` describes the release. A first candidate of release 1.2, commit
 1fdd9f4 (runs r21 and r23), left `test_mode` driving a buffer 118 um from its pin (16.1 fF); the placement
 stage now puts a buffer back at any south input that lost its own (runs r22 and r24).
 
