@@ -5,7 +5,8 @@ The block ``sjs`` takes one calibration window and one 1,024-bin spectrum per sw
 trigger shift ``delta`` from the window, and sends the spectrum back rotated by ``2*pi*k*delta/2048`` with a
 trailer word. Everything it does is timed by one clock, ``clk_core``, and one reset, ``rst_core_n``. This
 document gives what is seen at the ports, fully enough to verify the block from. The arithmetic section
-defines every output bit, and the reference model in ``model/`` follows it.
+defines every output bit, and the reference model in ``model/`` follows it. It describes release 1.3, which
+adds the correction bypass to release 1.2 ('Run control and tables').
 
 Ports
 -----
@@ -215,8 +216,8 @@ packet of the other group, never disturbs an open packet.
    * - 3
      - control
      - 1
-     - bit 0 is the run request; bits 31 to 1 are reserved and written 0; ``spec_last`` is sent as 1 and
-       is not read
+     - bit 0 is the run request and bit 1 the correction bypass; bits 31 to 2 are reserved and written 0;
+       ``spec_last`` is sent as 1 and is not read
 
 Complex values are Q1.15 in both halves. The inverse twiddle is normally the conjugate of W(e). The host
 chooses it, because the conjugate of -1.0 cannot be represented; 32767 is the usual choice.
@@ -227,8 +228,9 @@ own.
 Run control and tables
 ----------------------
 
-The block has two tables, each with a valid bit, and a run request bit written by the control word. After
-reset both tables are invalid and the run request is 0. The SRAMs keep their contents through reset.
+The block has two tables, each with a valid bit, and two bits written by every control word: the run
+request (bit 0) and the correction bypass (bit 1). After reset both tables are invalid and both bits are 0.
+The SRAMs keep their contents through reset.
 
 The run state changes only in cycle 0 of a slot. In that cycle the block starts running if the run request
 is 1, both tables are valid and no table packet is open, and it stops if the run request is 0. The new state
@@ -236,6 +238,14 @@ already applies to words arriving in cycle 0. A control word
 that arrives in cycle c therefore takes effect at the first slot start after cycle c. A run request made
 while a table is invalid has no effect until both tables are valid. The host sees the change at
 ``slot_sync``: the block is stopped from the first slot start after the control word that cleared run.
+
+The correction bypass lets the host record spectra as they arrive, with their measured jitter, without
+reloading the tables or stopping the run. A control word that arrives in cycle c sets the bypass from cycle
+c+1 on. At the start of slot t+2, when the context of sweep t is taken ('Readout and output'), the bypass
+in force goes into that context, and sweep t is then corrected in full or not at all. A control word that
+arrives in cycle 0 of a slot therefore reaches the context taken at the next slot start, as its run request
+reaches the next slot start's run decision. Stopping and starting the block leave the bypass as it is; only
+a control word or a reset changes it. Release 1.2 and earlier reserve bit 1 and ignore it.
 
 A table packet is accepted only if its first word arrives while the block is stopped. Its first word marks
 the table invalid. The table becomes valid when ``spec_last`` arrives on word 127. A packet that ends on any
@@ -289,7 +299,7 @@ Readout and output
 ------------------
 
 At the start of slot t+2 the context of sweep t is taken: delta t, the cycle in which it was ready, the
-sweep number t mod 8, and the flags known so far. The readout and the trailer of sweep t use only that
+sweep number t mod 8, the flags known so far and the correction bypass. The readout and the trailer of sweep t use only that
 context, so a delta that the correlation writes later in the slot never reaches sweep t.
 
 The corrector reads the sweep buffer one 64-bit word at a time, bins 2m and 2m+1 from word m, and sends
@@ -314,6 +324,11 @@ The readout starts in cycle 2, or once the previous sweep's trailer has entered 
 is later. When the output is stalled, reads wait. Reads may be issued up to and including cycle 1,535. The readout is cut when word 511 has not been read by
 then: the bins of every word read are sent, then the trailer with the overrun flag. The sink can therefore
 stall the output for up to 498 cycles in a slot without loss.
+
+A sweep whose context holds the bypass is read out exactly as a sweep with delta 0: every bin passes the
+same rotation, gain compensation, rounding and saturation at phase 0. Its trailer is that of any sweep, with
+delta t, its ready cycle and its flags, so the host sees the jitter that was left in. Window errors, no-peak
+flags and overruns are reported as without the bypass.
 
 If a slot ends before its sweep's readout could start, because the previous trailer is still waiting, that
 sweep is abandoned: it sends no bins and no trailer, and the gap shows in the sweep number of the next
@@ -396,7 +411,8 @@ q = floor(|N| * 256 / (2 * |D|)), f is q when N is negative and -q otherwise, an
 delta = (signed lag) * 256 + f, limited to -2,048 to 2,048.
 
 **Phase.** The step is delta * 32, taken modulo 2^24. Bin k of a sweep gets the phase
-phi(k) = (k * step) mod 2^24, in units of 2*pi / 2^24.
+phi(k) = (k * step) mod 2^24, in units of 2*pi / 2^24. A sweep read out with the correction bypass has
+phi(k) = 0 for every bin.
 
 **Rotation.** The bin (I, Q) is turned by phi(k), so that the result is (I + jQ) * exp(j * 2*pi * phi / 2^24):
 
@@ -426,6 +442,9 @@ Outcomes where requests meet
      - dropped to its ``spec_last``, table unchanged, table-drop flag in the next trailer
    * - table packet cut by a reset
      - the table stays invalid; the next packet starts at word 0
+   * - control word in cycle 0 of a slot
+     - its run request and its bypass take effect at the next slot start; the context taken in this cycle
+       holds the bypass that was in force before the word
    * - run request while a table is invalid or a table packet is open
      - no effect until both tables are valid and no table packet is open
    * - run cleared
@@ -450,7 +469,7 @@ Reset
 synchronizer. It must stay low for at least 2 rising edges of ``clk_core``. ``spec_ready`` rises within
 4 cycles after ``rst_core_n`` rises. While it is low, and until the
 synchronizer releases, ``spec_ready``, ``cal_ready``, ``corr_valid`` and ``slot_sync`` are low and no word
-moves. A reset stops the block, clears the run request, marks both tables invalid, empties the output
+moves. A reset stops the block, clears the run request and the correction bypass, marks both tables invalid, empties the output
 pipeline and drops every open packet. The SRAM contents are kept. The first cycle in which ``spec_ready`` is
 high is cycle 0 of a slot, and a word may move in it. In test mode (``test_mode`` = 1) the synchronizer is
 bypassed so that the tester controls reset directly.
@@ -486,7 +505,7 @@ high and ``test_mode`` low while the block is out of reset and the test is idle.
 ``mbist_cycles``, the number of edges from edge 0 to the first edge at which ``mbist_done`` is sampled high,
 is therefore 10,255. ``mbist_done`` and ``mbist_fail`` then hold until ``mbist_start`` is sampled low at an
 edge d. They clear at edge d + 1, so they are sampled low from edge d + 2, and the function leaves reset
-through its synchronizer in the state that a reset leaves: stopped, run request clear and both tables
+through its synchronizer in the state that a reset leaves: stopped, run request and bypass clear and both tables
 invalid. ``spec_ready`` and ``cal_ready`` rise within 4 cycles after that, in cycle 0 of a slot. Because the test has overwritten the tables, functional operation needs new reference and
 twiddle packets and a control word, and the chip's test controller should pulse ``rst_core_n`` first.
 
