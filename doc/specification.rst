@@ -785,6 +785,59 @@ flags return, so the channel's planned load rises from about 130 to about 150 of
 ``mbist_*`` ports have budgets of 4.3 ns in and out, like the calibration stream, and the test runs under the
 ``func`` constraints, with no clock or mode of its own.
 
+Correction bypass
+-----------------
+
+Release 1.3 adds the correction bypass, bit 1 of the control word (*Caladesi-SJS interface*, 'Run control
+and tables'). A sweep read out with the bypass leaves the block as it arrived, with its measured delta in
+the trailer, so that the host can record raw spectra with their jitter while the run goes on. Release 1.3 is
+a metal-only change of release 1.2 ('Metal-only change of release 1.3'), and its RTL is the RTL of release
+1.2 with the patch below, as a respin would carry it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - module
+     - reset
+     - loads
+   * - ``correction_bypass``
+     - ``sjs_spec_ingress``
+     - 0
+     - bit 1 of every control word, in the cycle in which the word moves, like ``run_request``
+   * - ``next_bypass``
+     - ``sjs_corrector``
+     - 0
+     - ``correction_bypass`` when the next context is taken (``context_load``)
+   * - ``active_bypass``
+     - ``sjs_corrector``
+     - 0
+     - ``next_bypass`` when the next context becomes the active one (``promote``)
+
+All three are on the function's reset, so a reset and a memory test clear them. The two context bits are
+enabled registers on the ungated clock, not fields of the context registers behind their clock gates,
+because a metal-only change can give a spare flip-flop new logic at its ``D`` but not a new clock.
+
+The phase accumulator's clock gate is closed while ``active_bypass`` is set:
+
+::
+
+  phase gate enable = advance & (bin_valid | trailer_valid) & ~active_bypass
+
+The accumulator is zero at every sweep start. The reset clears it, every trailer that enters the pipeline
+clears it, and every readout that starts ends with a trailer: an overrun cuts the readout but sends the
+trailer, and a stop lets a started readout finish. A bypassed sweep therefore keeps phase 0 for every bin and
+for its trailer, and every bin passes the rotation, gain, rounding and saturation at phase 0, as a sweep with
+delta 0 does. The trailer takes delta, ready cycle and flags from the active context as before.
+
+Closing the gate was chosen over holding the accumulator at zero through its clear. The clear reaches the
+next-state logic of all 19 stored phase bits, so a bypass on it would drive 19 sinks, one gate and two or
+three ``sg13g2_buf_4`` against the fanout limit of 8. The gate's enable is one pin, the bypassed sweep
+then spends no clock power in the accumulator, and the clock-gating check on that pin is timed like any
+other. The RTL gives each of the three registers its own enabled assignment and the gate its extra term in
+the module that owns it, which is the form the metal patch takes, so equivalence compares matching next
+states register by register and needs no reachability argument.
+
 Spare cells
 -----------
 
@@ -941,6 +994,98 @@ spares on the placed and the final layout: the count of groups and the cells of 
 its place with its master, every tied input on a tie cell of its group with at most 7 loads and under 40 um
 of wire, no spare output but a flip-flop's ``Q`` connected, and the 200 um reach of every flip-flop in its
 band.
+
+Metal-only change of release 1.3
+--------------------------------
+
+Release 1.3 is made on release 1.2's routed layout without a new base layer. The frozen design's RTL,
+scripts and flow stay as release 1.2 has them, so ``make`` rebuilds release 1.2's final DEF, and the change
+is a stage of its own on that DEF, after the routing, the timing ECO stage, the filler cells and the metal
+fill. The DEF is the start because sign-off and every open tool read it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what it does
+   * - sources
+     - copies the RTL, the model, the bench and their documents and applies ``eco/rtl.patch``,
+       ``eco/model.patch`` and ``eco/bench.patch``; synthesis of the patched RTL is the reference of the
+       equivalence check
+   * - base
+     - compares the rebuilt final DEF with the committed fingerprint of release 1.2's layout (every
+       instance's name, master, place, orientation and status, filler cells included, and digests of the
+       wiring, fill and grid by layer) and stops on any difference
+   * - list
+     - checks the hand-written patch list ``eco/patch.csv`` against the base: each spare of the named cell,
+       unused, in the band of every pin that its nets join, a flip-flop's ``RESET_B`` on the function's
+       reset, at most 8 loads on a changed net
+   * - connect
+     - cuts the used spares' inputs from their tie nets and connects them as the list says, with
+       ``dont_touch`` lifted on those spares and tie nets for the edit and set again after
+   * - route
+     - routes the changed nets on Metal2 to Metal4 in a session in which every other net is held as
+       special wiring with its own shapes, so that the router moves nothing else
+   * - splice
+     - replaces the changed nets' entries of the base DEF with the routed ones and removes the metal fill
+       within 1.0 um of a new wire or via (the fill rules' distance to other shapes); every other line of
+       the DEF stays as it is
+   * - check
+     - routing, antenna, placement and supply checks, extraction and timing at both corners, the netlist,
+       the GDS, and the comparison of the base and patched GDS layer by layer
+
+No tool computes a functional patch, and a comparison of two syntheses marks whole cones, so the list is
+written by hand from the RTL patch. Each new register takes a spare flip-flop, whose clock pin stays on the
+ungated clock, and logic that holds its value unless its enable is high. The enables are existing nets of
+release 1.2: ``correction_bypass`` loads when the control word's enable is high (the net that also loads
+``run_request``), ``next_bypass`` on ``context_load`` and ``active_bypass`` on ``promote``, the enables of the
+corrector's two context gates. A spare inverter and NOR gate form the phase gate's new enable from its old
+one and ``active_bypass``, and the gate's enable pin moves to that net. ``spec_data[1]`` reaches the control
+register 520 um west of its input buffer through the spare buffer of drive 4 of the nearest group, which
+keeps the input buffer's own net as short as in release 1.2 (without it that buffer's slew reached 0.96 ns at
+slow against the flow's 0.8 ns bound on data slews).
+
+A group holds one multiplexer, one ``o21ai`` and one buffer, and neighbouring groups stand about 165 um apart,
+so every use of such a cell leaves some flip-flops beyond 200 um of the next one. The patch therefore uses no
+kind of one-a-group cell in two neighbouring groups: groups 18 and 20 give their multiplexers, and group 19
+forms its hold multiplexer from a NAND gate, an inverter and its ``o21ai``:
+
+::
+
+  next_bypass_d = ~((context_load | ~next_bypass) & ~(context_load & correction_bypass))
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - spares used
+     - serve
+   * - 18
+     - ``flop_0``, ``mux2_0``
+     - ``u_ingress.correction_bypass``
+   * - 19
+     - ``flop_0``, ``nand2_0``, ``inv_0``, ``oai21_0``
+     - ``u_corrector.next_bypass``
+   * - 20
+     - ``flop_0``, ``mux2_0``, ``inv_0``, ``nor2_0``
+     - ``u_corrector.active_bypass`` and the phase gate's enable
+   * - 21
+     - ``buf4_0``
+     - ``spec_data[1]`` toward group 18
+
+Each used flip-flop takes its ``RESET_B`` from a leaf of the function's reset ``rst_n`` beside its group,
+chosen by the RTL register's reset: the memory test collars beside the corrector's rows run on the memory
+test's reset, which a functional register must not follow. The flip-flops keep their clock pins, scan
+inputs, scan enables and places on their chains. The spare delay cell of group 18 was not needed: without it
+the worst hold path into the control register, from ``spec_type[0]``, has +0.217 ns at fast in the flow's
+extraction.
+
+The patch changes 29 nets: the 8 new ones, the 11 base nets that gain or lose a pin (the three enables, the
+phase gates' shared enable, ``spec_data[1]``'s buffered net, three reset leaves and the used flip-flops' three
+chain nets) and the 10 tie nets that lose a load. Each is routed again whole. Two of them, the phase gates'
+shared enable and ``promote``, ran partly on Metal5 in release 1.2, so Metal5 and Via4 lose those segments,
+and the patch draws nothing new there. The router finds no violation and no antenna on the new wires, so no
+antenna repair was needed; a diode would be a new cell, and a repair could only change a wire's layers.
 
 RTL freeze
 ----------
