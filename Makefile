@@ -33,6 +33,7 @@ SPARE_PREFIX = spare
 
 include tools/tools.mk
 include flow/handoff.mk
+include eco/eco.mk
 include tests/checks.mk
 
 .DELETE_ON_ERROR:
@@ -214,9 +215,13 @@ $(BUILD)/final/$(TOP).png: $(BUILD)/final/$(TOP).odb flow/picture.tcl
 	$(call draw_picture,$(BUILD)/final/$(TOP).def,$@,$(BUILD)/final/picture.log)
 
 # every stage to the GDS, then the hand-off views ahead of the whole sign-off, which compares them with views/
-SIGNOFF_STEPS = views signoff-run signoff-paths check-scan check-xprop clock-report check-floorplan-final
+# The steps of release 1.3, the metal-only change of release 1.2, follow those of the base.
+SIGNOFF_STEPS = views signoff-run signoff-paths check-scan check-xprop clock-report check-floorplan-final \
+  patch-views patch-signoff-run patch-signoff-paths patch-check-scan patch-check-xprop patch-clock-report \
+  patch-check-floorplan-final patch-masks
 signoff:
 	$(MAKE) $(BUILD)/final/$(TOP).gds
+	$(MAKE) patch-layout
 	@pass=0; fail=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(BUILD)/final/$(TOP).v; then pass=$$((pass + 1)); \
@@ -297,7 +302,8 @@ test-sram-models:
 	sh tb/unit/sram/run.sh
 
 # the test command of the README
-CI_STEPS = test-model test-sram-models signoff-function ci-flow check-scan check-scan-selftest check-xprop check-xprop-selftest
+CI_STEPS = test-model test-sram-models signoff-function ci-flow check-scan check-scan-selftest check-xprop check-xprop-selftest \
+  patch-test-model patch-function patch-check-xprop patch-selftests patch-layout patch-check-floorplan-final patch-check-scan
 ci:
 	@pass=0; fail=0; \
 	for step in $(CI_STEPS); do \

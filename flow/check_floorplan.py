@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Holds a placed or final DEF to the floorplan, scan and spare cell targets of the flow's settings.
 
-Exits 1 with one line for each fault, 2 if the DEF or a setting cannot be read.
+Exits 1 with one line for each fault, 2 if the DEF, the patch list or a setting cannot be read.
 """
 
 import argparse
+import csv
 import math
 import re
 import sys
@@ -114,7 +115,7 @@ def overlaps(first, second, slack=1e-3):
             and second[1] < first[3] - slack)
 
 
-def check(layout, sizes, directions, faults, placed_layout=None):
+def check(layout, sizes, directions, faults, placed_layout=None, patch=None):
     floorplan = settings.read("floorplan")
     outline = settings.read("outline")
     scan = settings.read("scan")
@@ -305,7 +306,7 @@ def check(layout, sizes, directions, faults, placed_layout=None):
     if "TopMetal2" in layout.special_layers:
         faults.append("the grid uses TopMetal2")
 
-    check_spares(layout, sizes, directions, core, flops, faults)
+    check_spares(layout, sizes, directions, core, flops, faults, placed_layout, patch)
     if placed_layout is not None:
         compare_spares(layout, placed_layout, faults)
 
@@ -380,7 +381,65 @@ def trace(layout, directions, terminal_nets, net, port, allowed):
     return f"net {net} is in a loop"
 
 
-def check_spares(layout, sizes, directions, core, flops, faults):
+def read_patch(path):
+    """The patch list as {(instance, pin): (cell, net, serves)}."""
+    lines = [line for line in Path(path).read_text().splitlines() if line.strip() and not line.startswith("#")]
+    rows = list(csv.reader(lines))
+    if not rows or [field.strip() for field in rows[0]] != ["instance", "cell", "pin", "net", "serves"]:
+        raise ValueError(f"{path}: no header 'instance,cell,pin,net,serves'")
+    entries = {}
+    for row in rows[1:]:
+        fields = [field.strip() for field in row]
+        if len(fields) != 5 or not all(fields[:4]):
+            raise ValueError(f"{path}: cannot read the entry {','.join(row)}")
+        instance, cell, pin, net, serves = fields
+        if (instance, pin) in entries:
+            raise ValueError(f"{path}: {instance} {pin} is listed twice")
+        entries[(instance, pin)] = (cell, net, serves)
+    if not entries:
+        raise ValueError(f"{path}: no entries")
+    return entries
+
+
+def check_patch(layout, placed_layout, directions, terminal_nets, patch, faults):
+    """Every pin of the patch list on exactly the net that the list gives it."""
+    for (instance, pin), (cell, net, serves) in sorted(patch.items()):
+        if instance not in layout.components:
+            faults.append(f"patch: {instance} is not in the layout")
+            continue
+        master = layout.components[instance][0]
+        if master != cell:
+            faults.append(f"patch: {instance} is {master}, the list says {cell}")
+            continue
+        if pin not in directions.get(master, {}):
+            faults.append(f"patch: {master} has no signal pin {pin} ({instance})")
+            continue
+
+        # a new net by its own name, a pin's net as the layout has it, or a base net by name
+        if net.startswith("new:"):
+            wanted = net[len("new:"):]
+            if wanted in placed_layout.nets:
+                faults.append(f"patch: the new net {wanted} of {instance} {pin} is a net of the placed layout")
+                continue
+        elif "/" in net:
+            other, other_pin = net.rsplit("/", 1)
+            if (other, other_pin) in patch:
+                faults.append(f"patch: {instance} {pin} refers to {net}, which the patch moves itself")
+                continue
+            found = terminal_nets.get((other, other_pin), [])
+            if len(found) != 1:
+                faults.append(f"patch: {instance} {pin} refers to {net}, which is on {len(found)} nets")
+                continue
+            wanted = found[0]
+        else:
+            wanted = net
+        nets = terminal_nets.get((instance, pin), [])
+        if nets != [wanted]:
+            given = wanted if wanted == net else f"{wanted} ({net})"
+            faults.append(f"patch: {instance} {pin} is on {' '.join(nets) or 'no net'}, the list gives {given}")
+
+
+def check_spares(layout, sizes, directions, core, flops, faults, placed_layout=None, patch=None):
     spares = settings.read("spares")
     scan = settings.read("scan")
     number = settings.number
@@ -430,6 +489,20 @@ def check_spares(layout, sizes, directions, core, flops, faults):
         for terminal in terminals:
             rails[terminal] = net
 
+    # used spares of a metal-only change, whose listed pins leave the tie and open checks
+    moved_pins = set(patch or {})
+    used = {instance for instance, _ in moved_pins if SPARE.match(instance)}
+    if patch is not None:
+        check_patch(layout, placed_layout, directions, terminal_nets, patch, faults)
+        print(f"used spares: {len(used)} in {len({SPARE.match(name).group(1) for name in used})} groups")
+        for name in sorted(used):
+            match = SPARE.match(name)
+            serves = list(dict.fromkeys(entry[2] for (instance, _), entry in patch.items() if instance == name))
+            print(f"  group {match.group(1)}  {name}  {match.group(2)}  {'; '.join(serves)}")
+        for instance, pin in sorted(moved_pins):
+            if instance not in used:
+                print(f"  not a spare: {instance} {pin} to {patch[(instance, pin)][1]}")
+
     complete = {}
     tie_nets = []
     for group, members in sorted(groups.items()):
@@ -456,6 +529,8 @@ def check_spares(layout, sizes, directions, core, flops, faults):
         for key, name in sorted(members.items()):
             master = layout.components[name][0]
             for pin, level in tied.get(master, {}).items():
+                if (name, pin) in moved_pins:
+                    continue
                 nets = terminal_nets.get((name, pin), [])
                 if (name, pin) in rails:
                     faults.append(f"{name} {pin} is tied to the rail {rails[(name, pin)]}")
@@ -463,7 +538,9 @@ def check_spares(layout, sizes, directions, core, flops, faults):
                     faults.append(f"{name} {pin} is on no net")
                 elif len(nets) > 1 or not [instance for instance, _ in layout.nets[nets[0]]
                                            if ties.get(instance) == level]:
-                    faults.append(f"{name} {pin} is on {' '.join(nets)}, not on a tie-{level} cell of its group")
+                    unlisted = ", and the patch does not name it" if patch is not None else ""
+                    faults.append(f"{name} {pin} is on {' '.join(nets)}, not on a tie-{level} cell of its group"
+                                  f"{unlisted}")
 
         # tie nets: loads of the own group and level only, within the load and wire limits
         for tie, level in sorted(ties.items()):
@@ -497,6 +574,8 @@ def check_spares(layout, sizes, directions, core, flops, faults):
                 continue
             for pin, direction in directions.get(master, {}).items():
                 if direction != "OUTPUT" or (master in twins and pin == scan["scan_output_pin"]):
+                    continue
+                if (name, pin) in moved_pins:
                     continue
                 if terminal_nets.get((name, pin)) or (name, pin) in rails:
                     faults.append(f"{name} {pin} is connected")
@@ -547,10 +626,59 @@ def check_spares(layout, sizes, directions, core, flops, faults):
         count, (distance, flop) = worst.get(index, (0, (0.0, "none")))
         print(f"band {y0:.2f} to {y1:.2f} um, x {x0:.2f} to {x1:.2f}: {count} flip-flops, "
               f"{len(homes.get(index, []))} spare groups, farthest {distance:.1f} um ({flop})")
+    if patch is not None:
+        kinds = cells[0::4]
+        report_spares_left(layout, sizes, bands, flops, used, kinds, reach)
     most = max((loads for loads, _ in tie_nets), default=0)
     longest = max((wire for _, wire in tie_nets), default=0.0)
     print(f"spare groups: {len(groups)} found, {len(complete)} complete; {len(tie_nets)} tie nets, at most {most} "
           f"loads and {longest:.1f} um")
+
+
+def report_spares_left(layout, sizes, bands, flops, used, kinds, reach):
+    """Reach of the unused spares of each kind, and the places that lost a kind within the reach."""
+    left = {}
+    for name, component in layout.components.items():
+        match = SPARE.match(name)
+        if match and match.group(2) in kinds and name not in used and component[1] is not None:
+            point = centre(component, sizes)
+            left.setdefault((match.group(2), band_of(point, bands)), []).append(point)
+    farthest = {kind: (0.0, "none") for kind in kinds}
+    lacking = {}
+    for flop in sorted(flops):
+        if SPARE.match(flop) or layout.components[flop][1] is None:
+            continue
+        point = centre(layout.components[flop], sizes)
+        band = band_of(point, bands)
+        if band is None:
+            continue
+        for kind in kinds:
+            distance = min((abs(point[0] - x) + abs(point[1] - y) for x, y in left.get((kind, band), [])),
+                           default=math.inf)
+            farthest[kind] = max(farthest[kind], (distance, flop))
+            if distance > reach:
+                lacking.setdefault((band, kind), []).append((point[0], distance))
+
+    print("reach of the unused spares, farthest flip-flop from the nearest of each kind in its band:")
+    for kind in kinds:
+        distance, flop = farthest[kind]
+        print(f"  {kind}: {distance:.1f} um ({flop})")
+
+    # regions as x ranges of the flip-flops that lack a kind, split where their gap in x exceeds the reach
+    regions = []
+    for (band, kind), points in lacking.items():
+        points.sort()
+        start = 0
+        for index in range(1, len(points) + 1):
+            if index == len(points) or points[index][0] - points[index - 1][0] > reach:
+                part = points[start:index]
+                regions.append((band, part[0][0], part[-1][0], kind, len(part), max(p[1] for p in part)))
+                start = index
+    print(f"regions whose flip-flops lack a kind of spare within {reach:.0f} um: {len(regions) or 'none'}")
+    for band, x0, x1, kind, count, distance in sorted(regions):
+        y0, y1 = bands[band][0], bands[band][1]
+        print(f"  band {y0:.2f} to {y1:.2f} um, x {x0:.2f} to {x1:.2f} um: {count} flip-flops without {kind} "
+              f"(farthest {distance:.1f} um)")
 
 
 def compare_spares(layout, placed_layout, faults):
@@ -572,19 +700,24 @@ def compare_spares(layout, placed_layout, faults):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--final", metavar="PLACED_DEF", help="check a final DEF, with its spares against this one")
+    parser.add_argument("--patch", metavar="PATCH_CSV", help="with --final, the list of spare pins that a "
+                        "metal-only change moves")
     parser.add_argument("def_file")
     parser.add_argument("lef", nargs="+")
     args = parser.parse_args()
+    if args.patch and not args.final:
+        parser.error("--patch needs --final")
     try:
         layout = Def(args.def_file)
         placed_layout = Def(args.final) if args.final else None
         sizes, directions = read_lef(args.lef)
+        patch = read_patch(args.patch) if args.patch else None
     except (OSError, ValueError, AttributeError) as error:
-        print(f"check_floorplan: cannot read the layout: {error}")
+        print(f"check_floorplan: cannot read the layout or the patch list: {error}")
         return 2
     faults = []
     try:
-        check(layout, sizes, directions, faults, placed_layout)
+        check(layout, sizes, directions, faults, placed_layout, patch)
     except (OSError, ValueError, KeyError) as error:
         print(f"check_floorplan: cannot read a setting or the layout: {error!r}")
         return 2

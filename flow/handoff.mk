@@ -50,7 +50,7 @@ $(VIEWS)/$(TOP).pins.order: flow/pins.order $(VIEWS)/$(TOP).lef flow/check_views
 # the spare cells for the block's owner, each with its group, cell and place
 $(VIEWS)/$(TOP).spares.csv: $(VIEW_DB) flow/spare_list.py
 	@mkdir -p $(@D)
-	python3 flow/spare_list.py $(FINAL)/$(TOP).def $@ --prefix $(SPARE_PREFIX)
+	python3 flow/spare_list.py $(FINAL)/$(TOP).def $@ --prefix $(SPARE_PREFIX) $(SPARE_LIST_FLAGS)
 
 $(VIEWS)/$(TOP).gds: $(FINAL)/$(TOP).gds flow/check_views.py flow/pins.order
 	@mkdir -p $(@D)

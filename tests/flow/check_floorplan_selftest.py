@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
-"""Bad layouts that the floorplan check must refuse, each made from the placed DEF by one edit."""
+"""Bad layouts that the floorplan check must refuse, each one edit of the placed DEF or of a patched final DEF."""
 
+import argparse
+import csv
 import re
 import subprocess
 import sys
@@ -193,14 +195,233 @@ CASES = [
 ]
 
 
-def run(def_file, lefs, placed=None):
-    command = [sys.executable, str(CHECK)] + (["--final", str(placed)] if placed else []) + [str(def_file), *lefs]
+def read_patch(path):
+    lines = [line for line in Path(path).read_text().splitlines() if line.strip() and not line.startswith("#")]
+    rows = list(csv.reader(lines))
+    if not rows or rows[0] != ["instance", "cell", "pin", "net", "serves"] or any(len(row) != 5 for row in rows):
+        raise ValueError(f"{path}: not a patch list")
+    return rows[0], rows[1:]
+
+
+def write_patch(path, header, rows):
+    with open(path, "w", newline="") as stream:
+        csv.writer(stream, lineterminator="\n").writerows([header] + rows)
+
+
+def escaped(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def nets_section(text):
+    head = re.compile(r"^NETS (\d+) ;\n", re.M).search(text, text.find("\nNETS "))
+    return head.end(), text.find("\nEND NETS", head.end()) + 1, int(head.group(1))
+
+
+def net_of(text, instance, pin):
+    start, end, _ = nets_section(text)
+    at = text.find(f" ( {escaped(instance)} {pin} )", start, end)
+    if at < 0:
+        return None
+    statement = max(text.rfind(";", start, at), start - 1) + 1
+    return re.compile(r"\s*- (\S+)").match(text, statement).group(1).replace("\\", "")
+
+
+def move_pin(text, instance, pin, net):
+    """The pin taken off its net, if it has one, and put on another, which is made if the NETS section lacks it."""
+    start, end, count = nets_section(text)
+    terminal = f" ( {escaped(instance)} {pin} )"
+    if text.count(terminal, start, end) > 1:
+        raise ValueError(f"{instance} {pin} is on more than one net")
+    at = text.find(terminal, start, end)
+    if at >= 0:
+        text = text[:at] + text[at + len(terminal):]
+        end -= len(terminal)
+    statement = re.compile(rf"^\s*- {re.escape(escaped(net))} ", re.M).search(text, start, end)
+    if statement:
+        return text[:statement.end()] + terminal[1:] + " " + text[statement.end():]
+    head = f"NETS {count} ;\n"
+    text = text[:start - len(head)] + f"NETS {count + 1} ;\n" + text[start:end] \
+        + f"    - {escaped(net)}{terminal} + USE SIGNAL ;\n" + text[end:]
+    return text
+
+
+def applied(text, rows):
+    """The base's final DEF with the patch's connections made, the routes left as they were."""
+    wanted = []
+    for instance, cell, pin, net, serves in rows:
+        if net.startswith("new:"):
+            wanted.append((instance, pin, net[4:]))
+        elif "/" in net:
+            wanted.append((instance, pin, net_of(text, *net.rsplit("/", 1))))
+        else:
+            wanted.append((instance, pin, net))
+    for instance, pin, net in wanted:
+        if net is None:
+            return None
+        text = move_pin(text, instance, pin, net)
+    return text
+
+
+def used_rows(rows):
+    return [row for row in rows if re.match(r"spare\d\d_", row[0])]
+
+
+def used_on_other_net(text, rows):
+    # a used spare's input on another base net of the list
+    base = [row for row in used_rows(rows) if not row[3].startswith("new:") and "/" not in row[3]]
+    if len(base) < 2 or base[0][3] == base[1][3]:
+        return None, None
+    instance, _, pin, net, _ = base[0]
+    return move_pin(text, instance, pin, base[1][3]), rf"patch: {re.escape(instance)} {pin} is on " \
+        rf"{re.escape(base[1][3])}, the list gives {re.escape(net)}"
+
+
+def unused_left_tie(text, rows):
+    # an inverter that the list does not name, in a group that the patch uses, put on a base net of the list
+    used = {row[0] for row in rows}
+    base = [row[3] for row in used_rows(rows) if not row[3].startswith("new:") and "/" not in row[3]]
+    for instance in sorted(used):
+        group = instance[:7]
+        spare = next((f"{group}_inv_{index}" for index in range(2) if f"{group}_inv_{index}" not in used), None)
+        if spare and base and net_of(text, spare, "A"):
+            return move_pin(text, spare, "A", base[0]), rf"{spare} A is on {re.escape(base[0])}, not on a tie-low " \
+                "cell of its group, and the patch does not name it"
+    return None, None
+
+
+def list_edit(column, value, row_filter=lambda row: True):
+    def edit(rows):
+        row = next((row for row in used_rows(rows) if row_filter(row)), None)
+        if row is None:
+            return None
+        rows = [list(other) for other in rows]
+        index = rows.index(row)
+        rows[index][column] = value(row, rows) if callable(value) else value
+        return rows
+    return edit
+
+
+# name, edit of the list, lines that the check must print (the applied DEF is checked)
+LIST_CASES = [
+    ("listed cell not the layout's master", list_edit(1, "sg13g2_nand2_1", lambda row: "mux2" in row[0]),
+     [r"patch: spare\d\d_mux2_\d is sg13g2_mux2_1, the list says sg13g2_nand2_1"]),
+    ("listed instance not in the layout", list_edit(0, "spare99_inv_0"),
+     [r"patch: spare99_inv_0 is not in the layout"]),
+    ("listed pin not on the cell", list_edit(2, "Z", lambda row: "mux2" in row[0]),
+     [r"patch: sg13g2_mux2_1 has no signal pin Z \(spare\d\d_mux2_\d\)"]),
+    ("new net named as a net of the base", list_edit(3, lambda row, rows: "new:" + next(
+        other[3] for other in rows if not other[3].startswith("new:") and "/" not in other[3]),
+        lambda row: row[3].startswith("new:")),
+     [r"patch: the new net \S+ of spare\d\d_\S+ \S+ is a net of the placed layout"]),
+    ("reference to a pin that the patch moves", list_edit(3, lambda row, rows: next(
+        f"{other[0]}/{other[2]}" for other in used_rows(rows) if other[0] != row[0]),
+        lambda row: "/" in row[3]),
+     [r"patch: spare\d\d_\S+ \S+ refers to \S+, which the patch moves itself"]),
+    ("reference to a pin on no net", list_edit(3, lambda row, rows: row[3].rsplit("/", 1)[0] + "/QN",
+                                               lambda row: "/" in row[3]),
+     [r"patch: spare\d\d_\S+ \S+ refers to \S+/QN, which is on 0 nets"]),
+]
+
+
+def patch_cases(placed, base, patch, lefs, folder):
+    header, rows = read_patch(patch)
+    base_text = Path(base).read_text()
+    good = applied(base_text, rows)
+    if good is None:
+        print("selftest: the patch list does not apply to the base's final DEF")
+        return 1, 0
+    good_path = Path(folder) / "patched.def"
+    good_path.write_text(good)
+
+    # the base must pass as it stands, and the applied patch must pass with its list
+    for def_file, listed in ((base, None), (good_path, patch)):
+        code, report = run(def_file, lefs, placed, listed)
+        if code != 0:
+            print(report)
+            print(f"selftest: {'the patched copy' if listed else 'the base'} fails the final check, so the cases "
+                  "prove nothing")
+            return 1, 0
+
+    # bad layouts, each checked with the list
+    unpatched = r"patch: spare\d\d_\S+ \S+ is on spare\d\d_(?:low|high)_\d+, the list gives"
+    layouts = [
+        ("base layout without the patch", lambda: (base_text, unpatched)),
+        ("used spare on a net that the list does not give", lambda: used_on_other_net(good, rows)),
+        ("unused spare off its tie", lambda: unused_left_tie(good, rows)),
+    ]
+    failed = 0
+    total = 0
+    for name, make in layouts:
+        total += 1
+        bad, expected = make()
+        if not bad:
+            print(f"{name}: the edit found nothing to change")
+            failed += 1
+            continue
+        path = Path(folder) / "bad.def"
+        if bad is base_text:
+            path = Path(base)
+        else:
+            path.write_text(bad)
+        failed += not refused(name, run(path, lefs, placed, patch), [expected])
+
+    # bad lists, each checked against the applied patch
+    for name, edit, expected in LIST_CASES:
+        total += 1
+        bad_rows = edit(rows)
+        if not bad_rows or bad_rows == rows:
+            print(f"{name}: the edit found nothing to change")
+            failed += 1
+            continue
+        listed = Path(folder) / "bad.csv"
+        write_patch(listed, header, bad_rows)
+        failed += not refused(name, run(good_path, lefs, placed, listed), expected)
+
+    # an unreadable list stops the check
+    total += 1
+    listed = Path(folder) / "bad.csv"
+    write_patch(listed, header, rows + rows[:1])
+    code, report = run(good_path, lefs, placed, listed)
+    read_fault = re.search(r"^check_floorplan: cannot read .* is listed twice", report, re.M)
+    print(f"pin listed twice: exit {code}, {'refused as expected' if code == 2 and read_fault else 'NOT refused'}")
+    if code != 2 or not read_fault:
+        print(report)
+        failed += 1
+    return failed, total
+
+
+def refused(name, result, expected):
+    code, report = result
+    missing = [line for line in expected if not re.search(rf"^FAIL {line}", report, re.M)]
+    print(f"{name}: exit {code}, {'refused as expected' if code == 1 and not missing else 'NOT refused'}")
+    if code != 1 or missing:
+        print(report)
+        return False
+    return True
+
+
+def run(def_file, lefs, placed=None, patch=None):
+    command = [sys.executable, str(CHECK)] + (["--final", str(placed)] if placed else []) \
+        + (["--patch", str(patch)] if patch else []) + [str(def_file), *lefs]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout
 
 
 def main():
-    def_file, *lefs = sys.argv[1:]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--patch", metavar="PATCH_CSV", help="the patch cases, on the base's final DEF")
+    parser.add_argument("--base", metavar="FINAL_DEF", help="the final DEF to which the patch applies")
+    parser.add_argument("def_file", help="the placed DEF")
+    parser.add_argument("lefs", nargs="+")
+    args = parser.parse_args()
+    def_file, lefs = args.def_file, args.lefs
+    if bool(args.patch) != bool(args.base):
+        parser.error("--patch and --base go together")
+    if args.patch:
+        with tempfile.TemporaryDirectory() as folder:
+            failed, total = patch_cases(def_file, args.base, args.patch, lefs, folder)
+        print(f"selftest: {total - failed} passed, {failed} failed")
+        return 1 if failed or not total else 0
     text = Path(def_file).read_text()
 
     # the final mode's cases compare an edited copy with the placed DEF, which must pass as a final layout too
