@@ -209,3 +209,21 @@ fails = "bench"
 name = "phase_gate_port_on_the_register"
 build = '''sed -i "s/\.bypass *(active_bypass)/.bypass (context_bypass)/" build/sjs/patch/src/rtl/sjs_corrector.sv'''
 fails = "bench"
+
+# A bypass register that keeps its value through a reset changes no port: every start needs a control word,
+# which writes the bit before any context takes it, and both context bits load before their first use. The
+# RTL check against the layout, whose spare flip-flops reset, catches each of them.
+[[fault]]
+name = "bypass_register_reset_lost"
+build = '''sed -i "s/correction_bypass <= 1'b0;/correction_bypass <= correction_bypass;/" build/sjs/patch/src/rtl/sjs_spec_ingress.sv'''
+fails = "rtl"
+
+[[fault]]
+name = "next_bypass_reset_lost"
+build = '''sed -i "s/next_bypass <= 1'b0;/next_bypass <= next_bypass;/" build/sjs/patch/src/rtl/sjs_corrector.sv'''
+fails = "rtl"
+
+[[fault]]
+name = "active_bypass_reset_lost"
+build = '''sed -i "s/active_bypass <= 1'b0;/active_bypass <= active_bypass;/" build/sjs/patch/src/rtl/sjs_corrector.sv'''
+fails = "rtl"
