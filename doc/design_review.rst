@@ -11,7 +11,10 @@ specification, the interface document, the wrappers, the constraints and the mac
 datasheet (MT-1 to MT-9). The plan of the spare cells was reviewed against the requirements, the
 specification, the integration notes and the layout flow's scripts and checks (SC-1 to SC-6), and the cases
 that the spares raise in each later stage of the flow and in sign-off were added to it (SC-7 to SC-10). A
-reading of release 1.1 found three more (R5-1 to R5-3). Every case below held for the design as written and
+reading of release 1.1 found three more (R5-1 to R5-3). The plan of release 1.3, the correction bypass as a
+metal-only change of release 1.2, was reviewed against the requirements, the specification and the layout
+flow (ECO-1 to ECO-11), and the cases that the change raises in the bench, the layout and sign-off were added
+to it (EC-1 to EC-10). Every case below held for the design as written and
 is fixed in the specification or the design, but for MT-9, which the interface document rules out. The last column names the bench run
 (``+test=NAME`` of the testbench), the model test or the flow run that covers it.
 
@@ -357,3 +360,145 @@ is fixed in the specification or the design, but for MT-9, which the interface d
        placement and a density of 0.85 bring that to about 280.
      - placement stage, which fails unless every compare and address register is placed by its pins; slack
        of the ``A_DOUT`` paths in the run record
+   * - EC-1
+     - serious
+     - A control word in cycle 0 of a slot, or in the cycle of a context take, could reach the context taken in
+       that cycle, so a host's setting would apply one slot early or to part of a sweep.
+     - The context takes the bypass in force before the edge. A word in cycle 0 reaches the context of the next
+       slot start, as its run request reaches the next run decision (*Caladesi-SJS interface*, 'Run control and
+       tables').
+     - ``stalls`` (words in cycles 1,535, 0, 1 and 5 while a readout waits, a clear while bypassed bins are in
+       the pipeline, an abandoned sweep), ``config`` (random bypass bits), model tests
+   * - EC-2
+     - serious
+     - A rebuilt base that is not release 1.2's final layout, after a change of a tool, the flow or the RTL,
+       would take a patch list written for other instances and nets.
+     - The patch stage compares the rebuilt final DEF with the committed fingerprint of release 1.2's layout
+       and stops on any difference.
+     - ``make patch-layout``; the fingerprint's self-test (a cell moved by one site, a wire end, a via, a power
+       stripe, a fill shape), in CI
+   * - EC-3
+     - serious
+     - A spare of the wrong kind, a spare already used, or a spare in another band, whose wires would cross an
+       SRAM row.
+     - ``eco/check_patch.py`` refuses each entry before the stage edits anything.
+     - the list check in ``make patch-layout``; its self-test (wrong kind, a spare used twice, a base cell
+       named as a spare, a spare across an SRAM row, a spare used in the base), in CI
+   * - EC-4
+     - serious
+     - A used flip-flop's ``RESET_B`` left on its tie cell, or joined to the memory test's reset of the collars
+       beside the corrector's rows: the register would keep its value through a function reset.
+     - Each used flip-flop's ``RESET_B`` joins a leaf of the function's reset tree beside its group. The list
+       check refuses a flip-flop without a ``RESET_B`` entry, or with one on a tie net or on the memory test's
+       reset.
+     - the list check's self-test; sign-off ``equiv`` and ``rtl``; the ``rtl`` faults of a lost reset in sign-
+       off
+   * - EC-5
+     - moderate
+     - Scan shift with the used spare flip-flops: a patch that touched their clock, scan input or scan enable
+       would take them off their chains.
+     - The list check refuses entries on those pins; the flip-flops keep their places on the chains.
+     - scan shift through all eight chains of the patched netlist (``make patch-check-scan``)
+   * - EC-6
+     - moderate
+     - Equivalence and ``rtl`` with the RTL's three new registers on spare flip-flops named ``spare18_flop_0``,
+       ``spare19_flop_0`` and ``spare20_flop_0``.
+     - Sign-off pairs registers by function as well as by name, and both checks pass on the patched layout.
+     - sign-off ``equiv`` and ``rtl`` of runs r26 to r28
+   * - EC-7
+     - serious
+     - The router moves neighbouring wires and clock trunks when it routes in a routed database, so a change of
+       a few nets could reroute many.
+     - In the patch session every other net is special wiring with its own shapes, and only the changed nets'
+       entries of that session go into the base DEF.
+     - sign-off ``frozen`` and the ``nets_rerouted`` goal; the splice report
+   * - EC-8
+     - moderate
+     - An antenna on a new wire, whose only repair in the flow, a diode, would be a new cell.
+     - The router's antenna check and sign-off's run on the patched layout. A violation would be mended by
+       routing the net on other layers. None was found.
+     - the patch stage's antenna report; sign-off ``antenna`` and ``drc``
+   * - EC-9
+     - moderate
+     - New wires beside the metal fill break its spacing, and fill taken out could leave a window under its
+       density minimum on the changed layers.
+     - Fill within 1.0 um of a new wire or via is removed, 70 shapes on Metal2 to Metal4, and the density deck
+       runs on the patched GDS.
+     - sign-off ``drc``; the density run of release 1.3 (run r26)
+   * - EC-10
+     - moderate
+     - A held net that the router moved anyway would change the layout outside the patch unseen.
+     - Held nets are not written back, and the frozen check compares every layer that it names.
+     - sign-off ``frozen``; the probe of run r26 with Metal1 to Metal5 named, which listed the 29 nets and the
+       fill and nothing else; the mask comparison (no instance moved)
+   * - ECO-1
+     - serious
+     - A ``[frozen]`` table that names the layers a change may touch: the check holds the named layers
+       unchanged, so it would fail on every patched wire.
+     - ``layers`` names what must not change: TopVia1, TopMetal1, TopVia2 and TopMetal2. Metal5 and Via4 are
+       left out because two changed nets lose their Metal5 segments (run r26).
+     - sign-off ``frozen``
+   * - ECO-2
+     - serious
+     - A change made in ``rtl/``, the bench or the flow would leave release 1.2 unbuildable from this tree and
+       sign off the base with the new RTL.
+     - Every RTL, model and bench change is a patch in ``eco/`` that ``make`` applies to a copy.
+       ``signoff/sjs.toml`` keeps signing off release 1.2, and ``signoff/sjs_eco.toml`` signs off release 1.3
+       with the same limits, a frozen table and its own goals.
+     - ``make signoff`` runs both configurations
+   * - ECO-3
+     - moderate
+     - No tool computes a functional patch, and a comparison of two syntheses marks whole cones.
+     - The patch list is written by hand from the RTL patch, and ``equiv`` against the patched RTL's synthesis
+       proves it.
+     - sign-off ``equiv``
+   * - ECO-4
+     - serious
+     - A used flip-flop's reset chosen by nearness: the collars beside the corrector's rows run on the memory
+       test's reset.
+     - The reset is chosen by the RTL register's reset, a leaf of ``rst_n``.
+     - as EC-4
+   * - ECO-5
+     - serious
+     - A spare or tie net left ``dont_touch`` stops the edit, and a net that loses a pin keeps a dangling wire
+       if it is not routed again.
+     - The stage lifts ``dont_touch`` on the used spares and the tie nets that they leave and sets it again
+       after. Every net that gains or loses a pin is routed again, the tie nets included (29 nets).
+     - the stage's log; the ``nets_rerouted`` goal
+   * - ECO-6
+     - moderate
+     - A patch on the router's database: sign-off and the open tools read DEF.
+     - The stage starts from the base's final DEF and writes a DEF.
+     - ``make patch-layout``
+   * - ECO-7
+     - moderate
+     - A gate with more sinks than the fanout limit of 8: holding the accumulator at zero through its clear
+       drives 19 stored bits.
+     - The phase gate's enable is closed instead, one sink. The list check holds every changed net to 8 loads.
+     - the list check; sign-off ``electrical``
+   * - ECO-8
+     - moderate
+     - A patch that uses one group up, or the one-a-group cells of neighbouring groups, leaves a neighbourhood
+       without that kind of spare.
+     - No multiplexer, ``o21ai`` or buffer is taken from two neighbouring groups. The floorplan check reports
+       the reach of the spares left, and the integration notes name the regions without a kind within 200 um.
+     - ``make patch-check-floorplan-final``
+   * - ECO-9
+     - serious
+     - An unreset or wrongly reset bypass register changes no port, because every start needs a control word
+       and both context bits load before their first use, so the bench cannot see it.
+     - The lost resets are sign-off faults caught by ``rtl``. ``equiv`` compares resets, the gate-level runs
+       start from random states, and the four-state check runs on the patched RTL.
+     - sign-off ``faults``, ``equiv``, ``rtl`` and ``gatesim``; ``make patch-check-xprop``
+   * - ECO-10
+     - moderate
+     - A patch without a test that shows its reason.
+     - The RTL patch's commit (f499751) names the bench run that fails on release 1.2's RTL,
+       ``test=stalls,seed=2``.
+     - ``stalls``
+   * - ECO-11
+     - moderate
+     - A patch mixed into the base's timing ECO stage would change release 1.2's database.
+     - The patch is a stage of its own, after the timing ECO stage, the filler cells and the metal fill, on
+       their final DEF.
+     - ``make patch-layout``

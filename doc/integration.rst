@@ -331,6 +331,95 @@ flip-flop of the block has a complete group within 200 um in its band. A fix tha
 address pin needs a delay cell on its path for hold at slow. A used spare flip-flop keeps its place on its
 chain, so the chains keep their lengths and order.
 
+Release 1.3
+-----------
+
+Release 1.3 adds the correction bypass, bit 1 of the control word (*Caladesi-SJS interface*, 'Run control and
+tables'), as a metal-only change of release 1.2. A chip that already holds release 1.2's masks takes release
+1.3 by new masks for the layers below, and every other mask stays. A control word with bit 1 clear behaves as
+in release 1.2, so a host that writes the reserved bits as 0 sees no difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - in release 1.3
+   * - Metal1 to Metal4, Via1 to Via3
+     - new wires and vias of the 29 changed nets, old ones of the nets routed again removed
+   * - Metal5, Via4
+     - the Metal5 segments and Via4 cuts of two changed nets removed, nothing new drawn
+   * - metal fill on Metal2 to Metal4
+     - 70 fill shapes within 1.0 um of the new wires removed, none added
+   * - every base layer, TopVia1, TopMetal1 with its grid and fill, TopVia2, TopMetal2
+     - unchanged
+
+``make patch-masks`` compares the two GDS layer by layer and fails if any other layer, any cell or any cell's
+place has changed. Ports, pins, the pin order, the outline, every cell's place and master, the filler cells
+and the clock tree are those of release 1.2, which sign-off's ``frozen`` check holds.
+
+The change uses 11 of the 486 spares, in four groups of the north band, and leaves the other 475 for later
+changes. The spare list of release 1.3, ``views/1.3/sjs.spares.csv``, marks each used spare and the register
+or net that it serves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - used
+     - serves
+   * - 18
+     - ``flop_0``, ``mux2_0``
+     - ``u_ingress.correction_bypass``
+   * - 19
+     - ``flop_0``, ``nand2_0``, ``inv_0``, ``oai21_0``
+     - ``u_corrector.next_bypass``
+   * - 20
+     - ``flop_0``, ``mux2_0``, ``inv_0``, ``nor2_0``
+     - ``u_corrector.active_bypass`` and the phase gate's enable
+   * - 21
+     - ``buf4_0``
+     - ``spec_data[1]`` toward group 18
+
+A group holds one multiplexer, one ``o21ai`` and one buffer of drive 4, so after the change three regions of
+the north band (804.80 to 1,031.94 um) have no spare of one of these kinds within 200 um. The final floorplan
+check reports them; every other kind is still within 200 um of every flip-flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region of the north band
+     - flip-flops
+     - kind missing within 200 um
+     - farthest flip-flop from one
+   * - x 245.04 to 725.52 um
+     - 87
+     - multiplexer
+     - 269.7 um
+   * - x 445.20 to 576.24 um
+     - 52
+     - ``o21ai``
+     - 277.6 um
+   * - x 769.20 to 903.12 um
+     - 31
+     - buffer of drive 4
+     - 261.7 um
+
+A later change there can form a multiplexer from the group's NAND gates and an inverter, or an ``o21ai`` from
+a NOR gate and an inverter, and a long wire can take the buffer of a neighbouring group.
+
+The views of release 1.3 that differ from release 1.2's are in ``views/1.3/``: the Liberty models, the spare
+list, and the LEF, which lists the supply pins in another order. In the Liberty models the arcs of
+``spec_data[1]``, ``spec_valid`` and ``spec_type[0]`` move by up to 0.22, 0.09 and 0.04 ns at slow (0.10,
+0.04 and 0.01 ns at fast), because these inputs now also reach the control register's new bit; every other
+arc moves by less than 10 ps. The pin-order file is release 1.2's. The views of release 1.2 in ``views/``
+stay as released.
+
+The next metal-only change is made the same way, on the layout of the release that it changes. Its RTL, model
+and bench changes are patches in ``eco/`` on top of the earlier ones; its patch list names spares that
+``views/1.3/sjs.spares.csv`` marks as free, each in the band of the logic that it joins; the fingerprint is
+written from the final DEF of the release that it starts from; and its own sign-off configuration holds the
+frozen table against that DEF. ``eco/check_patch.py`` checks a list before anything is changed.
+
 Hand-off views
 --------------
 
