@@ -1,7 +1,7 @@
 # release 1.3: the correction bypass as a metal-only change of release 1.2's final layout
 .PHONY: base-fingerprint patch-src patch-synth patch-layout patch-views patch-clock-report patch-release-views patch-check-floorplan-final \
   patch-check-scan patch-check-xprop patch-masks patch-signoff-run patch-signoff-paths patch-selftests patch-test-model \
-  patch-function
+  patch-function patch-picture
 
 PATCH = $(BUILD)/patch
 PATCH_SRC = $(PATCH)/src
@@ -115,8 +115,11 @@ patch-signoff-paths:
 	python3 flow/signoff_paths.py build/signoff-eco > build/signoff-eco/paths.rst
 	@echo "worst paths in build/signoff-eco/paths.rst"
 
-# the patch's nets over the north band
+# the patch's nets over the north band, also copied to doc/patch.png by patch-picture
 PATCH_PICTURE_AREA = 280 840 960 1040
+
+patch-picture: $(PATCH_LAYOUT)/patch.png
+	cp $< doc/patch.png
 
 $(PATCH_LAYOUT)/patch.png: $(PATCH_LAYOUT)/routed.def eco/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ AREA="$(PATCH_PICTURE_AREA)" openroad -no_init -no_splash -exit eco/picture.tcl > $(PATCH_LAYOUT)/picture.log 2>&1

@@ -5,4 +5,4 @@ foreach lef $env(MACRO_LEFS) {
 }
 # the patch session's DEF holds the wiring of the changed nets alone
 read_def $env(DEF)
-save_image -area $env(AREA) -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $env(IMAGE)
+save_image -area $env(AREA) -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $env(IMAGE)
