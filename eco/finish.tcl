@@ -50,3 +50,17 @@ foreach corner {slow fast} {
     }
   }
 }
+
+# reset recovery and removal of the used spare flip-flops, at both corners
+set report [open $dir/patch_reset.rpt w]
+close $report
+foreach inst [get_cells spare*_flop_*] {
+  set pin [get_pins [get_full_name $inst]/RESET_B]
+  if {[get_full_name [get_nets -of_objects $pin]] ni $changed} {
+    continue
+  }
+  foreach corner {slow fast} {
+    report_checks -path_delay max -corner $corner -to $pin -digits 3 >> $dir/patch_reset.rpt
+    report_checks -path_delay min -corner $corner -to $pin -digits 3 >> $dir/patch_reset.rpt
+  }
+}
