@@ -101,10 +101,11 @@ patch-check-xprop: $(PATCH_SRC)/design.json
 	python3 tests/xprop/xprop.py --rtl $(PATCH_SRC)/rtl --out $(CHECKS_DIR)/patch/xprop
 
 PATCH_MASK_LAYERS = Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5
+LAYER_PROPERTIES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
 patch-masks: $(PATCH_LAYOUT)/$(TOP).gds $(BASE_LAYOUT)/$(TOP).gds
 	$(PYTHON_EXE) eco/compare_gds.py $(BASE_LAYOUT)/$(TOP).gds $(PATCH_LAYOUT)/$(TOP).gds --top $(TOP) \
-	  --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --allowed $(PATCH_MASK_LAYERS) \
+	  --layers $(LAYER_PROPERTIES) --allowed $(PATCH_MASK_LAYERS) \
 	  --out $(PATCH_LAYOUT)/masks.txt
 
 # sign-off of release 1.3; SIGNOFF_FLAGS=--record renews its rows of runs/signoff.csv
@@ -125,14 +126,16 @@ $(PATCH_LAYOUT)/patch.png: $(PATCH_LAYOUT)/routed.def eco/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ AREA="$(PATCH_PICTURE_AREA)" openroad -no_init -no_splash -exit eco/picture.tcl > $(PATCH_LAYOUT)/picture.log 2>&1
 	test -s $@
 
-# the base's fingerprint, the list's check and the floorplan check of a patched layout, each seen to refuse bad
-# layouts and lists
-patch-selftests: $(BASE_LAYOUT)/$(TOP).odb
+# the base's fingerprint, the list's check, the floorplan check of a patched layout and the GDS comparison, each
+# seen to refuse bad layouts and lists
+patch-selftests: $(BASE_LAYOUT)/$(TOP).gds
 	python3 tests/eco/fingerprint_selftest.py $(BASE_LAYOUT)/$(TOP).def --out $(CHECKS_DIR)/patch/fingerprint
 	python3 tests/eco/check_patch_selftest.py $(BASE_LAYOUT)/$(TOP).def $(CELL_LEF) $(MACRO_LEFS) --patch $(PATCH_LIST) \
 	  --out $(CHECKS_DIR)/patch/check_patch
 	python3 tests/flow/check_floorplan_selftest.py --patch $(PATCH_LIST) --base $(BASE_LAYOUT)/$(TOP).def \
 	  $(BUILD)/place/$(TOP).def $(CELL_LEF) $(MACRO_LEFS)
+	$(PYTHON_EXE) tests/eco/compare_gds_selftest.py $(BASE_LAYOUT)/$(TOP).gds --top $(TOP) --layers $(LAYER_PROPERTIES) \
+	  --allowed $(PATCH_MASK_LAYERS) --out $(CHECKS_DIR)/patch/compare_gds
 
 # model tests of the patched model
 patch-test-model: $(PATCH_SRC)/design.json
