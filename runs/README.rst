@@ -243,6 +243,24 @@ its ``record`` check; it is not edited by hand.
      - none over real capacity
      - 0
      - 447,997
+   * - r26
+     - before 604939b, working folder
+     - release 1.3's patch on release 1.2's final DEF, its sign-off: frozen failed on Metal5 and Via4, goals on the fill's entry; spares spread
+     - +0.398
+     - 0
+     - +0.126
+     - none over real capacity
+     - 0
+     - 447,997
+   * - r27
+     - b23a469
+     - whole sign-off of releases 1.2 and 1.3 from a clean checkout, recorded, SIGNOFF PASS on both and every own check
+     - +0.398
+     - 0
+     - +0.126
+     - none over real capacity
+     - 0
+     - 447,997
 
 Records: ``r01-trial-placement.rst``, ``r02-global-route-crossings.rst``, ``r03-rebuffer-chains.rst``,
 ``r04-first-route.rst``, ``r05-first-signoff.rst``, ``r06-signoff-pass.rst``, ``r07-clean-checkout.rst``,
@@ -251,4 +269,4 @@ Records: ``r01-trial-placement.rst``, ``r02-global-route-crossings.rst``, ``r03-
 ``r16-density.rst``, ``r17-release.rst``, ``r18-spares-global-route.rst``, ``r19-spares-layout.rst``,
 ``r20-clean-checkout.rst``, ``r21-signoff-pass.rst``, ``r22-south-input-trial.rst``,
 ``r23-release.rst``, ``r24-signoff-pass.rst``,
-``r25-release.rst``.
+``r25-release.rst``, ``r26-eco-trials.rst``, ``r27-signoff-pass.rst``.
