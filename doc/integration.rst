@@ -353,6 +353,11 @@ in release 1.2, so a host that writes the reserved bits as 0 sees no difference.
    * - every base layer, TopVia1, TopMetal1 with its grid and fill, TopVia2, TopMetal2
      - unchanged
 
+The figures of the sections above, from release 1.2's run r24, hold for release 1.3 as well. Its recorded
+sign-off run r27 gives the same setup and hold slack (+0.398 ns at slow, +0.126 ns at fast), the same clock
+insertion delay and skew, 31.32 mW on the workload against 31.32 mW, and the same IR drop. The ``spec_*``
+ports' worst slacks moved by less than 3 ps, and the Liberty models change as described below.
+
 ``make patch-masks`` compares the two GDS layer by layer and fails if any other layer, any cell or any cell's
 place has changed. Ports, pins, the pin order, the outline, every cell's place and master, the filler cells
 and the clock tree are those of release 1.2, which sign-off's ``frozen`` check holds.
