@@ -197,9 +197,12 @@ $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha
 # GDS from the final DEF and the kit's cell and SRAM layouts
 GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
 
+# $(1) the DEF, $(2) the GDS
+write_gds = $(PYTHON_EXE) flow/gds.py $(1) $(2) --top $(TOP) --tech $(PLATFORM_DIR)/sg13g2.lyt \
+  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --gds $(GDS_FILES) | tee $(dir $(2))gds.log
+
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py
-	$(PYTHON_EXE) flow/gds.py $(BUILD)/final/$(TOP).def $@ --top $(TOP) --tech $(PLATFORM_DIR)/sg13g2.lyt \
-	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --gds $(GDS_FILES) | tee $(BUILD)/final/gds.log
+	$(call write_gds,$(BUILD)/final/$(TOP).def,$@)
 
 # picture of a stage's DEF: the DEF, the image, its log and any other setting of flow/picture.tcl
 define draw_picture

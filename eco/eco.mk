@@ -6,7 +6,7 @@
 PATCH = $(BUILD)/patch
 PATCH_SRC = $(PATCH)/src
 # applied in this order to a copy of the design's sources
-ECO_PATCHES = eco/rtl.patch $(wildcard eco/model.patch) $(wildcard eco/bench.patch)
+ECO_PATCHES = eco/rtl.patch eco/model.patch eco/bench.patch
 PATCHED_RTL = $(addprefix $(PATCH_SRC)/,$(RTL_FILES))
 
 patch-src: $(PATCH_SRC)/design.json
@@ -61,12 +61,12 @@ $(PATCH_LAYOUT)/$(TOP).def: $(PATCH_LAYOUT)/routed.def eco/splice.py
 
 # netlist, database, routing and antenna checks and timing of the patched layout
 $(PATCH_LAYOUT)/$(TOP).odb: $(PATCH_LAYOUT)/$(TOP).def eco/finish.tcl $(LAYOUT_COMMON)
-	$(call run_stage,$(@D)/finish,env PATCHED_DEF=$< CHANGED_NETS=$(@D)/changed_nets.txt STAGE_DIR=$(@D) $(call pnr_run,$(@D)/finish,eco/finish.tcl))
+	$(call run_stage,$(@D)/finish,env PATCHED_DEF=$< CHANGED_NETS=$(@D)/changed_nets.txt STAGE_DIR=$(@D) \
+	  $(call pnr_run,$(@D)/finish,eco/finish.tcl))
 	cat $(@D)/slack.rpt
 
 $(PATCH_LAYOUT)/$(TOP).gds: $(PATCH_LAYOUT)/$(TOP).odb flow/gds.py
-	$(PYTHON_EXE) flow/gds.py $(PATCH_LAYOUT)/$(TOP).def $@ --top $(TOP) --tech $(PLATFORM_DIR)/sg13g2.lyt \
-	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --gds $(GDS_FILES) | tee $(PATCH_LAYOUT)/gds.log
+	$(call write_gds,$(PATCH_LAYOUT)/$(TOP).def,$@)
 
 patch-layout: $(PATCH_LAYOUT)/$(TOP).gds
 
