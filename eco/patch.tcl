@@ -125,7 +125,7 @@ foreach name $changed {
 # regular nets around the ones it routes, and takes no fixed wiring.
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
-set held 0
+set held {}
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL" || [$net isSpecial] || [lsearch -sorted $changed [$net getName]] >= 0} {
@@ -143,9 +143,9 @@ foreach net [$block getNets] {
   }
   odb::dbWire_destroy $wire
   $net setSpecial
-  incr held
+  lappend held $net
 }
-puts "nets held as special wiring: $held"
+puts "nets held as special wiring: [llength $held]"
 
 # metal fill that a new wire needs is taken out afterwards, so the router sees none
 foreach fill [$block getFills] {
@@ -188,12 +188,10 @@ close $report
 
 # The DEF keeps the routes of the changed nets for the splice. The held nets go back to regular nets with no
 # wiring, since some of their patches are too narrow for a special path.
-foreach net [$block getNets] {
-  if {[$net isSpecial] && [$net getSigType] eq "SIGNAL" || [$net isSpecial] && [$net getSigType] eq "CLOCK"} {
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
+foreach net $held {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
   }
+  $net clearSpecial
 }
 write_def $dir/routed.def
