@@ -20,17 +20,16 @@ def plain(name):
     return name.replace("\\", "")
 
 
+# first and last line of each section that the splice reads
 def sections(lines):
     found = {}
+    starts = {}
     for number, line in enumerate(lines):
-        match = re.match(r"^(FILLS|NETS|SPECIALNETS|COMPONENTS|PINS) (\d+) ;", line)
-        if match:
-            start = number
-            keyword = match.group(1)
-        elif line.startswith("END "):
-            keyword_end = line.split()[1]
-            if keyword_end in ("FILLS", "NETS", "SPECIALNETS", "COMPONENTS", "PINS"):
-                found[keyword_end] = (start, number)
+        match = re.match(r"^(FILLS|NETS) \d+ ;", line) or re.match(r"^END (FILLS|NETS)$", line.rstrip())
+        if match and line.startswith("END"):
+            found[match.group(1)] = (starts[match.group(1)], number)
+        elif match:
+            starts[match.group(1)] = number
     return found
 
 
