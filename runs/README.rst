@@ -261,6 +261,15 @@ its ``record`` check; it is not edited by hand.
      - none over real capacity
      - 0
      - 447,997
+   * - r28
+     - decbd9d
+     - release run of release 1.3: clean checkout, SIGNOFF PASS on both configurations with record compared, --release passed on both
+     - +0.398
+     - 0
+     - +0.126
+     - none over real capacity
+     - 0
+     - 447,997
 
 Records: ``r01-trial-placement.rst``, ``r02-global-route-crossings.rst``, ``r03-rebuffer-chains.rst``,
 ``r04-first-route.rst``, ``r05-first-signoff.rst``, ``r06-signoff-pass.rst``, ``r07-clean-checkout.rst``,
@@ -269,4 +278,5 @@ Records: ``r01-trial-placement.rst``, ``r02-global-route-crossings.rst``, ``r03-
 ``r16-density.rst``, ``r17-release.rst``, ``r18-spares-global-route.rst``, ``r19-spares-layout.rst``,
 ``r20-clean-checkout.rst``, ``r21-signoff-pass.rst``, ``r22-south-input-trial.rst``,
 ``r23-release.rst``, ``r24-signoff-pass.rst``,
-``r25-release.rst``, ``r26-eco-trials.rst``, ``r27-signoff-pass.rst``.
+``r25-release.rst``, ``r26-eco-trials.rst``, ``r27-signoff-pass.rst``,
+``r28-release.rst``.
