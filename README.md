@@ -105,6 +105,10 @@ Known gaps, none of which sign-off judges:
 - A bypass register that keeps its value through a reset changes no port, so the bench cannot see it; sign-off's
   `rtl` check catches each such fault (three `[[fault]]` entries).
 - `nets_rerouted` counts the metal fill as one entry beside the 29 nets of the patch list, so its goal is 30.
+- CI builds release 1.3's layout and runs its floorplan and scan checks, but its equivalence check covers
+  release 1.2's placed netlist only; release 1.3's layout is proved against its patched RTL by sign-off's
+  `equiv` and `rtl` in `make signoff` (runs r27 and r28). The memory test's power was not run again on release
+  1.3, whose test logic is release 1.2's.
 - A spare serves only logic in its own band of rows, since no wire crosses an SRAM row. The flow's
   equivalence check leaves the spares out of the netlist's copy (review SC-10); sign-off's equivalence reads
   them in.
