@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+from check_floorplan import read_patch
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -16,14 +18,13 @@ def main():
     args = parser.parse_args()
     serves = {}
     if args.patch:
-        for row in Path(args.patch).read_text().splitlines():
-            if row.startswith("#") or row.startswith("instance,") or not row.strip():
-                continue
-            fields = row.split(",")
-            if len(fields) != 5:
-                sys.exit(f"spare_list: unread patch line: {row}")
-            if fields[0].startswith(args.prefix):
-                serves.setdefault(fields[0], fields[4])
+        try:
+            patch = read_patch(args.patch)
+        except (OSError, ValueError) as error:
+            sys.exit(f"spare_list: {error}")
+        for (instance, _), (_, _, serve) in patch.items():
+            if instance.startswith(args.prefix):
+                serves.setdefault(instance, serve)
     text = Path(args.def_file).read_text()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
