@@ -8,8 +8,8 @@ fill on Metal1 to Metal5 differ, and every base layer, every cell's place and ma
 clock tree, TopMetal1 with its grid and fill, and TopMetal2 are release 1.2's. Its ports, limits and outline
 are release 1.2's. It is the hard macro ``sjs`` as signed off in run r27 on commit b23a469 with
 ``signoff/sjs_eco.toml``. Release 1.3 is commit decbd9d, whose release run r28 gave the same layout and
-figures ('Release run'). The commits after it change documents, run records and three scripts of the flow
-whose layouts are byte-identical. Every view of the release is built from the repository's own files by ``make
+figures ('Release run'). The commits after it change documents, run records and four scripts of the flow
+whose layouts and views are byte-identical. Every view of the release is built from the repository's own files by ``make
 signoff``, ``make views`` and ``make patch-views``.
 
 Release 1.2, the previous release, is commit 700e4c5, signed off in runs r24 and r25, and signed off again

@@ -60,9 +60,10 @@ slew, hand-off views, the GDS comparison by layer). The block is one flat level,
 timing. The list of open items, `tb/pending`, is empty. The release run r28, from a clean checkout of the
 release commit decbd9d, passed `make signoff` with the record compared, then `--release` on both
 configurations with nothing open, then `make views patch-views` (`runs/r28-release.rst`). `doc/release.rst`
-describes the release. The commits after decbd9d change documents and run records, and three refactorings
+describes the release. The commits after decbd9d change documents and run records, and four refactorings
 (6dbf1b8: one GDS rule for both releases and the ECO's patches named; 15f33a3 and 9131cb0: the patch stage's
-held nets and the splice's section finder) leave both layouts unchanged (byte-identical DEFs, equal GDS
+held nets and the splice's section finder; 2f2b886: the spare list reads the patch list with the floorplan
+check's reader) leave both layouts and both spare lists unchanged (byte-identical DEFs and lists, equal GDS
 content).
 
 Release 1.3's RTL, model and bench are those of release 1.2 with the patches in `eco/`; `rtl/`, `tb/`,
