@@ -218,13 +218,9 @@ $(BUILD)/final/$(TOP).png: $(BUILD)/final/$(TOP).odb flow/picture.tcl
 	$(call draw_picture,$(BUILD)/final/$(TOP).def,$@,$(BUILD)/final/picture.log)
 
 # every stage to the GDS, then the hand-off views ahead of the whole sign-off, which compares them with views/
-# The steps of release 1.3, the metal-only change of release 1.2, follow those of the base.
-SIGNOFF_STEPS = views signoff-run signoff-paths check-scan check-xprop clock-report check-floorplan-final \
-  patch-views patch-signoff-run patch-signoff-paths patch-check-scan patch-check-xprop patch-clock-report \
-  patch-check-floorplan-final patch-masks
+SIGNOFF_STEPS = views signoff-run signoff-paths check-scan check-xprop clock-report check-floorplan-final
 signoff:
 	$(MAKE) $(BUILD)/final/$(TOP).gds
-	$(MAKE) patch-layout
 	@pass=0; fail=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(BUILD)/final/$(TOP).v; then pass=$$((pass + 1)); \
@@ -296,17 +292,19 @@ FORCE:
 test-model:
 	python3 -m pytest -q -p no:cacheprovider model
 
-# lock, design, bench, coverage and mutants
-signoff-function:
-	signoff run signoff/sjs.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
+# lock, design, bench, coverage, mutants and the project's faults
+# The three faults that only the RTL check can see compare the RTL with the final layout, so this step
+# builds it first.
+signoff-function: $(BUILD)/final/$(TOP).odb
+	signoff run signoff/sjs.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff-function
 
 # the bench's SRAM models against their rules and against the kit's behavioural models
 test-sram-models:
 	sh tb/unit/sram/run.sh
 
 # the test command of the README
-CI_STEPS = test-model test-sram-models signoff-function ci-flow check-scan check-scan-selftest check-xprop check-xprop-selftest \
-  patch-test-model patch-function patch-check-xprop patch-selftests patch-layout patch-check-floorplan-final patch-check-scan
+CI_STEPS = test-model test-sram-models ci-flow signoff-function check-scan check-scan-selftest check-xprop \
+  check-xprop-selftest eco-selftests
 ci:
 	@pass=0; fail=0; \
 	for step in $(CI_STEPS); do \

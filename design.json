@@ -22,7 +22,7 @@
     "rtl/sjs.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk_core", "period_ns": 8.70, "target_ns": 8.70}],
+  "clocks": [{"port": "clk_core", "period_ns": 7.69, "target_ns": 7.69}],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "bench": {
     "top": "sjs_tb",

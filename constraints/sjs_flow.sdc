@@ -1,4 +1,4 @@
-set clk_core_period 8.70
+set clk_core_period 7.69
 source constraints/clk_core.sdc
 source constraints/ports.sdc
 source constraints/scan.sdc
@@ -13,7 +13,7 @@ set_input_delay {*}$outside -min 0.0 [get_ports test_mode]
 # test_mode constant, so that path exists only here, and it gets a whole period.
 set_max_delay $clk_core_period -from [get_ports test_mode] -to [get_pins */A_BIST_EN]
 # rst_core_n passes the synchronizers' bypass only in test mode, where the shift mode bounds it by half of its
-# 40 ns period. Here the flow's period would bound it by half of 8.70 ns, which the reset tree behind the
+# 40 ns period. Here the flow's period would bound it by half of 7.69 ns, which the reset tree behind the
 # bypass, over 3,000 registers, need not meet.
 set shift_period 40.0
 set_max_delay [expr {$shift_period / 2}] -ignore_clock_latency -from [get_ports rst_core_n] \

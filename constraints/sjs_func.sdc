@@ -1,4 +1,4 @@
-set clk_core_period 8.70
+set clk_core_period 7.69
 source constraints/clk_core.sdc
 
 # functional mode: the tester holds scan and test mode off

@@ -205,6 +205,8 @@ def write_hex(path, values, digits):
 
 def write_scenario(scenario, folder, rotations):
     results = model.run_sweeps(scenario.tables, scenario.windows, scenario.spectra, scenario.faults, rotations)
+    bypassed = model.run_sweeps(scenario.tables, scenario.windows, scenario.spectra, scenario.faults, rotations,
+                                bypass=[True] * len(scenario.windows))
     folder.mkdir(parents=True, exist_ok=True)
     write_hex(folder / "config.hex", [len(scenario.windows), rotations, scenario.seed, 0], 8)
     write_hex(folder / "tables.hex", scenario.tables, 8)
@@ -213,6 +215,7 @@ def write_scenario(scenario, folder, rotations):
     write_hex(folder / "sweep.hex", scenario.faults, 8)
     write_hex(folder / "expected.hex", [word for result in results for word in result.words], 8)
     write_hex(folder / "delta.hex", [result.delta for result in results], 4)
+    write_hex(folder / "bypass.hex", [word for result in bypassed for word in result.words[:BINS]], 8)
     return results
 
 
@@ -265,6 +268,14 @@ and S is the number of sweeps.
    * - ``delta.hex``
      - S
      - the 13-bit delta of each sweep, as in the trailer
+   * - ``bypass.hex``
+     - S x 1,024
+     - the 1,024 bins of each sweep read out with the correction bypass, every bin at phase 0
+
+A sweep read out with the bypass ends with its trailer in ``expected.hex``, which the bypass leaves as it is.
+``bypass.hex`` is new in release 1.3 and is not committed, because of its size. The ECO's source step writes it
+with this generator into its patched copy of this folder, and fails if the generator changes any file already
+there.
 
 Sweep s's window is sent in slot s, its spectrum in slot s+1, and its output is expected in slot s+2, with
 sweep number s mod 8 in the trailer. The trailer's ready cycle or bin count (bits [18:8]), overrun (bit 4)

@@ -32,6 +32,8 @@ SPECTRUM_GOOD = 0
 SPECTRUM_LATE = 1
 SPECTRUM_MISSING = 2
 SPECTRUM_SHORT = 3
+CONTROL_RUN = 1 << 0
+CONTROL_BYPASS = 1 << 1
 
 
 # rounding and saturation
@@ -366,10 +368,15 @@ def rotate_bin(i, q, phase, rotations=ROTATIONS_DEFAULT):
     return compensate(x), compensate(y)
 
 
-def correct_sweep(bins, delta, rotations=ROTATIONS_DEFAULT):
+def readout_phases(delta, count=BINS, bypass=False):
+    """The accumulator's phase for bins 0..count-1; with the bypass its gate stays closed at 0."""
+    return [0] * count if bypass else phases(delta, count)
+
+
+def correct_sweep(bins, delta, rotations=ROTATIONS_DEFAULT, bypass=False):
     """Every bin (I, Q) of a sweep rotated by its accumulator phase."""
     return [rotate_bin(i, q, phase, rotations)
-            for (i, q), phase in zip(bins, phases(delta, len(bins)))]
+            for (i, q), phase in zip(bins, readout_phases(delta, len(bins), bypass))]
 
 
 def trailer(delta, sweep, ready=0, overrun=False, spectrum_error=False,
@@ -377,6 +384,34 @@ def trailer(delta, sweep, ready=0, overrun=False, spectrum_error=False,
     return (((delta & 0x1FFF) << 19) | ((ready & 0x7FF) << 8) | ((sweep & 7) << 5)
             | (int(overrun) << 4) | (int(spectrum_error) << 3) | (int(window_error) << 2)
             | (int(no_peak) << 1) | int(table_drop))
+
+
+# control word
+
+def control_word(run, bypass=False):
+    return (CONTROL_RUN if run else 0) | (CONTROL_BYPASS if bypass else 0)
+
+
+def decode_control(word):
+    """(run request, correction bypass) of a control word."""
+    return bool(word & CONTROL_RUN), bool(word & CONTROL_BYPASS)
+
+
+def context_bypass(take, control_words, resets=()):
+    """The bypass that a context taken in cycle `take` holds.
+
+    control_words holds (cycle, word) for every control word that moved, and resets the cycles in
+    which the function was in reset, a memory test included. A word that moves in cycle c sets the
+    bypass from cycle c+1 on, so a word in the take's own cycle reaches only the next take.
+    """
+    cleared = max((cycle for cycle in resets if cycle < take), default=None)
+    bypass = False
+    for cycle, word in sorted(control_words):
+        if cycle >= take:
+            break
+        if cleared is None or cycle > cleared:
+            bypass = decode_control(word)[1]
+    return bypass
 
 
 # sweeps
@@ -397,17 +432,23 @@ class SweepResult(NamedTuple):
     window_error: bool
     spectrum_error: bool
     correlation: object
+    bypass: bool = False
 
 
-def run_sweeps(table_words, windows, spectra, faults, rotations=ROTATIONS_DEFAULT, buffers=None):
+def run_sweeps(table_words, windows, spectra, faults, rotations=ROTATIONS_DEFAULT, buffers=None, bypass=None):
     """Expected output of consecutive sweeps counted from the start.
 
     table_words holds the reference packet then the twiddle packet. windows[s]
     holds 128 samples, spectra[s] 1,024 32-bit words and faults[s] the fault word.
     buffers gives the sweep buffers' contents before sweep 0 (bins as words,
-    None where unknown); both start unknown by default.
+    None where unknown); both start unknown by default. bypass[s] is the
+    correction bypass in sweep s's context, clear by default.
     """
     check_rotations(rotations)
+    if bypass is None:
+        bypass = [False] * len(windows)
+    if len(bypass) != len(windows):
+        raise ValueError(f"{len(bypass)} bypass bits for {len(windows)} sweeps")
     reference = parse_reference_packet(table_words[:SIZE])
     twiddles = parse_twiddle_packet(table_words[SIZE:2 * SIZE])
     if buffers is None:
@@ -416,7 +457,7 @@ def run_sweeps(table_words, windows, spectra, faults, rotations=ROTATIONS_DEFAUL
         buffers = [list(buffer) for buffer in buffers]
 
     results = []
-    for sweep, (samples, spectrum, fault) in enumerate(zip(windows, spectra, faults)):
+    for sweep, (samples, spectrum, fault, bypassed) in enumerate(zip(windows, spectra, faults, bypass)):
         window_fault, spectrum_fault, count = decode_fault(fault)
         if window_fault > WINDOW_REPEATED or spectrum_fault > SPECTRUM_SHORT:
             raise ValueError(f"sweep {sweep}: unknown fault word {fault:#x}")
@@ -446,11 +487,11 @@ def run_sweeps(table_words, windows, spectra, faults, rotations=ROTATIONS_DEFAUL
             raise ValueError(f"sweep {sweep}: bins {unknown[0]} to {unknown[-1]} of sweep buffer "
                              f"{sweep % 2} were never written")
 
-        # readout
-        corrected = correct_sweep([from_word(word) for word in buffer], delta, rotations)
+        # readout, whose trailer keeps the measured delta under the bypass
+        corrected = correct_sweep([from_word(word) for word in buffer], delta, rotations, bool(bypassed))
         words = [to_word(value) for value in corrected]
         words.append(trailer(delta, sweep, spectrum_error=spectrum_fault != SPECTRUM_GOOD,
                              window_error=window_error, no_peak=no_peak))
         results.append(SweepResult(words, delta, no_peak, window_error,
-                                   spectrum_fault != SPECTRUM_GOOD, correlation))
+                                   spectrum_fault != SPECTRUM_GOOD, correlation, bool(bypassed)))
     return results

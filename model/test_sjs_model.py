@@ -395,6 +395,98 @@ def test_sweeps_track_buffers():
         model.run_sweeps(tables, windows[:1], spectra[:1], [model.fault_word(spectrum_fault=model.SPECTRUM_MISSING)])
 
 
+# correction bypass
+
+def test_control_word_bits():
+    assert model.control_word(True) == 1
+    assert model.control_word(False, True) == 2
+    assert model.control_word(True, True) == 3
+    assert model.decode_control(3) == (True, True)
+    assert model.decode_control(0xFFFFFFFC) == (False, False)
+
+
+def test_bypass_reaches_the_context_taken_after_the_word():
+    slot = 1536
+    take = 5 * slot
+    words = [(take - 1, model.control_word(True, True))]
+    assert model.context_bypass(take, words)
+    assert not model.context_bypass(take - 1, words)
+
+    # a word in the take's own cycle reaches the next take only
+    words.append((take, model.control_word(True, False)))
+    assert model.context_bypass(take, words)
+    assert not model.context_bypass(take + slot, words)
+
+    # a stop and a new start keep the bit that their words carry
+    words = [(100, model.control_word(True, True)), (2000, model.control_word(False, True)),
+             (4000, model.control_word(True, True))]
+    assert model.context_bypass(take, words)
+
+
+def test_reset_clears_the_bypass():
+    words = [(100, model.control_word(True, True))]
+    assert model.context_bypass(9000, words)
+    assert not model.context_bypass(9000, words, resets=[100])
+    assert not model.context_bypass(9000, words, resets=[3000, 3001])
+    assert model.context_bypass(9000, words + [(3002, model.control_word(True, True))], resets=[3000, 3001])
+
+
+def test_phase_zero_still_passes_the_arithmetic():
+    assert model.correct_sweep([(-32768, 0), (12345, -321)], 777, bypass=True) == [(-32768, 1), (12345, -321)]
+    assert model.readout_phases(-2048, 4, bypass=True) == [0, 0, 0, 0]
+    assert model.readout_phases(-2048, 4) == model.phases(-2048, 4)
+
+
+def test_bypassed_sweeps_keep_their_trailers():
+    rng = np.random.default_rng(8)
+    signal = gen_cases.fringe(rng, 2.0, 9.0, 4, 24000.0)
+    forward, inverse = TWIDDLES
+    tables = model.reference_packet(signal(np.arange(model.SIZE))) + model.twiddle_packet(forward, inverse)
+    windows = [gen_cases.delayed_window(signal, delay, rng, 100.0) for delay in (2.5, -1.25, 3.0, 0.5)]
+    spectra = [gen_cases.random_spectrum(rng) for _ in windows]
+    faults = [0, 0, model.fault_word(model.WINDOW_SHORT),
+              model.fault_word(spectrum_fault=model.SPECTRUM_SHORT, count=200)]
+    bypass = [True, False, True, True]
+    plain = model.run_sweeps(tables, windows, spectra, faults)
+    mixed = model.run_sweeps(tables, windows, spectra, faults, bypass=bypass)
+    buffers = [spectra[0], spectra[1], spectra[2], spectra[3][:200] + spectra[1][200:]]
+
+    for sweep, (before, after) in enumerate(zip(plain, mixed)):
+        assert after.bypass == bypass[sweep]
+        assert after.words[model.BINS] == before.words[model.BINS]
+        assert (after.delta, after.no_peak, after.window_error, after.spectrum_error) == \
+            (before.delta, before.no_peak, before.window_error, before.spectrum_error)
+        delta = 0 if bypass[sweep] else before.delta
+        expected = model.correct_sweep([model.from_word(word) for word in buffers[sweep]], delta)
+        assert after.words[:model.BINS] == [model.to_word(value) for value in expected]
+
+    # sweep 2 has a window error and delta 0, so the bypass changes none of its words
+    assert mixed[2].window_error and mixed[2].words == plain[2].words
+    assert mixed[0].delta != 0 and mixed[0].words[:model.BINS] != plain[0].words[:model.BINS]
+    assert mixed[3].spectrum_error and mixed[3].words[model.BINS] >> 19 == plain[3].delta & 0x1FFF
+
+    with pytest.raises(ValueError):
+        model.run_sweeps(tables, windows, spectra, faults, bypass=bypass[:3])
+
+
+def read_hex(path):
+    return [int(value, 16) for value in path.read_text().split()]
+
+
+def test_bypass_vectors_are_the_delta_zero_readout():
+    for name in gen_cases.SCENARIOS:
+        folder = ROOT / "tests" / "cases" / name
+        expected = read_hex(folder / "expected.hex")
+        bypass = read_hex(folder / "bypass.hex")
+        for sweep, delta in enumerate(read_hex(folder / "delta.hex")):
+            corrected = expected[sweep * model.SWEEP_WORDS:sweep * model.SWEEP_WORDS + model.BINS]
+            bypassed = bypass[sweep * model.BINS:(sweep + 1) * model.BINS]
+            if delta == 0:
+                assert bypassed == corrected, f"{name} sweep {sweep}"
+            else:
+                assert bypassed != corrected, f"{name} sweep {sweep}"
+
+
 # generated cases
 
 def test_corner_windows_do_what_they_say():
@@ -431,6 +523,6 @@ def test_case_files_have_the_agreed_lengths():
         sweeps = int((folder / "config.hex").read_text().split()[0], 16)
         lengths = {"config.hex": 4, "tables.hex": 256, "window.hex": 128 * sweeps,
                    "spectrum.hex": 1024 * sweeps, "sweep.hex": sweeps, "expected.hex": 1025 * sweeps,
-                   "delta.hex": sweeps}
+                   "delta.hex": sweeps, "bypass.hex": 1024 * sweeps}
         for file, lines in lengths.items():
             assert len((folder / file).read_text().split()) == lines, f"{name}/{file}"

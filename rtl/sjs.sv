@@ -84,6 +84,7 @@ module sjs #(
 
   // sequencer
   logic        run_request;
+  logic        correction_bypass;
   logic        reference_valid;
   logic        twiddle_valid;
   logic        table_drop;
@@ -164,6 +165,7 @@ module sjs #(
     .spectrum_enable    (spectrum_enable),
     .spectrum_buffer    (spectrum_buffer),
     .run_request        (run_request),
+    .correction_bypass  (correction_bypass),
     .reference_valid    (reference_valid),
     .twiddle_valid      (twiddle_valid),
     .table_drop         (table_drop),
@@ -272,6 +274,7 @@ module sjs #(
     .context_ready_cycle (context_ready_cycle),
     .context_sweep       (context_sweep),
     .context_flags       (context_flags),
+    .context_bypass      (correction_bypass),
     .buffer_read         (buffer_read),
     .buffer_read_select  (buffer_read_select),
     .buffer_address      (buffer_read_address),

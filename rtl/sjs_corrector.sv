@@ -11,6 +11,7 @@ module sjs_corrector #(
   input  logic [10:0] context_ready_cycle,
   input  logic [2:0]  context_sweep,
   input  logic [3:0]  context_flags,
+  input  logic        context_bypass,
   output logic        buffer_read,
   output logic        buffer_read_select,
   output logic [8:0]  buffer_address,
@@ -46,6 +47,8 @@ module sjs_corrector #(
   sweep_context_t next_context;
   logic           active_valid;
   sweep_context_t active_context;
+  logic           next_bypass;
+  logic           active_bypass;
   logic           reading;
   logic           overrun;
   logic           odd_phase;
@@ -101,6 +104,15 @@ module sjs_corrector #(
     end
   end
 
+  // the bypass bits are ungated, since they stand on spare flip-flops of the ungated clock
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_bypass <= 1'b0;
+    end else if (context_load) begin
+      next_bypass <= context_bypass;
+    end
+  end
+
   // A context that has not started by the end of its slot is abandoned.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -124,6 +136,14 @@ module sjs_corrector #(
       active_context <= '0;
     end else begin
       active_context <= next_context;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_bypass <= 1'b0;
+    end else if (promote) begin
+      active_bypass <= next_bypass;
     end
   end
 
@@ -277,6 +297,7 @@ module sjs_corrector #(
     .advance       (advance),
     .bin_valid     (even_bin | odd_bin),
     .trailer_valid (trailer_ready),
+    .bypass        (active_bypass),
     .delta         (active_context.delta),
     .phase         (phase)
   );

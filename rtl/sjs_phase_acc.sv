@@ -5,6 +5,7 @@ module sjs_phase_acc (
   input  logic        advance,
   input  logic        bin_valid,
   input  logic        trailer_valid,
+  input  logic        bypass,
   input  logic [12:0] delta,
   output logic [23:0] phase
 );
@@ -15,12 +16,12 @@ module sjs_phase_acc (
 
   sjs_clock_gate u_phase_gate (
     .clk         (clk),
-    .enable      (advance & (bin_valid | trailer_valid)),
+    .enable      (advance & (bin_valid | trailer_valid) & ~bypass),
     .test_enable (scan_en),
     .gated_clk   (phase_clk)
   );
 
-  // a trailer restarts the next sweep at bin 0
+  // a trailer restarts the next sweep at bin 0, and a bypassed sweep starts and stays at 0
   always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_high <= '0;

@@ -16,6 +16,7 @@ module sjs_spec_ingress (
   input  logic        spectrum_buffer,
 
   output logic        run_request,
+  output logic        correction_bypass,
   output logic        reference_valid,
   output logic        twiddle_valid,
   output logic        table_drop,
@@ -58,6 +59,14 @@ module sjs_spec_ingress (
       run_request <= 1'b0;
     end else if (word_taken && spec_type == TypeControl) begin
       run_request <= spec_data[0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correction_bypass <= 1'b0;
+    end else if (word_taken && spec_type == TypeControl) begin
+      correction_bypass <= spec_data[1];
     end
   end
 

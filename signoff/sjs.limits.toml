@@ -9,10 +9,11 @@ ir_drop_pct = 3
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
+# release 2.0 grade: 130 MHz (release 1.x closed at 8.70 ns)
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 8.70
+period_ns = 7.69
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]

@@ -79,3 +79,123 @@ built = "$views/sjs.pins.order"
 [[rebuilt]]
 committed = "views/sjs.spares.csv"
 built = "$views/sjs.spares.csv"
+
+# faults of the correction bypass, each planted in rtl/
+
+[[fault]]
+name = "bypass_register_load_stuck_0"
+build = '''sed -i "s/correction_bypass <= spec_data\[1\]/correction_bypass <= 1'b0/" rtl/sjs_spec_ingress.sv'''
+fails = "bench"
+
+[[fault]]
+name = "bypass_register_load_stuck_1"
+build = '''sed -i "s/correction_bypass <= spec_data\[1\]/correction_bypass <= 1'b1/" rtl/sjs_spec_ingress.sv'''
+fails = "bench"
+
+[[fault]]
+name = "bypass_register_enable_inverted"
+build = '''sed -i "/correction_bypass <= 1'b0;/{n;s/if (word_taken/if (!(word_taken/;s/TypeControl)/TypeControl))/}" rtl/sjs_spec_ingress.sv'''
+fails = "bench"
+
+[[fault]]
+name = "bypass_register_enable_on_every_word"
+build = '''sed -i "/correction_bypass <= 1'b0;/{n;s/word_taken && spec_type == TypeControl/word_taken/}" rtl/sjs_spec_ingress.sv'''
+fails = "bench"
+
+[[fault]]
+name = "next_bypass_load_stuck_0"
+build = '''sed -i "s/next_bypass <= context_bypass/next_bypass <= 1'b0/" rtl/sjs_corrector.sv'''
+fails = "bench"
+
+[[fault]]
+name = "next_bypass_load_stuck_1"
+build = '''sed -i "s/next_bypass <= context_bypass/next_bypass <= 1'b1/" rtl/sjs_corrector.sv'''
+fails = "bench"
+
+[[fault]]
+name = "next_bypass_enable_inverted"
+build = '''sed -i "/next_bypass <= 1'b0;/{n;s/else if (context_load)/else if (!context_load)/}" rtl/sjs_corrector.sv'''
+fails = "bench"
+
+[[fault]]
+name = "active_bypass_load_stuck_0"
+build = '''sed -i "s/active_bypass <= next_bypass/active_bypass <= 1'b0/" rtl/sjs_corrector.sv'''
+fails = "bench"
+
+[[fault]]
+name = "active_bypass_load_stuck_1"
+build = '''sed -i "s/active_bypass <= next_bypass/active_bypass <= 1'b1/" rtl/sjs_corrector.sv'''
+fails = "bench"
+
+[[fault]]
+name = "active_bypass_enable_inverted"
+build = '''sed -i "/active_bypass <= 1'b0;/{n;s/else if (promote)/else if (!promote)/}" rtl/sjs_corrector.sv'''
+fails = "bench"
+
+[[fault]]
+name = "active_bypass_loads_the_register"
+build = '''sed -i "s/active_bypass <= next_bypass/active_bypass <= context_bypass/" rtl/sjs_corrector.sv'''
+fails = "bench"
+
+[[fault]]
+name = "phase_gate_term_dropped"
+build = '''sed -i "s/ & ~bypass)/)/" rtl/sjs_phase_acc.sv'''
+fails = "bench"
+
+[[fault]]
+name = "phase_gate_term_inverted"
+build = '''sed -i "s/ & ~bypass)/ \& bypass)/" rtl/sjs_phase_acc.sv'''
+fails = "bench"
+
+[[fault]]
+name = "ingress_bypass_port_open"
+build = '''sed -i "s/\.correction_bypass *(correction_bypass)/.correction_bypass ()/" rtl/sjs.sv'''
+fails = "bench"
+
+[[fault]]
+name = "corrector_context_port_stuck_0"
+build = '''sed -i "s/\.context_bypass *(correction_bypass)/.context_bypass (1'b0)/" rtl/sjs.sv'''
+fails = "bench"
+
+[[fault]]
+name = "corrector_context_port_stuck_1"
+build = '''sed -i "s/\.context_bypass *(correction_bypass)/.context_bypass (1'b1)/" rtl/sjs.sv'''
+fails = "bench"
+
+[[fault]]
+name = "phase_gate_port_stuck_0"
+build = '''sed -i "s/\.bypass *(active_bypass)/.bypass (1'b0)/" rtl/sjs_corrector.sv'''
+fails = "bench"
+
+[[fault]]
+name = "phase_gate_port_stuck_1"
+build = '''sed -i "s/\.bypass *(active_bypass)/.bypass (1'b1)/" rtl/sjs_corrector.sv'''
+fails = "bench"
+
+[[fault]]
+name = "phase_gate_port_on_next_bypass"
+build = '''sed -i "s/\.bypass *(active_bypass)/.bypass (next_bypass)/" rtl/sjs_corrector.sv'''
+fails = "bench"
+
+[[fault]]
+name = "phase_gate_port_on_the_register"
+build = '''sed -i "s/\.bypass *(active_bypass)/.bypass (context_bypass)/" rtl/sjs_corrector.sv'''
+fails = "bench"
+
+# A bypass register that keeps its value through a reset changes no port: every start needs a control word,
+# which writes the bit before any context takes it, and both context bits load before their first use. The
+# RTL check against the layout, whose spare flip-flops reset, catches each of them.
+[[fault]]
+name = "bypass_register_reset_lost"
+build = '''sed -i "s/correction_bypass <= 1'b0;/correction_bypass <= correction_bypass;/" rtl/sjs_spec_ingress.sv'''
+fails = "rtl"
+
+[[fault]]
+name = "next_bypass_reset_lost"
+build = '''sed -i "s/next_bypass <= 1'b0;/next_bypass <= next_bypass;/" rtl/sjs_corrector.sv'''
+fails = "rtl"
+
+[[fault]]
+name = "active_bypass_reset_lost"
+build = '''sed -i "s/active_bypass <= 1'b0;/active_bypass <= active_bypass;/" rtl/sjs_corrector.sv'''
+fails = "rtl"

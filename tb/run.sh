@@ -1,13 +1,22 @@
 #!/bin/sh
 set -eu
-cd "$(dirname "$0")/.."
+bench=$(cd "$(dirname "$0")" && pwd)
+
+# DESIGN names another design.json, whose paths are read from the folder that the script is started in
+# (the project's root for the ECO's patched copy of the sources under build/)
+if [ -n "${DESIGN:-}" ]; then
+  design=$DESIGN
+else
+  cd "$bench/.."
+  design=design.json
+fi
 
 # SRAM_MODELS=kit takes the kit's behavioural SRAM models, read from the kit, in place of the bench's own
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 case ${SRAM_MODELS:-own} in
   own)
     out=${WORK:-build/tb}
-    sram_models=tb/sram_model.sv
+    sram_models=$bench/sram_model.sv
     ;;
   kit)
     out=${WORK:-build/tb-kit}
@@ -27,9 +36,9 @@ $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
 
 # sources, runs and clock period from design.json; TESTS limits the runs to the tests that it names
-python3 - "$out" "${TESTS:-}" <<'PY'
+python3 - "$out" "${TESTS:-}" "$design" <<'PY'
 import json, sys
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[3]))
 bench = design["bench"]
 out = sys.argv[1]
 tests = sys.argv[2].split()
