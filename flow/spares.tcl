@@ -127,6 +127,42 @@ proc median {values} {
   return [lindex $values [expr {[llength $values] / 2}]]
 }
 
+# The left edge of a group centred near x on the sites of the band's middle rows, clear of the obstacles, or
+# an empty string. With a reach (west, east) the group moves to whichever side of an obstacle keeps its centre
+# within it; without one it moves east.
+proc group_place {x west east obstacles x0 x1 bottom} {
+  global group_width group_height site_step core
+  set low [expr {$x0 + $site_step}]
+  set high [expr {$x1 - $group_width - $site_step}]
+  set left [expr {min(max($x - $group_width / 2, $low), $high)}]
+  for {set try 0} {$try < 20} {incr try} {
+    set blocking {}
+    foreach obstacle $obstacles {
+      lassign $obstacle k0 l0 k1 l1
+      if {$left < $k1 + $site_step && $k0 < $left + $group_width + $site_step && $bottom < $l1 && $l0 < $bottom + $group_height} {
+        set blocking $obstacle
+        break
+      }
+    }
+    if {$blocking eq ""} {
+      return [expr {[$core xMin] + (($left - [$core xMin]) / $site_step) * $site_step}]
+    }
+    lassign $blocking k0 l0 k1 l1
+    set west_left [expr {$k0 - $group_width - $site_step}]
+    set east_left [expr {$k1 + $site_step}]
+    set left $east_left
+    if {$west ne ""} {
+      set west_centre [expr {$west_left + $group_width / 2}]
+      set east_centre [expr {$east_left + $group_width / 2}]
+      if {$west_left >= $low && $west_centre >= $west && ($east_centre > $east || $east_left > $high)} {
+        set left $west_left
+      }
+    }
+    set left [expr {min(max($left, $low), $high)}]
+  }
+  return ""
+}
+
 # group places on the band's middle rows: first the fewest groups that bring every flip-flop within reach,
 # each as far east as its westmost unserved flip-flop allows, then the band's further share of the groups at
 # the medians of equal slices of its flip-flops, west to east, where they meet no other group
@@ -148,54 +184,43 @@ foreach band $bands flops $band_flops count $group_counts {
     }
     lappend reaches [list [expr {$x - $spare_x}] [expr {$x + $spare_x}]]
   }
+  # Covering groups are placed one at a time, each at the east end of the reach of the westmost flip-flop
+  # that no placed group serves yet. One that meets a keep-out or another group moves to the side that keeps
+  # it within that reach, so the next flip-flop is judged against where the group really stands.
+  set boxes {}
   set centres {}
   foreach span [lsort -integer -index 1 $reaches] {
     lassign $span west east
-    if {[llength $centres] == 0 || $west > [lindex $centres end]} {
-      lappend centres $east
-    }
-  }
-  set covering [llength $centres]
-  set extra [expr {$count - $covering}]
-  set flops [lsort -integer -index 0 $flops]
-  for {set slice 0} {$slice < $extra} {incr slice} {
-    set members [lrange $flops [expr {$slice * [llength $flops] / $extra}] [expr {($slice + 1) * [llength $flops] / $extra - 1}]]
-    lappend centres -[median [lmap flop $members {lindex $flop 0}]]
-  }
-
-  # on the sites, inside the band and clear of the keep-outs and of each other
-  set boxes {}
-  foreach centre $centres {
-    set share [expr {$centre < 0}]
-    set x [expr {abs($centre)}]
-    set left [expr {min(max($x - $group_width / 2, $x0 + $site_step), $x1 - $group_width - $site_step)}]
-    for {set try 0} {$try < 20} {incr try} {
-      set clear 1
-      foreach keepout [concat $keepouts $boxes] {
-        lassign $keepout k0 l0 k1 l1
-        if {$left < $k1 + $site_step && $k0 < $left + $group_width + $site_step && $bottom < $l1 && $l0 < $bottom + $group_height} {
-          set clear 0
-          if {!$share && $try == 0 && [lsearch -exact $keepouts $keepout] >= 0} {
-            # a covering group beside a keep-out goes to the keep-out's side nearer its place
-            if {$x - $k0 < $k1 - $x} {
-              set left [expr {$k0 - $group_width - $site_step}]
-            } else {
-              set left [expr {$k1 + $site_step}]
-            }
-          } else {
-            set left [expr {$k1 + $site_step}]
-          }
-        }
-      }
-      set left [expr {min(max($left, $x0 + $site_step), $x1 - $group_width - $site_step)}]
-      if {$clear} {
+    set served 0
+    foreach centre $centres {
+      if {$west <= $centre && $centre <= $east} {
+        set served 1
         break
       }
     }
-    if {!$clear} {
+    if {$served} {
+      continue
+    }
+    set left [group_place $east $west $east [concat $keepouts $boxes] $x0 $x1 $bottom]
+    if {$left eq ""} {
+      fail "band $band_index: no clear place for a spare group near [expr {$east / double($dbu)}] um"
+    }
+    lappend boxes [list $left $bottom [expr {$left + $group_width}] [expr {$bottom + $group_height}]]
+    lappend centres [expr {$left + $group_width / 2}]
+  }
+  set covering [llength $boxes]
+  set extra [expr {$count - $covering}]
+  set flops [lsort -integer -index 0 $flops]
+
+  # the band's further share at the medians of equal slices of its flip-flops, each moved east past whatever
+  # it meets
+  for {set slice 0} {$slice < $extra} {incr slice} {
+    set members [lrange $flops [expr {$slice * [llength $flops] / $extra}] [expr {($slice + 1) * [llength $flops] / $extra - 1}]]
+    set x [median [lmap flop $members {lindex $flop 0}]]
+    set left [group_place $x {} {} [concat $keepouts $boxes] $x0 $x1 $bottom]
+    if {$left eq ""} {
       fail "band $band_index: no clear place for a spare group near [expr {$x / double($dbu)}] um"
     }
-    set left [expr {[$core xMin] + (($left - [$core xMin]) / $site_step) * $site_step}]
     lappend boxes [list $left $bottom [expr {$left + $group_width}] [expr {$bottom + $group_height}]]
   }
 
@@ -208,7 +233,9 @@ foreach band $bands flops $band_flops count $group_counts {
       lappend nearest [expr {abs($x - $left - $group_width / 2) + abs($y - $centre_y)}]
     }
     if {[llength $nearest] == 0 || [lindex [lsort -integer $nearest] 0] > $reach} {
-      fail "band $band_index: $flop_name is out of reach of every spare group"
+      set groups [lmap box $boxes {expr {([lindex $box 0] + $group_width / 2) / double($dbu)}}]
+      fail "band $band_index: $flop_name at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) um is out of reach\
+        of every spare group (group centres at x = $groups um, y = [expr {$centre_y / double($dbu)}] um)"
     }
   }
   foreach box $boxes {
