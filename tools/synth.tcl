@@ -31,7 +31,7 @@ puts "clock gates kept: [llength $gates]"
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 report_results
 report_cell_usage > $out/cells.rpt
 report_checks -path_count 20 > $out/timing.rpt
