@@ -53,7 +53,7 @@ if {[llength [$group getInsts]] == 0} {
 # The collars' registers are the stage beside each macro. Left to the placer, the table collars' registers
 # went to the north band, beyond the sweep buffers, and their nets to the table pins crossed the table row
 # through the channel. Each register is put in the third to fifth rows outside its macro's halo: a compare
-# register and its expected bits by their group of eight A_DOUT pins, an address register by its address
+# register by its four A_DOUT pins, an expected bit by its group of eight, an address register by its address
 # pin, the rest by A_BIST_EN. The first two rows stay free for the function's capture registers, which the
 # placer otherwise pushed over the table row. The collars' registers stay fixed through global placement and
 # are legalized with the rest.
@@ -92,10 +92,12 @@ foreach ram [$block getInsts] {
     if {![string match $name.u_collar.* $inst_name] || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
       continue
     }
-    if {[regexp {\.(?:mismatch|expect_even|expect_odd)\[(\d)\]} $inst_name -> pin_group]} {
+    if {[regexp {\.(mismatch|expect_even|expect_odd)\[(\d+)\]} $inst_name -> kind pin_group]} {
+      # a compare register serves four A_DOUT pins, an expected bit eight
+      set width [expr {$kind eq "mismatch" ? 4 : 8}]
       set x 0
-      for {set bit [expr {8 * $pin_group}]} {$bit < 8 * $pin_group + 8} {incr bit} {
-        set x [expr {$x + [pin_x $ram A_DOUT\[$bit\]] / 8}]
+      for {set bit [expr {$width * $pin_group}]} {$bit < $width * ($pin_group + 1)} {incr bit} {
+        set x [expr {$x + [pin_x $ram A_DOUT\[$bit\]] / $width}]
       }
       dict lappend wanted 0 [list $inst $x]
       incr by_pins
@@ -121,10 +123,10 @@ foreach ram [$block getInsts] {
     }
   }
 
-  # three registers for each group of eight A_DOUT pins, one for each address pin
+  # two compare registers and two expected bits for each group of eight A_DOUT pins, one for each address pin
   set address_pins [llength [lsearch -all [lmap mterm [[$ram getMaster] getMTerms] {$mterm getName}] {A_BIST_ADDR*}]]
-  if {$by_pins != 3 * 8 + $address_pins} {
-    fail "$by_pins registers of $name.u_collar placed by their pins, where [expr {3 * 8 + $address_pins}] were expected"
+  if {$by_pins != 4 * 8 + $address_pins} {
+    fail "$by_pins registers of $name.u_collar placed by their pins, where [expr {4 * 8 + $address_pins}] were expected"
   }
 }
 if {[llength $collar_registers] != $collar_register_count} {

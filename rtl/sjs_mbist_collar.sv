@@ -85,7 +85,7 @@ module sjs_mbist_collar #(
   end
 
   // expected word, one cycle behind the operation
-  // Each group of eight A_DOUT pins has its own copy, so that its compare stays beside those pins.
+  // Each group of eight A_DOUT pins has its own copy, so that its compares stay beside those pins.
   logic        read_pending;
   logic [7:0]  expect_even;
   logic [7:0]  expect_odd;
@@ -109,16 +109,21 @@ module sjs_mbist_collar #(
     assign expected[bit_index + 1] = expect_odd[bit_index / 8];
   end
 
-  // compare at the clock edge after the read, in groups of eight neighbouring pins
-  logic [7:0] mismatch;
+  // compare at the clock edge after the read, in groups of four neighbouring pins
+  // Only the exclusive-or and a four-input reduction stand behind A_DOUT, so the compare meets the read path's
+  // timing like a capture register; the sixteen results are combined one cycle later, into the fail flag.
+  logic [15:0] mismatch;
+  logic        compare_pending;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      mismatch <= 8'd0;
+      mismatch <= 16'd0;
+      compare_pending <= 1'b0;
     end else begin
-      for (int group = 0; group < 8; group++) begin
-        mismatch[group] <= read_pending && (read_data[group*8 +: 8] != expected[group*8 +: 8]);
+      for (int group = 0; group < 16; group++) begin
+        mismatch[group] <= read_data[group*4 +: 4] != expected[group*4 +: 4];
       end
+      compare_pending <= read_pending;
     end
   end
 
@@ -127,7 +132,7 @@ module sjs_mbist_collar #(
       fail <= 1'b0;
     end else if (test_clear) begin
       fail <= 1'b0;
-    end else if (mismatch != 8'd0) begin
+    end else if (compare_pending && mismatch != 16'd0) begin
       fail <= 1'b1;
     end
   end
