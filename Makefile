@@ -303,7 +303,7 @@ test-sram-models:
 	sh tb/unit/sram/run.sh
 
 # the test command of the README
-CI_STEPS = test-model test-sram-models ci-flow signoff-function check-scan check-scan-selftest check-xprop \
+CI_STEPS = test-model test-sram-models check-bench-runs ci-flow signoff-function check-scan check-scan-selftest check-xprop \
   check-xprop-selftest eco-selftests
 ci:
 	@pass=0; fail=0; \

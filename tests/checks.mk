@@ -19,3 +19,11 @@ check-xprop:
 # the same on a copy whose slot counter has lost its reset, which must fail
 check-xprop-selftest:
 	python3 tests/xprop/selftest.py --out $(CHECKS_DIR)/xprop/selftest
+
+.PHONY: check-bench-runs
+
+# the bench's twelve runs as release 1.3 named them, then copies with a run dropped, a seed changed, a run added,
+# two runs swapped and a period added, each of which must fail
+check-bench-runs:
+	python3 tests/bench/runs.py check design.json tests/bench/runs.txt
+	python3 tests/bench/selftest.py design.json tests/bench/runs.txt --out $(CHECKS_DIR)/bench
