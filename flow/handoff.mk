@@ -1,5 +1,6 @@
 # hand-off views
-.PHONY: views views-selftest release-views clock-report clock-report-selftest power-sources
+.PHONY: views views-selftest release-views clock-report clock-report-selftest power-sources check-footprint \
+  footprint-table
 
 FINAL = $(BUILD)/final
 VIEWS = $(BUILD)/views
@@ -199,3 +200,21 @@ POWER_PITCH_UM = 100
 
 power-sources: $(FINAL)/$(TOP).def
 	python3 flow/power_sources.py $< --pitch $(POWER_PITCH_UM) --out signoff/sjs.power.toml
+
+# release 1.3's footprint, which release 2.0 keeps in the chip's floorplan: the size, every pin's layer and
+# rectangles, and the pin order along each edge
+FOOTPRINT_TABLE = views/sjs_1_3.pins.csv
+FOOTPRINT_COMMIT = decbd9d
+FOOTPRINT_SOURCE = views/1.3/$(TOP).lef
+FOOTPRINT_DIR = $(VIEWS)/footprint
+
+check-footprint: $(VIEWS)/$(TOP).lef
+	python3 flow/pin_table.py check $< $(FOOTPRINT_TABLE)
+
+# the table from the release's commit, which needs the repository's history
+footprint-table:
+	@mkdir -p $(FOOTPRINT_DIR)
+	git show $(FOOTPRINT_COMMIT):$(FOOTPRINT_SOURCE) > $(FOOTPRINT_DIR)/release.lef
+	python3 flow/pin_table.py write $(FOOTPRINT_DIR)/release.lef $(FOOTPRINT_TABLE) \
+	  --command 'make footprint-table (flow/pin_table.py write)' \
+	  --from '$(FOOTPRINT_SOURCE) of commit $(FOOTPRINT_COMMIT), release 1.3'
