@@ -1,6 +1,6 @@
 # hand-off views
 .PHONY: views views-selftest release-views clock-report clock-report-selftest power-sources check-footprint \
-  footprint-table
+  footprint-selftest footprint-table
 
 FINAL = $(BUILD)/final
 VIEWS = $(BUILD)/views
@@ -210,6 +210,11 @@ FOOTPRINT_DIR = $(VIEWS)/footprint
 
 check-footprint: $(VIEWS)/$(TOP).lef
 	python3 flow/pin_table.py check $< $(FOOTPRINT_TABLE)
+
+# on a LEF written from the table, so that it needs no layout, or on the LEF that FOOTPRINT_LEF names
+footprint-selftest:
+	python3 tests/flow/footprint_selftest.py $(FOOTPRINT_TABLE) $(if $(FOOTPRINT_LEF),--lef $(FOOTPRINT_LEF)) \
+	  --out $(FOOTPRINT_DIR)/selftest
 
 # the table from the release's commit, which needs the repository's history
 footprint-table:
