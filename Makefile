@@ -218,7 +218,7 @@ $(BUILD)/final/$(TOP).png: $(BUILD)/final/$(TOP).odb flow/picture.tcl
 	$(call draw_picture,$(BUILD)/final/$(TOP).def,$@,$(BUILD)/final/picture.log)
 
 # every stage to the GDS, then the hand-off views ahead of the whole sign-off, which compares them with views/
-SIGNOFF_STEPS = views signoff-run signoff-paths check-scan check-xprop clock-report check-floorplan-final
+SIGNOFF_STEPS = views check-footprint signoff-run signoff-paths check-scan check-xprop clock-report check-floorplan-final
 signoff:
 	$(MAKE) $(BUILD)/final/$(TOP).gds
 	@pass=0; fail=0; \
@@ -303,7 +303,7 @@ test-sram-models:
 	sh tb/unit/sram/run.sh
 
 # the test command of the README
-CI_STEPS = test-model test-sram-models check-bench-runs ci-flow signoff-function check-scan check-scan-selftest check-xprop \
+CI_STEPS = test-model test-sram-models check-bench-runs footprint-selftest ci-flow signoff-function check-scan check-scan-selftest check-xprop \
   check-xprop-selftest eco-selftests
 ci:
 	@pass=0; fail=0; \
