@@ -28,5 +28,5 @@ sdc = ["constraints/sjs_shift.sdc"]
 
 [power]
 workload = "test=mbist,seed=11,verilator+rand+reset+2,verilator+seed+7"
-from_ns = 59000
-to_ns = 147000
+from_ns = 52000
+to_ns = 130500
