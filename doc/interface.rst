@@ -5,8 +5,9 @@ The block ``sjs`` takes one calibration window and one 1,024-bin spectrum per sw
 trigger shift ``delta`` from the window, and sends the spectrum back rotated by ``2*pi*k*delta/2048`` with a
 trailer word. Everything it does is timed by one clock, ``clk_core``, and one reset, ``rst_core_n``. This
 document gives what is seen at the ports, fully enough to verify the block from. The arithmetic section
-defines every output bit, and the reference model in ``model/`` follows it. It describes release 1.3, which
-adds the correction bypass to release 1.2 ('Run control and tables').
+defines every output bit, and the reference model in ``model/`` follows it. It describes release 2.0, which
+has the ports, function and cycle schedule of release 1.3 at a clock of 130 MHz. Release 1.3 added the
+correction bypass to release 1.2 ('Run control and tables').
 
 Ports
 -----
@@ -71,7 +72,7 @@ Outputs are driven by registers.
      - in
      - 1
      - north
-     - the block's clock, 115 MHz
+     - the block's clock, 130 MHz
    * - ``rst_core_n``
      - in
      - 1
@@ -150,7 +151,9 @@ wait for ``corr_valid`` before it raises ``corr_ready``.
 Slots
 -----
 
-Time is divided into slots of 1,536 cycles (74.8 kHz at 8.70 ns). The slot counter runs in every cycle out
+Time is divided into slots of 1,536 cycles. At 7.69 ns a slot lasts 11.81 us, an A-line rate of 84.7 kHz
+(release 1.x: 13.36 us and 74.8 kHz at 8.70 ns). The schedule below counts cycles and does not depend on the
+period. The slot counter runs in every cycle out
 of reset, whether the block is running or stopped. ``slot_sync`` is high in cycle 0 of each slot. The first
 cycle in which ``spec_ready`` is high after a reset is cycle 0 of a slot, so ``slot_sync`` is high in it.
 Below, "cycle c" means the cycle in which the slot counter reads c, and a word "arrives in cycle c" when it
@@ -503,7 +506,7 @@ high and ``test_mode`` low while the block is out of reset and the test is idle.
      - ``mbist_done`` is sampled high; ``mbist_fail`` is valid from the same edge
 
 ``mbist_cycles``, the number of edges from edge 0 to the first edge at which ``mbist_done`` is sampled high,
-is therefore 10,255. ``mbist_done`` and ``mbist_fail`` then hold until ``mbist_start`` is sampled low at an
+is therefore 10,255, which is 78.86 us at 7.69 ns. ``mbist_done`` and ``mbist_fail`` then hold until ``mbist_start`` is sampled low at an
 edge d. They clear at edge d + 1, so they are sampled low from edge d + 2, and the function leaves reset
 through its synchronizer in the state that a reset leaves: stopped, run request and bypass clear and both tables
 invalid. ``spec_ready`` and ``cal_ready`` rise within 4 cycles after that, in cycle 0 of a slot. Because the test has overwritten the tables, functional operation needs new reference and
