@@ -5,9 +5,15 @@ Caladesi-SJS removes sweep-to-sweep trigger jitter from the A-line spectra of a 
 every sweep it correlates a 128-sample window of the calibration-mirror fringe against a stored reference,
 finds the sub-sample shift ``delta`` and rotates each of the sweep's 1,024 spectrum bins by
 ``2*pi*k*delta/2048``. The block is one flat level, ``sjs``, on IHP SG13G2. It has one clock, ``clk_core``,
-timed at 8.70 ns (115 MHz), one reset, seven single-port SRAMs and about 28,200 placed standard cells
-(28,239 in run r24, with the memory test and 486 spare cells). That is below the planned 30,000 cells, and the measured size replaces the planned one
-('Floorplan').
+timed at 7.69 ns (130 MHz), one reset, seven single-port SRAMs and about 29,200 placed standard cells
+(29,215 in run r31, with the memory test and the spare cells). That is below the planned 30,000 cells, and
+the measured size replaces the planned one ('Floorplan').
+
+This document describes release 2.0, the speed grade. It is a respin of release 1.3 that keeps that
+release's outline, pins, layers, ports, function and cycle schedule at the ports, and closes at 7.69 ns
+where releases 1.0 to 1.3 closed at 8.70 ns (115 MHz). Its bench and model are release 1.3's, and its
+output is bit-exact against the same model. The derivation of the margins at the new period and the changes
+it needed are in 'Timing at 7.69 ns'.
 
 The ports, packets, trailer, run control and arithmetic are defined in *Caladesi-SJS interface*, which is
 the contract between the model, the RTL and the testbench. This document describes how the block meets it.
@@ -17,8 +23,9 @@ Slot timeline
 -------------
 
 The sequencer divides time into slots of 1,536 cycles and raises ``slot_sync`` in cycle 0 of each. At the
-timed period of 8.70 ns a slot lasts 13.36 us (74.8 kHz). The nominal A-line rate of 75.0 kHz corresponds to
-115.2 MHz (8.681 ns).
+timed period of 7.69 ns a slot lasts 1,536 x 7.69 ns = 11.81 us, an A-line rate of 84.7 kHz. Releases 1.0 to
+1.3 were timed at 8.70 ns, 13.36 us and 74.8 kHz. The scanner's nominal rate of 75.0 kHz needs 115.2 MHz
+(8.681 ns), a longer period than the timed one.
 
 A sweep passes through three slots, so every slot in steady state holds four jobs for three sweeps.
 
@@ -312,7 +319,8 @@ words, and it fills whether ``corr_ready`` is high or not, so a sink that waits 
 raises ``corr_ready`` cannot hang the output.
 
 The advance enable and the phase step have a high fanout. Their registers may be cloned from placed timing,
-and the clones must stay equivalent to the RTL.
+and the clones must stay equivalent to the RTL. Release 2.0 closed at 7.69 ns without a clone ('Timing at
+7.69 ns').
 
 The trailer is formed from the active context after the last bin, as the interface document defines
 ('Trailer'). It passes through the pipeline in the x and y registers, and each stage has a bypass that
@@ -413,9 +421,12 @@ Clocks, reset and modes
 -----------------------
 
 ``clk_core`` is the only clock, and the block has no asynchronous domain. Setup is met at the slow corner
-(1.08 V, 125 C) and hold at the slow and fast corners, with 5% OCV early and late. The sign-off timing of run
-r24 reads a worst setup slack of +0.398 ns at slow and worst hold slacks of +0.403 ns at slow and +0.126 ns at
-fast.
+(1.08 V, 125 C) and hold at the slow and fast corners, with 5% OCV early and late. Release 2.0's sign-off
+timing reads a worst setup slack of @@FIGURE: release 2.0 sign-off worst setup slack, func, slow@@ at slow
+and worst hold slacks of @@FIGURE: release 2.0 sign-off worst hold slack at slow and at fast@@. The flow's
+own extraction of run r31, with the metal fill, reads +0.194 ns of setup at slow and +0.305 ns and +0.105 ns
+of hold at slow and fast. Release 1.2 signed off at 8.70 ns with +0.398 ns of setup at slow and hold slacks
+of +0.403 ns at slow and +0.126 ns at fast (run r24).
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +437,7 @@ fast.
      - uncertainty, setup and hold
      - purpose
    * - ``func``
-     - 8.70 ns
+     - 7.69 ns (8.70 ns in releases 1.0 to 1.3)
      - ``test_mode`` = 0, ``scan_en`` = 0
      - 0.25 ns, 0.05 ns
      - operation
@@ -444,10 +455,12 @@ edges of ``clk_core`` set in the interface document ('Reset') is far above the f
 so that the tester controls reset directly. What a reset does at the ports is defined in the interface
 document ('Reset').
 
-With the port budgets of the integration notes, a path from a calibration input has 8.70 - 0.25 - 4.3 =
-4.15 ns inside the block and a path from a spectrum or corrector input 4.95 ns. Only shallow logic, such as a
-decode or a clock-gate enable, may therefore sit between an input and its first register. Every output is
-driven directly by a register and has 4.55 ns from its clock to the pin (4.15 ns for ``cal_ready``).
+The port budgets of the integration notes are given in ns and stay as they were at 8.70 ns, so the time
+inside the block shrinks by the whole 1.01 ns. A path from a calibration input has 7.69 - 0.25 - 4.3 =
+3.14 ns inside the block and a path from a spectrum or corrector input 7.69 - 0.25 - 3.5 = 3.94 ns. Only
+shallow logic, such as a decode or a clock-gate enable, may therefore sit between an input and its first
+register. Every output is driven directly by a register and has 7.69 - 0.25 - 3.9 = 3.54 ns from its clock
+to the pin (3.14 ns for ``cal_ready``).
 
 Floorplan
 ---------
@@ -483,18 +496,24 @@ is rounded up to 270 rows of 3.78 um, 1,020.60 um. The utilization is then 53.9%
 the west and east sides and 11.34 um on the north and south, for 1,649.28 x 1,043.28 um. The SRAM sizes are
 those of the kit's LEF (``SIZE 784.48 BY 191.34`` and ``SIZE 784.48 BY 64.36``).
 
-The planned size was 30,000 placed cells of about 14 um2. Synthesis at RTL freeze gives 19,726 standard
-cells (19,243 without buffers and ties), among them 2,793 flip-flops and 52 clock gates. After the
-corrector change of review R3-1 synthesis gives 19,854 cells (19,363), 2,826 flip-flops and 53 clock gates,
-and with the memory test 21,647 cells (21,154), 3,132 flip-flops and 61 clock gates. Release 1.2's flow bounds
-the reset through the synchronizers' bypass by the shift mode's 20 ns, and synthesis, which reads the flow's
-constraints, then gives 21,713 cells (21,251). The first count is
-sign-off's ``synth_cells``, all cells of the synthesized netlist; the one in parentheses leaves out buffers
-and tie cells. The routed layout holds about 28,200 cells in about 450,000 um2 (28,239 cells and 447,997 um2
-in run r24, 60.2% utilization, the 486 spare cells among them), about 15.9 um2 a cell. This measured size replaces the planned one. The corrector alone is
-8,823 cells at ``CORDIC_ROTATIONS`` = 16 and 7,343 at 12, so 16, the largest value allowed, comes nearest the
-plan and is the value used. No logic is added to reach a size. At the locked ceiling of 60,000 cells and
-15.4 um2 a cell the same rule would give a core of about 2,092 x 1,307 um.
+The planned size was 30,000 placed cells of about 14 um2. Synthesis at RTL freeze gives 19,726 standard cells
+(19,243 without buffers and ties), among them 2,793 flip-flops and 52 clock gates. After the corrector change
+of review R3-1 synthesis gives 19,854 cells (19,363), 2,826 flip-flops and 53 clock gates, and with the memory
+test 21,647 cells (21,154), 3,132 flip-flops and 61 clock gates. Release 1.2's flow bounds the reset through
+the synchronizers' bypass by the shift mode's 20 ns, and synthesis, which reads the flow's constraints, then
+gives 21,713 cells (21,251). Release 1.3's RTL, with the correction bypass, gives 21,650 cells at 8.70 ns (run
+r27). At 7.69 ns synthesis gives 23,088 cells (22,489) and 3,135 flip-flops at the medium effort of releases
+1.x, and 22,580 cells (21,979), 22,573 of them standard cells, at the high effort that the flow now uses (run
+r30). With the memory test's compare in groups of four pins the netlist has 3,198 flip-flops, and release
+2.0's synthesis gives @@FIGURE: synth_cells of release 2.0's netlist, and in parentheses without buffers and
+ties@@ cells. The first count is sign-off's ``synth_cells``, all cells of the synthesized netlist; the one in
+parentheses leaves out buffers and tie cells. The routed layout of release 2.0 holds about 29,200 cells in
+about 461,000 um2 (29,215 cells and 460,749 um2 in run r31, 60.9% utilization by cells and macros, the spare
+cells among them), about 15.8 um2 a cell. Release 1.2's held 28,239 cells and 447,997 um2 at 60.2% (run r24).
+This measured size replaces the planned one. The corrector alone is 8,823 cells at ``CORDIC_ROTATIONS`` = 16
+and 7,343 at 12, so 16, the largest value allowed, comes nearest the plan and is the value used. No logic is
+added to reach a size. At the locked ceiling of 60,000 cells and 15.4 um2 a cell the same rule would give a
+core of about 2,092 x 1,307 um.
 
 The SRAMs stand in two columns flush with the core's west and east edges. Two 512x64 macros abreast with a
 60 um channel need at least 2 x 784.48 + 60 = 1,628.96 um, and the frozen core leaves a channel of 60.16 um.
@@ -530,6 +549,239 @@ of ``flow/pins.order``, each bus from its highest bit down. The south edge carri
 test pins between 860 and 1,600 um from the die's west edge, east of the window store, over the only rows
 along that edge, and each south input drives one buffer at its pin.
 
+Timing at 7.69 ns
+-----------------
+
+Release 2.0 closes the design of release 1.3 at 7.69 ns instead of 8.70 ns. A path keeps its delay when the
+period shrinks, so a path that closed at 8.70 ns with a slack s starts at about s - 1.01 ns. A port path loses
+the same 1.01 ns, because its budget is given in ns. The derivation below applies this to the paths that
+releases 1.x closed with the least margin and to the high-fanout nets ('Corrector'). It bounds the work to be
+done and predicts no result, since synthesis and the repairs size every path anew for the shorter period.
+
+Margins carried from 8.70 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - at 8.70 ns
+     - at 7.69 ns, derived
+   * - 512x64 read into a capture register, the table's corner ('Read path')
+     - 1.43 ns left for the wire
+     - 0.42 ns left for the wire
+   * - butterfly 16x16 products, difference to product
+     - +0.398 ns (run r24)
+     - about -0.61 ns
+   * - CORDIC micro-rotation stage, three rotations
+     - +0.458 ns (run r24)
+     - about -0.55 ns
+   * - memory test compare, ``A_DOUT`` to ``mismatch`` (review SG-2)
+     - +0.350 ns (run r15), +0.446 ns (run r21)
+     - about -0.66 and -0.56 ns
+   * - ``cal_data[13]`` to the sample packer, 4.3 ns budget
+     - +0.705 ns (run r24)
+     - about -0.31 ns
+
+The read path keeps a positive margin because the SRAM clock's lead stays ('Clock lead'). Every other path of
+the table misses by 0.3 to 0.7 ns if its netlist is kept. The fit and its divider, the phase accumulator with
+the phase step's fan-out, and the output-ready enable, which drives every corrector stage's clock gate and
+the sweep buffers' reads, had at least the butterfly's +0.398 ns at 8.70 ns in run r24, so the derivation
+bounds them only at about -0.61 ns. Release 1.0 closed the fit's path from the peak lag to the work store's
+address at +0.118 ns (run r10), so the fit stays on the list.
+
+First layouts at 7.69 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis at 7.69 ns (run r30), at the medium effort of releases 1.x, missed the clock by 0.43 ns by
+its own layout estimate. Its worst paths, -1.36 and -1.32 ns with ideal clocks, were in the CORDIC's residual
+path and in its x and y rotation. The first placement stopped in the spare step on a divider flip-flop of the
+engine band that no spare group reached ('Count and placement'). With that step mended, placement ended at
+-0.41 ns with ideal clocks (total -5.99 ns), and the worst path of every failing unit was a memory test
+compare. The engine's and the corrector's worst paths were SRAM reads into capture registers, at +0.04 and
++0.07 ns, so no path of the fit, the divider, the phase accumulator or the advance enable was worse. After
+the clock tree and repair the worst path was a sweep buffer's compare at +0.24 ns, with a CORDIC stage
+(rotation 2 to 3) at +0.30 ns and the butterfly at +0.44 ns. Global routing left -0.25 ns on the twiddle
+capture of ``A_DOUT[23]`` and ``A_DOUT[55]`` ('Read path'). The final layout ended at -0.067 ns at slow in
+the flow's extraction with the metal fill, on a butterfly product and a CORDIC stage (rotation 2 to 3,
+-0.030 ns), with +0.107 ns of hold at fast.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run r30, medium effort
+     - run r30, high effort
+     - run r31, compare in groups of four
+   * - synthesis's estimate of the clock
+     - missed by 0.43 ns
+     - missed by 0.18 ns
+     - not recorded
+   * - placement, worst setup with ideal clocks
+     - -0.41 ns, memory test compare
+     - -0.37 ns, memory test compare
+     - -0.18 ns, memory test compare
+   * - final layout, worst setup at slow (flow's extraction, metal fill)
+     - -0.067 ns, butterfly product
+     - -0.034 ns, engine issue to butterfly sum
+     - +0.194 ns, butterfly product
+   * - final layout, worst hold at fast
+     - +0.107 ns
+     - +0.104 ns
+     - +0.105 ns
+
+The worst setup slack of each unit, counted at its endpoints, in ns (placement with ideal clocks, the final
+layout in the flow's extraction at slow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - r30, placement
+     - r31, placement
+     - r31, final layout
+   * - sweep buffer 1 (``u_sweep1``)
+     - -0.41
+     - -0.18
+     - +0.44
+   * - sweep buffer 0 (``u_sweep0``)
+     - -0.39
+     - -0.16
+     - +0.42
+   * - twiddle store (``u_twiddle``)
+     - -0.24
+     - +0.65
+     - +0.89
+   * - reference store (``u_reference``)
+     - -0.09
+     - +0.35
+     - +0.96
+   * - engine (``u_engine``)
+     - +0.04
+     - +0.21
+     - +0.19
+   * - corrector (``u_corrector``)
+     - +0.07
+     - +0.08
+     - +0.25
+   * - work store 1 (``u_work1``)
+     - +0.13
+     - +0.27
+     - +0.96
+   * - work store 0 (``u_work0``)
+     - +0.20
+     - +0.59
+     - +1.14
+   * - window store (``u_window``)
+     - +0.31
+     - +0.26
+     - +0.89
+   * - ingress (``u_ingress``)
+     - +0.65
+     - +0.52
+     - +0.73
+   * - capture (``u_capture``)
+     - +0.86
+     - +0.72
+     - +0.48
+
+Placement times the clocks as ideal, so the SRAM reads gain the clock's lead only from the clock tree on. In
+run r31 the worst path of the engine is a butterfly product (+0.19 ns) and that of the corrector a CORDIC
+stage (+0.25 ns), and the fit, the divider, the phase accumulator and the advance enable's endpoints have at
+least as much. The calibration port paths closed at 7.69 ns without a change of their own. The capture's worst
+path runs from ``cal_valid`` to the enable of a copy of the sample packer's clock gate at +0.48 ns, and the
+ingress's from ``spec_type[0]`` at +0.73 ns.
+
+Changes
+~~~~~~~
+
+Three changes were made, each at the cause that a run showed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - change
+     - result
+   * - The first placement stopped in the spare step. A covering group that met the memory test
+       controller's region was moved east after every place had been chosen, and the divider flip-flop that
+       had set its place was left out of reach (run r30).
+     - Covering groups are placed one at a time, and a group that meets a keep-out moves to the side that
+       keeps it within the reach of the flip-flop that set its place (commit 862d4d1).
+     - placement passes the spare step, with the reach checked as before
+   * - Synthesis missed the clock by 0.43 ns by its estimate, and the first layout ended at -0.067 ns on the
+       butterfly and the CORDIC (run r30).
+     - Synthesis runs at high effort (commit 01d2ccc).
+     - estimate -0.18 ns and final layout -0.034 ns, with 22,573 standard cells against 23,081 and 341,057
+       um2 against 346,802 um2
+   * - The memory test's compare was the worst path of every placement at 7.69 ns (-0.41 and -0.37 ns with
+       ideal clocks) and ended at +0.14 ns after the layout (run r30).
+     - Each compare register serves four ``A_DOUT`` pins, and the read flag joins the results one cycle
+       later ('Collars'). The 63 added registers are placed by their pins (commit 2d525bb).
+     - that path at -0.16 ns at placement and +0.42 ns after the layout, and the final layout at +0.194 ns
+       (run r31)
+
+The CORDIC and the butterfly products closed in run r31 with no change of their own, so the corrector keeps
+16 rotations, three a stage, and its latency of 12 cycles, and the butterfly keeps its four stages. No
+register was cloned.
+
+Rules for the changes
+~~~~~~~~~~~~~~~~~~~~~
+
+Every change at 7.69 ns is held to the rules below.
+
+- The corrector keeps its cycle schedule at the ports: bin 0 in cycle 13, the trailer in cycle 1,037
+  unstalled and a stall allowance of 498 cycles (review SG-1). The locked bench checks a latency of 12 and
+  ``slot_cycles`` of 1,038 in ``mbist_then_function``, and its ``stalls`` run holds the output for exactly
+  498 cycles.
+- The CORDIC keeps 16 micro-rotations. A rotation stage closes by a faster add-subtract structure, or by
+  moving work between stages without moving a cycle at the port. Two rotations a stage would make eight
+  stages, a latency of 14 and the trailer in cycle 1,039, which the locked bench refuses and which cuts the
+  stall allowance to 496 cycles.
+- A deeper butterfly pipeline lengthens the pass latency L. A pass starts only after the previous one has
+  written its last word, so each pass would wait one cycle more for every added stage, about 16 cycles on
+  delta's ready cycle (1,194 now, 1,535 at most). None was built.
+- The memory test keeps ``mbist_done`` at edge 10,255, which the locked bench requires, so a compare moved
+  one cycle later must fit the test's existing guard cycles (review SG-2).
+- A multicycle or false path inside ``clk_core`` needs a proof or an assertion. None was added, and the
+  constraints of release 2.0 change only the period and the bound on ``A_BIST_EN`` of half a period.
+- A register clone comes from placed timing and must stay equivalent to the RTL. None was needed.
+
+Area at the fixed outline
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is fixed, so every change of release 2.0 takes its area from the room under the floorplan
+check's bound ('Utilization'). The check holds the placed cells and macros, less the memory test's controller
+and collars and the spares, to the sizing's 0.54 of the core's 1,662,680 um2 within 0.04, so at most 0.58.
+Release 1.2 placed at 0.565 by that count (run r19), which leaves 0.015 of the core, about 24,900 um2. A
+third multiplier stage in the butterfly (about 256 flip-flops) and two more CORDIC stages (about 120) would
+have taken about that much before any repair, which is why each change is counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - area
+     - in the check's count
+   * - correction bypass in the RTL, three registers and a few gates (as the 11 spare cells that release 1.3
+       used for it)
+     - about +280 um2
+     - yes
+   * - synthesis at high effort, 341,057 um2 of cells against 346,802 um2 at medium effort
+     - -5,745 um2
+     - yes
+   * - memory test compare in groups of four pins, 63 ``sg13g2_sdfrbpq_1`` of 63.50 um2
+     - +4,001 um2
+     - no, the memory test is left out
+   * - repair, buffering and hold cells at 7.69 ns
+     - in the placed figure
+     - yes
+
+Area is recovered at its cause, as the high effort did for synthesis. A change that would take the count
+past 0.58 first needs the bound derived again from a trial global route without overflow (review SG-4).
+Release 2.0 places at @@FIGURE: placed utilization of release 2.0 without the memory test and the spares
+(floorplan check at placement)@@ by the check's count.
+
 SRAM timing
 -----------
 
@@ -545,7 +797,7 @@ Read path
 
 The 512x64 leaves the least margin. Clock to ``A_DOUT`` at slow is 6.42 to 6.48 ns for clock transitions up to
 0.19 ns and loads up to 5 fF, and 6.73 ns at the table's corner (0.595 ns, 64 fF). The SRAM clock pins are fed
-from a tree level about 0.4 ns ahead of the register leaves at slow.
+from a tree level 0.40 ns or more ahead of the register leaves at slow ('Clock lead').
 
 .. list-table::
    :header-rows: 1
@@ -553,7 +805,7 @@ from a tree level about 0.4 ns ahead of the register leaves at slow.
    * - item
      - ns
    * - period
-     - 8.70
+     - 7.69
    * - setup uncertainty
      - -0.25
    * - SRAM clock ahead of the capture register's clock
@@ -565,11 +817,69 @@ from a tree level about 0.4 ns ahead of the register leaves at slow.
    * - setup of the capture register (``sg13g2_sdfrbp_1``, D, fast transitions)
      - -0.35
    * - left for the wire from ``A_DOUT`` to the capture register
-     - 1.43
+     - 0.42
 
-Without the early clock 1.03 ns would be left, and at the least lead of run r10 ('Clock tree and scan'),
-0.39 ns, 1.42 ns is left. The 64x64 reaches ``A_DOUT`` at most 5.46 ns after its clock and leaves 2.76 ns. In
-both cases the registers must sit at the pin edge and the data must not pass through logic before them.
+Without the early clock 0.02 ns would be left, so at 7.69 ns the lead carries the read path. At the least
+lead of release 2.0's tree, 0.39 ns (run r31), 0.41 ns is left. With clock transitions up to 0.19 ns and loads
+up to 5 fF the access takes at most 6.48 ns, and 0.69 ns is left. The 64x64 reaches ``A_DOUT`` at most 5.46 ns
+after its clock and leaves 1.75 ns. At the 8.70 ns of releases 1.0 to 1.3 the same table left 1.43 ns. The
+capture registers therefore sit at the pin edge, and the data pass through no logic before them, with two
+exceptions. The engine's twiddle capture selects the forward or the
+inverse half of the word (``A_DOUT[k]`` or ``A_DOUT[k+32]``) through a multiplexer, and the two pins lie
+about 380 um apart on the macro's edge, so the register stands beside neither. The memory test's compare
+registers stand in the third to fifth rows, behind an exclusive-or and a four-input reduction ('Memory
+test'). Both are timed at 7.69 ns in 'Timing at 7.69 ns'.
+
+Clock lead
+~~~~~~~~~~
+
+The clock tree stage takes each SRAM's clock from the nearest tree net that arrives at least
+``sram_clock_lead`` (0.40 ns at slow, in the clock tree's settings) plus the delay of the SRAM's clock buffer
+before the register leaves of its tap, and checks the lead after the buffer is placed, within 0.05 ns below
+the setting. The tree's levels make the lead larger at some macros. At fast it is about half as large.
+
+The lead moves three checks at once. Each 0.1 ns of lead adds 0.1 ns to the read path and takes 0.1 ns from
+the delay that the input hold needs, and it costs 0.1 ns of setup on every path into an SRAM input, which the
+macro samples earlier. The inputs' needs below are read from the kit's Liberty files of both macros at a data
+transition of 0.029 ns and clock transitions of 0.008 to 0.192 ns, for rising and falling data. The two macros
+agree within 1 ps, and their BIST pins have the same figures as the functional ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - ``A_DIN``
+     - -0.97 to -0.80
+     - 0.91 to 1.09
+     - -0.32 to -0.25
+     - 0.35 to 0.42
+   * - ``A_ADDR``
+     - -0.89 to -0.57
+     - 0.68 to 1.00
+     - -0.31 to -0.17
+     - 0.27 to 0.42
+   * - ``A_MEN``
+     - 0.17 to 0.47
+     - 0.36 to 0.53
+     - 0.06 to 0.22
+     - 0.15 to 0.26
+
+``A_WEN`` is within 0.02 ns of ``A_MEN``, and ``A_REN`` needs -0.23 to 0.15 ns of setup and 0.39 to 0.56 ns of
+hold at slow.
+
+At 7.69 ns the read path depends on the lead, since 0.02 ns would be left without it. The setup needs of the
+inputs are small or negative, so the lead costs them little: a path into ``A_MEN``, the largest need, still
+has 7.69 - 0.25 - 0.40 - 0.47 = 6.57 ns from its launch clock, and a path into ``A_DIN`` 7.84 ns. A larger
+lead would not remove the hold delay cells, because at 0.60 ns a data pin still needs 1.09 + 0.05 - 0.60 -
+0.40 = 0.14 ns more at slow ('Input hold'). The lead therefore stays at the 0.40 ns of releases 1.x, which
+leaves the read path 0.42 ns at the table's corner. Release 2.0's tree gives leads of 0.39 to 0.60 ns at slow
+(run r31), the least at the window store and the largest at work store 0. In the flow's extraction of run r31
+every path into an SRAM input has at least +0.42 ns of setup at slow, the worst slack of the sweep buffers'
+units, which is a memory test compare.
 
 Input hold
 ~~~~~~~~~~
@@ -606,12 +916,14 @@ most 0.56 ns, which the early clock and the launch register's clock to Q cover.
 
 One delay cell is budgeted on each SRAM data and address pin, 2 x (64 + 9) + 5 x (64 + 6) = 496 cells of
 about 8,100 um2 in all. The clock to Q above is read at a clock transition of 0.097 ns and 23 fF. A lighter
-load shortens it by up to 0.09 ns at slow and 0.04 ns at fast, and the least lead of run r10 (0.39 ns) raises
-the delay needed at slow to 0.35 ns, which one delay cell still covers.
+load shortens it by up to 0.09 ns at slow and 0.04 ns at fast, and the least lead of runs r10 and r31
+(0.39 ns) raises the delay needed at slow to 0.35 ns, which one delay cell still covers. None of these figures
+depends on the period.
 
-Setup on these inputs is negative at slow (``A_DIN`` -0.92 to -0.97 ns), so the added delay costs nothing.
-Hold repair in run r10 added 258 delay cells, against the 496 budgeted (326 in run r06 and 438 in run r04).
-With the memory test's BIST inputs, which need the same hold, run r15 has 372, and run r24 249.
+Setup on the data and address inputs is negative at slow (``A_DIN`` -0.92 to -0.97 ns for rising data), so
+the added delay costs nothing. Hold repair in run r10 added 258 delay cells, against the 496 budgeted (326 in
+run r06 and 438 in run r04). With the memory test's BIST inputs, which need the same hold, run r15 has 372,
+run r24 249, and run r31, at 7.69 ns, 226.
 
 Power grid
 ----------
@@ -650,7 +962,8 @@ Static IR drop is limited to 3% on each supply net, which is 36 mV at the typica
 analysis feeds the block where the chip's TopMetal2 straps, at a 100 um pitch, cross its TopMetal1 straps,
 with ten points on each strap. The points are listed in ``signoff/sjs.power.toml``, which
 ``flow/power_sources.py`` generates from the final DEF. The chip's own drop down to those crossings comes on
-top of the block's 3%. Sign-off reads 0.07% (0.79 mV) in run r24, on 31.3 mW of the workload's power.
+top of the block's 3%. Release 1.2's sign-off read 0.07% (0.79 mV) in run r24, on 31.3 mW of the workload's
+power. The integration notes give release 2.0's drop and power at 7.69 ns ('Release 2.0').
 
 The SRAMs draw about 15 mW at typical under the sustained workload, an estimate from the kit's access energies
 (512x64: 80.0 pJ a write, 68.9 pJ a read; 64x64: 50.5 and 39.1 pJ) and the accesses of one slot (1,024 to the
@@ -675,13 +988,15 @@ register clock pins in run r24, and 104 ps at the worst tree pin in the own cloc
 nets run several hundred microns, so every level is routed with the wide rule, and the tree builder aims at
 0.45/0.6 of the libraries' slew, which keeps each buffer's load lower. The SRAM clock pins are taken from a
 level about 0.4 ns ahead of the register leaves at slow (about 0.2 ns at fast), which serves the read path.
-The clock arrival at the port registers is kept close to the tree's mean, because the port budgets count
-from that mean. The tree of run r24 has 761 buffers from the tree builder and 14 SRAM clock buffers, and its SRAM
-clock pins lead the register leaves of their taps by 0.39 to 0.62 ns at slow. Each SRAM's ``A_BIST_CLK`` shares the net of its ``A_CLK`` ('Memory test'). The tree builder clusters sinks
-by distance, through the SRAM rows, so after the tree is built a leaf buffer whose driver stands across an
-SRAM row moves to the nearest net of its driver's level on its own side (run r20). Each SRAM clock buffer is an ``sg13g2_buf_16`` 0.3 of the way from the tap's
-driver to the macro. By the macro, the tap's wire slowed the buffer's input edge to 182 ps at typical (run
-r05), and halfway the tap's net passed 150 ps for SRAMs across the sweep buffers (run r09).
+The clock arrival at the port registers is kept close to the tree's mean, because the port budgets count from
+that mean. The tree of run r24 (release 1.2) has 761 buffers from the tree builder and 14 SRAM clock buffers,
+and its SRAM clock pins lead the register leaves of their taps by 0.39 to 0.62 ns at slow. Release 2.0's tree,
+built on its own placement, leads by 0.39 to 0.60 ns (run r31, 'Clock lead'). Each SRAM's ``A_BIST_CLK``
+shares the net of its ``A_CLK`` ('Memory test'). The tree builder clusters sinks by distance, through the SRAM
+rows, so after the tree is built a leaf buffer whose driver stands across an SRAM row moves to the nearest net
+of its driver's level on its own side (run r20). Each SRAM clock buffer is an ``sg13g2_buf_16`` 0.3 of the way
+from the tap's driver to the macro. By the macro, the tap's wire slowed the buffer's input edge to 182 ps at
+typical (run r05), and halfway the tap's net passed 150 ps for SRAMs across the sweep buffers (run r09).
 
 Every group of eight or more registers with a common load enable is clocked through ``sjs_clock_gate``, with
 ``scan_en`` as its test enable. ``sg13g2_slgcp_1`` driving eight scan flip-flops over 85 um of wire gives about
@@ -700,7 +1015,7 @@ Memory test
 -----------
 
 The memory test runs March C- with a solid and a checkerboard background on all seven SRAMs at once, through
-their BIST ports, in the functional mode at 8.70 ns. Its protocol, algorithm and the fault classes it detects
+their BIST ports, in the functional mode at 7.69 ns. Its protocol, algorithm and the fault classes it detects
 are defined in the interface document ('Memory test'). ``sjs_mbist`` is the controller, and each SRAM
 wrapper holds a ``sjs_mbist_collar``.
 
@@ -731,11 +1046,19 @@ A collar registers the operation, address and data polarity beside its macro, an
 port directly. Bits 0, 2, 4 and so on of ``A_BIST_DIN`` come from one register and the odd bits from another,
 because both backgrounds alternate at most from bit to bit. ``A_BIST_BM`` is tied high, so every test write is
 a whole word. A 64-word SRAM takes part only while the address's upper three bits are zero. The read data are
-compared one cycle after the read, as the function takes its own, in eight groups of eight neighbouring
-``A_DOUT`` pins, each into a register at the pin edge. Each group has its own copy of the expected bits, so
-that its compare stays beside its pins. The eight results are combined one cycle later into the collar's
-sticky fail flag. The test's path from ``A_DOUT`` therefore has the length of the function's capture
-path plus one exclusive-or and an eight-input reduction.
+compared at the edge after the read, as the function takes its own, in sixteen groups of four neighbouring
+``A_DOUT`` pins, each into a compare register at the pin edge (``mismatch``). Each group of eight pins has
+its own copy of the expected bits, so that its two compares stay beside their pins. The compare registers
+load in every cycle of a test. The read flag that marks a compare as valid is registered beside them
+(``compare_pending``), and the sixteen results and that flag set the collar's sticky fail flag at the next
+edge. The flag therefore sets at the same edge as with a compare in groups of eight, and ``mbist_done``
+stays at edge 10,255. The test's path from ``A_DOUT`` has the length of the function's capture path plus
+one exclusive-or and a four-input reduction.
+
+Releases 1.1 to 1.3 compared in eight groups of eight pins, each through an exclusive-or, an eight-input
+reduction and the read flag into its register. That path closed at +0.350 ns (run r15) and +0.446 ns (run
+r21) at 8.70 ns, and missed at 7.69 ns ('Timing at 7.69 ns'). The groups of four add 8 compare registers and
+the read flag's register to each collar, 63 registers in all.
 
 The macro selects its clock with ``A_BIST_EN`` inside itself, but its Liberty models give the ``A_DOUT`` arcs
 from ``A_CLK`` alone. Each wrapper therefore connects ``A_BIST_CLK`` to the net of ``A_CLK``, and the clock
@@ -752,9 +1075,9 @@ change and the cycle after it free of accesses on both ports. The controller rai
 cycles after it holds the function in reset, and the first test access reaches the macro four cycles after the
 enable changes. At the end it clears the request three cycles after the last access. In each collar the
 request passes two registers without reset, so that an abort by ``rst_core_n``, which clears the memory enable
-at once, changes ``A_BIST_EN`` only two edges later. No Liberty check covers ``A_BIST_EN``, so the
-constraints bound its arrival at every macro with a ``set_max_delay`` of half a period from the launching
-edge. The bench's SRAM models flag any access in the three cycles around a change of ``A_BIST_EN``.
+at once, changes ``A_BIST_EN`` only two edges later. No Liberty check covers ``A_BIST_EN``, so the constraints
+bound its arrival at every macro with a ``set_max_delay`` of half a period from the launching edge, 3.84 ns at
+7.69 ns. The bench's SRAM models flag any access in the three cycles around a change of ``A_BIST_EN``.
 
 ``test_mode`` holds ``A_BIST_EN`` and ``A_BIST_MEN`` low through a gate after their registers, so scan shift
 and capture never switch a macro's port or start a test access, and a start while ``test_mode`` is 1 is
@@ -775,24 +1098,26 @@ Placement and timing
 ~~~~~~~~~~~~~~~~~~~~
 
 The collars' registers are placed at their macros' pin edges before global placement, in the third to fifth
-rows from the halo: each group's compare register and expected bits by its eight ``A_DOUT`` pins, each address
-register by its pin, and the rest by ``A_BIST_EN``. The first two rows are left to the function's capture
-registers. The controller stands in a region of the engine band by the channel between the columns. Every
-controller output reaches its collars in one cycle, over up to about 1.6 mm, and every collar drives its
-macro's pins from registers a few hundred microns away at most, so no wire crosses the block inside one
-stage. The bus adds about 16 wires northward through the channel between the SRAM columns, and two fail
-flags return, so the channel's planned load rises from about 130 to about 150 of its 250 tracks. The
-``mbist_*`` ports have budgets of 4.3 ns in and out, like the calibration stream, and the test runs under the
-``func`` constraints, with no clock or mode of its own.
+rows from the halo. Four registers stand by each group of eight ``A_DOUT`` pins: the two compare registers,
+each by its own four pins, and the two expected bits, by the group of eight. Each address register stands by
+its pin, and the rest by ``A_BIST_EN``. A 512x64's collar holds 50 registers and a 64x64's 47. The first two
+rows are left to the function's capture registers. The controller stands in a region of the engine band by the
+channel between the columns. Every controller output reaches its collars in one cycle, over up to about 1.6
+mm, and every collar drives its macro's pins from registers a few hundred microns away at most, so no wire
+crosses the block inside one stage. The bus adds about 16 wires northward through the channel between the SRAM
+columns, and two fail flags return, so the channel's planned load rises from about 130 to about 150 of its 250
+tracks. The ``mbist_*`` ports have budgets of 4.3 ns in and out, like the calibration stream, and the test
+runs under the ``func`` constraints, with no clock or mode of its own.
 
 Correction bypass
 -----------------
 
-Release 1.3 adds the correction bypass, bit 1 of the control word (*Caladesi-SJS interface*, 'Run control
+Release 1.3 added the correction bypass, bit 1 of the control word (*Caladesi-SJS interface*, 'Run control
 and tables'). A sweep read out with the bypass leaves the block as it arrived, with its measured delta in
-the trailer, so that the host can record raw spectra with their jitter while the run goes on. Release 1.3 is
-a metal-only change of release 1.2 ('Metal-only change of release 1.3'), and its RTL is the RTL of release
-1.2 with the patch below, as a respin would carry it.
+the trailer, so that the host can record raw spectra with their jitter while the run goes on. Release 1.3
+made it as a metal-only change of release 1.2 ('Metal-only change of release 1.3'), with RTL written as a
+respin would carry it. Release 2.0 is that respin, and the registers and the gate term below are part of its
+RTL, synthesized and placed like the rest of the design.
 
 .. list-table::
    :header-rows: 1
@@ -938,13 +1263,14 @@ clock is tied cannot be built for the same reason, and joining it later to a lea
 the fanout limit. The 54 ungated spares draw 0.28 mW at typical on the workload, 0.9% of the block's
 31.4 mW, in their own clock pins (run r20); the tree's buffers that reach them are not counted apart.
 
-The spare flip-flops go in before the chains are stitched, so the chains hold 3,186 flip-flops, two chains
-of 399 and six of 398, and the scan checks count them.
+The spare flip-flops go in before the chains are stitched, and the scan checks count them. In release 1.2
+the chains hold 3,186 flip-flops, two chains of 399 and six of 398. Release 2.0 adds the bypass's 3 registers
+and the collars' 63 to the 3,132 of the design.
 
 Count and placement
 ~~~~~~~~~~~~~~~~~~~
 
-The block has 27 groups, 7,495 um2 of cells in all, 1.7% of the standard-cell area of release 1.1
+Release 1.2 has 27 groups, 7,495 um2 of cells in all, 1.7% of the standard-cell area of release 1.1
 (450,378 um2 in run r15): 486 cells, among them 54 flip-flops, 27 delay cells and 108 tie cells. The
 groups are planned as 26, 1.6% of that area, and the reach below asks for one more.
 
@@ -955,14 +1281,18 @@ controller, the table and work stores' collars) and the strip between the window
 store (calibration capture, peak and fit, the window store's collar). Every flip-flop must lie within 200 um
 of a group's centre in its own band, measured as a wire runs (Manhattan, cell centre to group centre).
 
-The groups stand on the middle rows of their band. In each band the script first places the fewest groups
-that bring every flip-flop within 185 um, which leaves 15 um for the moves of later stages: each group as
-far east as the westmost flip-flop not yet served allows. The 26 planned groups are shared out among the
-bands in proportion to their flip-flops after global placement, and a band whose share is larger than its
-count for the reach gets the rest at the medians of equal slices of its flip-flops from west to east. In run
-r19 the bands hold 1,110, 1,692 and 330 of the 3,132 flip-flops (north, engine, south), which gives shares
-of 9, 14 and 3. The north band needs 10 groups for the reach and the engine band 8, so the bands get 10, 14
-and 3. A group keeps clear of the memory test controller's region and of the other groups. The groups stand
+The groups stand on the middle rows of their band. In each band the script first places the fewest groups that
+bring every flip-flop within 185 um, which leaves 15 um for the moves of later stages. They are placed one at
+a time from west to east, each as far east as the westmost flip-flop not yet served allows. A group that meets
+the memory test controller's region or another group moves to the side that keeps it within that flip-flop's
+reach, and the next flip-flop is judged against where the group stands. In the first placement at 7.69 ns (run
+r30) a group was moved east past the controller's region after all places had been chosen, and a divider
+flip-flop of the engine band that it was meant to serve was left out of reach. The 26 planned groups are
+shared out among the bands in proportion to their flip-flops after global placement, and a band whose share is
+larger than its count for the reach gets the rest at the medians of equal slices of its flip-flops from west
+to east. In run r19 the bands hold 1,110, 1,692 and 330 of the 3,132 flip-flops (north, engine, south), which
+gives shares of 9, 14 and 3. The north band needs 10 groups for the reach and the engine band 8, so the bands
+get 10, 14 and 3. Release 2.0's groups are placed by the same rules on its own placement. The groups stand
 only in the bands as wide as both SRAM rows that bound them, so none stands in the channel between the SRAM
 columns or south of the east work store, where the floorplan places no logic.
 
@@ -982,7 +1312,8 @@ top, and the check leaves out exactly their measured area: the memory test's con
 (19,574 um2 at placement, 1.18 points of the core in the layout of release 1.1) and the spares (7,495 um2,
 0.45 points). The layout of release 1.1 placed at 57.9% with the memory test and 56.7% without it. With the
 spares the layout of run r19 places at 58.1%, and at 56.5% without both additions, within the bound of
-the freeze.
+the freeze. Release 2.0 counts its changes against the room left under that bound ('Area at the fixed
+outline').
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -995,13 +1326,19 @@ its place with its master, every tied input on a tie cell of its group with at m
 of wire, no spare output but a flip-flop's ``Q`` connected, and the 200 um reach of every flip-flop in its
 band.
 
+Release 2.0 is a respin with new base layers, so the next metal-only change starts from release 2.0's final
+layout. Its base fingerprint is written from that DEF (``make base-fingerprint``), and the stage of release
+1.3 below is its pattern. Release 2.0 holds the correction bypass in its logic, so all its spares are free.
+
 Metal-only change of release 1.3
 --------------------------------
 
-Release 1.3 is made on release 1.2's routed layout without a new base layer. The frozen design's RTL,
-scripts and flow stay as release 1.2 has them, so ``make`` rebuilds release 1.2's final DEF, and the change
-is a stage of its own on that DEF, after the routing, the timing ECO stage, the filler cells and the metal
-fill. The DEF is the start because sign-off and every open tool read it.
+Release 1.3 was made on release 1.2's routed layout without a new base layer. At its commit, decbd9d, the
+frozen design's RTL, scripts and flow stayed as release 1.2 had them, so ``make`` rebuilt release 1.2's final
+DEF, and the change was a stage of its own on that DEF, after the routing, the timing ECO stage, the filler
+cells and the metal fill. The DEF was the start because sign-off and every open tool read it. The steps below
+are those of that commit, from which release 1.3 is still built. Release 2.0 carries the change in its RTL
+('Correction bypass'), and its tree holds no patch.
 
 .. list-table::
    :header-rows: 1
@@ -1096,4 +1433,6 @@ After the freeze an RTL change needs a reason from a report, a review or a faili
 names that reason. The first such change was the corrector's capture after a read (review R3-1), at commit
 427f6dc. Release 1.0 is commit 7a9d8dc. The memory test, a functional change after that release, added the
 controller, the collars and three ports. After each change the flow was run again from synthesis on the frozen
-outline.
+outline. For release 2.0, release 1.3's RTL patch was merged into ``rtl/`` at commit fefdaa0, and the memory
+test's compare moved to groups of four pins at commit 2d525bb, because the compare paths missed at the first
+placement at 7.69 ns (run r30, 'Timing at 7.69 ns').
