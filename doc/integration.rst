@@ -4,7 +4,8 @@ Caladesi-SJS integration notes
 Caladesi-SJS is delivered as one hard macro, ``sjs``, placed beside the A-line processing spine of the imaging
 ASIC. It has one clock, one reset, three streams on its north edge and its scan and test pins on the south
 edge. The ports and their behaviour are defined in *Caladesi-SJS interface*, and the block's own budgets in
-*Caladesi-SJS specification*.
+*Caladesi-SJS specification*. These notes describe release 2.0, which runs at 130 MHz and takes release
+1.3's place in the chip with the same footprint, ports and function ('Release 2.0').
 
 The outline is frozen at a core of 1,629.12 x 1,020.60 um in a die of 1,649.28 x 1,043.28 um. At the locked
 ceiling of 60,000 cells the same sizing rule would give a core of about 2,092 x 1,307 um.
@@ -12,8 +13,8 @@ ceiling of 60,000 cells the same sizing rule would give a core of about 2,092 x 
 Clock
 -----
 
-``clk_core`` is the only clock, on the north edge. The chip supplies it at 115 MHz in operation and at 25 MHz
-for scan shift. The block has no other clock and no asynchronous domain.
+``clk_core`` is the only clock, on the north edge. The chip supplies it at 130 MHz in operation (115 MHz for
+releases 1.0 to 1.3) and at 25 MHz for scan shift. The block has no other clock and no asynchronous domain.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +25,7 @@ for scan shift. The block has no other clock and no asynchronous domain.
      - ``scan_en``
      - uncertainty, setup and hold
    * - ``func``
-     - 8.70 ns
+     - 7.69 ns
      - 0
      - 0
      - 0.25 ns, 0.05 ns
@@ -35,13 +36,16 @@ for scan shift. The block has no other clock and no asynchronous domain.
      - 0.25 ns, 0.05 ns
 
 The chip's clock jitter and the skew between its clock at the block's pin and at its own registers must fit in
-these uncertainties and the port budgets below. The block is signed off at 8.70 ns (114.9 MHz), which gives a
-line rate of 74.8 kHz with slots of 1,536 cycles. A clock of exactly 115.2 MHz, for 75.0 kHz, has a period of
-8.681 ns, 19 ps shorter than the timed one, and is not covered by the block's sign-off.
+these uncertainties and the port budgets below. The block is signed off at 7.69 ns (130.0 MHz), which gives a
+line rate of 84.7 kHz with slots of 1,536 cycles (11.81 us). A slower clock leaves every setup check of the
+block with more margin, since the port budgets and the delay bounds are given in ns, and no hold check depends
+on the period, so a clock of 115.2 MHz for the scanner's 75.0 kHz is covered as well. Releases 1.0 to 1.3
+were signed off at 8.70 ns (114.9 MHz, 74.8 kHz) and did not cover it.
 
-The chip's tree must allow for the block's own insertion delay. The own clock report of run r24 gives it from
-the ``clk_core`` pin, on the extracted parasitics of each corner, in both modes alike. The skew is the spread
-of arrival over the block's 3,186 registers.
+The chip's tree must allow for the block's own insertion delay. The own clock report gives it from the
+``clk_core`` pin, on the extracted parasitics of each corner, in both modes alike. The skew is the spread of
+arrival over the block's registers. The table gives release 1.3's tree at its 3,186 registers (run r24).
+Release 2.0's tree is built anew, and its figures are in 'Release 2.0'.
 
 .. list-table::
    :header-rows: 1
@@ -140,8 +144,10 @@ the test runs at the functional clock; the budget is set in the port-delay file 
 read, so that no mode leaves these ports unconstrained. ``test_mode`` is a constant in each mode, and
 ``rst_core_n`` is asynchronous.
 
-The block meets these budgets with the slack below, from the sign-off timing of run r24 (setup at slow, hold
-at fast). Each figure is the worst over the endpoints whose worst path starts or ends at a port of the group.
+The budgets are release 1.3's, in ns, and the chip's timing of the block's ports is unchanged. Release 1.3 met
+them at 8.70 ns with the slack below, from the sign-off timing of run r24 (setup at slow, hold at fast). Each
+figure is the worst over the endpoints whose worst path starts or ends at a port of the group. Release 2.0's
+slacks at 7.69 ns are in 'Release 2.0'.
 
 .. list-table::
    :header-rows: 1
@@ -190,16 +196,17 @@ top and is the chip's to budget.
 
 The IR-drop analysis of the block assumes chip TopMetal2 straps every 100 um. Each TopMetal1 strap is fed at
 ten points, 100 um apart and centred on the strap, which is the fewest crossings that this pitch gives over the
-strap's 1,021 um at any alignment. A chip grid with a wider pitch needs the block's drop analysed again. On the
-sustained workload at typical the block draws 31.3 mW, and its worst static drop is 0.07% (0.79 mV) (sign-off
-run r24). The activity comes from the testbench's workload run without cell delays, so glitch power is left
-out.
+strap's 1,021 um at any alignment. A chip grid with a wider pitch needs the block's drop analysed again. At
+8.70 ns, on the sustained workload at typical, release 1.3 draws 31.3 mW, and its worst static drop is 0.07%
+(0.79 mV) (sign-off run r24), shared out as in the table below. Release 2.0's figures at 7.69 ns are in
+'Release 2.0'. The activity comes from the testbench's workload run without cell delays, so glitch power is
+left out.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - power at typical
+     - power at typical, release 1.3 at 8.70 ns
    * - SRAMs
      - 12.5 mW
    * - registers, the spare flip-flops' 0.28 mW among them
@@ -237,7 +244,7 @@ layer, so the chip's global figures must count them:
    :header-rows: 1
 
    * - layer
-     - block density (layout of run r24)
+     - block density (release 1.2's layout, run r24)
      - kit's global minimum
    * - Activ
      - 28.7%
@@ -255,17 +262,20 @@ layer, so the chip's global figures must count them:
      - 43.5%
      - 25%
 
-In the deck's 800 x 800 um windows, placed from the block's corner, the block with its fill breaks the
-window minimum of 25% in one Metal2 window and in no other. The chip's own density run
-decides the windows as they fall on the die.
+In the deck's 800 x 800 um windows, placed from the block's corner, the block with its fill breaks the window
+minimum of 25% in one Metal2 window and in no other. These figures are release 1.2's layout, which release 1.3
+shares. Release 2.0 has its own placement and fill. The chip's own density run decides the windows as they
+fall on the die.
 
 Reset, test and SRAMs
 ---------------------
 
-All 3,186 flip-flops, the memory test's and the 54 spare flip-flops among them, are on eight scan chains, two of
-399 and six of 398, from ``scan_in[7:0]`` to
-``scan_out[7:0]``, shifted at 25 MHz with ``test_mode`` = 1 and ``scan_en`` = 1. ``scan_en`` also forces every
-clock gate open. In test mode ``rst_core_n`` reaches the flip-flops directly ('Reset').
+All flip-flops, the memory test's and the spare flip-flops among them, are on eight scan chains of equal
+length from ``scan_in[7:0]`` to ``scan_out[7:0]``. Release 2.0 has 3,198 flip-flops besides the spares, 66
+more than release 1.2 (the bypass's 3 and the memory test's 63), and release 1.2 had 3,186 with the spares, in
+two chains of 399 and six of 398. The chains are shifted at 25 MHz with ``test_mode`` = 1 and ``scan_en`` = 1.
+``scan_en`` also forces every clock gate open. In test mode ``rst_core_n`` reaches the flip-flops directly
+('Reset').
 
 The seven SRAMs are not on the chains. The block tests them with its own memory test ('Memory test').
 
@@ -276,7 +286,7 @@ Release 1.1 adds a built-in test of the seven SRAMs (86,016 bits) through their 
 no memory test: its BIST ports are tied off, and its SRAMs cannot be tested through the block's pins.
 
 The test runs March C- with a solid and a checkerboard background on all seven SRAMs at once, at the
-functional clock of 8.70 ns in the ``func`` mode (``test_mode`` = 0, ``scan_en`` = 0), so it is at speed. The
+functional clock of 7.69 ns in the ``func`` mode (``test_mode`` = 0, ``scan_en`` = 0), so it is at speed. The
 protocol is defined in the interface document ('Memory test'). The chip's test controller must:
 
 #. hold ``test_mode`` and ``scan_en`` at 0, with the clock running and ``rst_core_n`` released;
@@ -290,10 +300,11 @@ protocol is defined in the interface document ('Memory test'). The chip's test c
    ``test_mode`` during a test disables a macro's BIST port and memory enable in the same cycle, which the
    macro's datasheet forbids.
 
-A test takes 10,255 cycles from the edge that samples ``mbist_start`` to the edge that samples
-``mbist_done`` high, 89.2 us at 8.70 ns (figure ``bench_mbist_cycles``). While it runs the function is held in
-reset: ``spec_ready``, ``cal_ready``, ``corr_valid``, ``corr_last`` and ``slot_sync`` are low, no word moves,
-and transfers in progress are lost. ``rst_core_n`` aborts a test and clears its flags.
+A test takes 10,255 cycles from the edge that samples ``mbist_start`` to the edge that samples ``mbist_done``
+high, 78.86 us at 7.69 ns and 89.2 us at the 8.70 ns of releases 1.x (figure ``bench_mbist_cycles``). While it
+runs the function is held in reset: ``spec_ready``, ``cal_ready``, ``corr_valid``, ``corr_last`` and
+``slot_sync`` are low, no word moves, and transfers in progress are lost. ``rst_core_n`` aborts a test and
+clears its flags.
 
 The test detects, in every word of every SRAM, bits stuck at 0 or 1, transition faults, address decoder
 faults, and inversion, idempotent and state coupling faults between bits of different words. It does not
@@ -303,9 +314,10 @@ the logic that drives them, which scan does not observe either. The bench inject
 each SRAM in turn and checks that exactly that SRAM's flag rises, and shows a retention fault and a disturbing
 read staying undetected (*Caladesi-SJS interface*, 'Fault classes').
 
-During a test the block draws 32.7 mW at typical, from the test's own activity (the first whole test of the
-bench's ``mbist`` run, ``signoff/sjs_mbist_power.toml``, on the layout of run r24), against 31.3 mW on the
-functional workload; every SRAM is accessed in every cycle in which its addresses are tested.
+At 8.70 ns the block drew 32.7 mW at typical during a test, from the test's own activity (the first whole
+test of the bench's ``mbist`` run, ``signoff/sjs_mbist_power.toml``, on the layout of run r24), against
+31.3 mW on the functional workload. Every SRAM is accessed in every cycle in which its addresses are tested.
+Release 2.0's figure at 7.69 ns is in 'Release 2.0'.
 
 Spare cells
 -----------
@@ -320,8 +332,8 @@ A metal-only change may use:
 - the combinational spares (inverters, NAND2, NOR2, ``a21oi``, ``o21ai``, exclusive-or, 2:1 multiplexer,
   buffer of drive 4, delay cell), each cut free of its tie cell;
 - the spare flip-flops, which are already on the clock tree and a scan chain: connect ``D`` to the new logic
-  and ``RESET_B`` to the reset net of the neighbouring flip-flops (the output of the reset synchronizer's
-  buffer tree);
+  and ``RESET_B`` to a leaf of the reset that the register of the RTL uses, which is the function's reset
+  for a functional register even where the neighbouring flip-flops are the memory test's;
 - the tie cells of a group, for new constant inputs, within the fanout limit of 8.
 
 It may touch the signal wires and vias on Metal1 to Metal5 and the metal fill on those layers. TopMetal1
@@ -358,13 +370,14 @@ sign-off run r27 gives the same setup and hold slack (+0.398 ns at slow, +0.126 
 insertion delay and skew, 31.32 mW on the workload against 31.32 mW, and the same IR drop. The ``spec_*``
 ports' worst slacks moved by less than 3 ps, and the Liberty models change as described below.
 
-``make patch-masks`` compares the two GDS layer by layer and fails if any other layer, any cell or any cell's
-place has changed. Ports, pins, the pin order, the outline, every cell's place and master, the filler cells
-and the clock tree are those of release 1.2, which sign-off's ``frozen`` check holds.
+At release 1.3's commit, decbd9d, ``make patch-masks`` compares the two GDS layer by layer and fails if any
+other layer, any cell or any cell's place has changed. Ports, pins, the pin order, the outline, every cell's
+place and master, the filler cells and the clock tree are those of release 1.2, which sign-off's ``frozen``
+check holds.
 
 The change uses 11 of the 486 spares, in four groups of the north band, and leaves the other 475 for later
-changes. The spare list of release 1.3, ``views/1.3/sjs.spares.csv``, marks each used spare and the register
-or net that it serves.
+changes. The spare list of release 1.3, committed at that commit in ``views/1.3/sjs.spares.csv``, marks each
+used spare and the register or net that it serves.
 
 .. list-table::
    :header-rows: 1
@@ -409,21 +422,83 @@ check reports them; every other kind is still within 200 um of every flip-flop.
      - buffer of drive 4
      - 261.7 um
 
-A later change there can form a multiplexer from the group's NAND gates and an inverter, or an ``o21ai`` from
-a NOR gate and an inverter, and a long wire can take the buffer of a neighbouring group.
+A later change of release 1.3's layout there can form a multiplexer from the group's NAND gates and an
+inverter, or an ``o21ai`` from a NOR gate and an inverter, and a long wire can take the buffer of a
+neighbouring group.
 
-The views of release 1.3 that differ from release 1.2's are in ``views/1.3/``: the Liberty models, the spare
-list, and the LEF, which lists the supply pins in another order. In the Liberty models the arcs of
-``spec_data[1]``, ``spec_valid`` and ``spec_type[0]`` move by up to 0.22, 0.09 and 0.04 ns at slow (0.10,
-0.04 and 0.01 ns at fast), because these inputs now also reach the control register's new bit; every other
-arc moves by less than 10 ps. The pin-order file is release 1.2's. The views of release 1.2 in ``views/``
-stay as released.
+The views of release 1.3 that differ from release 1.2's are committed at its commit in ``views/1.3/``: the
+Liberty models, the spare list, and the LEF, which lists the supply pins in another order. In the Liberty
+models the arcs of ``spec_data[1]``, ``spec_valid`` and ``spec_type[0]`` move by up to 0.22, 0.09 and 0.04 ns
+at slow (0.10, 0.04 and 0.01 ns at fast), because these inputs now also reach the control register's new bit;
+every other arc moves by less than 10 ps. The pin-order file is release 1.2's. The views of release 1.2 in
+``views/`` stay as released.
 
-The next metal-only change is made the same way, on the layout of the release that it changes. Its RTL, model
-and bench changes are patches in ``eco/`` on top of the earlier ones; its patch list names spares that
-``views/1.3/sjs.spares.csv`` marks as free, each in the band of the logic that it joins; the fingerprint is
-written from the final DEF of the release that it starts from; and its own sign-off configuration holds the
-frozen table against that DEF. ``eco/check_patch.py`` checks a list before anything is changed.
+Release 1.3 stays buildable from its commit. Its sign-off fails the lock check beside the current limits,
+which hold release 2.0's period, so it is rebuilt and signed off from a clean checkout of decbd9d that stands
+alone (run r29).
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.3 closed at 7.69 ns (130 MHz) as a respin. It takes release 1.3's place in the chip
+without a change around it: the outline, the pins with their places, layers and order, and the routing layers
+are release 1.3's, and so are the ports, the function with the correction bypass and the cycle schedule at the
+ports (*Caladesi-SJS interface*). Its model, bench and vectors are release 1.3's, and its output is bit-exact
+against the same model. The footprint check holds release 2.0's LEF to release 1.3's pin table, committed as
+``views/sjs_1_3.pins.csv``: the LEF's size, every pin's place and layer, and the pin order. A moved pin fails
+it.
+
+Every mask is new, because the cells are placed and routed anew. The block's own figures change as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+     - release 2.0
+   * - ``clk_core`` in ``func``
+     - 8.70 ns (115 MHz)
+     - 7.69 ns (130 MHz)
+   * - slot of 1,536 cycles, A-line rate
+     - 13.36 us, 74.8 kHz
+     - 11.81 us, 84.7 kHz
+   * - outline, pins, pin order, layers, port budgets
+     - as in 'Pins' and 'Port budgets'
+     - unchanged
+   * - worst port slack, setup at slow and hold at fast
+     - +0.705 ns and +0.139 ns (run r24)
+     - @@FIGURE: release 2.0 worst port slack, setup at slow and hold at fast, by port group@@
+   * - clock insertion at the registers, slow and fast, min / mean / max, and skew
+     - as in 'Clock' (run r24)
+     - @@FIGURE: release 2.0 register clock arrival min / mean / max and skew at slow and fast, own clock report@@
+   * - Liberty arcs against release 1.3's views
+     -
+     - @@FIGURE: largest change of a port's Liberty arc against release 1.3's views, at slow and fast@@
+   * - power at typical, on the workload and during the memory test
+     - 31.3 mW and 32.7 mW (run r24)
+     - @@FIGURE: release 2.0 power at typical on the workload and during the memory test@@
+   * - worst static IR drop
+     - 0.07% (0.79 mV) (run r24)
+     - @@FIGURE: release 2.0 worst static IR drop, percent and mV@@
+   * - memory test, 10,255 cycles
+     - 89.2 us
+     - 78.86 us
+
+The SRAM clock pins lead the register leaves of their taps by 0.39 to 0.60 ns at slow in release 2.0's tree
+(run r31), against 0.39 to 0.62 ns in release 1.3's. The Liberty models carry the new insertion delay in every
+arc, so the chip's timing reads release 2.0's views and nothing of release 1.3's. At the same work per cycle
+the block's switching power grows with the clock, so about 35 mW on the workload is expected from release
+1.3's 31.3 mW (an estimate, 130/115 of it). The static drop grows with the power, and release 1.3's 0.07%
+leaves a wide margin to the limit of 3%.
+
+Release 1.3's metal-only change stays valid as it was made. A chip that holds release 1.2's masks takes
+release 1.3 by the metal masks of 'Release 1.3', and release 1.3 is built from its commit. No metal-only
+change leads from release 1.3 to release 2.0. The next metal-only change starts from release 2.0's layout. The
+fingerprint of its base is written from release 2.0's final DEF (``make base-fingerprint``), and its RTL,
+model and bench changes are patches in ``eco/`` on release 2.0's sources, which already hold the correction
+bypass. Its patch list names spares of release 2.0's spare list, each in the band of the logic that it joins,
+and ``eco/check_patch.py`` checks the list before anything is changed. Its own sign-off configuration holds
+the frozen table against that DEF. All spares of release 2.0 are free.
 
 Hand-off views
 --------------
@@ -491,7 +566,8 @@ Known weaknesses
 - The sign-off command's extraction does not count the metal fill: its setup slack was the same to the
   picosecond on the layout with and without fill (run r11). The flow's own extraction counts it, with the
   sign-off corner factors, and at the finish stage it reads +0.274 ns of setup slack at slow on the layout of
-  run r24, against sign-off's +0.398 ns without the fill.
+  run r24, against sign-off's +0.398 ns without the fill. On release 2.0's layout it reads +0.194 ns (run
+  r31).
 - The memory test does not detect data retention, neighbourhood pattern or read disturb faults, nor faults in
   the functional port's pins and the logic that drives them ('Memory test').
 - A rise of ``test_mode`` during a memory test breaks the macros' rule on ``A_BIST_EN``; the chip's test
@@ -499,6 +575,5 @@ Known weaknesses
 - The block's densities are below the kit's global minimums, and one Metal2 window stays under 25% in the
   block's own window grid ('Fill').
 - A spare serves only logic in its own band of rows ('Spare cells').
-- The block is timed at 8.70 ns, which gives 74.8 kHz rather than 75.0 kHz ('Clock').
 - The bench, the equivalence checks and the sign-off figures cover the block alone; the chip's own runs must
   cover its clock, fill and supply network around it.
