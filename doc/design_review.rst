@@ -1,22 +1,28 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who worked only from the requirements and the plan,
-each looking for one kind of fault: ordinary operation, limits, errors and mode changes, and the budgets. A
-second reading of the plan against the requirements found six more cases (R2-1 to R2-6), and a reading of
-the finished design, its documents and its run records found three (R3-1 to R3-3), and a reading of release
-1.0 three more (R4-1 to R4-3). The plan of the memory
-test was reviewed the same way before its RTL, for faults at limits, errors and mode changes, against the
-specification, the interface document, the wrappers, the constraints and the macros' Liberty, Verilog and
-datasheet (MT-1 to MT-9). The plan of the spare cells was reviewed against the requirements, the
-specification, the integration notes and the layout flow's scripts and checks (SC-1 to SC-6), and the cases
-that the spares raise in each later stage of the flow and in sign-off were added to it (SC-7 to SC-10). A
-reading of release 1.1 found three more (R5-1 to R5-3). The plan of release 1.3, the correction bypass as a
-metal-only change of release 1.2, was reviewed against the requirements, the specification and the layout
-flow (ECO-1 to ECO-11), and the cases that the change raises in the bench, the layout and sign-off were added
-to it (EC-1 to EC-10). Every case below held for the design as written and
-is fixed in the specification or the design, but for MT-9, which the interface document rules out. The last column names the bench run
-(``+test=NAME`` of the testbench), the model test or the flow run that covers it.
+The plan was reviewed before design work by reviewers who worked only from the requirements and the plan, each
+looking for one kind of fault: ordinary operation, limits, errors and mode changes, and the budgets. A second
+reading of the plan against the requirements found six more cases (R2-1 to R2-6), and a reading of the
+finished design, its documents and its run records found three (R3-1 to R3-3), and a reading of release 1.0
+three more (R4-1 to R4-3). The plan of the memory test was reviewed the same way before its RTL, for faults at
+limits, errors and mode changes, against the specification, the interface document, the wrappers, the
+constraints and the macros' Liberty, Verilog and datasheet (MT-1 to MT-9). The plan of the spare cells was
+reviewed against the requirements, the specification, the integration notes and the layout flow's scripts and
+checks (SC-1 to SC-6), and the cases that the spares raise in each later stage of the flow and in sign-off
+were added to it (SC-7 to SC-10). A reading of release 1.1 found three more (R5-1 to R5-3). The plan of
+release 1.3, the correction bypass as a metal-only change of release 1.2, was reviewed against the
+requirements, the specification and the layout flow (ECO-1 to ECO-11), and the cases that the change raises in
+the bench, the layout and sign-off were added to it (EC-1 to EC-10). The plan of release 2.0, release 1.3
+closed at 130 MHz as a respin in the same footprint with the bench, model and vectors locked, was reviewed
+against the requirements, the specification, the interface document, the RTL of the engine, the corrector, the
+memory test and the capture, the locked testbench, the run records of releases 1.1 to 1.3, the SRAMs' Liberty
+files and the sign-off command's lock rules (SG-1 to SG-6), and the cases that the speed grade raises in the
+bench, the layout and sign-off were added to it (SG-7 to SG-19). Every case below held for the design as
+written and is fixed in the specification or the design, but for MT-9, which the interface document rules out,
+and SG-9 to SG-11 and SG-18, which guard against changes that release 2.0 did not need. Their fix names the
+rule that a later change must keep. The last column names the bench run (``+test=NAME`` of the testbench), the
+model test or the flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -502,3 +508,158 @@ is fixed in the specification or the design, but for MT-9, which the interface d
      - The patch is a stage of its own, after the timing ECO stage, the filler cells and the metal fill, on
        their final DEF.
      - ``make patch-layout``
+   * - SG-1
+     - serious
+     - The locked bench requires a latency of 12 and the trailer in cycle 1,037 at 16 rotations
+       (``mbist_then_function``) and stalls the output for exactly 498 cycles. The CORDIC's stages of three
+       rotations go from +0.458 ns to about -0.55 ns at 7.69 ns. Two rotations a stage make eight stages, a
+       latency of 14 and the trailer in cycle 1,039, which fails the locked bench on the RTL and both
+       netlists and cuts the stall allowance to 496 cycles.
+     - The cycle schedule at the ports stays release 1.3's (bin 0 in cycle 13, the trailer in cycle 1,037,
+       498 stall cycles). A rotation stage closes by a faster add-subtract structure or by moving work
+       between stages without moving a cycle at the port. Release 2.0 needed neither.
+     - the locked bench's twelve runs on the RTL and both netlists, ``mbist_then_function`` and the 498-cycle
+       stall of ``stalls`` among them
+   * - SG-2
+     - serious
+     - Each collar compared ``A_DOUT`` through an exclusive-or and an eight-input reduction into its register
+       in the cycle in which the read data appear. That path closed at +0.350 ns (run r15) and +0.446 ns (run
+       r21) at 8.70 ns, about -0.6 ns at 7.69 ns, and the plan's list of paths left it out.
+     - The memory test's compare is on the list. A compare moved one cycle later must keep ``mbist_done`` at
+       edge 10,255 within the test's guard cycles. Each compare register serves four pins, and the sixteen
+       results join the fail flag one cycle later with a registered read flag, so the flag sets at the same
+       edge (specification, 'Collars').
+     - first placement at 7.69 ns with paths by unit (-0.41 ns in run r30, -0.18 ns in run r31 with ideal
+       clocks, +0.42 ns after the layout); ``mbist``, ``mbist_faults`` and ``mbist_then_function``
+   * - SG-3
+     - moderate
+     - Sign-off's lock check compares any checkout with the current lock beside it. A clean checkout of
+       decbd9d holds the limits at 8.70 ns, release 1.2's bench and no bypass vectors, so its sign-off fails
+       the lock, and the lock cannot stand as a pending row.
+     - An old release is rebuilt and signed off from a clean checkout that stands alone, as the README and
+       the release notes say. Release 1.3 was rebuilt so from decbd9d.
+     - run r29, the rebuild of decbd9d from a standalone checkout; sign-off ``lock``, which fails beside the
+       current lock
+   * - SG-4
+     - moderate
+     - The floorplan check holds the placed utilization without the memory test and the spares within 0.54
+       plus 0.04. Release 1.2 placed at 0.565, which leaves about 24,900 um2, near what a third multiplier
+       stage (about 256 flip-flops) and two more CORDIC stages (about 120) take before the repair area of a
+       tighter clock.
+     - The specification states the area budget at the fixed outline and counts each change against it.
+       Area is recovered at its cause, as synthesis at high effort did (5,745 um2 less). The bound is derived
+       again from a trial global route without overflow before a change goes past it.
+     - floorplan check in CI at each placement; global-route overflow; specification ('Area at the fixed
+       outline')
+   * - SG-5
+     - minor
+     - The 23 faults of the bypass were edits keyed to exact RTL text in modules that the speed grade might
+       re-time. An edit that no longer matched would plant nothing, which only ``make signoff`` would show,
+       since CI did not run the faults check.
+     - The faults are planted in ``rtl/`` under the sign-off configuration, and the faults check joins CI's
+       function step, which runs after the layout because three of the faults are seen only by the RTL
+       check.
+     - CI's function step (sign-off ``faults``)
+   * - SG-6
+     - minor
+     - Adding ``+period_ns=7.69`` to the bench runs renames all twelve, since a run is named by its plusargs
+       and sign-off already passes the period from ``design.json``, so records and rows keyed to the old names
+       stop matching. 1 / (1,536 x 7.69 ns) is 84.66 kHz, not 84.6.
+     - The period comes from ``design.json`` alone, and the A-line rate is stated as 84.7 kHz.
+     - run names in CI's bench report unchanged; ``make check-bench-runs``
+   * - SG-7
+     - serious
+     - A locked file (the bench, the model, the vectors or the limits) changed in the merge of release 1.3 or
+       later, so that release 2.0 would be checked against a bench other than release 1.3's.
+     - The merge applies release 1.3's patches so that every locked file equals its locked copy, and the
+       limits at 7.69 ns come from the lock.
+     - sign-off ``lock``, in CI
+   * - SG-8
+     - serious
+     - A bench run dropped from ``design.json``, or its seed or plusargs changed, leaves every remaining run
+       passing while a case of release 1.3 is no longer run.
+     - An own check compares ``design.json``'s bench runs with the twelve runs of release 1.3 and fails on
+       any difference.
+     - ``make check-bench-runs`` and its self-test, which fails once on a changed list; CI's bench report
+   * - SG-9
+     - serious
+     - A CORDIC re-balance that needs a seventh rotation stage gives a latency of 13 and the trailer in cycle
+       1,038, which the latency limit of 14 accepts. The stall allowance drops to 497 cycles, so a stall of
+       498 cycles moves the trailer into the next slot.
+     - None needed. No re-balance was made, and the corrector keeps six rotation stages. A re-balance must
+       keep every cycle at the port (SG-1).
+     - the locked bench's twelve runs: ``mbist_then_function``, which fails unless the latency is 12 and the
+       trailer leaves in cycle 1,037, and the 498-cycle stall of ``stalls``; the ``latency_cycles`` goal
+   * - SG-10
+     - moderate
+     - A deeper engine pipeline adds a cycle to every pass for each added stage, about 16 cycles on delta's
+       ready cycle, and takes from the 341 cycles of margin before the slot ends.
+     - None needed. The butterfly keeps its four stages, and no deeper pipeline was built.
+     - ``bench_delta_cycles`` goal (at most 1,535), 1,194 cycles in the locked bench
+   * - SG-11
+     - moderate
+     - A stage boundary moved in the engine could let a pass read an operand before the previous pass has
+       written it.
+     - None needed. A pass starts only after the previous one's last write, whatever the pipeline's depth,
+       and no engine stage moved.
+     - bit-exact bench runs (``workload``, ``corners_tone``, ``errors``)
+   * - SG-12
+     - serious
+     - At 7.69 ns the 512x64's read path at slow, at the table's corner (6.73 ns of access), leaves 0.02 ns
+       for the wire after the derate and the capture register's setup, without the early SRAM clock.
+     - The SRAM clock keeps its lead of 0.40 ns, which leaves 0.42 ns, and the capture registers stand at
+       the pin edge (specification, 'Read path' and 'Clock lead').
+     - specification's arithmetic; sign-off slack
+   * - SG-13
+     - serious
+     - The new tree leads the SRAM clocks by 0.39 to 0.60 ns at slow, more than planned at some macros, and by
+       about half at fast. Hold repair that counts on the larger lead at slow leaves too little delay for the
+       0.35 to 0.42 ns of ``A_DIN`` hold at fast, and a larger lead costs setup on every path into the SRAM
+       inputs.
+     - The lead stays at 0.40 ns. The specification works the input hold at both corners and at the least
+       and largest lead, and with the inputs' setup needs a path into ``A_MEN`` still has 6.57 ns.
+       Hold is repaired and signed off at both corners.
+     - sign-off hold at slow and fast (run r31 in the flow's extraction: +0.305 and +0.105 ns)
+   * - SG-14
+     - moderate
+     - The calibration window's ports keep their 4.3 ns budget, so a calibration input has 3.14 ns inside the
+       block at 7.69 ns. ``cal_data[13]`` to the sample packer closed at +0.705 ns at 8.70 ns, about -0.31 ns
+       at 7.69 ns.
+     - The budgets stay in ns in the lock, only shallow logic stands behind a port, and synthesis and repair
+       size these paths for 7.69 ns (the capture's worst path +0.48 ns in run r31).
+     - sign-off ``sdc`` and ``slack``
+   * - SG-15
+     - moderate
+     - The clock tree is built anew on the new placement, so hold paths that passed in release 1.3
+       (+0.126 ns at fast) can fail at fast.
+     - Hold repair runs after the new tree, at both corners.
+     - sign-off slack at fast (run r31 in the flow's extraction: +0.105 ns, 226 delay cells)
+   * - SG-16
+     - serious
+     - A respin places the pins anew, so a pin could move or change its layer, or the order could change, and
+       release 2.0 would no longer take release 1.3's place in the chip.
+     - The footprint check holds the LEF to release 1.3's pin table (``views/sjs_1_3.pins.csv``): the LEF's
+       size, every pin's place and layer, and the pin order.
+     - the footprint check and its self-test, which fails on a moved pin
+   * - SG-17
+     - serious
+     - The memory test runs at 7.69 ns on the BIST ports. With the compare one cycle later, the fail flag
+       could set one edge late or take a compare of a cycle without a read, and the bound on ``A_BIST_EN``
+       shrinks to half of 7.69 ns.
+     - The compare registers load in every cycle of a test, the read flag is registered beside them, and the
+       fail flag takes both at the next edge. The bound on ``A_BIST_EN`` is 3.84 ns.
+     - ``mbist``, ``mbist_faults`` and ``mbist_then_function`` at 7.69 ns; sign-off slack
+   * - SG-18
+     - moderate
+     - A clone of the output-ready enable or the phase step, made to meet 7.69 ns, that is not equivalent to
+       the RTL (another reset or enable on the clone).
+     - Clones come from placed timing only and are proved equivalent. Release 2.0 needed none.
+     - sign-off ``equiv`` and ``rtl``
+   * - SG-19
+     - moderate
+     - The spares' reach on the new placement. The first placement at 7.69 ns stopped in the spare step,
+       because a covering group, moved past the memory test controller's region after all places had been
+       chosen, left a divider flip-flop out of reach (run r30).
+     - Covering groups are placed one at a time, and a group that meets a keep-out moves to the side that
+       keeps its flip-flop in reach, so the next flip-flop is judged against where it stands.
+     - floorplan check at placement, in CI, and on the final layout
