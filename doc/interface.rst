@@ -409,9 +409,9 @@ natural order.
 order, and is the first of them whose m is the largest. Its signed lag is p, or p - 128 for p of 120 or more.
 
 **Fit.** With a = m[(p - 1) mod 128], b = m[p] and c = m[(p + 1) mod 128], let N = a - c and D = a - 2b + c.
-If D is zero or positive, the fraction f is 0 and the no-peak flag is set. Otherwise
-q = floor(|N| * 256 / (2 * |D|)), f is q when N is negative and -q otherwise, and f is limited to -128 to 128.
-delta = (signed lag) * 256 + f, limited to -2,048 to 2,048.
+If D is zero or positive, the fraction f is 0 and the no-peak flag is set. Otherwise ``q = floor(|N| * 256 /
+(2 * |D|))``, f is q when N is negative and -q otherwise, and f is limited to -128 to 128. delta = (signed
+lag) * 256 + f, limited to -2,048 to 2,048.
 
 **Phase.** The step is delta * 32, taken modulo 2^24. Bin k of a sweep gets the phase
 phi(k) = (k * step) mod 2^24, in units of 2*pi / 2^24. A sweep read out with the correction bypass has
