@@ -13,16 +13,17 @@ checks (SC-1 to SC-6), and the cases that the spares raise in each later stage o
 were added to it (SC-7 to SC-10). A reading of release 1.1 found three more (R5-1 to R5-3). The plan of
 release 1.3, the correction bypass as a metal-only change of release 1.2, was reviewed against the
 requirements, the specification and the layout flow (ECO-1 to ECO-11), and the cases that the change raises in
-the bench, the layout and sign-off were added to it (EC-1 to EC-10). The plan of release 2.0, release 1.3
-closed at 130 MHz as a respin in the same footprint with the bench, model and vectors locked, was reviewed
-against the requirements, the specification, the interface document, the RTL of the engine, the corrector, the
-memory test and the capture, the locked testbench, the run records of releases 1.1 to 1.3, the SRAMs' Liberty
-files and the sign-off command's lock rules (SG-1 to SG-6), and the cases that the speed grade raises in the
-bench, the layout and sign-off were added to it (SG-7 to SG-19). Every case below held for the design as
-written and is fixed in the specification or the design, but for MT-9, which the interface document rules out,
-and SG-9 to SG-11 and SG-18, which guard against changes that release 2.0 did not need. Their fix names the
-rule that a later change must keep. The last column names the bench run (``+test=NAME`` of the testbench), the
-model test or the flow run that covers it.
+the bench, the layout and sign-off were added to it (EC-1 to EC-10). Those cases name the files and targets of
+release 1.3's commit, decbd9d, from which release 1.3 is built. The plan of release 2.0, release 1.3 closed at
+130 MHz as a respin in the same footprint with the bench, model and vectors locked, was reviewed against the
+requirements, the specification, the interface document, the RTL of the engine, the corrector, the memory test
+and the capture, the locked testbench, the run records of releases 1.1 to 1.3, the SRAMs' Liberty files and
+the sign-off command's lock rules (SG-1 to SG-6), and the cases that the speed grade raises in the bench, the
+layout and sign-off were added to it (SG-7 to SG-19). Every case below held for the design as written and is
+fixed in the specification or the design, but for MT-9, which the interface document rules out, and SG-9 to
+SG-11 and SG-18, which guard against changes that release 2.0 did not need. Their fix names the rule that a
+later change must keep. The last column names the bench run (``+test=NAME`` of the testbench), the model test
+or the flow run that covers it.
 
 .. list-table::
    :header-rows: 1
