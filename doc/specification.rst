@@ -505,9 +505,9 @@ gives 21,713 cells (21,251). Release 1.3's RTL, with the correction bypass, give
 r27). At 7.69 ns synthesis gives 23,088 cells (22,489) and 3,135 flip-flops at the medium effort of releases
 1.x, and 22,580 cells (21,979), 22,573 of them standard cells, at the high effort that the flow now uses (run
 r30). With the memory test's compare in groups of four pins the netlist has 3,198 flip-flops, and release
-2.0's synthesis gives @@FIGURE: synth_cells of release 2.0's netlist, and in parentheses without buffers and
-ties@@ cells. The first count is sign-off's ``synth_cells``, all cells of the synthesized netlist; the one in
-parentheses leaves out buffers and tie cells. The routed layout of release 2.0 holds about 29,200 cells in
+2.0's synthesis gives @@FIGURE: synth_cells of release 2.0's netlist, and in parentheses without buffers and ties@@ cells.
+The first count is sign-off's ``synth_cells``, all cells of the synthesized netlist, and the one in parentheses
+leaves out buffers and tie cells. The routed layout of release 2.0 holds about 29,200 cells in
 about 461,000 um2 (29,215 cells and 460,749 um2 in run r31, 60.9% utilization by cells and macros, the spare
 cells among them), about 15.8 um2 a cell. Release 1.2's held 28,239 cells and 447,997 um2 at 60.2% (run r24).
 This measured size replaces the planned one. The corrector alone is 8,823 cells at ``CORDIC_ROTATIONS`` = 16
@@ -779,8 +779,7 @@ have taken about that much before any repair, which is why each change is counte
 
 Area is recovered at its cause, as the high effort did for synthesis. A change that would take the count
 past 0.58 first needs the bound derived again from a trial global route without overflow (review SG-4).
-Release 2.0 places at @@FIGURE: placed utilization of release 2.0 without the memory test and the spares
-(floorplan check at placement)@@ by the check's count.
+Release 2.0 places at @@FIGURE: placed utilization of release 2.0 without the memory test and the spares (floorplan check at placement)@@ by the check's count.
 
 SRAM timing
 -----------
