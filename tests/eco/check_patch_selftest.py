@@ -11,9 +11,11 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 CHECK = ROOT / "eco" / "check_patch.py"
 sys.path.insert(0, str(ROOT / "eco"))
+sys.path.insert(0, str(ROOT / "tests" / "eco"))
 
 import check_patch  # noqa: E402
 from check_patch import SPARE  # noqa: E402
+from patch_list import patch_list  # noqa: E402
 
 
 def rows(text):
@@ -287,16 +289,28 @@ def refused(name, faults, expected):
 
 
 def selftest(args, folder):
+    base = check_patch.Base(args.def_file, args.lef)
 
-    code, report = run(args.patch, args.def_file, args.lef)
+    # a list given, or one made from the base's spares and nets
+    patch = args.patch
+    if patch is None:
+        text = patch_list(base, origin=args.def_file)
+        if text is None:
+            print("selftest: no list could be made on the base DEF, so the cases prove nothing")
+            return 1
+        patch = folder / "patch.csv"
+        patch.write_text(text)
+        print(f"list made from the base DEF, {patch}:")
+        print(text, end="")
+
+    code, report = run(patch, args.def_file, args.lef)
     if code != 0:
         print(report)
-        print("selftest: the committed list fails the check, so the cases prove nothing")
+        print("selftest: the list fails the check, so the cases prove nothing")
         return 1
-    print("committed list: pass, as expected")
+    print("the list: pass, as expected")
 
-    text = Path(args.patch).read_text()
-    base = check_patch.Base(args.def_file, args.lef)
+    text = Path(patch).read_text()
     failed = 0
     for index, (name, edit) in enumerate(CASES):
         bad, expected = edit(base, text)
@@ -319,7 +333,7 @@ def selftest(args, folder):
     else:
         path = folder / "in_use.def"
         path.write_text(bad)
-        code, report = run(args.patch, path, args.lef)
+        code, report = run(patch, path, args.lef)
         faults = re.findall(r"^FAIL \S+ (.*)$", report, re.M)
         if not refused(name, faults, expected) or code != 1:
             print(report)
@@ -334,7 +348,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("lef", nargs="+", help="the cell LEF and the macro LEFs")
-    parser.add_argument("--patch", default=str(ROOT / "eco" / "patch.csv"))
+    parser.add_argument("--patch", metavar="PATCH_CSV", help="a valid list on the base DEF; without it, one is "
+                        "made from the base's spares and nets")
     parser.add_argument("--out", help="scratch folder, a temporary one if not given")
     args = parser.parse_args()
     if args.out is None:

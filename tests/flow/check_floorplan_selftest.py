@@ -12,8 +12,12 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 CHECK = ROOT / "flow" / "check_floorplan.py"
 sys.path.insert(0, str(ROOT / "flow"))
+sys.path.insert(0, str(ROOT / "eco"))
+sys.path.insert(0, str(ROOT / "tests" / "eco"))
 
+import check_patch  # noqa: E402
 import settings  # noqa: E402
+from patch_list import patch_list  # noqa: E402
 
 SPARE_PLACE = r"^\s*- (spare(\d\d)_\S+) (\S+) [^;]*?\+ FIXED \( (-?\d+) (-?\d+) \)"
 
@@ -324,6 +328,16 @@ LIST_CASES = [
 
 
 def patch_cases(placed, base, patch, lefs, folder):
+    # a list given, or one made from the base's spares and the nets that the placed layout holds too
+    if patch is None:
+        text = patch_list(check_patch.Base(base, lefs), set(check_patch.Def(placed).nets), base)
+        if text is None:
+            print("selftest: no list could be made on the base's final DEF, so the cases prove nothing")
+            return 1, 0
+        patch = Path(folder) / "patch.csv"
+        patch.write_text(text)
+        print("list made from the base's final DEF:")
+        print(text, end="")
     header, rows = read_patch(patch)
     base_text = Path(base).read_text()
     good = applied(base_text, rows)
@@ -333,14 +347,24 @@ def patch_cases(placed, base, patch, lefs, folder):
     good_path = Path(folder) / "patched.def"
     good_path.write_text(good)
 
-    # the base must pass as it stands, and the applied patch must pass with its list
-    for def_file, listed in ((base, None), (good_path, patch)):
-        code, report = run(def_file, lefs, placed, listed)
-        if code != 0:
-            print(report)
-            print(f"selftest: {'the patched copy' if listed else 'the base'} fails the final check, so the cases "
-                  "prove nothing")
-            return 1, 0
+    # The base's own faults in the final mode are left aside, since they do not depend on the list: the applied
+    # patch must show exactly those with its list, and each bad case must add its own line.
+    code, report = run(base, lefs, placed)
+    known = faults_of(report)
+    if code not in (0, 1) or bool(known) != (code == 1) or re.search(r"^FAIL and \d+ more", report, re.M):
+        print(report)
+        print("selftest: the base's final check does not end with a list of its faults, so the cases prove nothing")
+        return 1, 0
+    print(f"base without the list: exit {code}" + (f", {len(known)} faults of its own left aside:" if known else ""))
+    for fault in sorted(known):
+        print(f"  {fault}")
+    code, report = run(good_path, lefs, placed, patch)
+    if code not in (0, 1) or faults_of(report) != known:
+        print(report)
+        print("selftest: the patched copy with its list fails the final check beyond the base's own faults, so the "
+              "cases prove nothing")
+        return 1, 0
+    print(f"patched copy with the list: exit {code}, no fault beyond the base's, as expected")
 
     # bad layouts, each checked with the list
     unpatched = r"patch: spare\d\d_\S+ \S+ is on spare\d\d_(?:low|high)_\d+, the list gives"
@@ -363,7 +387,7 @@ def patch_cases(placed, base, patch, lefs, folder):
             path = Path(base)
         else:
             path.write_text(bad)
-        failed += not refused(name, run(path, lefs, placed, patch), [expected])
+        failed += not refused(name, run(path, lefs, placed, patch), [expected], known)
 
     # bad lists, each checked against the applied patch
     for name, edit, expected in LIST_CASES:
@@ -375,7 +399,7 @@ def patch_cases(placed, base, patch, lefs, folder):
             continue
         listed = Path(folder) / "bad.csv"
         write_patch(listed, header, bad_rows)
-        failed += not refused(name, run(good_path, lefs, placed, listed), expected)
+        failed += not refused(name, run(good_path, lefs, placed, listed), expected, known)
 
     # an unreadable list stops the check
     total += 1
@@ -390,13 +414,20 @@ def patch_cases(placed, base, patch, lefs, folder):
     return failed, total
 
 
-def refused(name, result, expected):
+def faults_of(report):
+    return set(re.findall(r"^FAIL (.*)$", report, re.M))
+
+
+def refused(name, result, expected, known=frozenset()):
     code, report = result
-    missing = [line for line in expected if not re.search(rf"^FAIL {line}", report, re.M)]
+    new = faults_of(report) - known
+    missing = [line for line in expected if not any(re.match(line, fault) for fault in new)]
     print(f"{name}: exit {code}, {'refused as expected' if code == 1 and not missing else 'NOT refused'}")
     if code != 1 or missing:
         print(report)
         return False
+    for fault in sorted(fault for fault in new if any(re.match(line, fault) for line in expected)):
+        print(f"  {fault}")
     return True
 
 
@@ -409,15 +440,16 @@ def run(def_file, lefs, placed=None, patch=None):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--patch", metavar="PATCH_CSV", help="the patch cases, on the base's final DEF")
-    parser.add_argument("--base", metavar="FINAL_DEF", help="the final DEF to which the patch applies")
+    parser.add_argument("--base", metavar="FINAL_DEF", help="run the patch cases on this final DEF instead")
+    parser.add_argument("--patch", metavar="PATCH_CSV", help="with --base, a valid list on it; without it, one is "
+                        "made from the base's spares and nets")
     parser.add_argument("def_file", help="the placed DEF")
     parser.add_argument("lefs", nargs="+")
     args = parser.parse_args()
     def_file, lefs = args.def_file, args.lefs
-    if bool(args.patch) != bool(args.base):
-        parser.error("--patch and --base go together")
-    if args.patch:
+    if args.patch and not args.base:
+        parser.error("--patch needs --base")
+    if args.base:
         with tempfile.TemporaryDirectory() as folder:
             failed, total = patch_cases(def_file, args.base, args.patch, lefs, folder)
         print(f"selftest: {total - failed} passed, {failed} failed")
