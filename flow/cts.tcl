@@ -40,8 +40,6 @@ foreach gate [$block getInsts] {
   }
   lassign [$gate getLocation] gate_x gate_y
   set far {}
-  set far_x 0
-  set far_y 0
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -49,27 +47,54 @@ foreach gate [$block getInsts] {
     lassign [[$iterm getInst] getLocation] x y
     if {abs($y - $gate_y) / double($micron) > $clock_gate_reach || [sram_between $gate_x $gate_y $x $y]} {
       lappend far $iterm
-      incr far_x $x
-      incr far_y $y
     }
   }
   if {[llength $far] == 0} {
     continue
   }
-  set name [$gate getName]_far
-  set copy [odb::dbInst_create $block [$gate getMaster] $name]
-  foreach pin {CLK GATE SCE} {
-    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-  }
-  set far_net [odb::dbNet_create $block ${name}_clock]
-  [$copy findITerm GCLK] connect $far_net
+
+  # one copy for each band that holds far registers
+  # At 7.69 ns the holding gate had far registers in the south strip and in the engine band, and one copy at
+  # their mean drove a leaf across the work store row at 155 ps at typical (own clock report).
+  set groups {}
   foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $far_net
+    lassign [[$iterm getInst] getLocation] x y
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex [lindex $groups $index] 0] first_x first_y
+      if {![sram_between $first_x $first_y $x $y]} {
+        lset groups $index [concat [lindex $groups $index] [list [list $x $y $iterm]]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list [list $x $y $iterm]]
+    }
   }
-  $copy setLocation [expr {$far_x / [llength $far]}] [expr {$far_y / [llength $far]}]
-  $copy setPlacementStatus PLACED
-  puts "clock gate [$gate getName]: [llength $far] registers over $clock_gate_reach um north or south or past an SRAM, copied as $name"
+  set index 0
+  foreach group $groups {
+    set name [$gate getName]_far[expr {$index == 0 ? "" : "_$index"}]
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set far_net [odb::dbNet_create $block ${name}_clock]
+    [$copy findITerm GCLK] connect $far_net
+    set far_x 0
+    set far_y 0
+    foreach member $group {
+      lassign $member x y iterm
+      $iterm disconnect
+      $iterm connect $far_net
+      incr far_x $x
+      incr far_y $y
+    }
+    $copy setLocation [expr {$far_x / [llength $group]}] [expr {$far_y / [llength $group]}]
+    $copy setPlacementStatus PLACED
+    puts "clock gate [$gate getName]: [llength $group] registers over $clock_gate_reach um north or south or past an SRAM, copied as $name"
+    incr index
+  }
 }
 global_connect
 detailed_placement
@@ -179,6 +204,15 @@ foreach leaf [$block getInsts] {
   $input disconnect
   $input connect $nearest
   puts "clock leaf [$leaf getName]: moved from [[$driver getInst] getName] to [[[driver_pin $nearest] getInst] getName]"
+
+  # The nearest net of the level may stand across the band, so its driver takes at least the leaf's drive.
+  # At 7.69 ns a leaf in the south strip moved to an sg13g2_buf_2 605 um east, whose edge reached 205 ps at
+  # typical (own clock report).
+  set new_driver [[driver_pin $nearest] getInst]
+  if {[[$new_driver getMaster] getWidth] < [[$leaf getMaster] getWidth]} {
+    puts "clock buffer [$new_driver getName]: [[$new_driver getMaster] getName] resized to [[$leaf getMaster] getName]"
+    $new_driver swapMaster [$leaf getMaster]
+  }
 }
 estimate_parasitics -placement
 
