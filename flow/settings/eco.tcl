@@ -4,3 +4,4 @@ set eco_hold_margin 0.10
 # repair 0.07 ns short.
 set eco_area_per_period 20
 set eco_max_slew 0.8
+set eco_rounds 2
