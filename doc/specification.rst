@@ -5,8 +5,8 @@ Caladesi-SJS removes sweep-to-sweep trigger jitter from the A-line spectra of a 
 every sweep it correlates a 128-sample window of the calibration-mirror fringe against a stored reference,
 finds the sub-sample shift ``delta`` and rotates each of the sweep's 1,024 spectrum bins by
 ``2*pi*k*delta/2048``. The block is one flat level, ``sjs``, on IHP SG13G2. It has one clock, ``clk_core``,
-timed at 7.69 ns (130 MHz), one reset, seven single-port SRAMs and about 29,200 placed standard cells
-(29,215 in run r31, with the memory test and the spare cells). That is below the planned 30,000 cells, and
+timed at 7.69 ns (130 MHz), one reset, seven single-port SRAMs and about 29,000 placed standard cells
+(29,011 in run r33, with the memory test and the spare cells). That is below the planned 30,000 cells, and
 the measured size replaces the planned one ('Floorplan').
 
 This document describes release 2.0, the speed grade. It is a respin of release 1.3 that keeps that
@@ -422,11 +422,10 @@ Clocks, reset and modes
 
 ``clk_core`` is the only clock, and the block has no asynchronous domain. Setup is met at the slow corner
 (1.08 V, 125 C) and hold at the slow and fast corners, with 5% OCV early and late. Release 2.0's sign-off
-timing reads a worst setup slack of @@FIGURE: release 2.0 sign-off worst setup slack, func, slow@@ at slow
-and worst hold slacks of @@FIGURE: release 2.0 sign-off worst hold slack at slow and at fast@@. The flow's
-own extraction of run r31, with the metal fill, reads +0.194 ns of setup at slow and +0.305 ns and +0.105 ns
-of hold at slow and fast. Release 1.2 signed off at 8.70 ns with +0.398 ns of setup at slow and hold slacks
-of +0.403 ns at slow and +0.126 ns at fast (run r24).
+timing reads a worst setup slack of +0.272 ns at slow and worst hold slacks of +0.359 ns at slow and of
++0.120 ns at fast (run r33). The flow's own extraction of the same layout, with the metal fill, reads
++0.220 ns of setup at slow and +0.326 ns and +0.126 ns of hold at slow and fast. Release 1.2 signed off at
+8.70 ns with +0.398 ns of setup at slow and hold slacks of +0.403 ns at slow and +0.126 ns at fast (run r24).
 
 .. list-table::
    :header-rows: 1
@@ -505,10 +504,10 @@ gives 21,713 cells (21,251). Release 1.3's RTL, with the correction bypass, give
 r27). At 7.69 ns synthesis gives 23,088 cells (22,489) and 3,135 flip-flops at the medium effort of releases
 1.x, and 22,580 cells (21,979), 22,573 of them standard cells, at the high effort that the flow now uses (run
 r30). With the memory test's compare in groups of four pins the netlist has 3,198 flip-flops, and release
-2.0's synthesis gives @@FIGURE: synth_cells of release 2.0's netlist, and in parentheses without buffers and ties@@ cells.
+2.0's synthesis gives 22,902 cells (22,392).
 The first count is sign-off's ``synth_cells``, all cells of the synthesized netlist, and the one in parentheses
-leaves out buffers and tie cells. The routed layout of release 2.0 holds about 29,200 cells in
-about 461,000 um2 (29,215 cells and 460,749 um2 in run r31, 60.9% utilization by cells and macros, the spare
+leaves out buffers and tie cells. The routed layout of release 2.0 holds about 29,000 cells in
+about 458,000 um2 (29,011 cells and 457,817 um2 in run r33, 60.8% utilization by cells and macros, the spare
 cells among them), about 15.8 um2 a cell. Release 1.2's held 28,239 cells and 447,997 um2 at 60.2% (run r24).
 This measured size replaces the planned one. The corrector alone is 8,823 cells at ``CORDIC_ROTATIONS`` = 16
 and 7,343 at 12, so 16, the largest value allowed, comes nearest the plan and is the value used. No logic is
@@ -688,14 +687,18 @@ layout in the flow's extraction at slow):
 Placement times the clocks as ideal, so the SRAM reads gain the clock's lead only from the clock tree on. In
 run r31 the worst path of the engine is a butterfly product (+0.19 ns) and that of the corrector a CORDIC
 stage (+0.25 ns), and the fit, the divider, the phase accumulator and the advance enable's endpoints have at
-least as much. The calibration port paths closed at 7.69 ns without a change of their own. The capture's worst
-path runs from ``cal_valid`` to the enable of a copy of the sample packer's clock gate at +0.48 ns, and the
-ingress's from ``spec_type[0]`` at +0.73 ns.
+least as much. In the final layout the worst setup path of the whole block is a memory test compare of sweep
+buffer 1, at +0.272 ns in sign-off (run r33), so every path of the engine and the corrector has more. The
+calibration port paths closed at 7.69 ns without a change of their own. In run r33 the capture's worst path
+runs from ``cal_valid`` to the enable of a copy of the sample packer's clock gate at +0.464 ns, and the
+ingress's from ``spec_type[0]`` at +0.707 ns.
 
 Changes
 ~~~~~~~
 
-Three changes were made, each at the cause that a run showed.
+Five changes were made, each at the cause that a run showed. The fourth answers the own clock report of the
+first clean-checkout sign-off at 7.69 ns (run r32, on the layout of run r31), and the fifth the repairs that
+the new clock tree changed.
 
 .. list-table::
    :header-rows: 1
@@ -720,9 +723,31 @@ Three changes were made, each at the cause that a run showed.
        later ('Collars'). The 63 added registers are placed by their pins (commit 2d525bb).
      - that path at -0.16 ns at placement and +0.42 ns after the layout, and the final layout at +0.194 ns
        (run r31)
+   * - The sign-off command passed in run r32, but the own clock report found 8 of 9,880 clock pins over
+       150 ps at typical. A leaf buffer of the south strip whose driver stood across an SRAM row was moved to
+       the nearest net of its level, whose driver was an ``sg13g2_buf_2`` 605 um east (206 ps). The clock
+       gate of the capture's holding register had far registers in the south strip and in the engine band,
+       and its one copy, at their mean, drove a leaf across the work store row (155 ps).
+     - A clock gate's far registers get one copy for each band that holds them, and the new driver of a
+       moved leaf is at least as strong as the leaf (commit de2c889, 'Clock tree and scan').
+     - every clock pin within 150 ps at typical, the worst at 102 ps, and a skew of 0.264 ns at slow
+       against 0.392 ns
+   * - The new tree changed the repairs. The ECO stage's one round placed a buffer pair on a window operand
+       net (``u_engine.g_window_slot[3].word[16]`` to the butterfly) west of the work store row and timed it
+       as a straight tree across the row. The router took the net round the row through the channel, about
+       1.6 mm, an ``sg13g2_buf_1``'s edge reached 1.75 ns at slow, and the path read -0.28 ns at slow in the
+       flow's extraction with the metal fill.
+     - The ECO stage repairs in two rounds, the second on the extracted routes of the first (commit c658e03).
+     - +0.220 ns of setup at slow and +0.126 ns of hold at fast in the flow's extraction with the fill, and
+       +0.272 ns and +0.120 ns in sign-off (run r33)
 
-The CORDIC and the butterfly products closed in run r31 with no change of their own, so the corrector keeps
-16 rotations, three a stage, and its latency of 12 cycles, and the butterfly keeps its four stages. No
+The repairs time a new buffer's net as a straight tree, which can cross an SRAM row that no wire crosses.
+The second round of the ECO stage therefore times every net on the routes that the first round made, so that
+a net taken round a row is repaired on its real wire. The layout of commit c658e03 is release 2.0's final
+layout, its views are committed at 95f5b52, and run r33 is the recorded sign-off of commit 95f5b52.
+
+The CORDIC and the butterfly products closed in runs r31 and r33 with no change of their own, so the corrector
+keeps 16 rotations, three a stage, and its latency of 12 cycles, and the butterfly keeps its four stages. No
 register was cloned.
 
 Rules for the changes
@@ -779,7 +804,7 @@ have taken about that much before any repair, which is why each change is counte
 
 Area is recovered at its cause, as the high effort did for synthesis. A change that would take the count
 past 0.58 first needs the bound derived again from a trial global route without overflow (review SG-4).
-Release 2.0 places at @@FIGURE: placed utilization of release 2.0 without the memory test and the spares (floorplan check at placement)@@ by the check's count.
+Release 2.0 places at 0.571 by the check's count (run r33), within the bound of 0.58.
 
 SRAM timing
 -----------
@@ -818,9 +843,12 @@ from a tree level 0.40 ns or more ahead of the register leaves at slow ('Clock l
    * - left for the wire from ``A_DOUT`` to the capture register
      - 0.42
 
-Without the early clock 0.02 ns would be left, so at 7.69 ns the lead carries the read path. At the least
-lead of release 2.0's tree, 0.39 ns (run r31), 0.41 ns is left. With clock transitions up to 0.19 ns and loads
-up to 5 fF the access takes at most 6.48 ns, and 0.69 ns is left. The 64x64 reaches ``A_DOUT`` at most 5.46 ns
+Without the early clock 0.02 ns would be left, so at 7.69 ns the lead carries the read path. With clock
+transitions up to 0.19 ns and loads up to 5 fF the access takes at most 6.48 ns, and 0.69 ns is left. The
+least lead of release 2.0's tree is 0.35 ns, at sweep buffer 1 (run r33), and there the table's corner leaves
+0.37 ns for the wire. These are bounds read from the tables. The timer's figures are what count, and in run
+r33 the worst path from a macro's ``A_DOUT`` is a compare of that sweep buffer's memory test at +0.272 ns,
+which is also the worst setup slack of the block. The 64x64 reaches ``A_DOUT`` at most 5.46 ns
 after its clock and leaves 1.75 ns. At the 8.70 ns of releases 1.0 to 1.3 the same table left 1.43 ns. The
 capture registers therefore sit at the pin edge, and the data pass through no logic before them, with two
 exceptions. The engine's twiddle capture selects the forward or the
@@ -875,10 +903,9 @@ inputs are small or negative, so the lead costs them little: a path into ``A_MEN
 has 7.69 - 0.25 - 0.40 - 0.47 = 6.57 ns from its launch clock, and a path into ``A_DIN`` 7.84 ns. A larger
 lead would not remove the hold delay cells, because at 0.60 ns a data pin still needs 1.09 + 0.05 - 0.60 -
 0.40 = 0.14 ns more at slow ('Input hold'). The lead therefore stays at the 0.40 ns of releases 1.x, which
-leaves the read path 0.42 ns at the table's corner. Release 2.0's tree gives leads of 0.39 to 0.60 ns at slow
-(run r31), the least at the window store and the largest at work store 0. In the flow's extraction of run r31
-every path into an SRAM input has at least +0.42 ns of setup at slow, the worst slack of the sweep buffers'
-units, which is a memory test compare.
+leaves the read path 0.42 ns at the table's corner. Release 2.0's tree gives leads of 0.35 to 0.48 ns at slow
+(run r33), the least at sweep buffer 1 and the largest at work store 0. Every path into an SRAM input has at
+least the block's worst setup slack, +0.272 ns at slow in sign-off (run r33), which is a memory test compare.
 
 Input hold
 ~~~~~~~~~~
@@ -915,14 +942,14 @@ most 0.56 ns, which the early clock and the launch register's clock to Q cover.
 
 One delay cell is budgeted on each SRAM data and address pin, 2 x (64 + 9) + 5 x (64 + 6) = 496 cells of
 about 8,100 um2 in all. The clock to Q above is read at a clock transition of 0.097 ns and 23 fF. A lighter
-load shortens it by up to 0.09 ns at slow and 0.04 ns at fast, and the least lead of runs r10 and r31
-(0.39 ns) raises the delay needed at slow to 0.35 ns, which one delay cell still covers. None of these figures
-depends on the period.
+load shortens it by up to 0.09 ns at slow and 0.04 ns at fast, and the least lead of release 2.0's tree,
+0.35 ns (run r33), raises the delay needed at slow to 0.39 ns, which one delay cell still covers. None of
+these figures depends on the period.
 
 Setup on the data and address inputs is negative at slow (``A_DIN`` -0.92 to -0.97 ns for rising data), so
 the added delay costs nothing. Hold repair in run r10 added 258 delay cells, against the 496 budgeted (326 in
 run r06 and 438 in run r04). With the memory test's BIST inputs, which need the same hold, run r15 has 372,
-run r24 249, and run r31, at 7.69 ns, 226.
+run r24 249, and release 2.0's final layout, at 7.69 ns, 193 (run r33).
 
 Power grid
 ----------
@@ -982,20 +1009,28 @@ Clock tree and scan
 -------------------
 
 The tree starts at ``clk_core`` on the north edge and keeps the kit's fanout limit of 8, also where an SRAM's
-clock buffer joins a tree net. Every clock pin sees at most 150 ps of transition at typical (42 ps at the
-register clock pins in run r24, and 104 ps at the worst tree pin in the own clock report). The tree's upper
+clock buffer joins a tree net. Every clock pin sees at most 150 ps of transition at typical (40 ps at the
+register clock pins and 102 ps at the worst tree pin of release 2.0's tree, run r33). The tree's upper
 nets run several hundred microns, so every level is routed with the wide rule, and the tree builder aims at
 0.45/0.6 of the libraries' slew, which keeps each buffer's load lower. The SRAM clock pins are taken from a
 level about 0.4 ns ahead of the register leaves at slow (about 0.2 ns at fast), which serves the read path.
 The clock arrival at the port registers is kept close to the tree's mean, because the port budgets count from
 that mean. The tree of run r24 (release 1.2) has 761 buffers from the tree builder and 14 SRAM clock buffers,
 and its SRAM clock pins lead the register leaves of their taps by 0.39 to 0.62 ns at slow. Release 2.0's tree,
-built on its own placement, leads by 0.39 to 0.60 ns (run r31, 'Clock lead'). Each SRAM's ``A_BIST_CLK``
-shares the net of its ``A_CLK`` ('Memory test'). The tree builder clusters sinks by distance, through the SRAM
-rows, so after the tree is built a leaf buffer whose driver stands across an SRAM row moves to the nearest net
-of its driver's level on its own side (run r20). Each SRAM clock buffer is an ``sg13g2_buf_16`` 0.3 of the way
-from the tap's driver to the macro. By the macro, the tap's wire slowed the buffer's input edge to 182 ps at
-typical (run r05), and halfway the tap's net passed 150 ps for SRAMs across the sweep buffers (run r09).
+built on its own placement, leads by 0.35 to 0.48 ns ('Clock lead'). Its skew at the registers is 0.264 ns at
+slow and 0.111 ns at fast in the own clock report, against 0.391 ns and 0.130 ns in release 1.3's, and
+sign-off reads a skew of 0.259 ns and an insertion delay of 1.684 ns at slow (run r33). The integration notes
+give the arrival at each corner ('Release 2.0'). Each SRAM's ``A_BIST_CLK`` shares the net of its ``A_CLK``
+('Memory test'). Each SRAM clock buffer is an ``sg13g2_buf_16`` 0.3 of the way from the tap's driver to the
+macro. By the macro, the tap's wire slowed the buffer's input edge to 182 ps at typical (run r05), and
+halfway the tap's net passed 150 ps for SRAMs across the sweep buffers (run r09).
+
+The tree builder clusters sinks by distance, through the SRAM rows, so after the tree is built a leaf buffer
+whose driver stands across an SRAM row moves to the nearest net of its driver's level on its own side (run
+r20). That net's driver can stand far along the band, so where it is weaker than the leaf it takes the
+leaf's cell. Without this rule a leaf of the south strip moved to an ``sg13g2_buf_2`` 605 um east, whose
+edge reached 206 ps at typical (run r32). In release 2.0's tree the rule turns ``sg13g2_buf_4`` drivers into
+``sg13g2_buf_16`` and ``sg13g2_buf_8``.
 
 Every group of eight or more registers with a common load enable is clocked through ``sjs_clock_gate``, with
 ``scan_en`` as its test enable. ``sg13g2_slgcp_1`` driving eight scan flip-flops over 85 um of wire gives about
@@ -1003,7 +1038,11 @@ Every group of eight or more registers with a common load enable is clocked thro
 registers lie over 300 um north or south of it, or past an SRAM row, gets a copy beside them before the tree
 is built, so that its branch does not cross or go round an SRAM row on one wire. Run r24 has 14 such copies,
 among them one for the capture's window address registers, which sit by the calibration ports while their
-gate sits by the window store.
+gate sits by the window store. Where such registers lie in more than one band, each band gets a copy of its
+own at the mean place of its registers, because a single copy at the mean of two bands stands on one side
+of an SRAM row and still drives across it. In run r32 the one copy of the capture's holding-register gate
+served registers in the south strip and the engine band and drove a leaf across the work store row at
+155 ps at typical.
 
 All flip-flops are scan flip-flops in eight chains of equal length (two of 399 and six of 398 in run r19,
 with the 54 spare flip-flops), from ``scan_in[7:0]`` to ``scan_out[7:0]`` on the south edge. The chains are stitched by location after the first global placement, and ``scan_en`` is
@@ -1434,4 +1473,5 @@ names that reason. The first such change was the corrector's capture after a rea
 controller, the collars and three ports. After each change the flow was run again from synthesis on the frozen
 outline. For release 2.0, release 1.3's RTL patch was merged into ``rtl/`` at commit fefdaa0, and the memory
 test's compare moved to groups of four pins at commit 2d525bb, because the compare paths missed at the first
-placement at 7.69 ns (run r30, 'Timing at 7.69 ns').
+placement at 7.69 ns (run r30, 'Timing at 7.69 ns'). Release 2.0's RTL is that of commit 2d525bb. Its later
+changes, to the clock tree and the ECO stage, are in the layout flow alone.
