@@ -467,29 +467,89 @@ Every mask is new, because the cells are placed and routed anew. The block's own
      - unchanged
    * - worst port slack, setup at slow and hold at fast
      - +0.705 ns and +0.139 ns (run r24)
-     - @@FIGURE: release 2.0 worst port slack, setup at slow and hold at fast, by port group@@
+     - +0.464 ns and +0.167 ns (run r33), by group below
    * - clock insertion at the registers, slow and fast, min / mean / max, and skew
      - as in 'Clock' (run r24)
-     - @@FIGURE: release 2.0 register clock arrival min / mean / max and skew at slow and fast, own clock report@@
-   * - Liberty arcs against release 1.3's views
+     - below (run r33)
+   * - Liberty arcs against release 1.3's views, largest move at slow and at fast
      -
-     - @@FIGURE: largest change of a port's Liberty arc against release 1.3's views, at slow and fast@@
+     - clock to output -0.34 to +0.16 ns and -0.12 to +0.06 ns, input setup and hold up to 1.70 ns and
+       0.59 ns (run r33)
    * - power at typical, on the workload and during the memory test
      - 31.3 mW and 32.7 mW (run r24)
-     - @@FIGURE: release 2.0 power at typical on the workload and during the memory test@@
+     - 35.4 mW and 37.4 mW (run r33)
    * - worst static IR drop
      - 0.07% (0.79 mV) (run r24)
-     - @@FIGURE: release 2.0 worst static IR drop, percent and mV@@
+     - 0.051% (0.61 mV) (run r33)
    * - memory test, 10,255 cycles
      - 89.2 us
      - 78.86 us
 
-The SRAM clock pins lead the register leaves of their taps by 0.39 to 0.60 ns at slow in release 2.0's tree
-(run r31), against 0.39 to 0.62 ns in release 1.3's. The Liberty models carry the new insertion delay in every
-arc, so the chip's timing reads release 2.0's views and nothing of release 1.3's. At the same work per cycle
-the block's switching power grows with the clock, so about 35 mW on the workload is expected from release
-1.3's 31.3 mW (an estimate, 130/115 of it). The static drop grows with the power, and release 1.3's 0.07%
-leaves a wide margin to the limit of 3%.
+The ports' worst slacks at 7.69 ns, from the sign-off timing of run r33 (setup at slow, hold at fast), are
+below, counted as in 'Port budgets'.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - setup at slow, worst path
+     - hold at fast, worst path
+   * - ``cal_*``
+     - ``func``
+     - +0.464 ns, ``cal_valid`` to a copy of the sample packer's clock gate
+     - +0.167 ns, ``cal_data[8]`` to the sample packer
+   * - ``spec_*``
+     - ``func``
+     - +0.707 ns, ``spec_type[0]`` to the ingress's bin count
+     - +0.170 ns, ``spec_type[0]`` to the ingress's reference write
+   * - ``corr_*``
+     - ``func``
+     - +2.259 ns, ``corr_ready`` to the enable of the output buffer's head clock gate
+     - +0.214 ns, output register to ``corr_data[11]``
+   * - ``slot_sync``
+     - ``func``
+     - +1.944 ns
+     - +0.426 ns
+   * - ``mbist_*``
+     - ``func``
+     - +1.666 ns, fail register to ``mbist_fail[3]``
+     - +0.207 ns, ``mbist_start`` to its input register
+   * - ``scan_*``
+     - ``shift``
+     - +24.888 ns, ``scan_en`` to a clock gate's test enable
+     - +0.172 ns, ``scan_in[4]`` to a scan input of the window store's collar
+
+Release 2.0's tree is timed as in 'Clock', at its 3,252 registers (own clock report of run r33). Sign-off
+reads a skew of 0.259 ns and an insertion delay of 1.684 ns at slow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - registers, min / mean / max
+     - SRAM ``A_CLK`` pins, min / mean / max
+     - skew at the registers
+   * - slow (1.08 V, 125 C)
+     - 1.512 / 1.648 / 1.776 ns
+     - 0.908 / 1.001 / 1.109 ns
+     - 0.264 ns
+   * - fast (1.32 V, -40 C)
+     - 0.618 / 0.675 / 0.729 ns
+     - 0.372 / 0.410 / 0.458 ns
+     - 0.111 ns
+
+The SRAM clock pins lead the register leaves of their taps by 0.35 to 0.48 ns at slow in release 2.0's tree
+(run r33), against 0.39 to 0.62 ns in release 1.3's. The Liberty models carry the new insertion delay in every
+arc, so the chip's timing reads release 2.0's views and nothing of release 1.3's. The inputs' checks move
+most on the calibration data, whose paths inside the block were synthesized and placed anew. At slow
+``cal_data[13]``'s setup falls by 1.70 ns and its hold rises by 1.52 ns, and ``cal_data[11]``'s setup rises
+by 1.21 ns and its hold falls by 1.12 ns. The models' minimum period at slow is 7.47 ns, against 8.43 ns in
+release 1.3's.
+
+Of the power on the workload, the SRAMs draw 14.1 mW and the clock tree 5.0 mW. The whole is 130/115 of
+release 1.3's 31.3 mW, as the same work per cycle at the faster clock gives. The memory test's figure comes
+from the test's own activity, as in 'Memory test'. The static drop leaves a wide margin to the limit of 3%.
 
 Release 1.3's metal-only change stays valid as it was made. A chip that holds release 1.2's masks takes
 release 1.3 by the metal masks of 'Release 1.3', and release 1.3 is built from its commit. No metal-only
@@ -566,8 +626,8 @@ Known weaknesses
 - The sign-off command's extraction does not count the metal fill: its setup slack was the same to the
   picosecond on the layout with and without fill (run r11). The flow's own extraction counts it, with the
   sign-off corner factors, and at the finish stage it reads +0.274 ns of setup slack at slow on the layout of
-  run r24, against sign-off's +0.398 ns without the fill. On release 2.0's layout it reads +0.194 ns (run
-  r31).
+  run r24, against sign-off's +0.398 ns without the fill. On release 2.0's final layout it reads +0.220 ns,
+  against sign-off's +0.272 ns (run r33).
 - The memory test does not detect data retention, neighbourhood pattern or read disturb faults, nor faults in
   the functional port's pins and the logic that drives them ('Memory test').
 - A rise of ``test_mode`` during a memory test breaks the macros' rule on ``A_BIST_EN``; the chip's test
