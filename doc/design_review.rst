@@ -19,7 +19,7 @@ release 1.3's commit, decbd9d, from which release 1.3 is built. The plan of rele
 requirements, the specification, the interface document, the RTL of the engine, the corrector, the memory test
 and the capture, the locked testbench, the run records of releases 1.1 to 1.3, the SRAMs' Liberty files and
 the sign-off command's lock rules (SG-1 to SG-6), and the cases that the speed grade raises in the bench, the
-layout and sign-off were added to it (SG-7 to SG-19). Every case below held for the design as written and is
+layout and sign-off were added to it (SG-7 to SG-20). Every case below held for the design as written and is
 fixed in the specification or the design, but for MT-9, which the interface document rules out, and SG-9 to
 SG-11 and SG-18, which guard against changes that release 2.0 did not need. Their fix names the rule that a
 later change must keep. The last column names the bench run (``+test=NAME`` of the testbench), the model test
@@ -531,7 +531,8 @@ or the flow run that covers it.
        results join the fail flag one cycle later with a registered read flag, so the flag sets at the same
        edge (specification, 'Collars').
      - first placement at 7.69 ns with paths by unit (-0.41 ns in run r30, -0.18 ns in run r31 with ideal
-       clocks, +0.42 ns after the layout); ``mbist``, ``mbist_faults`` and ``mbist_then_function``
+       clocks, +0.42 ns after the layout); sign-off slack of the final layout (+0.272 ns in the recorded
+       sign-off run r33, and the release run r34); ``mbist``, ``mbist_faults`` and ``mbist_then_function``
    * - SG-3
      - moderate
      - Sign-off's lock check compares any checkout with the current lock beside it. A clean checkout of
@@ -608,33 +609,36 @@ or the flow run that covers it.
      - serious
      - At 7.69 ns the 512x64's read path at slow, at the table's corner (6.73 ns of access), leaves 0.02 ns
        for the wire after the derate and the capture register's setup, without the early SRAM clock.
-     - The SRAM clock keeps its lead of 0.40 ns, which leaves 0.42 ns, and the capture registers stand at
-       the pin edge (specification, 'Read path' and 'Clock lead').
-     - specification's arithmetic; sign-off slack
+     - The SRAM clock keeps its lead of 0.40 ns, which leaves 0.42 ns (0.37 ns at the final tree's least
+       lead, 0.35 ns), and the capture registers stand at the pin edge (specification, 'Read path' and
+       'Clock lead').
+     - specification's arithmetic; sign-off slack (runs r33 and r34)
    * - SG-13
      - serious
-     - The new tree leads the SRAM clocks by 0.39 to 0.60 ns at slow, more than planned at some macros, and by
-       about half at fast. Hold repair that counts on the larger lead at slow leaves too little delay for the
-       0.35 to 0.42 ns of ``A_DIN`` hold at fast, and a larger lead costs setup on every path into the SRAM
-       inputs.
+     - The new tree leads the SRAM clocks by other amounts than planned (0.39 to 0.60 ns at slow in run r31,
+       0.35 to 0.48 ns in the final layout) and by about half at fast. Hold repair that counts on the larger
+       lead at slow leaves too little delay for the 0.35 to 0.42 ns of ``A_DIN`` hold at fast, and a larger
+       lead costs setup on every path into the SRAM inputs.
      - The lead stays at 0.40 ns. The specification works the input hold at both corners and at the least
        and largest lead, and with the inputs' setup needs a path into ``A_MEN`` still has 6.57 ns.
        Hold is repaired and signed off at both corners.
-     - sign-off hold at slow and fast (run r31 in the flow's extraction: +0.305 and +0.105 ns)
+     - sign-off hold at slow and fast (+0.359 and +0.120 ns in the recorded sign-off run r33, and the release
+       run r34)
    * - SG-14
      - moderate
      - The calibration window's ports keep their 4.3 ns budget, so a calibration input has 3.14 ns inside the
        block at 7.69 ns. ``cal_data[13]`` to the sample packer closed at +0.705 ns at 8.70 ns, about -0.31 ns
        at 7.69 ns.
      - The budgets stay in ns in the lock, only shallow logic stands behind a port, and synthesis and repair
-       size these paths for 7.69 ns (the capture's worst path +0.48 ns in run r31).
-     - sign-off ``sdc`` and ``slack``
+       size these paths for 7.69 ns (the capture's worst path +0.464 ns in run r33).
+     - sign-off ``sdc`` and ``slack`` (runs r33 and r34)
    * - SG-15
      - moderate
      - The clock tree is built anew on the new placement, so hold paths that passed in release 1.3
        (+0.126 ns at fast) can fail at fast.
      - Hold repair runs after the new tree, at both corners.
-     - sign-off slack at fast (run r31 in the flow's extraction: +0.105 ns, 226 delay cells)
+     - sign-off slack at fast (+0.120 ns in the recorded sign-off run r33, on a layout with 193 hold cells,
+       and the release run r34)
    * - SG-16
      - serious
      - A respin places the pins anew, so a pin could move or change its layer, or the order could change, and
@@ -664,3 +668,16 @@ or the flow run that covers it.
      - Covering groups are placed one at a time, and a group that meets a keep-out moves to the side that
        keeps its flip-flop in reach, so the next flip-flop is judged against where it stands.
      - floorplan check at placement, in CI, and on the final layout
+   * - SG-20
+     - serious
+     - The tree built anew moves a leaf whose driver stands across an SRAM row to the nearest net of its
+       level on its own side, and that net's driver can be weak and far along the band. A clock gate whose
+       far registers (over 300 um north or south, or past an SRAM row) lie in two bands gets one copy at
+       their mean, on one side of an SRAM row. The own clock report of the first clean-checkout sign-off at
+       7.69 ns (run r32) found 8 of 9,880 clock pins over 150 ps at typical: a leaf of the south strip on an
+       ``sg13g2_buf_2`` 605 um east (206 ps), and a leaf of the capture's holding-register gate copy across
+       the work store row (155 ps).
+     - A gate's far registers get one copy for each band that holds them, and the new driver of a moved leaf
+       is at least as strong as the leaf (commit de2c889). Every clock pin is within 150 ps at typical, the
+       worst at 102 ps.
+     - the own clock report in ``make signoff`` (runs r33 and r34)
