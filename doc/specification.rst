@@ -846,16 +846,17 @@ from a tree level 0.40 ns or more ahead of the register leaves at slow ('Clock l
 Without the early clock 0.02 ns would be left, so at 7.69 ns the lead carries the read path. With clock
 transitions up to 0.19 ns and loads up to 5 fF the access takes at most 6.48 ns, and 0.69 ns is left. The
 least lead of release 2.0's tree is 0.35 ns, at sweep buffer 1 (run r33), and there the table's corner leaves
-0.37 ns for the wire. These are bounds read from the tables. The timer's figures are what count, and in run
-r33 the worst path from a macro's ``A_DOUT`` is a compare of that sweep buffer's memory test at +0.272 ns,
-which is also the worst setup slack of the block. The 64x64 reaches ``A_DOUT`` at most 5.46 ns
-after its clock and leaves 1.75 ns. At the 8.70 ns of releases 1.0 to 1.3 the same table left 1.43 ns. The
-capture registers therefore sit at the pin edge, and the data pass through no logic before them, with two
-exceptions. The engine's twiddle capture selects the forward or the
-inverse half of the word (``A_DOUT[k]`` or ``A_DOUT[k+32]``) through a multiplexer, and the two pins lie
-about 380 um apart on the macro's edge, so the register stands beside neither. The memory test's compare
-registers stand in the third to fifth rows, behind an exclusive-or and a four-input reduction ('Memory
-test'). Both are timed at 7.69 ns in 'Timing at 7.69 ns'.
+0.37 ns for the wire. The 64x64 reaches ``A_DOUT`` at most 5.46 ns after its clock and leaves 1.75 ns. At
+the 8.70 ns of releases 1.0 to 1.3 the same table left 1.43 ns. The capture registers therefore sit at the
+pin edge, and the data pass through no logic before them, with two exceptions. The engine's twiddle capture
+selects the forward or the inverse half of the word (``A_DOUT[k]`` or ``A_DOUT[k+32]``) through a
+multiplexer, and the two pins lie about 380 um apart on the macro's edge, so the register stands beside
+neither. The memory test's compare registers stand in the third to fifth rows, behind an exclusive-or and a
+four-input reduction ('Memory test'). Both are timed at 7.69 ns in 'Timing at 7.69 ns'.
+
+These figures are bounds read from the tables, and the timer's figures are what count. In run r33 the worst
+path from an ``A_DOUT`` pin is a memory test compare of sweep buffer 1, the macro with the least lead, at
++0.272 ns, which is also the worst setup slack of the block.
 
 Clock lead
 ~~~~~~~~~~
