@@ -2,7 +2,7 @@
 
 module xprop_tb;
 
-  localparam real PERIOD_NS = 8.70;
+  localparam real PERIOD_NS = 7.69;
   localparam int RELEASE_LIMIT = 4;
   localparam logic [1:0] TYPE_REFERENCE = 2'd1;
   localparam logic [1:0] TYPE_TWIDDLE = 2'd2;
