@@ -1,32 +1,33 @@
-Caladesi-SJS release 1.3
+Caladesi-SJS release 2.0
 ========================
 
-Release 1.3 adds the correction bypass, bit 1 of the control word, to release 1.2 as a metal-only change
-('Correction bypass' and 'Metal-only change of release 1.3' of the specification). Its layout is release
-1.2's final layout with 11 spare cells connected and 29 nets routed again: only signal wires, vias and metal
-fill on Metal1 to Metal5 differ, and every base layer, every cell's place and master, the filler cells, the
-clock tree, TopMetal1 with its grid and fill, and TopMetal2 are release 1.2's. Its ports, limits and outline
-are release 1.2's. It is the hard macro ``sjs`` as signed off in run r27 on commit b23a469 with
-``signoff/sjs_eco.toml``. Release 1.3 is commit decbd9d, whose release run r28 gave the same layout and
-figures ('Release run'). The commits after it change documents, run records and four scripts of the flow
-whose layouts and views are byte-identical. Every view of the release is built from the repository's own files by ``make
-signoff``, ``make views`` and ``make patch-views``.
+Release 2.0 is release 1.3's function closed with ``clk_core`` at 7.69 ns (130 MHz) in release 1.3's place in
+the chip's floorplan. Its outline, pins, pin layers and pin order are release 1.3's, held by the footprint
+check against release 1.3's pin table. Its ports and function are release 1.3's, the correction bypass
+included, bit-exact against the same locked model and bench, with the same cycle schedule at the ports: bin
+0 at the port in cycle 13, the trailer in cycle 1,037 unstalled and a stall allowance of 498 cycles. Only the
+``func`` period of the locked limits changed. It is the hard macro ``sjs`` as signed off in run r33 on commit
+95f5b52 with ``signoff/sjs.toml``. Release 2.0 is commit 0286fde, whose release run r34 gave the
+same layout and figures ('Release run'). Every view of the release is built from the repository's own files
+by ``make signoff`` and ``make views``.
 
-Release 1.2, the previous release, is commit 700e4c5, signed off in runs r24 and r25, and signed off again
-from this tree in runs r27 and r28 with ``signoff/sjs.toml``, whose layout is byte-identical to run r25's.
-It adds the spare cells to release 1.1 (setup +0.398 ns, hold +0.126 ns, 28,239 placed cells, 31.3 mW).
-Release 1.1 is commit b35635c, signed off in runs r15 and r17. It adds the memory test to release 1.0 and has
-no spare cells. Its figures stand in ``runs/r15-signoff-pass.rst`` and ``runs/r17-release.rst`` (setup
-+0.333 ns, hold +0.119 ns, 28,624 placed cells, 31.1 mW). Release 1.0 is commit 7a9d8dc, signed off in runs
-r10 and r12, without the memory test (setup +0.098 ns, hold +0.080 ns, 26,445 placed cells, 29.6 mW). Each
-stays buildable from its commit, with the limits that this release also uses, and release 1.2 from this
-commit as well.
+The base layers are new: release 2.0 is a respin, not a metal-only change. The RTL differs from release
+1.3's in the memory test collars' compare only (commit 2d525bb), synthesis runs at a higher effort, the
+flow's spare step places a covering group beside a keep-out within its reach, the clock tree stage gives each
+band of a gate's far registers its own copy and a moved leaf a driver as strong as itself, and the ECO stage
+runs two rounds.
+
+Release 1.3, the previous release, is commit decbd9d, signed off at 8.70 ns in runs r27 and r28 and again in
+runs r29 and r34 from a clean checkout of that commit that stood alone. It added the correction bypass to release 1.2
+as a metal-only change (setup +0.398 ns, hold +0.126 ns, 28,239 placed cells, 31.3 mW). Release 1.2 is commit
+700e4c5 (runs r24 and r25), with the spare cells. Release 1.1 is commit b35635c (runs r15 and r17), with the
+memory test. Release 1.0 is commit 7a9d8dc (runs r10 and r12). Each older release holds its own limits at
+8.70 ns and its own bench, so it is rebuilt and signed off from a clean checkout of its commit with no locked
+limits beside it, because sign-off's lock check compares a checkout with the current locked limits and
+bench wherever they stand beside it.
 
 Contents
 --------
-
-The views of release 1.3 are built from its patched database by the same rules as release 1.2's. Those that
-differ from release 1.2's are committed in ``views/1.3/``; the pin order is release 1.2's.
 
 .. list-table::
    :header-rows: 1
@@ -36,42 +37,49 @@ differ from release 1.2's are committed in ``views/1.3/``; the pin order is rele
      - kept as
      - built by
    * - LEF
-     - ``views/1.3/sjs.lef``
+     - ``views/sjs.lef``
      - committed
-     - ``make patch-views``, copied by ``make patch-release-views``
+     - ``make views``, copied by ``make release-views``
    * - Liberty, slow and fast
-     - ``views/1.3/sjs_slow.lib``, ``views/1.3/sjs_fast.lib``
+     - ``views/sjs_slow.lib``, ``views/sjs_fast.lib``
      - committed
-     - ``make patch-views``, copied by ``make patch-release-views``
+     - ``make views``, copied by ``make release-views``
    * - pin order
      - ``views/sjs.pins.order``
-     - committed, release 1.2's
-     - ``make views`` and ``make patch-views`` from ``flow/pins.order``
-   * - spare cells, the used ones marked
-     - ``views/1.3/sjs.spares.csv``
+     - committed, unchanged since release 1.3
+     - ``make views`` from ``flow/pins.order``
+   * - spare cells
+     - ``views/sjs.spares.csv``
      - committed
-     - ``make patch-views`` from the patched DEF and ``eco/patch.csv``, copied by ``make patch-release-views``
+     - ``make views`` from the final DEF
+   * - release 1.3's pin table, the footprint's reference
+     - ``views/sjs_1_3.pins.csv``
+     - committed
+     - ``make footprint-table`` from release 1.3's LEF at commit decbd9d
+   * - fingerprint of the final DEF, the start of the next metal-only change
+     - ``eco/release_2_0.fingerprint``
+     - committed
+     - ``make base-fingerprint``
    * - GDS
-     - ``build/sjs/patch/views/sjs.gds``
+     - ``build/sjs/views/sjs.gds``
      - built only
-     - ``make patch-views`` from the patched GDS
+     - ``make views`` from the final GDS
    * - netlists
-     - ``build/sjs/patch/views/sjs.v``, ``sjs_pg.v``
+     - ``build/sjs/views/sjs.v``, ``sjs_pg.v``
      - built only
-     - ``make patch-views``
+     - ``make views``
    * - SPEF, slow and fast
-     - ``build/sjs/patch/views/sjs_slow.spef``, ``sjs_fast.spef``
+     - ``build/sjs/views/sjs_slow.spef``, ``sjs_fast.spef``
      - built only
-     - ``make patch-views``
+     - ``make views``
    * - SDC
-     - ``build/sjs/patch/views/sjs.sdc``
+     - ``build/sjs/views/sjs.sdc``
      - built only
-     - ``make patch-views`` from ``constraints/sjs_func.sdc``
+     - ``make views`` from ``constraints/sjs_func.sdc``
 
-Release 1.2's views stay in ``views/`` as released and are built into ``build/sjs/views/`` by ``make views``.
 The committed views carry a first comment line that names their generator. Every sign-off run rebuilds them
-and its ``rebuilt`` check compares them with the committed files, release 1.2's in ``signoff/sjs.toml`` and
-release 1.3's in ``signoff/sjs_eco.toml``.
+and its ``rebuilt`` check compares them with the committed files. ``make signoff`` also runs the footprint
+check on the built LEF.
 
 How the views are built
 -----------------------
@@ -89,19 +97,16 @@ Release run
 -----------
 
 The release commit is checked out clean beside the locked limits, and ``make signoff`` is run there. It
-rebuilds every stage of release 1.2, its views and its whole sign-off run, then the patch of release 1.3, its
-views and its sign-off run, whose ``record`` checks compare the figures with ``runs/signoff.csv`` of run r27,
-and then the own checks of both. ``signoff run signoff/sjs.toml --release`` and ``signoff run
-signoff/sjs_eco.toml --release`` follow on the same build, with nothing open, and then ``make views
-patch-views``. Run r28 did this for commit decbd9d (``runs/r28-release.rst``). Runs r25, r17 and r12 did
-the same for releases 1.2, 1.1 and 1.0.
+rebuilds every stage, the views and the whole sign-off run, whose ``record`` check compares the figures with
+``runs/signoff.csv`` of run r33, and then the own checks. ``signoff run signoff/sjs.toml --release`` follows
+on the same build, with nothing open, and then ``make views``. Release 1.3 is rebuilt beside it from a
+clean checkout of decbd9d that stands alone, with ``make signoff`` and the record compared. Run r34 did both
+for the release commit (``runs/r34-release.rst``). Runs r28, r25, r17 and r12 did the same for releases 1.3, 1.2, 1.1 and 1.0.
 
 Known limitations
 -----------------
 
 The integration notes list them ('Known weaknesses'): the fault classes that the memory test does not
 detect, the rule on ``test_mode`` during a test, the block's densities under the kit's global minimums and the
-fill left to the chip, the fill that the sign-off extraction does not count, and the line rate of 74.8 kHz at
-the signed-off 8.70 ns. A spare serves only logic in its own band of rows ('Spare cells'), and after release
-1.3 three regions of the north band have no multiplexer, ``o21ai`` or buffer of drive 4 within 200 um
-('Release 1.3'). The README lists the verification gaps.
+fill left to the chip, and the fill that the sign-off extraction does not count. A spare serves only logic in
+its own band of rows ('Spare cells'). The README lists the verification gaps.

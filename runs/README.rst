@@ -3,7 +3,8 @@ Runs
 
 Each row is a run that decided something, with its record beside this file. Slack is at the slow corner
 with OCV and uncertainty; before the clock tree it is read with ideal clocks. Hold is the worst of the slow
-and fast corners. ``signoff.csv`` is written by the sign-off command's ``--record`` option and compared by
+and fast corners. Runs up to r29 time ``clk_core`` at 8.70 ns and runs from r30 on at 7.69 ns.
+``signoff.csv`` is written by the sign-off command's ``--record`` option and compared by
 its ``record`` check; it is not edited by hand.
 
 .. list-table::
@@ -271,6 +272,61 @@ its ``record`` check; it is not edited by hand.
      - 0
      - 447,997
 
+   * - r29
+     - decbd9d
+     - rebuild of release 1.3 from a clean checkout that stands alone, SIGNOFF PASS on both configurations with record compared, lock not applicable
+     - +0.398
+     - 0
+     - +0.126
+     - none over real capacity
+     - 0
+     - 447,997
+   * - r30
+     - fefdaa0 to 01d2ccc, working folder
+     - first synthesis and placement at 7.69 ns, paths by unit; a first pass through the final layout; synthesis at high effort
+     - -0.41 placed, -0.067 final
+     - -5.99 placed
+     - +0.107
+     - none over real capacity
+     - not run
+     - 460,135
+   * - r31
+     - 2d525bb, working folder
+     - memory test compares of four pins, first full pass, sign-off without decks: 25 checks passed
+     - -0.18 placed, +0.325 sign-off
+     - 0
+     - +0.094
+     - none over real capacity
+     - not run
+     - 460,749
+   * - r32
+     - a95ff3e
+     - whole sign-off from a clean checkout, SIGNOFF PASS; own clock report failed (8 clock-tree pins over 150 ps)
+     - +0.325
+     - 0
+     - +0.094
+     - none over real capacity
+     - 0
+     - 460,749
+   * - r33
+     - 95f5b52
+     - whole sign-off from a clean checkout, recorded, SIGNOFF PASS and every own check
+     - +0.272
+     - 0
+     - +0.120
+     - none over real capacity
+     - 0
+     - 457,817
+   * - r34
+     - 0286fde
+     - release run of release 2.0: clean checkout, SIGNOFF PASS with record compared, --release passed, views current; release 1.3 rebuilt from a standalone checkout, SIGNOFF PASS on both configurations
+     - +0.272
+     - 0
+     - +0.120
+     - none over real capacity
+     - 0
+     - 457,817
+
 Records: ``r01-trial-placement.rst``, ``r02-global-route-crossings.rst``, ``r03-rebuffer-chains.rst``,
 ``r04-first-route.rst``, ``r05-first-signoff.rst``, ``r06-signoff-pass.rst``, ``r07-clean-checkout.rst``,
 ``r08-electrical.rst``, ``r09-clock-slew.rst``, ``r10-signoff-pass.rst``, ``r11-density.rst``,
@@ -279,4 +335,5 @@ Records: ``r01-trial-placement.rst``, ``r02-global-route-crossings.rst``, ``r03-
 ``r20-clean-checkout.rst``, ``r21-signoff-pass.rst``, ``r22-south-input-trial.rst``,
 ``r23-release.rst``, ``r24-signoff-pass.rst``,
 ``r25-release.rst``, ``r26-eco-trials.rst``, ``r27-signoff-pass.rst``,
-``r28-release.rst``.
+``r28-release.rst``, ``r29-release-1-3-standalone.rst``, ``r30-first-placement-769.rst``,
+``r31-collar-compare-first-pass.rst``, ``r32-clean-checkout.rst``, ``r33-signoff-pass.rst``, ``r34-release.rst``.
