@@ -14,7 +14,7 @@ grade fails it:
 
 Release 1.3 was therefore rebuilt from a clean checkout of commit decbd9d in a folder with no locked limits
 beside it, with an empty home folder and eight threads, by ``make signoff`` with the record compared, in 88
-minutes. There the lock check has nothing to compare (``LOCK N/A: there is no ../shared``), and each
+minutes. There the lock check finds no locked limits beside the checkout and compares nothing, and each
 configuration lists it as not applicable.
 
 .. code-block:: text
