@@ -86,6 +86,11 @@ max = 1535
 figure = "bench_sweeps"
 min = 8
 
+# release 2.1: the workload's power at 7.69 ns, 2.4 mW below release 2.0's 35.37 mW
+[[goal]]
+figure = "power_mw"
+max = 33.0
+
 # outline frozen at RTL freeze: die 1,649.28 x 1,043.28 um around a core sized at 54% and 1.6:1
 [[goal]]
 figure = "die_area_um2"
