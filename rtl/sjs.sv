@@ -148,7 +148,9 @@ module sjs #(
   logic        reference_write;
   logic        twiddle_write;
   logic [8:0]  ingress_address;
-  logic [63:0] ingress_data;
+  logic [63:0] buffer0_write_data;
+  logic [63:0] buffer1_write_data;
+  logic [63:0] table_write_data;
 
   sjs_spec_ingress u_ingress (
     .clk                (clk_core),
@@ -175,7 +177,9 @@ module sjs #(
     .reference_write    (reference_write),
     .twiddle_write      (twiddle_write),
     .write_address      (ingress_address),
-    .write_data         (ingress_data)
+    .buffer0_write_data (buffer0_write_data),
+    .buffer1_write_data (buffer1_write_data),
+    .table_write_data   (table_write_data)
   );
 
   // calibration capture
@@ -302,7 +306,7 @@ module sjs #(
     .enable            (buffer0_read || buffer0_write),
     .write             (!buffer0_read && buffer0_write),
     .address           (buffer0_read ? buffer_read_address : ingress_address),
-    .write_data        (ingress_data),
+    .write_data        (buffer0_write_data),
     .read_data         (buffer0_read_data),
     .test_rst_n        (rst_test_n),
     .scan_en           (scan_en),
@@ -323,7 +327,7 @@ module sjs #(
     .enable            (buffer1_read || buffer1_write),
     .write             (!buffer1_read && buffer1_write),
     .address           (buffer1_read ? buffer_read_address : ingress_address),
-    .write_data        (ingress_data),
+    .write_data        (buffer1_write_data),
     .read_data         (buffer1_read_data),
     .test_rst_n        (rst_test_n),
     .scan_en           (scan_en),
@@ -345,7 +349,7 @@ module sjs #(
     .enable            (reference_write || reference_read),
     .write             (reference_write),
     .address           (reference_write ? ingress_address[5:0] : reference_read_address),
-    .write_data        (ingress_data),
+    .write_data        (table_write_data),
     .read_data         (reference_read_data),
     .test_rst_n        (rst_test_n),
     .scan_en           (scan_en),
@@ -366,7 +370,7 @@ module sjs #(
     .enable            (twiddle_write || twiddle_read),
     .write             (twiddle_write),
     .address           (twiddle_write ? ingress_address[5:0] : twiddle_read_address),
-    .write_data        (ingress_data),
+    .write_data        (table_write_data),
     .read_data         (twiddle_read_data),
     .test_rst_n        (rst_test_n),
     .scan_en           (scan_en),

@@ -53,6 +53,7 @@ module sjs_fft_ctrl (
     logic       half;
     logic       hold_load;
     logic       hold_repack;
+    logic       twiddle_slot;
   } issue_t;
 
   // A request made at step n reaches the pin registers in step n+3, the butterfly
@@ -168,6 +169,8 @@ module sjs_fft_ctrl (
   logic       twiddle_request;
   logic       twiddle_request_inverse;
   logic [5:0] twiddle_request_address;
+  logic [5:0] twiddle_mask;
+  logic       twiddle_fetch;
   logic       reference_request;
   logic [5:0] reference_request_address;
   issue_t     issue0;
@@ -204,6 +207,7 @@ module sjs_fft_ctrl (
     twiddle_request = 1'b0;
     twiddle_request_inverse = 1'b0;
     twiddle_request_address = '0;
+    twiddle_mask = forward_mask;
     reference_request = 1'b0;
     reference_request_address = {step[1], step[2], step[3], step[4], step[5], step[6]};
     issue0 = '0;
@@ -241,6 +245,7 @@ module sjs_fft_ctrl (
         twiddle_request = issue0.valid;
         twiddle_request_inverse = 1'b1;
         twiddle_request_address = butterfly_index & inverse_mask;
+        twiddle_mask = inverse_mask;
       end
       PHASE_SCAN: begin
         issue0.kind = KIND_MAGNITUDE;
@@ -262,7 +267,14 @@ module sjs_fft_ctrl (
       default: begin
       end
     endcase
+    issue0.twiddle_slot = twiddle_request_address[5];
   end
+
+  // twiddle reads
+  // Address bit 5 picks one of two held words, and a pass reads a word again only where its address moves
+  // on: at each butterfly whose index bits under the mask are zero. A pass whose mask clears bit 5 uses
+  // word 0 alone, so there only the first butterfly reads.
+  assign twiddle_fetch = twiddle_request && ((butterfly_index[4:0] & ~twiddle_mask[4:0]) == 5'd0) && (twiddle_mask[5] || !butterfly_index[5]);
 
   // write side
   logic                 out_valid;
@@ -395,7 +407,7 @@ module sjs_fft_ctrl (
     end else begin
       window_read <= window_request;
       window_address <= window_request_address;
-      twiddle_read <= twiddle_request;
+      twiddle_read <= twiddle_fetch;
       twiddle_address <= twiddle_request_address;
       reference_read <= reference_request;
       reference_address <= reference_request_address;
@@ -437,6 +449,7 @@ module sjs_fft_ctrl (
   logic       work_store2;
   logic       twiddle_capture;
   logic       twiddle_inverse2;
+  logic       twiddle_slot2;
   logic       reference_capture;
   issue_t     issue1;
   issue_t     issue2;
@@ -454,6 +467,7 @@ module sjs_fft_ctrl (
       work_store2 <= 1'b0;
       twiddle_capture <= 1'b0;
       twiddle_inverse2 <= 1'b0;
+      twiddle_slot2 <= 1'b0;
       reference_capture <= 1'b0;
       issue1 <= '0;
       issue2 <= '0;
@@ -469,6 +483,7 @@ module sjs_fft_ctrl (
       work_store2 <= work_store1;
       twiddle_capture <= twiddle_read;
       twiddle_inverse2 <= twiddle_inverse1;
+      twiddle_slot2 <= twiddle_address[5];
       reference_capture <= reference_read;
       issue1 <= issue0;
       issue2 <= issue1;
@@ -478,10 +493,13 @@ module sjs_fft_ctrl (
 
   // pin registers
   logic        work_pin_clk;
-  logic        twiddle_pin_clk;
+  logic        twiddle_pin0_clk;
+  logic        twiddle_pin1_clk;
   logic        reference_pin_clk;
   logic [63:0] work_pin;
-  logic [31:0] twiddle_pin;
+  logic [31:0] twiddle_pin0;
+  logic [31:0] twiddle_pin1;
+  logic [31:0] twiddle_half;
   logic [63:0] reference_pin;
 
   sjs_clock_gate u_work_pin_gate (
@@ -491,11 +509,18 @@ module sjs_fft_ctrl (
     .gated_clk   (work_pin_clk)
   );
 
-  sjs_clock_gate u_twiddle_pin_gate (
+  sjs_clock_gate u_twiddle_pin0_gate (
     .clk         (clk),
-    .enable      (twiddle_capture),
+    .enable      (twiddle_capture && !twiddle_slot2),
     .test_enable (scan_en),
-    .gated_clk   (twiddle_pin_clk)
+    .gated_clk   (twiddle_pin0_clk)
+  );
+
+  sjs_clock_gate u_twiddle_pin1_gate (
+    .clk         (clk),
+    .enable      (twiddle_capture && twiddle_slot2),
+    .test_enable (scan_en),
+    .gated_clk   (twiddle_pin1_clk)
   );
 
   sjs_clock_gate u_reference_pin_gate (
@@ -513,11 +538,21 @@ module sjs_fft_ctrl (
     end
   end
 
-  always_ff @(posedge twiddle_pin_clk or negedge rst_n) begin
+  assign twiddle_half = twiddle_inverse2 ? twiddle_read_data[63:32] : twiddle_read_data[31:0];
+
+  always_ff @(posedge twiddle_pin0_clk or negedge rst_n) begin
     if (!rst_n) begin
-      twiddle_pin <= '0;
+      twiddle_pin0 <= '0;
     end else begin
-      twiddle_pin <= twiddle_inverse2 ? twiddle_read_data[63:32] : twiddle_read_data[31:0];
+      twiddle_pin0 <= twiddle_half;
+    end
+  end
+
+  always_ff @(posedge twiddle_pin1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      twiddle_pin1 <= '0;
+    end else begin
+      twiddle_pin1 <= twiddle_half;
     end
   end
 
@@ -594,7 +629,7 @@ module sjs_fft_ctrl (
   always_comb begin
     operand_a = work_pin[31:0];
     operand_b = work_pin[63:32];
-    operand_twiddle = twiddle_pin;
+    operand_twiddle = issue3.twiddle_slot ? twiddle_pin1 : twiddle_pin0;
     case (issue3.kind)
       KIND_FORWARD: begin
         if (issue3.first) begin

@@ -27,7 +27,9 @@ module sjs_spec_ingress (
   output logic        reference_write,
   output logic        twiddle_write,
   output logic [8:0]  write_address,
-  output logic [63:0] write_data
+  output logic [63:0] buffer0_write_data,
+  output logic [63:0] buffer1_write_data,
+  output logic [63:0] table_write_data
 );
 
   localparam logic [1:0] TypeBin = 2'd0;
@@ -219,10 +221,12 @@ module sjs_spec_ingress (
   // word packer shared by bins and tables
   // bins are taken only while running and table packets only while stopped,
   // so the two never interleave in the packer
-  logic word_accept;
-  logic odd_word;
-  logic pair_clk;
-  logic address_clk;
+  logic        word_accept;
+  logic        odd_word;
+  logic        pair_clk;
+  logic        address_clk;
+  logic [63:0] write_data;
+  logic        table_pair;
 
   assign word_accept = bin_accept || table_accept;
   assign odd_word = bin_accept ? bin_index[0] : table_index[0];
@@ -249,13 +253,23 @@ module sjs_spec_ingress (
     if (!rst_n) begin
       write_address <= 9'd0;
       sweep_write_select <= 1'b0;
+      table_pair <= 1'b0;
     end else if (bin_accept) begin
       write_address <= bin_index[9:1];
       sweep_write_select <= spectrum_buffer;
+      table_pair <= 1'b0;
     end else begin
       write_address <= {3'd0, table_index[6:1]};
+      table_pair <= 1'b1;
     end
   end
+
+  // write data by destination
+  // Each macro draws power on every A_DIN edge, enabled or not. A macro's data stay low while the pairs go
+  // elsewhere, and the selects change only with the pair that they write.
+  assign buffer0_write_data = write_data & {64{!sweep_write_select}};
+  assign buffer1_write_data = write_data & {64{sweep_write_select}};
+  assign table_write_data = write_data & {64{table_pair}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
