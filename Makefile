@@ -39,7 +39,7 @@ include tests/checks.mk
 .DELETE_ON_ERROR:
 .PHONY: synth outline floorplan grid place cts repair route finish gds eco layout-picture signoff equivalence picture check-floorplan check-floorplan-selftest \
   check-floorplan-final early \
-  ci-flow tool-versions FORCE ci test-model test-sram-models signoff-function signoff signoff-run signoff-paths
+  ci-flow tool-versions FORCE ci test-model test-sram-models signoff-function signoff signoff-run signoff-paths signoff-power
 
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
@@ -146,7 +146,7 @@ $(BUILD)/repair/$(TOP).odb: $(BUILD)/repair/inputs.sha
 	python3 flow/paths_by_unit.py $(@D)/endpoints.rpt | tee $(@D)/units.rpt
 
 # global route, antennas, detailed route
-ROUTE_INPUTS = flow/route.tcl flow/settings/route.tcl flow/settings/repair.tcl flow/settings/place.tcl
+ROUTE_INPUTS = flow/route.tcl flow/settings/floorplan.tcl flow/settings/route.tcl flow/settings/repair.tcl flow/settings/place.tcl
 
 $(BUILD)/route/inputs.sha: $(BUILD)/repair/$(TOP).odb FORCE
 	$(call stamp,$< $(ROUTE_INPUTS) $(LAYOUT_COMMON),$(DONT_USE_CELLS))
@@ -157,7 +157,7 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 	cat $(@D)/slack_global.rpt
 
 # an ECO on the routed database
-ECO_INPUTS = flow/eco.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/settings/repair.tcl \
+ECO_INPUTS = flow/eco.tcl flow/settings/floorplan.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/settings/repair.tcl \
   flow/settings/finish.tcl flow/settings/place.tcl
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE
@@ -218,7 +218,7 @@ $(BUILD)/final/$(TOP).png: $(BUILD)/final/$(TOP).odb flow/picture.tcl
 	$(call draw_picture,$(BUILD)/final/$(TOP).def,$@,$(BUILD)/final/picture.log)
 
 # every stage to the GDS, then the hand-off views ahead of the whole sign-off, which compares them with views/
-SIGNOFF_STEPS = views check-footprint signoff-run signoff-paths check-scan check-xprop clock-report check-floorplan-final
+SIGNOFF_STEPS = views check-footprint signoff-run signoff-paths signoff-power check-scan check-xprop clock-report check-floorplan-final
 signoff:
 	$(MAKE) $(BUILD)/final/$(TOP).gds
 	@pass=0; fail=0; \
@@ -237,6 +237,15 @@ signoff-run: $(BUILD)/final/$(TOP).gds
 signoff-paths:
 	python3 flow/signoff_paths.py build/signoff-full > build/signoff-full/paths.rst
 	@echo "worst paths in build/signoff-full/paths.rst"
+
+# power of the run by part, the SRAMs priced by the kit's typical tables
+TYPICAL_SRAM_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+signoff-power:
+	python3 flow/power_breakdown.py build/signoff-full $(BUILD)/final/$(TOP).v \
+	  --lib64 $(filter %64x64_c2_bm_bist_typ_1p20V_25C.lib,$(TYPICAL_SRAM_LIBS)) \
+	  --lib512 $(filter %512x64_c2_bm_bist_typ_1p20V_25C.lib,$(TYPICAL_SRAM_LIBS)) > build/signoff-full/power.txt
+	@echo "power by part in build/signoff-full/power.txt"
 
 # equivalence of the placed netlist with the RTL, scan held off
 # the checker refuses paths through links, and build is one

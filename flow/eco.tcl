@@ -1,5 +1,6 @@
 source $env(FLOW_DIR)/common.tcl
 source $env(FLOW_DIR)/layout.tcl
+read_settings floorplan
 read_settings place
 read_settings repair
 read_settings route
@@ -38,6 +39,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental
+  set existing [instance_names]
   # Single-drive gates on long wires in the engine gave slews up to 2 ns at slow and missed setup once the
   # metal fill's coupling counted; the ECO holds data slews to a tighter bound than the libraries'.
   set_max_transition $eco_max_slew [current_design]
@@ -49,6 +51,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   incr hold_cells [expr {[llength [$block getInsts]] - $before}]
   # a hold buffer on a long wire to an SRAM data pin broke the macro's slew limit of 0.595 ns at slow
   repair_design
+  channel_new_buffers $existing
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

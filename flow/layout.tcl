@@ -84,3 +84,152 @@ proc extract_at_corners {nominal} {
     read_spef -corner $corner $scaled
   }
 }
+
+# a repair's new buffers whose nets cross an SRAM row, moved to the channel between the columns
+# A repair times a new buffer's net by a tree that runs round the SRAMs, but places the buffer on the straight
+# line between its pins. Where that line crosses two SRAM rows, the buffer can land in the band between them,
+# away from the channel that the wire must take, and the routed wire then runs through the channel twice: at
+# 7.69 ns a calibration input's buffer stood at the core's west edge in the engine band, between a driver in
+# the north band and registers in the south strip, and its wire, about 2 mm, missed setup by 0.74 ns. Such a
+# buffer moves east or west to the channel, in its own band, before the cells are legalized. A buffer in its
+# driver's or its loads' band stays, since moving it along the band saves no crossing.
+proc instance_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+proc channel_new_buffers {existing} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set halo [expr {round($::macro_halo * [$block getDbUnitsPerMicron])}]
+
+  # rows of SRAMs that span the core, each with the gaps between its macros
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [expr {[$box yMin] - $halo}] [expr {[$box yMax] + $halo}] [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
+    }
+  }
+  set rows {}
+  foreach macro [lsort -integer -index 0 $macros] {
+    lassign $macro y0 y1
+    set last [expr {[llength $rows] - 1}]
+    if {$last >= 0 && $y0 < [lindex $rows $last 1]} {
+      lset rows $last 1 [expr {max($y1, [lindex $rows $last 1])}]
+      lset rows $last 2 [concat [lindex $rows $last 2] [list [lrange $macro 2 3]]]
+    } else {
+      lappend rows [list $y0 $y1 [list [lrange $macro 2 3]]]
+    }
+  }
+  set walls {}
+  foreach row $rows {
+    lassign $row y0 y1 spans
+    set spans [lsort -integer -index 0 $spans]
+    if {[lindex $spans 0 0] > [$core xMin] || [lindex $spans end 1] < [$core xMax]} {
+      continue
+    }
+    set gap {}
+    set reach [lindex $spans 0 1]
+    foreach span [lrange $spans 1 end] {
+      if {[lindex $span 0] > $reach && ($gap eq "" || [lindex $span 0] - $reach > [lindex $gap 1] - [lindex $gap 0])} {
+        set gap [list $reach [lindex $span 0]]
+      }
+      set reach [expr {max($reach, [lindex $span 1])}]
+    }
+    if {$gap ne ""} {
+      lappend walls [list $y0 $y1 {*}$gap]
+    }
+  }
+
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $existing [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_inv_* [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set own_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    # the strips of the driver and of the loads, by the place of each pin's cell
+    set driver {}
+    set loads {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set input [$iterm isInputSignal]
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst || [$other isOutputSignal] != $input} {
+          continue
+        }
+        set other_box [[$other getInst] getBBox]
+        set y [expr {([$other_box yMin] + [$other_box yMax]) / 2}]
+        if {$input} {
+          lappend driver $y
+        } else {
+          lappend loads $y
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$input} {
+          lappend driver $y
+        } else {
+          lappend loads $y
+        }
+      }
+    }
+    if {[llength $driver] != 1 || [llength $loads] == 0} {
+      continue
+    }
+
+    # only a buffer that stands in a strip of neither its driver nor its loads, whose loads all lie in one strip
+    set strips {}
+    foreach y [concat $driver $own_y $loads] {
+      set strip 0
+      foreach wall $walls {
+        if {$y >= ([lindex $wall 0] + [lindex $wall 1]) / 2} {
+          incr strip
+        }
+      }
+      lappend strips $strip
+    }
+    set load_strips [lsort -unique [lrange $strips 2 end]]
+    if {[llength $load_strips] != 1 || [lindex $strips 1] == [lindex $strips 0] || [lindex $strips 1] == $load_strips} {
+      continue
+    }
+    set crossed {}
+    foreach wall $walls {
+      set middle [expr {([lindex $wall 0] + [lindex $wall 1]) / 2}]
+      foreach y [concat $driver $loads] {
+        if {($own_y < $middle) != ($y < $middle)} {
+          lappend crossed $wall
+          break
+        }
+      }
+    }
+    if {[llength $crossed] == 0} {
+      continue
+    }
+
+    # the channel of the nearest crossed row
+    set nearest [lindex [lsort -real -index 0 [lmap wall $crossed {list [expr {abs(($own_y) - ([lindex $wall 0] + [lindex $wall 1]) / 2)}] $wall}]] 0 1]
+    lassign $nearest y0 y1 x0 x1
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set x [$box xMin]
+    if {$x >= $x0 && $x + $width <= $x1} {
+      continue
+    }
+    $inst setLocation [expr {($x0 + $x1 - $width) / 2}] [$box yMin]
+    incr moved
+  }
+  puts "channel: $moved new buffers moved to the channel of an SRAM row that their nets cross"
+}
