@@ -19,11 +19,15 @@ release 1.3's commit, decbd9d, from which release 1.3 is built. The plan of rele
 requirements, the specification, the interface document, the RTL of the engine, the corrector, the memory test
 and the capture, the locked testbench, the run records of releases 1.1 to 1.3, the SRAMs' Liberty files and
 the sign-off command's lock rules (SG-1 to SG-6), and the cases that the speed grade raises in the bench, the
-layout and sign-off were added to it (SG-7 to SG-20). Every case below held for the design as written and is
-fixed in the specification or the design, but for MT-9, which the interface document rules out, and SG-9 to
-SG-11 and SG-18, which guard against changes that release 2.0 did not need. Their fix names the rule that a
-later change must keep. The last column names the bench run (``+test=NAME`` of the testbench), the model test
-or the flow run that covers it.
+layout and sign-off were added to it (SG-7 to SG-20). The plan of release 2.1, power recovery at 7.69 ns, was
+reviewed against the requirements, the specification, the locked limits and bench, the engine's twiddle logic,
+the SRAM wrappers and collars, the clock gates, the SRAMs' Liberty power tables and the sign-off command's help
+on power and mutants (PR-1 to PR-6), and the cases that the change raises were added to it (PW-1 to PW-13).
+Every case below held for the design as written and is fixed in the specification or the design, but for
+MT-9, which the interface document rules out, SG-9 to SG-11 and SG-18, which guard against changes that
+release 2.0 did not need, and PW-4, PW-5, PW-8 and PW-11, which guard against changes that release 2.1 did
+not make or did not keep. Their fix names the rule that a later change must keep. The last column names the
+bench run (``+test=NAME`` of the testbench), the model test or the flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -681,3 +685,168 @@ or the flow run that covers it.
        is at least as strong as the leaf (commit de2c889). Every clock pin is within 150 ps at typical, the
        worst at 102 ps.
      - the own clock report in ``make signoff`` (runs r33 and r34)
+   * - PR-1
+     - serious
+     - The plan put the 54 spare flip-flops behind a clock gate with a tied enable, for at most 0.32 mW. In
+       ``func``, where ``scan_en`` is 0, that gate gives them a constant clock, so every stage stops on an
+       unclocked register pin, and a metal-only change that ties the enable again opens the gate for every
+       spare behind it.
+     - Not made. The spares stay ungated sinks of the clock tree (specification, 'Spare flip-flops').
+     - placement's constraint check; sign-off ``clocks`` and ``electrical`` (run r36)
+   * - PR-2
+     - serious
+     - The plan answered a new mutant survivor with a new test or a listed survivor. The locked bench already
+       holds the twelve runs that sign-off takes, and a release run allows nothing open. The mutant proofs
+       cut out the SRAMs and do not decide through the butterfly's products, so a mutant in the refresh of a
+       held twiddle word could survive, with three survivors already counted against the bar of 26 of 30.
+     - Each new enable either makes the locked bench fail when it is wrong, or changes a cone without an SRAM
+       or a multiplier, so that the proof decides. The mutant check runs on each change, and its survivors
+       are counted against both bars (26 of 30 over all modules, 14 of 20 in control logic).
+     - sign-off ``mutants`` in CI on each change; run r36 (PW-12)
+   * - PR-3
+     - serious
+     - A goal of 31.3 mW was release 1.3's figure at 8.70 ns. Scaled by the clock it is 35.41 mW, release
+       2.0's figure, so nothing had regressed, and the losses found add up to about 2.5 to 3.5 mW, not the
+       4.1 mW that goal needs. The estimates were per sustained slot, while sign-off averages over the whole
+       workload run (19,480 cycles, ten sweeps), so the twiddle reads' 3 mW is about 2.3 mW over the run, of
+       which about 1.6 mW can be recovered. The kit's clock power table is keyed to the functional port's
+       enables alone, so the BIST port's idle read enable costs nothing.
+     - The limit is 33.0 mW, derived from the losses found over the whole run. Release 2.0's power is
+       analysed before any RTL change, every estimate is made over the run, and a shortfall is stated in the
+       run record.
+     - sign-off ``power`` against the limit (run r36); the analysis of release 2.0's power (run r35)
+   * - PR-4
+     - moderate
+     - Holding the reference word saves nothing, because the product pass reads each of the 64 reference
+       words once a sweep. The butterfly's four stages and the CORDIC's data stages are already gated by
+       their valids, so isolating their operands gains little while their inputs hold.
+     - The reference word is no candidate, and valid gating is credited only with the bubble cycles left.
+     - run r35
+   * - PR-5
+     - moderate
+     - The plan let savings be measured at placement, but a saving of the clock tree or of a gate's place does
+       not exist before the tree is built.
+     - Clock-tree and gate-placement savings are measured only on a routed layout with its tree. SRAM and
+       logic changes are measured at placement or later.
+     - run records r35 and r36
+   * - PR-6
+     - minor
+     - A proof that does not decide costs about a minute, so enables deep in the engine could push CI's
+       mutant step past its time.
+     - Enables are kept local to the module that owns them, and CI's time is reported with each change.
+     - CI's mutant step on each change
+   * - PW-1
+     - serious
+     - A power figure taken from a window of the workload run, from another bench run, or with port loads or
+       drivers other than the locked ones, reads less or more with no change in the design, so the limit
+       could be shown met without a saving.
+     - The power settings stay release 2.0's, their generated feed points aside: the ``workload`` run in
+       full, no window, the typical corner and the locked loads and drivers. The memory test's power is
+       reported on release 2.0's window of ``mbist`` and is not held to the limit.
+     - sign-off ``power`` and ``lock`` (run r36); the run records state each estimate's method
+   * - PW-2
+     - serious
+     - A held twiddle word that survived a stop and a twiddle packet would turn the first butterflies of the
+       next correlation by a twiddle of the old table.
+     - Every pass reads each word that it uses before that word's first use, so the held words carry nothing
+       from one pass to the next, and a rewritten table takes effect at the next correlation's first pass,
+       as in release 2.0. Twiddle packets are taken only while stopped, when no correlation runs.
+     - ``config`` and ``stop`` (a twiddle reload before a start, later sweeps bit-exact); ``workload`` and
+       every bit-exact run, in which a word held past its pass turns butterflies by another pass's twiddle
+   * - PW-3
+     - serious
+     - The memory test writes its patterns into the twiddle store while the function is held in reset. A held
+       word kept through the test would carry a pattern or a reset value into the first correlation after
+       the reload.
+     - The function's reset clears the held words and invalidates both tables, so a start needs a reload,
+       and the first pass after it reads every word before its first use.
+     - ``mbist`` (reload, then two sweeps bit-exact); ``mbist_then_function`` (reset, reload, four sweeps
+       bit-exact); ``resets``
+   * - PW-4
+     - moderate
+     - A butterfly order that repeats a twiddle word, the other way to save reads, could read an operand of
+       the next pass before the previous pass has written it.
+     - None needed. No reorder was made, the butterfly order is release 2.0's, and a pass starts only after
+       the previous one's last write.
+     - bit-exact runs (``workload``, ``corners_tone``, ``errors``); the ``bench_delta_cycles`` goal
+   * - PW-5
+     - moderate
+     - A read enable formed from the memory enable (``A_REN`` = ``A_MEN`` and not ``A_WEN``) that falls in the
+       cycle of a read, on the functional or the BIST port, or that changes in the three cycles around a
+       change of ``A_BIST_EN``, where the datasheet allows no access, loses a read or makes one.
+     - None needed. The change was built and not kept (PW-13). ``A_REN`` stays the inverse of ``A_WEN`` as in
+       release 2.0, and the BIST port is unchanged.
+     - every bench run under the SRAM models' rules; ``mbist``, ``mbist_faults`` and
+       ``mbist_then_function`` for the BIST port and the rule on ``A_BIST_EN``
+   * - PW-6
+     - serious
+     - Write data gated by destination with a select that changes an edge before or after the data would put
+       zeros or a half-packed word on ``A_DIN`` in the cycle of a write, for example at the first pair of a
+       sweep in the other buffer, at the first table pair after bins, or at the first write of a pass to the
+       other work store.
+     - ``sweep_write_select`` and ``table_pair`` load with each pair's address, at the edge that raises the
+       write, so the pins of the macro written carry the word in the cycle of every write. The engine's gating
+       of the work stores' data was built the same way and taken out again for its wiring beside the
+       butterfly (specification, 'Power at 7.69 ns').
+     - ``workload`` (both sweep buffers, every pass), ``config``, ``stop`` and ``resets`` (tables after bins
+       and after a reset), ``mbist_then_function``, bit-exact on the RTL and both netlists
+   * - PW-7
+     - serious
+     - A clock gate closed in the cycle in which its registers must load, under output stalls, back-to-back
+       sweeps, a stopped run or the bypass toggled, loses a word.
+     - The only new gates are the two of the held twiddle words. They open with the read flag two cycles
+       after the request, as release 2.0's one gate did, and follow the engine's own pass sequence, which
+       none of these cases reaches. No gate of the ingress, the sequencer or the corrector changed.
+     - ``workload`` (back-to-back sweeps), ``stalls``, ``waitsink``, ``rewrite``, ``stop``,
+       ``mbist_then_function`` (the bypass toggled at random), bit-exact on the RTL and both netlists
+   * - PW-8
+     - moderate
+     - A gate above the engine's leaf gates, enabled from the engine's state over a long wire, can arrive late
+       at the clock-gating check at 7.69 ns, and a gate that takes an SRAM's clock with it moves that SRAM's
+       lead, which carries the 512x64's read path.
+     - None needed. No unit-level gate was built (specification, 'Power at 7.69 ns'). A later one must meet
+       the gating check, keep its test enable on ``scan_en`` and leave the SRAM clocks on their taps.
+     - sign-off ``slack``, with the gating check, and the own clock report's SRAM clock lead (run r36)
+   * - PW-9
+     - serious
+     - Downsized cells or hold buffers, or a tree built anew on release 2.1's placement, shorten hold paths
+       that passed at fast in release 2.0 (+0.120 ns in run r33), the SRAM inputs most, which need 0.35 to
+       0.42 ns of hold at fast.
+     - No cell is downsized for power. The tree is built anew with the layout, and hold is repaired after it
+       at both corners, as in release 2.0.
+     - sign-off hold at slow and fast, whose figures for release 2.1 are
+       to be filled from run r36
+   * - PW-10
+     - moderate
+     - Sign-off's extraction leaves out the metal fill, which slows the wires, so a downsized path can pass
+       sign-off and miss in the flow's extraction with the fill (+0.272 ns against +0.220 ns at slow in
+       release 2.0, run r33).
+     - No cell is downsized for power, and setup must stay non-negative in both extractions.
+     - the flow's final timing with the metal fill and sign-off ``slack``, whose figures for release 2.1 are
+       to be filled from run r36
+   * - PW-11
+     - moderate
+     - A saving of gates above the leaves or of smaller leaf buffers, estimated at placement before the tree
+       exists, counted toward the limit.
+     - None needed. Clock-tree and gate-placement savings count only as measured on a routed layout with its
+       tree (PR-5), and release 2.1 claims none.
+     - the analysis of release 2.0's power (run r35)
+   * - PW-12
+     - moderate
+     - A mutant of the twiddle fetch or of a write-data select whose proof does not decide, because its cone
+       holds an SRAM or a multiplier, survives against bars that already count three survivors.
+     - A wrong fetch leaves a stale held word, and a wrong select writes low data or misses a write, so the
+       locked bench fails on either. The mutant check on the changed RTL left release 2.0's three survivors
+       (the sequencer's ``pending_no_peak`` never reset, and two in the engine's request logic) and no new
+       one (run r36).
+     - sign-off ``mutants`` in CI on each change (run r36)
+   * - PW-13
+     - serious
+     - Sign-off's power check evaluates each SRAM's clock-power conditions from the high fraction of
+       ``A_MEN``, ``A_WEN`` and ``A_REN``, each alone, as if the pins were independent. With ``A_REN`` made
+       from the other two (``A_MEN`` and not ``A_WEN``), it counted about 15% of the reads' energy and read
+       25.86 mW where the kit's tables give about 33.5 mW (run r36), 7.6 mW under them for a change worth
+       0.18 mW.
+     - ``A_REN`` stays the inverse of ``A_WEN`` as in release 2.0. The run records give both sign-off's figure
+       and the figure by the kit's tables.
+     - run r36, with both figures

@@ -1,0 +1,97 @@
+r36: the power changes and their first layouts
+==============================================
+
+The savings that run r35 kept went into the RTL in the modules that own them (commit 65bfb8e). The engine
+reads a twiddle word only at a butterfly whose index bits under the pass's mask are zero, into one of two
+held words chosen by address bit 5, and the ingress's packed write data reach a sweep buffer only while it is
+the write select and the tables only after a table pair. The locked bench's twelve runs pass bit-exact with
+release 2.0's figures (latency 12, slot 1,038 cycles, delta in cycle 1,194, memory test 10,255 cycles),
+coverage passes, and the mutant check keeps release 2.0's three survivors (``build/so-fn2``):
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 37 s
+   PASS  mutants      2 of 2 items passed
+           note: survivor 26 (all): rtl/sjs_sequencer.sv:157: u_sequencer.pending_no_peak is never reset
+           note: survivor 100 (control): rtl/sjs_fft_ctrl.sv:217: the case match for 'PHASE_FORWARD: begin' stuck at 1
+           note: survivor 108 (control): rtl/sjs_fft_ctrl.sv:238: bit 0 of a constant inverted in 'PHASE_INVERSE: begin'
+
+Two more changes were built and taken out again:
+
+- ``A_REN`` held low while a macro is idle. Sign-off's power check (``--only power`` on that layout) read
+  25.86 mW, with the SRAMs at 4.93 mW. The check takes each of the macro's clock-power conditions as the
+  product of the pins' own high fractions, so with ``A_REN`` equal to ``A_MEN`` and not ``A_WEN`` a read
+  counts with about 15% of its probability. Recomputed from the same activity, the SRAMs' clock power is 4.17
+  mW with that enable and 10.35 mW with release 2.0's (``A_REN`` the inverse of ``A_WEN``), and the kit's tables
+  put the block at about 33.5 mW. The change is worth 0.18 mW, so the figure that decides would have dropped
+  by about 7.6 mW without a saving. ``A_REN`` stays release 2.0's.
+- The engine's write data low at the work store not written, 128 AND gates and a store flag at the work
+  stores' pin edge. The global route then had about 8,000 tracks over the adjusted capacity on about 4,000
+  edges (release 2.0 about 6,200 on 3,200), beside the butterfly, and the butterfly's product paths went
+  from +0.39 ns at global route to -0.15 ns once routed. The ECO stage's setup repair made no move there
+  (every step taken back) and left -0.24 ns. Without those gates the global route has about 3,800 tracks
+  over on 2,300 edges.
+
+Layout
+------
+
+The first layouts with the kept RTL stopped on wires that cross the SRAM rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - failing path
+     - cause
+     - fix
+   * - first pass, ECO stage
+     - ``cal_data[15]`` to the capture's packer, -0.74 ns
+     - the ECO's load repair put two buffers at the core's west edge, one in the north band and one in the
+       engine band; the wire ran about 2 mm, through the channel twice (0.56 pF on an ``sg13g2_buf_2``)
+     - a repair's new buffer that stands in a band of neither its driver nor its loads moves to the channel
+       between the SRAM columns (``channel_new_buffers`` in the route and ECO stages)
+   * - global route
+     - the window store's data to the first pass's operand registers, -0.51 ns
+     - the route stage's setup repair sized the paths to +0.07 ns, then its buffering step left -0.57 ns,
+       which it kept
+     - the route stage's timing repair sizes and swaps only
+   * - global route
+     - ``cal_valid`` to the capture's holding-gate copy, -1.38 ns
+     - the load repair ran after the timing repair and put a 0.59 pF wire on that enable (2.8 ns of slew,
+       within the library's limit)
+     - loads are repaired first, with the ECO stage's data slew bound of 0.8 ns, then timing
+   * - global route
+     - the reference store's collar compare, -0.35 ns after repair
+     - a load buffer on ``A_DOUT[0]`` beside the macro drives a wire to a capture register across the row
+     - none in the route stage; the ECO stage, on the routed wires, takes it to over +1 ns. The route stage's
+       floor is -0.6 ns
+
+With those (commit 24deb18) the flow reaches the final layout:
+
+.. code-block:: text
+
+   == eco
+   setup slow worst -0.061
+   hold fast worst 0.125
+   == final (the flow's extraction with the metal fill)
+   setup slow worst -0.065
+   hold slow worst 0.391
+   hold fast worst 0.124
+   placed cells 29295, cell area 463752 um2
+
+   u_engine  7185 ends, 6 failing, -0.070  u_engine.u_butterfly.twiddle_q1[3] -> u_engine.u_butterfly.product_iq2[31]
+
+The worst path is the butterfly's 16x16 product, about 35 cells deep, with the launching register's clock
+0.12 ns later than the capturing one's. In release 2.0 it closed at +0.25 ns. The butterfly's twiddle
+registers now stand between the product logic and both held words at the twiddle store's pins, farther west
+than in release 2.0 (x 650 to 950 um against 800 to 900 um), and the ECO stage's setup repair makes no move
+on these paths (every step taken back, 'further steps gained less than they cost').
+
+Sign-off of this layout
+-----------------------
+
+to be filled
+
+Not done: the layout does not meet setup in the flow's extraction, so no recorded sign-off and no release
+run were made, the views and the layout picture were not rebuilt, and release 2.0 remains the released
+block. The memory test's power was not measured on this layout.
