@@ -326,6 +326,24 @@ its ``record`` check; it is not edited by hand.
      - none over real capacity
      - 0
      - 457,817
+   * - r35
+     - 0286fde (run r34's layout)
+     - power of release 2.0 by part, before any RTL change: 35.37 mW
+     - +0.272
+     - 0
+     - +0.120
+     - none over real capacity
+     - 0
+     - 457,817
+   * - r36
+     - 65bfb8e to 24deb18, working folder
+     - release 2.1's RTL and layout fixes, whole sign-off without record: 31.84 mW
+     - -0.065 flow with fill, +0.036 sign-off
+     - -0.23 flow
+     - +0.093
+     - none over real capacity
+     - not finished in the run
+     - 463,752
 
 Records: ``r01-trial-placement.rst``, ``r02-global-route-crossings.rst``, ``r03-rebuffer-chains.rst``,
 ``r04-first-route.rst``, ``r05-first-signoff.rst``, ``r06-signoff-pass.rst``, ``r07-clean-checkout.rst``,
@@ -336,4 +354,5 @@ Records: ``r01-trial-placement.rst``, ``r02-global-route-crossings.rst``, ``r03-
 ``r23-release.rst``, ``r24-signoff-pass.rst``,
 ``r25-release.rst``, ``r26-eco-trials.rst``, ``r27-signoff-pass.rst``,
 ``r28-release.rst``, ``r29-release-1-3-standalone.rst``, ``r30-first-placement-769.rst``,
-``r31-collar-compare-first-pass.rst``, ``r32-clean-checkout.rst``, ``r33-signoff-pass.rst``, ``r34-release.rst``.
+``r31-collar-compare-first-pass.rst``, ``r32-clean-checkout.rst``, ``r33-signoff-pass.rst``, ``r34-release.rst``,
+``r35-power-analysis.rst``, ``r36-power-changes.rst``.

@@ -90,7 +90,65 @@ on these paths (every step taken back, 'further steps gained less than they cost
 Sign-off of this layout
 -----------------------
 
-to be filled
+The whole sign-off command then ran on that layout in the working folder (``signoff run signoff/sjs.toml
+--out build/signoff-full``), with the views not rebuilt, and the own checks of ``make signoff`` ran beside
+it. The finished checks, read from the run's reports:
+
+.. code-block:: text
+
+   PASS  power        3 of 3 items passed, 218 s
+   PASS  routing      6 of 6 items passed, 230 s
+   PASS  ir           2 of 2 items passed, 301 s
+   PASS  rtl          7 of 7 items passed, 352 s
+           note: not a full proof: 146 of 11708 compare points rest on 20000 random cycles
+   PASS  mutants      2 of 2 items passed, 123 s
+   timing/func/slow_1p08V_125C/setup.rpt  0.0364 slack (MET)  difference_i1[5] -> product_ii2[31]
+   timing/func/fast_1p32V_m40C/hold.rpt   0.0933 slack (MET)
+
+   scan shift: PASS          four-state reset: PASS
+   pass: all 9662 clock pins at the typ corner are within 150 ps
+   floorplan check: pass (farthest flip-flop 195.6 um from a spare group)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (run r33)
+     - this layout
+   * - power on the workload, typical
+     - 35.37 mW
+     - 31.84 mW
+   * - SRAMs, sign-off
+     - 14.10 mW
+     - 11.38 mW
+   * - SRAMs' clock power as sign-off computes it, from the activity
+     - 12.01 mW
+     - 10.35 mW
+   * - setup at slow, sign-off
+     - +0.272 ns
+     - +0.036 ns
+   * - setup at slow, the flow's extraction with the fill
+     - +0.220 ns
+     - -0.065 ns
+   * - hold at slow, at fast, sign-off
+     - +0.359 ns, +0.120 ns
+     - +0.395 ns, +0.093 ns
+   * - shift mode, setup and hold
+     - +11.98 ns, +0.120 ns
+     - +12.66 ns, +0.093 ns
+   * - synthesized cells (without buffers and ties)
+     - 22,902 (22,392)
+     - 23,186 (22,507)
+   * - placed cells, cell area
+     - 29,011, 457,817 um2
+     - 29,295, 463,752 um2
+   * - placed utilization without the memory test and spares
+     - 0.571
+     - 0.572
+
+The workload's power is 3.53 mW under release 2.0's, more than the 2.75 mW estimated in run r35, since the
+twiddle capture's clock opens 254 times a sweep instead of 896 and the hold cells behind the gated data pins
+switch less. The DRC, LVS and faults checks and the verdict had not ended when this record was written.
 
 Not done: the layout does not meet setup in the flow's extraction, so no recorded sign-off and no release
 run were made, the views and the layout picture were not rebuilt, and release 2.0 remains the released

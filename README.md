@@ -9,7 +9,9 @@ built-in March C- memory test, 27 groups of spare cells for metal-only changes, 
 standard cells. This is release 2.0 of the block, at commit 0286fde: release 1.3's function, the
 correction bypass included, closed at 7.69 ns in release 1.3's footprint (outline, pins, pin layers and pin
 order), bit-exact against the same model and bench and with the same cycle schedule at the ports. Release
-1.3, closed at 8.70 ns (115 MHz), is commit decbd9d.
+1.3, closed at 8.70 ns (115 MHz), is commit decbd9d. The head holds the RTL of release 2.1, which lowers the
+workload's power below the locked limit of 33.0 mW with the same function, ports, schedule and footprint.
+Its layout is not signed off for release yet (see Status), so release 2.0 remains the released block.
 
 ![Routed layout of sjs: the sweep buffers under the north logic band, the table stores, the engine band, the work stores and the window store, with the south pins east of the window store](doc/layout.png)
 
@@ -42,17 +44,53 @@ in run r33's record. Release 1.3's figures are those of its runs r24 and r27.
 | scan and clock gating | full scan, clock gating throughout | 3,252 scan flip-flops, the 54 spare ones among them, in 8 chains of 406 and 407 | 3,186, chains of 398 and 399 |
 | layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 free | signals on Metal2 to Metal5; grid on Metal1, Metal5 (over the SRAMs) and TopMetal1; fill on Metal1 to TopMetal1; nothing on TopMetal2 | the same |
 | DRC and LVS | no marker, no waiver | 0 markers with the extra rules; LVS clean | 0 markers, LVS clean |
-| power | not limited | 35.4 mW on the workload, 37.4 mW during the memory test, at typical | 31.3 mW, 32.7 mW |
+| power | at most 33.0 mW on the workload at typical (locked for release 2.1) | 35.4 mW on the workload, 37.4 mW during the memory test, at typical (not limited then) | 31.3 mW, 32.7 mW |
 
 ## Status
+
+Release 2.1, power recovery at 7.69 ns, is open. Run r35 broke release 2.0's 35.37 mW down before any RTL
+change (`runs/r35-power-analysis.rst`): the twiddle store read at all 896 butterflies of a sweep (1.67 mW
+recoverable), data edges at SRAMs that are not written (1.45 mW on the four macros behind the ingress), idle
+read enables (0.18 mW), and the clock tree. The engine now reads a twiddle word only where a pass's address
+moves on, into one of two held words (254 reads a sweep), and the ingress's write data reach only the macro
+that the pair goes to (commit 65bfb8e). Two more changes were built and taken out again: read enables held
+low while idle, because sign-off's power check takes the SRAMs' enables as independent and would have read
+7.6 mW less for a change worth 0.18 mW, and the work stores' data gating, for its wiring beside the
+butterfly. The route and ECO stages move a repair's buffer that stands between two SRAM rows to the channel,
+repair loads before timing, and size without buffering at global route (commit 24deb18). Sign-off run r36
+on commit 24deb18 (`runs/r36-power-changes.rst`) gives, against release 2.0:
+
+| figure | release 2.0 (r33) | release 2.1's RTL (r36) |
+|---|---|---|
+| power on the workload, typical | 35.37 mW | 31.84 mW (SRAMs 11.38 mW) |
+| setup at slow, sign-off | +0.272 ns | +0.036 ns (butterfly product) |
+| setup at slow, the flow's extraction with the metal fill | +0.220 ns | -0.065 ns (six butterfly product endpoints) |
+| hold at slow, at fast | +0.359 ns, +0.120 ns | +0.395 ns, +0.093 ns |
+| synthesized cells, placed cells | 22,902; 29,011 | 23,186; 29,295 |
+| placed utilization without the memory test and spares | 0.571 | 0.572 |
+
+The whole sign-off command ran on that layout (`build/signoff-full`, its views not rebuilt). Its power, timing,
+`rtl`, `equiv`-free checks of the function, mutants, routing, antenna, grid and IR checks passed, and the own
+scan-shift, four-state reset, clock report (every clock pin within 150 ps at typical) and final floorplan
+checks passed (spare reach 195.6 um). Its DRC, LVS and the verdict had not ended when this tree was
+committed, so the run is not counted as signed off. `tb/pending` lists the record and the views, which stay
+release 2.0's until release 2.1's recorded sign-off.
+
+Open for release 2.1: setup in the flow's extraction with the fill, which release 2.1 must keep non-negative
+as well as sign-off's; the butterfly's twiddle registers stand between the product logic and the held words
+at the twiddle store's pins, and the ECO stage's repair makes no move on these paths. Then the recorded
+sign-off from a clean checkout, the views, the layout picture, the release run with a standalone rebuild of
+release 2.0, release 2.1's fingerprint, the integration notes and the release notes. The memory test's power
+was not measured on the new layout.
+
 
 Release 2.0 is signed off: run r33, from a clean checkout of commit 95f5b52 beside the locked limits, ended in
 SIGNOFF PASS at 7.69 ns with every own check passing (the footprint against release 1.3's pin table, scan
 shift through all eight chains of the final netlist, four-state reset, clock-tree slew, the floorplan and
 spare cells of the final layout), and the release run r34 from a clean checkout of the release commit passed
 `make signoff` with the record compared, `signoff run signoff/sjs.toml --release` with nothing open, and
-`make views`. The block is one flat level, so its timing is its flat timing. The list of open items,
-`tb/pending`, is empty. `doc/release.rst` describes the release. The commits after 0286fde add run records and
+`make views`. The block is one flat level, so its timing is its flat timing. At release 2.0 the list of
+open items, `tb/pending`, was empty. `doc/release.rst` describes the release. The commits after 0286fde add run records and
 documents, and clock the own four-state reset check at 7.69 ns instead of 8.70 ns (6de0d71), which leaves the
 layout and every view unchanged.
 
@@ -77,7 +115,7 @@ Releases and where each is built from:
 
 | release | clock | commit | signed off in | setup, hold, placed cells, workload power | built from |
 |---|---|---|---|---|---|
-| 2.0 | 7.69 ns | 0286fde | r33, r34 | +0.272 ns, +0.120 ns, 29,011, 35.4 mW | this tree, beside the current locked limits |
+| 2.0 | 7.69 ns | 0286fde | r33, r34 | +0.272 ns, +0.120 ns, 29,011, 35.4 mW | a clean checkout of 0286fde that stands alone, since the current locked limits hold release 2.1's power limit |
 | 1.3 | 8.70 ns | decbd9d | r27, r28, and r29 and r34 from a standalone checkout | +0.398 ns, +0.126 ns, 28,239, 31.3 mW | a clean checkout of decbd9d that stands alone |
 | 1.2 | 8.70 ns | 700e4c5 | r24, r25 | +0.398 ns, +0.126 ns, 28,239, 31.3 mW | a clean checkout of 700e4c5 that stands alone |
 | 1.1 | 8.70 ns | b35635c | r15, r17 | +0.333 ns, +0.119 ns, 28,624, 31.1 mW | a clean checkout of b35635c that stands alone |
