@@ -814,16 +814,15 @@ bench run (``+test=NAME`` of the testbench), the model test or the flow run that
        0.42 ns of hold at fast.
      - No cell is downsized for power. The tree is built anew with the layout, and hold is repaired after it
        at both corners, as in release 2.0.
-     - sign-off hold at slow and fast, whose figures for release 2.1 are
-       to be filled from run r36
+     - sign-off hold at slow and fast, +0.395 ns and +0.093 ns on release 2.1's first layout (run r36)
    * - PW-10
      - moderate
      - Sign-off's extraction leaves out the metal fill, which slows the wires, so a downsized path can pass
        sign-off and miss in the flow's extraction with the fill (+0.272 ns against +0.220 ns at slow in
        release 2.0, run r33).
      - No cell is downsized for power, and setup must stay non-negative in both extractions.
-     - the flow's final timing with the metal fill and sign-off ``slack``, whose figures for release 2.1 are
-       to be filled from run r36
+     - the flow's final timing with the metal fill and sign-off ``slack``: -0.065 ns and +0.036 ns on release
+       2.1's first layout (run r36), which is therefore not released
    * - PW-11
      - moderate
      - A saving of gates above the leaves or of smaller leaf buffers, estimated at placement before the tree

@@ -1059,43 +1059,43 @@ is not signed off, so release 2.0 remains the released block.
      - with the savings, run r36
    * - power on the workload, typical
      - 35.37 mW
-     - to be filled from run r36
+     - 31.84 mW
    * - SRAM macros
      - 14.10 mW
-     - to be filled from run r36
+     - 11.38 mW
    * - SRAM macros by the kit's tables
      - 15.6 mW (run r35)
-     - to be filled from run r36
+     - 12.87 mW (run r36)
    * - clock tree
      - 5.02 mW
-     - to be filled from run r36
+     - 5.06 mW (clock buffers 4.81, gates 0.25)
    * - registers
      - 8.89 mW
-     - to be filled from run r36
+     - 8.88 mW
    * - combinational logic
      - 7.36 mW
-     - to be filled from run r36
+     - 6.53 mW (hold cells 0.20)
    * - power during the memory test, typical
      - 37.4 mW
-     - to be filled from run r36
+     - not measured
    * - cells in the final layout
      - 29,011
-     - to be filled from run r36
+     - 29,295
    * - cell area
      - 457,817 um2
-     - to be filled from run r36
+     - 463,752 um2
    * - utilization by the floorplan check's count
      - 0.571
-     - to be filled from run r36
+     - 0.572
    * - worst setup slack at slow, sign-off
      - +0.272 ns
-     - to be filled from run r36
+     - +0.036 ns
    * - worst setup slack at slow, flow's extraction with the metal fill
      - +0.220 ns
-     - to be filled from run r36
+     - -0.065 ns
    * - worst hold slack at slow and at fast, sign-off
      - +0.359 ns, +0.120 ns
-     - to be filled from run r36
+     - +0.395 ns, +0.093 ns
 
 SRAM timing
 -----------

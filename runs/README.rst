@@ -342,7 +342,7 @@ its ``record`` check; it is not edited by hand.
      - -0.23 flow
      - +0.093
      - none over real capacity
-     - not finished in the run
+     - not judged, the GDS was not rebuilt
      - 463,752
 
 Records: ``r01-trial-placement.rst``, ``r02-global-route-crossings.rst``, ``r03-rebuffer-chains.rst``,

@@ -148,8 +148,22 @@ it. The finished checks, read from the run's reports:
 
 The workload's power is 3.53 mW under release 2.0's, more than the 2.75 mW estimated in run r35, since the
 twiddle capture's clock opens 254 times a sweep instead of 896 and the hold cells behind the gated data pins
-switch less. The DRC, LVS and faults checks and the verdict had not ended when this record was written.
+switch less.
 
-Not done: the layout does not meet setup in the flow's extraction, so no recorded sign-off and no release
-run were made, the views and the layout picture were not rebuilt, and release 2.0 remains the released
+Two checks failed on the layout itself:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 19 items passed, 75 s
+     fail capacitance/func/slow_1p08V_125C: 3 pins over; worst u_reference.u_ram/A_DOUT[5] 97.54 fF (at most 64)
+     fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_core_n
+
+Nine of the reference store's 64 capture registers (``u_engine.reference_pin``) were placed in the north band,
+across the table and sweep rows from the store's pins (release 2.0 had 13 there, with every pin within its
+limit), and the reset port lost its buffer in this layout. The LVS check failed because the GDS in the
+working folder was release 2.0's: the run was started without ``make gds``, so LVS and DRC judged nothing of
+this layout. The run was stopped in its DRC, before the faults check and the verdict.
+
+Not done: the layout does not meet setup in the flow's extraction and fails the electrical check, so no
+recorded sign-off and no release run were made, no DRC or LVS result exists for it, the views and the layout picture were not rebuilt, and release 2.0 remains the released
 block. The memory test's power was not measured on this layout.

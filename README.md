@@ -69,11 +69,14 @@ on commit 24deb18 (`runs/r36-power-changes.rst`) gives, against release 2.0:
 | synthesized cells, placed cells | 22,902; 29,011 | 23,186; 29,295 |
 | placed utilization without the memory test and spares | 0.571 | 0.572 |
 
-The whole sign-off command ran on that layout (`build/signoff-full`, its views not rebuilt). Its power, timing,
-`rtl`, `equiv`-free checks of the function, mutants, routing, antenna, grid and IR checks passed, and the own
-scan-shift, four-state reset, clock report (every clock pin within 150 ps at typical) and final floorplan
-checks passed (spare reach 195.6 um). Its DRC, LVS and the verdict had not ended when this tree was
-committed, so the run is not counted as signed off. `tb/pending` lists the record and the views, which stay
+The whole sign-off command ran on that layout (`build/signoff-full`) and was stopped before its verdict. Its
+power, slack, clocks, sdc, constrained, exceptions, equiv, rtl, bench, gatesim, coverage, mutants, routing,
+antenna, grid, IR and crossings checks passed, and so did the own scan-shift, four-state reset, clock report
+(every clock pin within 150 ps at typical) and final floorplan checks (spare reach 195.6 um). Two failures
+are the layout's: `electrical`, with three of the reference store's `A_DOUT` pins over their 64 fF limit (97.5
+fF at slow) because nine of its capture registers stand across the table and sweep rows, and `port_buffers`,
+with `rst_core_n` meeting logic with no buffer. Its LVS and DRC read a GDS that the run had not rebuilt, so
+they judged nothing of this layout. `tb/pending` lists these items with the record and the views, which stay
 release 2.0's until release 2.1's recorded sign-off.
 
 Open for release 2.1: setup in the flow's extraction with the fill, which release 2.1 must keep non-negative
