@@ -53,7 +53,6 @@ module sjs_fft_ctrl (
     logic       half;
     logic       hold_load;
     logic       hold_repack;
-    logic       twiddle_slot;
   } issue_t;
 
   // A request made at step n reaches the pin registers in step n+3, the butterfly
@@ -267,13 +266,12 @@ module sjs_fft_ctrl (
       default: begin
       end
     endcase
-    issue0.twiddle_slot = twiddle_request_address[5];
   end
 
   // twiddle reads
-  // Address bit 5 picks one of two held words, and a pass reads a word again only where its address moves
-  // on: at each butterfly whose index bits under the mask are zero. A pass whose mask clears bit 5 uses
-  // word 0 alone, so there only the first butterfly reads.
+  // Butterflies alternate between words of address bit 5 0 and 1, and a pass reads a word again only where
+  // its address moves on: at each butterfly whose index bits under the mask are zero. A pass whose mask
+  // clears bit 5 uses word 0 alone, so there only the first butterfly reads.
   assign twiddle_fetch = twiddle_request && ((butterfly_index[4:0] & ~twiddle_mask[4:0]) == 5'd0) && (twiddle_mask[5] || !butterfly_index[5]);
 
   // write side
@@ -449,7 +447,10 @@ module sjs_fft_ctrl (
   logic       work_store2;
   logic       twiddle_capture;
   logic       twiddle_inverse2;
-  logic       twiddle_slot2;
+  logic       twiddle_use1;
+  logic       twiddle_use2;
+  logic       twiddle_single1;
+  logic       twiddle_single2;
   logic       reference_capture;
   issue_t     issue1;
   issue_t     issue2;
@@ -467,7 +468,10 @@ module sjs_fft_ctrl (
       work_store2 <= 1'b0;
       twiddle_capture <= 1'b0;
       twiddle_inverse2 <= 1'b0;
-      twiddle_slot2 <= 1'b0;
+      twiddle_use1 <= 1'b0;
+      twiddle_use2 <= 1'b0;
+      twiddle_single1 <= 1'b0;
+      twiddle_single2 <= 1'b0;
       reference_capture <= 1'b0;
       issue1 <= '0;
       issue2 <= '0;
@@ -483,7 +487,10 @@ module sjs_fft_ctrl (
       work_store2 <= work_store1;
       twiddle_capture <= twiddle_read;
       twiddle_inverse2 <= twiddle_inverse1;
-      twiddle_slot2 <= twiddle_address[5];
+      twiddle_use1 <= twiddle_request;
+      twiddle_use2 <= twiddle_use1;
+      twiddle_single1 <= !twiddle_mask[5];
+      twiddle_single2 <= twiddle_single1;
       reference_capture <= reference_read;
       issue1 <= issue0;
       issue2 <= issue1;
@@ -493,12 +500,12 @@ module sjs_fft_ctrl (
 
   // pin registers
   logic        work_pin_clk;
-  logic        twiddle_pin0_clk;
-  logic        twiddle_pin1_clk;
+  logic        twiddle_pin_clk;
+  logic        twiddle_other_clk;
   logic        reference_pin_clk;
   logic [63:0] work_pin;
-  logic [31:0] twiddle_pin0;
-  logic [31:0] twiddle_pin1;
+  logic [31:0] twiddle_pin;
+  logic [31:0] twiddle_other;
   logic [31:0] twiddle_half;
   logic [63:0] reference_pin;
 
@@ -509,18 +516,21 @@ module sjs_fft_ctrl (
     .gated_clk   (work_pin_clk)
   );
 
-  sjs_clock_gate u_twiddle_pin0_gate (
+  // The twiddle register takes a word read for its butterfly, or else the word of the butterfly before the
+  // last one, which the other register keeps, since the two words alternate. Where the pass uses one word
+  // alone it keeps its own.
+  sjs_clock_gate u_twiddle_pin_gate (
     .clk         (clk),
-    .enable      (twiddle_capture && !twiddle_slot2),
+    .enable      (twiddle_capture || (twiddle_use2 && !twiddle_single2)),
     .test_enable (scan_en),
-    .gated_clk   (twiddle_pin0_clk)
+    .gated_clk   (twiddle_pin_clk)
   );
 
-  sjs_clock_gate u_twiddle_pin1_gate (
+  sjs_clock_gate u_twiddle_other_gate (
     .clk         (clk),
-    .enable      (twiddle_capture && twiddle_slot2),
+    .enable      (twiddle_use2),
     .test_enable (scan_en),
-    .gated_clk   (twiddle_pin1_clk)
+    .gated_clk   (twiddle_other_clk)
   );
 
   sjs_clock_gate u_reference_pin_gate (
@@ -540,19 +550,21 @@ module sjs_fft_ctrl (
 
   assign twiddle_half = twiddle_inverse2 ? twiddle_read_data[63:32] : twiddle_read_data[31:0];
 
-  always_ff @(posedge twiddle_pin0_clk or negedge rst_n) begin
+  always_ff @(posedge twiddle_pin_clk or negedge rst_n) begin
     if (!rst_n) begin
-      twiddle_pin0 <= '0;
+      twiddle_pin <= '0;
+    end else if (twiddle_capture) begin
+      twiddle_pin <= twiddle_half;
     end else begin
-      twiddle_pin0 <= twiddle_half;
+      twiddle_pin <= twiddle_other;
     end
   end
 
-  always_ff @(posedge twiddle_pin1_clk or negedge rst_n) begin
+  always_ff @(posedge twiddle_other_clk or negedge rst_n) begin
     if (!rst_n) begin
-      twiddle_pin1 <= '0;
+      twiddle_other <= '0;
     end else begin
-      twiddle_pin1 <= twiddle_half;
+      twiddle_other <= twiddle_pin;
     end
   end
 
@@ -629,7 +641,7 @@ module sjs_fft_ctrl (
   always_comb begin
     operand_a = work_pin[31:0];
     operand_b = work_pin[63:32];
-    operand_twiddle = issue3.twiddle_slot ? twiddle_pin1 : twiddle_pin0;
+    operand_twiddle = twiddle_pin;
     case (issue3.kind)
       KIND_FORWARD: begin
         if (issue3.first) begin
