@@ -45,7 +45,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set_max_transition $eco_max_slew [current_design]
   repair_design
   favour_period $eco_area_per_period
-  repair_timing -setup -setup_margin $eco_setup_margin
+  # Setup is repaired by sizes and pin swaps alone: on release 2.1's first layouts the repair's buffering step
+  # put 1,866 buffers into the butterfly's product paths, left -6.4 ns and kept it (run r36).
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence "size,swap"
   set before [llength [$block getInsts]]
   repair_timing -hold -hold_margin $eco_hold_margin
   incr hold_cells [expr {[llength [$block getInsts]] - $before}]

@@ -9,6 +9,16 @@ check_constraints
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
+# every input but the clock keeps its port buffer as its only load
+# On release 2.1's first layouts the repairs below put the test reset synchronizer's two registers on
+# rst_core_n itself, beside its buffer, which sign-off's port check fails (run r36).
+set clock_ports [lmap pin [get_property [get_clocks *] sources] {get_full_name $pin}]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [lsearch -exact $clock_ports [$bterm getName]] < 0} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
+
 # slew, load and fanout after the tree
 # Loads are held a margin under the limit, because routed wires and sign-off's slow corner, which scales
 # capacitance by 1.12, add about a fifth to the placement estimate.
