@@ -22,7 +22,7 @@ the sign-off command's lock rules (SG-1 to SG-6), and the cases that the speed g
 layout and sign-off were added to it (SG-7 to SG-20). The plan of release 2.1, power recovery at 7.69 ns, was
 reviewed against the requirements, the specification, the locked limits and bench, the engine's twiddle logic,
 the SRAM wrappers and collars, the clock gates, the SRAMs' Liberty power tables and the sign-off command's help
-on power and mutants (PR-1 to PR-6), and the cases that the change raises were added to it (PW-1 to PW-13).
+on power and mutants (PR-1 to PR-6), and the cases that the change raises were added to it (PW-1 to PW-14).
 Every case below held for the design as written and is fixed in the specification or the design, but for
 MT-9, which the interface document rules out, SG-9 to SG-11 and SG-18, which guard against changes that
 release 2.0 did not need, and PW-4, PW-5, PW-8 and PW-11, which guard against changes that release 2.1 did
@@ -692,17 +692,18 @@ bench run (``+test=NAME`` of the testbench), the model test or the flow run that
        unclocked register pin, and a metal-only change that ties the enable again opens the gate for every
        spare behind it.
      - Not made. The spares stay ungated sinks of the clock tree (specification, 'Spare flip-flops').
-     - placement's constraint check; sign-off ``clocks`` and ``electrical`` (run r36)
+     - placement's constraint check; sign-off ``clocks`` and ``electrical`` (run r37)
    * - PR-2
      - serious
      - The plan answered a new mutant survivor with a new test or a listed survivor. The locked bench already
        holds the twelve runs that sign-off takes, and a release run allows nothing open. The mutant proofs
-       cut out the SRAMs and do not decide through the butterfly's products, so a mutant in the refresh of a
-       held twiddle word could survive, with three survivors already counted against the bar of 26 of 30.
+       cut out the SRAMs and do not decide through the butterfly's products, so a mutant in the enable of the
+       twiddle register or of the second twiddle register could survive, with three survivors already
+       counted against the bar of 26 of 30.
      - Each new enable either makes the locked bench fail when it is wrong, or changes a cone without an SRAM
        or a multiplier, so that the proof decides. The mutant check runs on each change, and its survivors
        are counted against both bars (26 of 30 over all modules, 14 of 20 in control logic).
-     - sign-off ``mutants`` in CI on each change; run r36 (PW-12)
+     - sign-off ``mutants`` in CI on each change; run r37 (PW-12)
    * - PR-3
      - serious
      - A goal of 31.3 mW was release 1.3's figure at 8.70 ns. Scaled by the clock it is 35.41 mW, release
@@ -714,7 +715,7 @@ bench run (``+test=NAME`` of the testbench), the model test or the flow run that
      - The limit is 33.0 mW, derived from the losses found over the whole run. Release 2.0's power is
        analysed before any RTL change, every estimate is made over the run, and a shortfall is stated in the
        run record.
-     - sign-off ``power`` against the limit (run r36); the analysis of release 2.0's power (run r35)
+     - sign-off ``power`` against the limit (run r37); the analysis of release 2.0's power (run r35)
    * - PR-4
      - moderate
      - Holding the reference word saves nothing, because the product pass reads each of the 64 reference
@@ -728,7 +729,7 @@ bench run (``+test=NAME`` of the testbench), the model test or the flow run that
        not exist before the tree is built.
      - Clock-tree and gate-placement savings are measured only on a routed layout with its tree. SRAM and
        logic changes are measured at placement or later.
-     - run records r35 and r36
+     - run records r35, r36 and r37
    * - PR-6
      - minor
      - A proof that does not decide costs about a minute, so enables deep in the engine could push CI's
@@ -743,23 +744,29 @@ bench run (``+test=NAME`` of the testbench), the model test or the flow run that
      - The power settings stay release 2.0's, their generated feed points aside: the ``workload`` run in
        full, no window, the typical corner and the locked loads and drivers. The memory test's power is
        reported on release 2.0's window of ``mbist`` and is not held to the limit.
-     - sign-off ``power`` and ``lock`` (run r36); the run records state each estimate's method
+     - sign-off ``power`` and ``lock`` (run r37); the run records state each estimate's method
    * - PW-2
      - serious
-     - A held twiddle word that survived a stop and a twiddle packet would turn the first butterflies of the
-       next correlation by a twiddle of the old table.
-     - Every pass reads each word that it uses before that word's first use, so the held words carry nothing
-       from one pass to the next, and a rewritten table takes effect at the next correlation's first pass,
-       as in release 2.0. Twiddle packets are taken only while stopped, when no correlation runs.
+     - A twiddle word kept in the twiddle register or the second register that survived a stop and a
+       twiddle packet would turn the first butterflies of the next correlation by a twiddle of the old
+       table. In a pass of one word the second register holds a word of no use there, so a twiddle register
+       that took it would turn every other butterfly by the wrong twiddle.
+     - Every pass reads each word that it uses before that word's first use, so the two registers carry
+       nothing from one pass to the next, and a rewritten table takes effect at the next correlation's first
+       pass, as in release 2.0. Twiddle packets are taken only while stopped, when no correlation runs. In a
+       pass of one word the twiddle register loads only at its read and keeps its word.
      - ``config`` and ``stop`` (a twiddle reload before a start, later sweeps bit-exact); ``workload`` and
-       every bit-exact run, in which a word held past its pass turns butterflies by another pass's twiddle
+       every bit-exact run, in which a word kept past its pass turns butterflies by another pass's twiddle.
+       With the one-word term dropped from the twiddle register's enable, 11 of the locked bench's 12 runs
+       fail (commit 44c6386).
    * - PW-3
      - serious
-     - The memory test writes its patterns into the twiddle store while the function is held in reset. A held
-       word kept through the test would carry a pattern or a reset value into the first correlation after
-       the reload.
-     - The function's reset clears the held words and invalidates both tables, so a start needs a reload,
-       and the first pass after it reads every word before its first use.
+     - The memory test writes its patterns into the twiddle store while the function is held in reset. A
+       twiddle word kept in either twiddle register through the test would carry a pattern or a reset value
+       into the first correlation after the reload.
+     - The function's reset clears the twiddle register and the second register and invalidates both
+       tables, so a start needs a reload, and the first pass after it reads every word before its first
+       use.
      - ``mbist`` (reload, then two sweeps bit-exact); ``mbist_then_function`` (reset, reload, four sweeps
        bit-exact); ``resets``
    * - PW-4
@@ -794,9 +801,10 @@ bench run (``+test=NAME`` of the testbench), the model test or the flow run that
      - serious
      - A clock gate closed in the cycle in which its registers must load, under output stalls, back-to-back
        sweeps, a stopped run or the bypass toggled, loses a word.
-     - The only new gates are the two of the held twiddle words. They open with the read flag two cycles
-       after the request, as release 2.0's one gate did, and follow the engine's own pass sequence, which
-       none of these cases reaches. No gate of the ingress, the sequencer or the corrector changed.
+     - The only gates changed are the twiddle register's and the new one of the second register. They open
+       with flags two cycles after the request (the read flag, ``twiddle_use2`` and ``twiddle_single2``), as
+       release 2.0's one gate did with the read flag, and follow the engine's own pass sequence, which none
+       of these cases reaches. No gate of the ingress, the sequencer or the corrector changed.
      - ``workload`` (back-to-back sweeps), ``stalls``, ``waitsink``, ``rewrite``, ``stop``,
        ``mbist_then_function`` (the bypass toggled at random), bit-exact on the RTL and both netlists
    * - PW-8
@@ -806,7 +814,7 @@ bench run (``+test=NAME`` of the testbench), the model test or the flow run that
        lead, which carries the 512x64's read path.
      - None needed. No unit-level gate was built (specification, 'Power at 7.69 ns'). A later one must meet
        the gating check, keep its test enable on ``scan_en`` and leave the SRAM clocks on their taps.
-     - sign-off ``slack``, with the gating check, and the own clock report's SRAM clock lead (run r36)
+     - sign-off ``slack``, with the gating check, and the own clock report's SRAM clock lead (run r37)
    * - PW-9
      - serious
      - Downsized cells or hold buffers, or a tree built anew on release 2.1's placement, shorten hold paths
@@ -814,15 +822,19 @@ bench run (``+test=NAME`` of the testbench), the model test or the flow run that
        0.42 ns of hold at fast.
      - No cell is downsized for power. The tree is built anew with the layout, and hold is repaired after it
        at both corners, as in release 2.0.
-     - sign-off hold at slow and fast, +0.395 ns and +0.093 ns on release 2.1's first layout (run r36)
+     - sign-off hold at slow and fast, release 2.1's recorded sign-off (run r37):
+
+       to be filled from run r37
    * - PW-10
      - moderate
      - Sign-off's extraction leaves out the metal fill, which slows the wires, so a downsized path can pass
        sign-off and miss in the flow's extraction with the fill (+0.272 ns against +0.220 ns at slow in
        release 2.0, run r33).
      - No cell is downsized for power, and setup must stay non-negative in both extractions.
-     - the flow's final timing with the metal fill and sign-off ``slack``: -0.065 ns and +0.036 ns on release
-       2.1's first layout (run r36), which is therefore not released
+     - the flow's final timing with the metal fill and sign-off ``slack``, release 2.1's recorded sign-off
+       (run r37):
+
+       to be filled from run r37
    * - PW-11
      - moderate
      - A saving of gates above the leaves or of smaller leaf buffers, estimated at placement before the tree
@@ -832,13 +844,16 @@ bench run (``+test=NAME`` of the testbench), the model test or the flow run that
      - the analysis of release 2.0's power (run r35)
    * - PW-12
      - moderate
-     - A mutant of the twiddle fetch or of a write-data select whose proof does not decide, because its cone
-       holds an SRAM or a multiplier, survives against bars that already count three survivors.
-     - A wrong fetch leaves a stale held word, and a wrong select writes low data or misses a write, so the
-       locked bench fails on either. The mutant check on the changed RTL left release 2.0's three survivors
-       (the sequencer's ``pending_no_peak`` never reset, and two in the engine's request logic) and no new
-       one (run r36).
-     - sign-off ``mutants`` in CI on each change (run r36)
+     - A mutant of the twiddle fetch, of a twiddle register's enable or of a write-data select whose proof
+       does not decide, because its cone holds an SRAM or a multiplier, survives against bars that already
+       count three survivors.
+     - A wrong fetch or a wrong enable of either twiddle register gives a butterfly a stale or wrong word,
+       and a wrong select writes low data or misses a write, so the locked bench fails on each. On the first
+       form of the twiddle saving the mutant check left release 2.0's three survivors (the sequencer's
+       ``pending_no_peak`` never reset, and two in the engine's request logic) and no new one (run r36).
+     - sign-off ``mutants`` in CI on each change, and release 2.1's recorded sign-off (run r37):
+
+       to be filled from run r37
    * - PW-13
      - serious
      - Sign-off's power check evaluates each SRAM's clock-power conditions from the high fraction of
@@ -849,3 +864,16 @@ bench run (``+test=NAME`` of the testbench), the model test or the flow run that
      - ``A_REN`` stays the inverse of ``A_WEN`` as in release 2.0. The run records give both sign-off's figure
        and the figure by the kit's tables.
      - run r36, with both figures
+   * - PW-14
+     - serious
+     - The first form of the twiddle saving chose between two held words at the butterfly's twiddle input.
+       That choice pulled the butterfly's twiddle registers away from the product logic toward both held
+       words, synthesis built the product paths about 44 cells deep (release 2.0: 36), and the products
+       ended at -0.065 ns in the flow's extraction with the metal fill (run r36).
+     - A butterfly that does not read takes its word through the twiddle register from a second register,
+       which keeps the word of the butterfly before the last one, so the butterfly's input is release 2.0's
+       twiddle register again (commit 44c6386, specification, 'Correlation engine'). The repair stage keeps
+       a setup margin of 0.40 ns (commit 1539e78).
+     - the flow's final timing with the metal fill and sign-off ``slack`` (run r37):
+
+       to be filled from run r37

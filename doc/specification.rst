@@ -218,15 +218,20 @@ cycles into an eight-word operand buffer, which leaves every other cycle free fo
 
 Butterfly j of a pass uses twiddle word j with the pass's mask applied. Forward pass p clears the p low bits
 of j, and the inverse passes use the same masks in the opposite order, from six bits cleared down to none.
-Butterflies j and j+32 alternate, so address bit 5 alternates as well, and two twiddle words are held at the
-store's pins, ``twiddle_pin0`` and ``twiddle_pin1``, each behind its own clock gate and each for one value of
-that bit. The store is read only at a butterfly whose index bits that the mask clears are all zero, which is
-where the masked address changes, and the word goes into the held word of its bit 5. The issue carries that
-bit with the butterfly, and it selects the held word at the butterfly's twiddle input. A pass whose mask
-clears bit 5 uses word 0 alone, so only its first butterfly reads. A sweep thus reads the twiddle store 254
-times (64 + 32 + 16 + 8 + 4 + 2 + 1 = 127 in the forward passes and 127 in the inverse passes) where release
-2.0 read it at each of 896 butterflies. Every pass reads each word that it uses before that word's first
-use, so the held words carry nothing from one pass or one correlation to the next.
+Butterflies j and j+32 alternate, so address bit 5 alternates as well. The store is read only at a
+butterfly whose index bits that the mask clears are all zero, which is where the masked address changes. The
+twiddle register at the store's pins (``twiddle_pin``) feeds the butterfly's twiddle input, as in release 2.0.
+It takes the word read for its butterfly (``twiddle_capture``), and at a butterfly that does not read it
+takes the word of the butterfly before the last one, which has the same bit 5 and the same masked address. A
+second register (``twiddle_other``) keeps that word, since it takes the twiddle register's word at every
+butterfly (``twiddle_use2``). A pass whose mask clears bit 5 uses word 0 alone, so only its first butterfly
+reads, and there the twiddle register keeps its own word. The twiddle register's gate is therefore enabled by
+``twiddle_capture || (twiddle_use2 && !twiddle_single2)``, and the second register's by ``twiddle_use2``.
+``twiddle_use2`` and ``twiddle_single2`` are the request and the pass's one-word flag two cycles late, in
+step with ``twiddle_capture``. A sweep thus reads the twiddle store 254 times (64 + 32 + 16 + 8 + 4 + 2 + 1 =
+127 in the forward passes and 127 in the inverse passes) where release 2.0 read it at each of 896 butterflies.
+Every pass reads each word that it uses before that word's first use, so the two registers carry nothing from
+one pass or one correlation to the next.
 
 A word requested in cycle n reaches the registers at the store's pins in cycle n + 3, the butterfly's
 result register four cycles later, and the store one cycle after that, so the pass latency L is 8 cycles. A
@@ -958,14 +963,15 @@ below use the kit's tables.
 Savings kept
 ~~~~~~~~~~~~
 
-The engine holds two twiddle words and reads the store only where a pass's twiddle address changes
-('Correlation engine'). A sweep reads it 254 times instead of 896, 6,420 fewer reads over the run at 39.05 pJ
-each, about 1.67 mW. The estimate counts the reads alone, while the held words' 64 registers load 254 times a
-sweep where release 2.0's 32 loaded 896 times. Every pass reads each word before its first use, so a twiddle
-table rewritten by a configuration packet, by the memory test or after a reset takes effect at the first pass
-of the next correlation, exactly as in release 2.0. The held words carry no state from one pass to the next.
-The butterfly order is release 2.0's, so no new read-after-write hazard arises where one pass ends and the
-next begins.
+The engine reads the twiddle store only where a pass's twiddle address changes, and a butterfly that does not
+read takes its word from a second register ('Correlation engine'). A sweep reads the store 254 times instead
+of 896, 6,420 fewer reads over the run at 39.05 pJ each, about 1.67 mW. The estimate counts the reads alone.
+The two registers load 64 bits at every butterfly of a pass that uses two words, about 0.23 mW more in
+registers than the first form, whose two held words loaded 254 times a sweep ('Savings not taken'). Every
+pass reads each word before its first use, so a twiddle table rewritten by a configuration packet, by the
+memory test or after a reset takes effect at the first pass of the next correlation, exactly as in release
+2.0. The two registers carry no state from one pass to the next. The butterfly order is release 2.0's, so no
+new read-after-write hazard arises where one pass ends and the next begins.
 
 The ingress's write data are gated by their destination ('Spectrum ingress'). The data pins of the
 reference and twiddle stores then change only during table packets, which saves about 0.72 mW. Each sweep
@@ -980,24 +986,25 @@ it goes with, so every write finds its data.
      - estimate over the run
      - cells added
      - timing
-   * - twiddle words held
+   * - twiddle reads only where the address changes
      - 1.67 mW
-     - 32 capture registers and a second clock gate, a 32-bit multiplexer, and four control registers (the
-       slot bit in the three issue stages and the capture's slot flag)
-     - one multiplexer on the path from the held words to the butterfly's first stage, register to
-       register within the engine band
+     - 32 registers (``twiddle_other``) and a second clock gate, a 32-bit multiplexer at the twiddle
+       register's input, and four control registers (``twiddle_use1``, ``twiddle_use2``,
+       ``twiddle_single1``, ``twiddle_single2``)
+     - one multiplexer after the half select on the 64x64 store's read path, which has about 1.75 ns to
+       spare ('Read path'). The butterfly's twiddle input is release 2.0's register.
    * - ingress write data by destination
      - 1.08 mW (tables 0.72, sweep buffers 0.36)
      - 192 two-input AND gates and ``table_pair``
      - one gate on the paths into ``A_DIN``, whose setup need is negative at slow ('Clock lead')
    * - sum
      - 2.75 mW
-     - 3,593 um2 at synthesis, 284 cells (run r36)
+     - to be filled from run r37
      -
 
-The savings kept add up to about 2.75 mW over the run, against the 2.4 mW that the limit needs. The floorplan
-check's count of the placed layout is 0.572 against its bound of 0.58 (run r36, 'Area at the fixed
-outline').
+The savings kept add up to about 2.75 mW over the run, against the 2.4 mW that the limit needs. The area
+that they take and the floorplan check's count of the placed layout, against its bound of 0.58 ('Area at the
+fixed outline'), come from the recorded sign-off ('Release 2.1').
 
 Savings not taken
 ~~~~~~~~~~~~~~~~~
@@ -1008,14 +1015,23 @@ Savings not taken
    * - change
      - estimate over the run
      - reason
+   * - the twiddle reads saved into two held words (``twiddle_pin0`` and ``twiddle_pin1``, one for each value
+       of address bit 5), chosen at the butterfly's twiddle input by a bit that the issue carries
+     - 1.67 mW, the same reads
+     - Built and measured, at 31.84 mW on the workload (run r36). With the choice between the held words
+       ahead of the butterfly's twiddle registers, synthesis built the product paths about 44 cells deep
+       (release 2.0: 36), and placement drew those registers away from the product logic toward both held
+       words. The products ended at -0.065 ns in the flow's extraction with the metal fill (run r36).
+       Replaced by the second register ('Correlation engine'), which keeps release 2.0's register at the
+       butterfly's input (review PW-14).
    * - ``A_REN`` low while the macro is idle (``A_REN`` = ``A_MEN`` and not ``A_WEN``)
      - 0.18 mW by the kit's tables
      - Built and measured. Sign-off's power check evaluates the macro's clock-power conditions (``A_MEN``,
        ``A_WEN``, ``A_REN``) from each pin's own high fraction, as if the pins were independent. With
        ``A_REN`` following the other two it counted about 15% of the reads' energy and read 25.86 mW for the
-       block with the savings kept, where the kit's tables give about 33.5 mW (run r36). The figure that
-       decides would then no longer measure the design, so ``A_REN`` stays the inverse of ``A_WEN`` as in
-       release 2.0.
+       block with the first form of the savings, where the kit's tables give about 33.5 mW (run r36). The
+       figure that decides would then no longer measure the design, so ``A_REN`` stays the inverse of
+       ``A_WEN`` as in release 2.0.
    * - the engine's write data low at the work store not written (128 AND gates and a store flag)
      - 0.26 mW
      - Built and placed. The gates stand at the work stores' pin edge in the engine band, beside the
@@ -1045,57 +1061,58 @@ Savings not taken
      - at most 0.32 mW, their registers' power (run r35)
      - A gate with a tied enable gives them a constant clock in ``func`` ('Spare flip-flops', review PR-1).
 
-Layout of the savings
-~~~~~~~~~~~~~~~~~~~~~
+Release 2.1
+~~~~~~~~~~~
 
-The figures of the layout with the savings kept come from sign-off run r36 on the same settings. That layout
-is not signed off, so release 2.0 remains the released block.
+The figures of release 2.1 come from its recorded sign-off, run r37, with the power settings of
+'Measurement'. Run r36 measured the first form of the twiddle saving ('Savings not taken') at 31.84 mW on the
+workload.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 2.0, run r33
-     - with the savings, run r36
+     - release 2.1, run r37
    * - power on the workload, typical
      - 35.37 mW
-     - 31.84 mW
+     - to be filled from run r37
    * - SRAM macros
      - 14.10 mW
-     - 11.38 mW
+     - to be filled from run r37
    * - SRAM macros by the kit's tables
      - 15.6 mW (run r35)
-     - 12.87 mW (run r36)
+     - to be filled from run r37
    * - clock tree
      - 5.02 mW
-     - 5.06 mW (clock buffers 4.81, gates 0.25)
+     - to be filled from run r37
    * - registers
      - 8.89 mW
-     - 8.88 mW
+     - to be filled from run r37
    * - combinational logic
      - 7.36 mW
-     - 6.53 mW (hold cells 0.20)
+     - to be filled from run r37
    * - power during the memory test, typical
      - 37.4 mW
-     - not measured
+     - to be filled from run r37
    * - cells in the final layout
      - 29,011
-     - 29,295
+     - to be filled from run r37
    * - cell area
      - 457,817 um2
-     - 463,752 um2
+     - to be filled from run r37
    * - utilization by the floorplan check's count
      - 0.571
-     - 0.572
+     - to be filled from run r37
    * - worst setup slack at slow, sign-off
      - +0.272 ns
-     - +0.036 ns
+     - to be filled from run r37
    * - worst setup slack at slow, flow's extraction with the metal fill
      - +0.220 ns
-     - -0.065 ns
+     - to be filled from run r37
    * - worst hold slack at slow and at fast, sign-off
      - +0.359 ns, +0.120 ns
-     - +0.395 ns, +0.093 ns
+     - to be filled from run r37
 
 SRAM timing
 -----------
@@ -1140,12 +1157,13 @@ least lead of release 2.0's tree is 0.35 ns, at sweep buffer 1 (run r33), and th
 0.37 ns for the wire. The 64x64 reaches ``A_DOUT`` at most 5.46 ns after its clock and leaves 1.75 ns. At
 the 8.70 ns of releases 1.0 to 1.3 the same table left 1.43 ns. The capture registers therefore sit at the
 pin edge, and the data pass through no logic before them, with two exceptions. The engine's twiddle capture
-selects the forward or the inverse half of the word through a multiplexer. Since release 2.1 it fills two
-held words, 64 registers where release 2.0 had 32, and each bit of both words still chooses ``A_DOUT[k]`` or
-``A_DOUT[k+32]``. The two pins lie about 380 um apart on the macro's edge, so these registers stand beside
-neither. The memory test's compare registers stand in the third to fifth rows, behind an exclusive-or and a
-four-input reduction ('Memory test'). Both are timed at 7.69 ns in 'Timing at 7.69 ns', and release 2.1's
-slack is given in 'Power at 7.69 ns'.
+selects the forward or the inverse half of the word through a multiplexer, and since release 2.1 a second
+multiplexer after it chooses between that half and the word of the second register ('Correlation engine').
+Both multiplexers and the wire must fit in the 1.75 ns that the 64x64 leaves. Each bit of the twiddle
+register still chooses ``A_DOUT[k]`` or ``A_DOUT[k+32]``. The two pins lie about 380 um apart on the macro's
+edge, so the register stands beside neither. The memory test's compare registers stand in the third to fifth
+rows, behind an exclusive-or and a four-input reduction ('Memory test'). Both are timed at 7.69 ns in 'Timing
+at 7.69 ns', and release 2.1's slack is given in 'Power at 7.69 ns' ('Release 2.1').
 
 These figures are bounds read from the tables, and the timer's figures are what count. In run r33 the worst
 path from an ``A_DOUT`` pin is a memory test compare of sweep buffer 1, the macro with the least lead, at

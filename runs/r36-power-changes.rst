@@ -164,6 +164,47 @@ limit), and the reset port lost its buffer in this layout. The LVS check failed 
 working folder was release 2.0's: the run was started without ``make gds``, so LVS and DRC judged nothing of
 this layout. The run was stopped in its DRC, before the faults check and the verdict.
 
-Not done: the layout does not meet setup in the flow's extraction and fails the electrical check, so no
+Not done on this layout: it does not meet setup in the flow's extraction and fails the electrical check, so no
 recorded sign-off and no release run were made, no DRC or LVS result exists for it, the views and the layout picture were not rebuilt, and release 2.0 remains the released
 block. The memory test's power was not measured on this layout.
+
+The rotation and the layout fixes that followed
+-----------------------------------------------
+
+The butterfly's product path of this layout was compared with release 2.0's on each final database, with the
+flow's extraction: the same path from ``twiddle_q1[3]`` to ``product_iq2[31]`` runs 44 cells and 7.13 ns in
+this netlist against 36 cells and 6.68 ns in release 2.0's, and on the routed database the placement's
+estimate reads it at +0.37 ns where the extraction reads -0.07 ns. Synthesis had built the product's carry
+network smaller, and the butterfly's twiddle registers stood farther west, between the product logic and the
+two held words (x 650 to 950 um against 800 to 900 um). A synthesis bound of 0.5 ns less on the product
+registers made it worse (-0.18 ns), and the ECO stage's setup repair, given a margin of 0.05 ns or an area
+price of 60, made no move on these paths either.
+
+Three changes followed, each tried on the full flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - final setup at slow, the flow's extraction with fill
+     - cause
+   * - the repair stage's setup margin 0.40 ns (0.10 ns before)
+     - ECO start +0.10 ns, then -6.4 ns after the ECO's buffering step, which the repair kept
+     - the extraction adds about 0.45 ns to these paths over the placement's estimate
+   * - the ECO stage's setup repair by sizes and pin swaps only
+     - +0.062 ns
+     - the buffering step above
+   * - every input but the clock keeps its port buffer as its only load
+     - +0.046 ns, ``rst_core_n`` on its buffer alone
+     - the repairs after the tree had put the test reset synchronizer on the port's net
+   * - the reference store's capture registers placed by their pins (tried, not kept)
+     - -0.98 ns on the butterfly's products
+     - the placement moved, and three reference ``A_DOUT`` pins had exceeded 64 fF on the layout before
+   * - the held words replaced by the rotation of commit 44c6386 (the twiddle register and one more)
+     - +0.012 ns; sign-off setup +0.143 ns, hold +0.121 ns, electrical clean, 32.73 mW
+     - the butterfly's twiddle input is release 2.0's register again
+
+With the repair margin at 0.10 ns the rotation's layout ended at -0.131 ns, so the margin stays at 0.40 ns.
+The rotation clocks 64 registers at every butterfly of a pass that uses both words, and the larger margin
+sizes more cells, so the workload's power is 32.73 mW against this record's 31.84 mW, 0.27 mW under the
+limit. The recorded sign-off of that layout is run r37.
