@@ -214,6 +214,63 @@ foreach leaf [$block getInsts] {
     $new_driver swapMaster [$leaf getMaster]
   }
 }
+
+# sinks across an SRAM row from their leaf
+# The tree builder also hangs a sink on a leaf across a row: on release 2.1's layout a copy of the capture's
+# packer gate in the south strip hung on a leaf of the engine band, with a window slot gate, and its clock
+# edge reached 209 ps at typical (own clock report). Such a sink moves to the nearest leaf of its tree on its
+# own side of the rows that has room for one more sink and whose arrival is within the tree's skew aim of its
+# old leaf's, since a gate's registers follow it (moved to the nearest leaf alone, the packer's registers, which
+# take the calibration ports, arrived 0.61 ns after the mean and failed sign-off's port skew). The SRAMs' clock
+# pins move later, by their lead.
+estimate_parasitics -placement
+foreach leaf [$block getInsts] {
+  if {![regexp {^clkbuf_leaf_\d+_(.*)$} [$leaf getName] -> tree]} {
+    continue
+  }
+  set leaf_arrival [rise_arrival [$leaf findITerm X]]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set far {}
+  foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+    set sink [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$sink getMaster] isBlock]} {
+      continue
+    }
+    lassign [$sink getLocation] x y
+    if {[sram_between $leaf_x $leaf_y $x $y]} {
+      lappend far $iterm
+    }
+  }
+  foreach iterm $far {
+    set sink [$iterm getInst]
+    lassign [$sink getLocation] x y
+    set nearest NULL
+    set least {}
+    foreach other [$block getInsts] {
+      if {![string match clkbuf_leaf_*_$tree [$other getName]]} {
+        continue
+      }
+      lassign [$other getLocation] other_x other_y
+      set net [[$other findITerm X] getNet]
+      if {[sram_between $other_x $other_y $x $y] || [sink_count $net] >= $clock_fanout_max
+          || abs([rise_arrival [$other findITerm X]] - $leaf_arrival) > $cts_max_skew} {
+        continue
+      }
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$least eq "" || $distance < $least} {
+        set least $distance
+        set nearest $net
+      }
+    }
+    if {$nearest eq "NULL"} {
+      puts "clock sink [$sink getName]: no leaf of its tree on its side of the SRAM rows near its arrival, left on [$leaf getName]"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $nearest
+    puts "clock sink [$sink getName]: moved from [$leaf getName] to [[[driver_pin $nearest] getInst] getName]"
+  }
+}
 estimate_parasitics -placement
 
 set moved {}
