@@ -87,8 +87,10 @@ def read_table(path, side):
         if at_port != (found.end in ports):
             raise Unreadable(f"{path}: port flag of {found.end} does not match the port rows")
 
+    # The report's worst row and its slack rows can part in the last digit: run r37 read 12.157011 against
+    # 12.157002 ns for a recovery check of the shift mode.
     paths = sorted((found for found, _ in paths), key=lambda found: found.slack)
-    if abs(paths[0].slack - worst) > 1e-6:
+    if abs(paths[0].slack - worst) > 1e-4:
         raise Unreadable(f"{path}: worst {side} row {worst} differs from the worst slack row {paths[0].slack}")
     return paths, ports
 
