@@ -824,7 +824,7 @@ bench run (``+test=NAME`` of the testbench), the model test or the flow run that
        at both corners, as in release 2.0.
      - sign-off hold at slow and fast, release 2.1's recorded sign-off (run r37):
 
-       to be filled from run r37
+       +0.280 ns at slow and +0.103 ns at fast
    * - PW-10
      - moderate
      - Sign-off's extraction leaves out the metal fill, which slows the wires, so a downsized path can pass
@@ -834,7 +834,7 @@ bench run (``+test=NAME`` of the testbench), the model test or the flow run that
      - the flow's final timing with the metal fill and sign-off ``slack``, release 2.1's recorded sign-off
        (run r37):
 
-       to be filled from run r37
+       +0.226 ns in the flow's extraction with the fill and +0.313 ns in sign-off
    * - PW-11
      - moderate
      - A saving of gates above the leaves or of smaller leaf buffers, estimated at placement before the tree
@@ -853,7 +853,7 @@ bench run (``+test=NAME`` of the testbench), the model test or the flow run that
        ``pending_no_peak`` never reset, and two in the engine's request logic) and no new one (run r36).
      - sign-off ``mutants`` in CI on each change, and release 2.1's recorded sign-off (run r37):
 
-       to be filled from run r37
+       29 of 30 and 18 of 20 caught, the same three survivors
    * - PW-13
      - serious
      - Sign-off's power check evaluates each SRAM's clock-power conditions from the high fraction of
@@ -876,4 +876,4 @@ bench run (``+test=NAME`` of the testbench), the model test or the flow run that
        a setup margin of 0.40 ns (commit 1539e78).
      - the flow's final timing with the metal fill and sign-off ``slack`` (run r37):
 
-       to be filled from run r37
+       +0.226 ns with the fill, +0.313 ns in sign-off, the butterfly's worst path at +0.325 ns

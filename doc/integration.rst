@@ -4,8 +4,9 @@ Caladesi-SJS integration notes
 Caladesi-SJS is delivered as one hard macro, ``sjs``, placed beside the A-line processing spine of the imaging
 ASIC. It has one clock, one reset, three streams on its north edge and its scan and test pins on the south
 edge. The ports and their behaviour are defined in *Caladesi-SJS interface*, and the block's own budgets in
-*Caladesi-SJS specification*. These notes describe release 2.0, which runs at 130 MHz and takes release
-1.3's place in the chip with the same footprint, ports and function ('Release 2.0').
+*Caladesi-SJS specification*. These notes describe release 2.1, which runs at 130 MHz and takes release
+2.0's and release 1.3's place in the chip with the same footprint, ports and function, at less power
+('Release 2.1'). Release 2.0 is described in 'Release 2.0'.
 
 The outline is frozen at a core of 1,629.12 x 1,020.60 um in a die of 1,649.28 x 1,043.28 um. At the locked
 ceiling of 60,000 cells the same sizing rule would give a core of about 2,092 x 1,307 um.
@@ -559,6 +560,87 @@ model and bench changes are patches in ``eco/`` on release 2.0's sources, which 
 bypass. Its patch list names spares of release 2.0's spare list, each in the band of the logic that it joins,
 and ``eco/check_patch.py`` checks the list before anything is changed. Its own sign-off configuration holds
 the frozen table against that DEF. All spares of release 2.0 are free.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with the workload's power lowered from 35.4 mW to 32.6 mW at typical, under the
+limit of 33.0 mW. The engine reads each twiddle word once where a pass's address moves on instead of at
+every butterfly, and the spectrum ingress drives the data pins of only the SRAM that a word goes to
+(*Caladesi-SJS specification*, 'Power at 7.69 ns'). The ports, the function with the correction bypass, the
+cycle schedule and the port budgets are release 2.0's, and the output is bit-exact against the same locked
+model and bench. The footprint check holds the LEF to release 1.3's pin table, so the outline, every pin's
+place and layer and the pin order are unchanged. Every mask is new, because the cells are placed and routed
+anew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0 (run r33)
+     - release 2.1 (run r37)
+   * - power at typical on the workload
+     - 35.4 mW
+     - 32.6 mW (SRAMs 11.4, clock tree 5.4, registers 9.1, logic 6.7)
+   * - power at typical during the memory test
+     - 37.4 mW
+     - 37.9 mW (working folder, same layout)
+   * - worst static IR drop
+     - 0.051% (0.61 mV)
+     - 0.076% (0.91 mV)
+   * - worst port slack, setup at slow and hold at fast
+     - +0.464 ns and +0.167 ns
+     - +0.321 ns and +0.132 ns, by group below
+   * - clock insertion and skew at the registers, slow
+     - 1.684 ns and 0.259 ns
+     - 1.806 ns and 0.253 ns
+   * - Liberty arcs against release 2.0's views, largest move at slow and at fast
+     -
+     - clock to output +0.02 to +0.35 ns and -0.10 to +0.18 ns, input setup and hold up to 1.32 ns and
+       0.53 ns, on the calibration data
+   * - outline, pins, pin order, layers, port budgets, memory test time
+     - as in 'Pins' and 'Port budgets'
+     - unchanged
+
+The ports' worst slacks, from the sign-off timing of run r37, counted as in 'Port budgets':
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - setup at slow, worst path
+     - hold at fast, worst path
+   * - ``cal_*``
+     - ``func``
+     - +0.321 ns, ``cal_valid`` to a copy of the holding register's clock gate
+     - +0.151 ns, ``cal_valid`` to the holding register's address
+   * - ``spec_*``
+     - ``func``
+     - +0.612 ns, ``spec_type[0]`` to the ingress's bin count
+     - +0.146 ns, ``spec_last`` to the ingress's table state
+   * - ``corr_*``
+     - ``func``
+     - +2.213 ns, ``corr_ready`` to the enable of the output buffer's head clock gate
+     - +0.247 ns, output register to ``corr_data[24]``
+   * - ``slot_sync``
+     - ``func``
+     - +2.411 ns
+     - +0.324 ns
+   * - ``mbist_*``
+     - ``func``
+     - +1.601 ns, fail register to ``mbist_fail[2]``
+     - +0.183 ns, ``mbist_start`` to its input register
+   * - ``scan_*``
+     - ``shift``
+     - +25.199 ns, ``scan_en`` to a scan enable in the butterfly
+     - +0.132 ns, ``scan_in[0]`` to a scan input in the engine
+
+The chip's timing must read release 2.1's Liberty models, since the arcs moved with the new placement and
+tree. The spare cells are as many and of the same kinds, in 27 groups, placed anew, so the spare list
+(``views/sjs.spares.csv``) holds release 2.1's places, and no spare is used. The next metal-only change starts
+from release 2.1's layout: its fingerprint, ``eco/release_2_1.fingerprint``, is written from the final DEF of
+the release, and its patches apply to release 2.1's sources.
 
 Hand-off views
 --------------

@@ -1,30 +1,31 @@
-Caladesi-SJS release 2.0
+Caladesi-SJS release 2.1
 ========================
 
-Release 2.0 is release 1.3's function closed with ``clk_core`` at 7.69 ns (130 MHz) in release 1.3's place in
-the chip's floorplan. Its outline, pins, pin layers and pin order are release 1.3's, held by the footprint
-check against release 1.3's pin table. Its ports and function are release 1.3's, the correction bypass
-included, bit-exact against the same locked model and bench, with the same cycle schedule at the ports: bin
-0 at the port in cycle 13, the trailer in cycle 1,037 unstalled and a stall allowance of 498 cycles. Only the
-``func`` period of the locked limits changed. It is the hard macro ``sjs`` as signed off in run r33 on commit
-95f5b52 with ``signoff/sjs.toml``. Release 2.0 is commit 0286fde, whose release run r34 gave the
-same layout and figures ('Release run'). Every view of the release is built from the repository's own files
-by ``make signoff`` and ``make views``.
+Release 2.1 is release 2.0 with the workload's power lowered from 35.37 mW to 32.58 mW at typical, under the
+locked limit of 33.0 mW, at the same clock of 7.69 ns (130 MHz) and in the same place in the chip's
+floorplan. Its outline, pins, pin layers and pin order are release 1.3's, held by the footprint check against
+release 1.3's pin table. Its ports, function and cycle schedule are release 2.0's, bit-exact against the same
+locked model and bench. It is the hard macro ``sjs`` as signed off in runs r37 and r38 with
+``signoff/sjs.toml``, and its release run is r39 ('Release run'). Every view of the release is built from the
+repository's own files by ``make signoff`` and ``make views``.
 
-The base layers are new: release 2.0 is a respin, not a metal-only change. The RTL differs from release
-1.3's in the memory test collars' compare only (commit 2d525bb), synthesis runs at a higher effort, the
-flow's spare step places a covering group beside a keep-out within its reach, the clock tree stage gives each
-band of a gate's far registers its own copy and a moved leaf a driver as strong as itself, and the ECO stage
-runs two rounds.
+The base layers are new: release 2.1 is a respin, not a metal-only change. The RTL differs from release 2.0's
+in the engine's twiddle reads (commits 65bfb8e and 44c6386) and the ingress's write data by destination
+(commit 65bfb8e). The flow moves a repair's buffer that stands between two SRAM rows to the channel, repairs
+loads before timing at global route and repairs setup there and in the ECO stage by sizes and pin swaps,
+keeps a setup margin of 0.40 ns after the tree, keeps each input's port buffer as its only load and moves a
+clock sink hung across an SRAM row to a leaf on its side (commits 24deb18, 1539e78 and af4ae1e). Run records
+r35 to r38 give the analysis, the changes and the sign-off.
 
-Release 1.3, the previous release, is commit decbd9d, signed off at 8.70 ns in runs r27 and r28 and again in
-runs r29 and r34 from a clean checkout of that commit that stood alone. It added the correction bypass to release 1.2
-as a metal-only change (setup +0.398 ns, hold +0.126 ns, 28,239 placed cells, 31.3 mW). Release 1.2 is commit
-700e4c5 (runs r24 and r25), with the spare cells. Release 1.1 is commit b35635c (runs r15 and r17), with the
-memory test. Release 1.0 is commit 7a9d8dc (runs r10 and r12). Each older release holds its own limits at
-8.70 ns and its own bench, so it is rebuilt and signed off from a clean checkout of its commit with no locked
-limits beside it, because sign-off's lock check compares a checkout with the current locked limits and
-bench wherever they stand beside it.
+Release 2.0, the previous release, is commit 0286fde, signed off at 7.69 ns in runs r33 and r34 (setup
++0.272 ns, hold +0.120 ns, 29,011 placed cells, 35.4 mW). The current locked limits hold release 2.1's power
+limit, which release 2.0 does not meet, so release 2.0 is rebuilt and signed off from a clean checkout of its
+commit that stands alone, as run r39 did. Release 1.3 is commit decbd9d (runs r27 and r28, and r29 and r34
+from a standalone checkout), release 1.2 commit 700e4c5 (runs r24 and r25), release 1.1 commit b35635c (runs
+r15 and r17) and release 1.0 commit 7a9d8dc (runs r10 and r12). Each older release holds its own limits and
+its own bench, so it is rebuilt and signed off from a clean checkout of its commit with no locked limits beside
+it, because sign-off's lock check compares a checkout with the current locked limits and bench wherever they
+stand beside it.
 
 Contents
 --------
@@ -57,7 +58,7 @@ Contents
      - committed
      - ``make footprint-table`` from release 1.3's LEF at commit decbd9d
    * - fingerprint of the final DEF, the start of the next metal-only change
-     - ``eco/release_2_0.fingerprint``
+     - ``eco/release_2_1.fingerprint``
      - committed
      - ``make base-fingerprint``
    * - GDS
@@ -98,10 +99,11 @@ Release run
 
 The release commit is checked out clean beside the locked limits, and ``make signoff`` is run there. It
 rebuilds every stage, the views and the whole sign-off run, whose ``record`` check compares the figures with
-``runs/signoff.csv`` of run r33, and then the own checks. ``signoff run signoff/sjs.toml --release`` follows
-on the same build, with nothing open, and then ``make views``. Release 1.3 is rebuilt beside it from a
-clean checkout of decbd9d that stands alone, with ``make signoff`` and the record compared. Run r34 did both
-for the release commit (``runs/r34-release.rst``). Runs r28, r25, r17 and r12 did the same for releases 1.3, 1.2, 1.1 and 1.0.
+``runs/signoff.csv`` of run r38, and then the own checks. ``signoff run signoff/sjs.toml --release`` follows
+on the same build, with nothing open, and then ``make views``. Release 2.0 is rebuilt beside it from a clean
+checkout of 0286fde that stands alone, with ``make signoff`` and the record compared. Run r39 did both for the
+release commit (``runs/r39-release.rst``). Runs r34, r28, r25, r17 and r12 did the same for releases 2.0, 1.3,
+1.2, 1.1 and 1.0.
 
 Known limitations
 -----------------

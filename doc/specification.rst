@@ -999,7 +999,7 @@ it goes with, so every write finds its data.
      - one gate on the paths into ``A_DIN``, whose setup need is negative at slow ('Clock lead')
    * - sum
      - 2.75 mW
-     - to be filled from run r37
+     - 4,439 um2 of cells at synthesis, 508 cells (run r37)
      -
 
 The savings kept add up to about 2.75 mW over the run, against the 2.4 mW that the limit needs. The area
@@ -1065,7 +1065,7 @@ Release 2.1
 ~~~~~~~~~~~
 
 The figures of release 2.1 come from its recorded sign-off, run r37, with the power settings of
-'Measurement'. Run r36 measured the first form of the twiddle saving ('Savings not taken') at 31.84 mW on the
+'Measurement', and run r38 repeated them from a clean checkout. The limit of 33.0 mW is met by 0.42 mW. Run r36 measured the first form of the twiddle saving ('Savings not taken') at 31.84 mW on the
 workload.
 
 .. list-table::
@@ -1076,43 +1076,43 @@ workload.
      - release 2.1, run r37
    * - power on the workload, typical
      - 35.37 mW
-     - to be filled from run r37
+     - 32.58 mW
    * - SRAM macros
      - 14.10 mW
-     - to be filled from run r37
+     - 11.37 mW
    * - SRAM macros by the kit's tables
      - 15.6 mW (run r35)
-     - to be filled from run r37
+     - 12.87 mW
    * - clock tree
      - 5.02 mW
-     - to be filled from run r37
+     - 5.40 mW
    * - registers
      - 8.89 mW
-     - to be filled from run r37
+     - 9.11 mW
    * - combinational logic
      - 7.36 mW
-     - to be filled from run r37
+     - 6.70 mW
    * - power during the memory test, typical
      - 37.4 mW
-     - to be filled from run r37
+     - 37.91 mW (same layout, working folder)
    * - cells in the final layout
      - 29,011
-     - to be filled from run r37
+     - 29,351
    * - cell area
      - 457,817 um2
-     - to be filled from run r37
+     - 464,911 um2
    * - utilization by the floorplan check's count
      - 0.571
-     - to be filled from run r37
+     - 0.573
    * - worst setup slack at slow, sign-off
      - +0.272 ns
-     - to be filled from run r37
+     - +0.313 ns
    * - worst setup slack at slow, flow's extraction with the metal fill
      - +0.220 ns
-     - to be filled from run r37
+     - +0.226 ns
    * - worst hold slack at slow and at fast, sign-off
      - +0.359 ns, +0.120 ns
-     - to be filled from run r37
+     - +0.280 ns, +0.103 ns
 
 SRAM timing
 -----------
@@ -1789,4 +1789,6 @@ test's compare moved to groups of four pins at commit 2d525bb, because the compa
 placement at 7.69 ns (run r30, 'Timing at 7.69 ns'). Release 2.0's RTL is that of commit 2d525bb. Its later
 changes, to the clock tree and the ECO stage, are in the layout flow alone. Release 2.1 changes the RTL of the
 engine and the ingress and their connection in ``sjs`` for the losses that the analysis of run r35 found
-('Power at 7.69 ns').
+('Power at 7.69 ns'). Its RTL freeze is commit 44c6386, whose change from the first form of the twiddle
+saving came from the butterfly's timing on the first layouts (run r36); the changes after it are in the
+layout flow alone.

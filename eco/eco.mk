@@ -5,11 +5,11 @@
 BASE_LAYOUT = $(BUILD)/final
 
 # written from the final DEF of the release that the next metal-only change starts from
-BASE_FINGERPRINT = eco/release_2_0.fingerprint
+BASE_FINGERPRINT = eco/release_2_1.fingerprint
 
 base-fingerprint: $(BASE_LAYOUT)/$(TOP).odb
 	python3 eco/fingerprint.py write $(BASE_LAYOUT)/$(TOP).def $(BASE_FINGERPRINT) \
-	  --origin "release 2.0's final DEF ($(BASE_LAYOUT)/$(TOP).def)"
+	  --origin "release 2.1's final DEF ($(BASE_LAYOUT)/$(TOP).def)"
 
 $(BASE_FINGERPRINT):
 	@echo "$@ is missing: make base-fingerprint writes it at the release that the change starts from"; exit 1
