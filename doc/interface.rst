@@ -5,10 +5,10 @@ The block ``sjs`` takes one calibration window and one 1,024-bin spectrum per sw
 trigger shift ``delta`` from the window, and sends the spectrum back rotated by ``2*pi*k*delta/2048`` with a
 trailer word. Everything it does is timed by one clock, ``clk_core``, and one reset, ``rst_core_n``. This
 document gives what is seen at the ports, fully enough to verify the block from. The arithmetic section
-defines every output bit, and the reference model in ``model/`` follows it. It describes release 2.0, which
-has the ports, function and cycle schedule of release 1.3 at a clock of 130 MHz. The RTL of release 2.1, not
-yet signed off, lowers the block's power and changes no behaviour at the ports: the cycle schedule, the table
-rules and the slot from which a rewritten table takes effect are those of release 2.0. Release 1.3 added the correction
+defines every output bit, and the reference model in ``model/`` follows it. It describes releases 2.0 and
+2.1, which have the ports, function and cycle schedule of release 1.3 at a clock of 130 MHz. Release 2.1
+lowers the block's power and changes no behaviour at the ports: the cycle schedule, the table rules and the
+slot from which a rewritten table takes effect are those of release 2.0. Release 1.3 added the correction
 bypass to release 1.2 ('Run control and tables').
 
 Ports
