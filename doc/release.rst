@@ -6,7 +6,8 @@ locked limit of 33.0 mW, at the same clock of 7.69 ns (130 MHz) and in the same 
 floorplan. Its outline, pins, pin layers and pin order are release 1.3's, held by the footprint check against
 release 1.3's pin table. Its ports, function and cycle schedule are release 2.0's, bit-exact against the same
 locked model and bench. It is the hard macro ``sjs`` as signed off in runs r37 and r38 with
-``signoff/sjs.toml``, and its release run is r39 ('Release run'). Every view of the release is built from the
+``signoff/sjs.toml``. Release 2.1 is commit f052976, whose release run r39 gave the same layout and figures
+('Release run'). Every view of the release is built from the
 repository's own files by ``make signoff`` and ``make views``.
 
 The base layers are new: release 2.1 is a respin, not a metal-only change. The RTL differs from release 2.0's

@@ -362,6 +362,15 @@ its ``record`` check; it is not edited by hand.
      - none over real capacity
      - 0
      - 464,911
+   * - r39
+     - f052976
+     - release run of release 2.1: clean checkout, SIGNOFF PASS with record compared, --release passed, views current; release 2.0 rebuilt from a standalone checkout, SIGNOFF PASS with record compared
+     - +0.313
+     - 0
+     - +0.103
+     - none over real capacity
+     - 0
+     - 464,911
 
 Records: ``r01-trial-placement.rst``, ``r02-global-route-crossings.rst``, ``r03-rebuffer-chains.rst``,
 ``r04-first-route.rst``, ``r05-first-signoff.rst``, ``r06-signoff-pass.rst``, ``r07-clean-checkout.rst``,
@@ -373,4 +382,4 @@ Records: ``r01-trial-placement.rst``, ``r02-global-route-crossings.rst``, ``r03-
 ``r25-release.rst``, ``r26-eco-trials.rst``, ``r27-signoff-pass.rst``,
 ``r28-release.rst``, ``r29-release-1-3-standalone.rst``, ``r30-first-placement-769.rst``,
 ``r31-collar-compare-first-pass.rst``, ``r32-clean-checkout.rst``, ``r33-signoff-pass.rst``, ``r34-release.rst``,
-``r35-power-analysis.rst``, ``r36-power-changes.rst``, ``r37-signoff-pass.rst``, ``r38-signoff-pass.rst``.
+``r35-power-analysis.rst``, ``r36-power-changes.rst``, ``r37-signoff-pass.rst``, ``r38-signoff-pass.rst``, ``r39-release.rst``.

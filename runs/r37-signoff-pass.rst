@@ -104,5 +104,13 @@ draws 0.38 mW more and the registers 0.22 mW more: the twiddle rotation clocks 6
 of a pass that uses two words, and the tree is built anew. The memory test draws 0.5 mW more, since it uses
 the BIST data pins, which the gating does not reach, on the new tree.
 
-Not done in this run: the density rules (``signoff/sjs_density.toml``), which sign-off's main run leaves out;
-the memory test's power ran in the working folder on the same layout, not in this checkout.
+Not done in this run: the density rules (``signoff/sjs_density.toml``), which sign-off's main run leaves out,
+and the memory test's power; both ran in the working folder on the same layout, not in this checkout.
+
+Density
+-------
+
+``signoff run signoff/sjs_density.toml --only drc`` on the same layout's GDS in the working folder (646 s)
+fails the same rules as release 2.0 (run r33): the global minimums on Activ, Metal1 to Metal5 and TopMetal2,
+and one Metal2 window at (800, 643) um (``M2Fil.h``). The chip's fill counts these, as the integration notes
+say ('Fill').

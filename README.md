@@ -1,12 +1,12 @@
 # Caladesi-SJS
 
 Caladesi-SJS is the sweep-jitter and phase stabilization block of a swept-source OCT imaging ASIC. For every
-sweep it correlates a 128-sample window of the calibration-mirror fringe against a stored reference, finds
-the sweep's trigger shift with a sub-sample fit, and rotates each of the sweep's 1,024 spectrum bins by the
-matching phase ramp, so that phase stays stable from one A-line to the next. It is hardened as one flat
-macro, `sjs`, on IHP SG13G2 with one clock, `clk_core`, at 7.69 ns (130 MHz), seven single-port SRAMs with a
-built-in March C- memory test, 27 groups of spare cells for metal-only changes, and about 29,000 placed
-standard cells. This is release 2.1 of the block: release 2.0's function, ports, cycle schedule, clock and
+sweep it correlates a 128-sample window of the calibration-mirror fringe against a stored reference, finds the
+sweep's trigger shift with a sub-sample fit, and rotates each of the sweep's 1,024 spectrum bins by the
+matching phase ramp, so that phase stays stable from one A-line to the next. It is hardened as one flat macro,
+`sjs`, on IHP SG13G2 with one clock, `clk_core`, at 7.69 ns (130 MHz), seven single-port SRAMs with a built-in
+March C- memory test, 27 groups of spare cells for metal-only changes, and about 29,000 placed standard cells.
+This is release 2.1 of the block, at commit f052976: release 2.0's function, ports, cycle schedule, clock and
 footprint at 32.6 mW on the bench's workload instead of 35.4 mW, under the locked limit of 33.0 mW. Release
 2.0, the same function at 7.69 ns in release 1.3's footprint (outline, pins, pin layers and pin order), is
 commit 0286fde, and release 1.3, closed at 8.70 ns (115 MHz), is commit decbd9d.
@@ -50,8 +50,11 @@ Release 2.1 is signed off: run r37, from a clean checkout of commit 21318b8 besi
 SIGNOFF PASS at 7.69 ns with the power goal met (32.58 mW against 33.0 mW), and every own check but the
 worst-path report passed, which stopped on a difference of 9 fs between two rows of sign-off's shift-mode
 report. With that report fixed (commit 268ccd5), run r38 repeated the recorded sign-off from a clean
-checkout with every own check passing and the same figures. `doc/release.rst` describes the release and the
-release run, r39. The list of open items, `tb/pending`, is empty.
+checkout with every own check passing and the same figures. The release run r39, from a clean checkout of the
+release commit f052976, passed `make signoff` with the record compared, `signoff run signoff/sjs.toml
+--release` with nothing open, and `make views`, and rebuilt release 2.0 from a standalone checkout of 0286fde
+with its record compared (`runs/r39-release.rst`). `doc/release.rst` describes the release. The list of open
+items, `tb/pending`, is empty. The commits after f052976 add run records and documents.
 
 The work began with an analysis of release 2.0's power before any RTL change (run r35): the twiddle store
 read at all 896 butterflies of a sweep (1.67 mW recoverable), data edges at SRAMs that are not written (1.45 mW
@@ -98,7 +101,7 @@ Releases and where each is built from:
 
 | release | clock | commit | signed off in | setup, hold, placed cells, workload power | built from |
 |---|---|---|---|---|---|
-| 2.1 | 7.69 ns | see `doc/release.rst` | r37, r38, r39 | +0.313 ns, +0.103 ns, 29,351, 32.6 mW | this tree, beside the current locked limits |
+| 2.1 | 7.69 ns | f052976 | r37, r38, r39 | +0.313 ns, +0.103 ns, 29,351, 32.6 mW | this tree, beside the current locked limits |
 | 2.0 | 7.69 ns | 0286fde | r33, r34 | +0.272 ns, +0.120 ns, 29,011, 35.4 mW | a clean checkout of 0286fde that stands alone, since the current locked limits hold release 2.1's power limit |
 | 1.3 | 8.70 ns | decbd9d | r27, r28, and r29 and r34 from a standalone checkout | +0.398 ns, +0.126 ns, 28,239, 31.3 mW | a clean checkout of decbd9d that stands alone |
 | 1.2 | 8.70 ns | 700e4c5 | r24, r25 | +0.398 ns, +0.126 ns, 28,239, 31.3 mW | a clean checkout of 700e4c5 that stands alone |
