@@ -29,11 +29,11 @@ three commands were run there in turn:
 Release 2.0 was rebuilt beside it from a clean checkout of 0286fde in a folder with no locked limits beside it,
 with an empty home folder, by ``make signoff`` with the record compared (53 minutes). The sign-off command
 gave SIGNOFF PASS with its record equal to run r33's, and its final DEF is byte-identical to run r34's and
-equal to ``eco/release_2_0.fingerprint`` of that commit:
+equal to ``eco/release_2_0.fingerprint`` of that commit. Its lock check had nothing to compare there, since no
+locked limits stood beside that checkout:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  drc          3 of 3 items passed, 2834 s
    PASS  faults       23 of 23 items passed, 206 s
    PASS  record       21 of 21 items passed, 0 s
