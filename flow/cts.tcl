@@ -161,6 +161,32 @@ proc rise_arrival {iterm} {
   return [get_property $pin arrival_max_rise]
 }
 
+# the output net of the nearest buffer named by the pattern that stands on the same side of the SRAM rows as
+# the point and has room for one more sink, and whose arrival, where one is given, is within the skew aim of it
+proc nearest_tree_net {pattern x y {arrival {}}} {
+  set nearest NULL
+  set least {}
+  foreach other [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$other getName]]} {
+      continue
+    }
+    lassign [$other getLocation] other_x other_y
+    set net [[$other findITerm X] getNet]
+    if {[sram_between $other_x $other_y $x $y] || [sink_count $net] >= $::clock_fanout_max} {
+      continue
+    }
+    if {$arrival ne "" && abs([rise_arrival [$other findITerm X]] - $arrival) > $::cts_max_skew} {
+      continue
+    }
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$least eq "" || $distance < $least} {
+      set least $distance
+      set nearest $net
+    }
+  }
+  return $nearest
+}
+
 # leaves across an SRAM row from their driver
 # The tree builder clusters sinks by distance, through the SRAM rows. Two spare flip-flops in the engine band
 # got a leaf buffer driven from the south strip, whose wire went round the work store row through the channel,
@@ -180,23 +206,7 @@ foreach leaf [$block getInsts] {
   if {![sram_between $driver_x $driver_y $leaf_x $leaf_y]} {
     continue
   }
-  set nearest NULL
-  set least {}
-  foreach other [$block getInsts] {
-    if {![string match clkbuf_${level}_*_$tree [$other getName]]} {
-      continue
-    }
-    lassign [$other getLocation] x y
-    set net [[$other findITerm X] getNet]
-    if {[sram_between $x $y $leaf_x $leaf_y] || [sink_count $net] >= $clock_fanout_max} {
-      continue
-    }
-    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-    if {$least eq "" || $distance < $least} {
-      set least $distance
-      set nearest $net
-    }
-  }
+  set nearest [nearest_tree_net clkbuf_${level}_*_$tree $leaf_x $leaf_y]
   if {$nearest eq "NULL"} {
     puts "clock leaf [$leaf getName]: no net of level $level on its side of the SRAM rows, left as it is"
     continue
@@ -244,24 +254,7 @@ foreach leaf [$block getInsts] {
   foreach iterm $far {
     set sink [$iterm getInst]
     lassign [$sink getLocation] x y
-    set nearest NULL
-    set least {}
-    foreach other [$block getInsts] {
-      if {![string match clkbuf_leaf_*_$tree [$other getName]]} {
-        continue
-      }
-      lassign [$other getLocation] other_x other_y
-      set net [[$other findITerm X] getNet]
-      if {[sram_between $other_x $other_y $x $y] || [sink_count $net] >= $clock_fanout_max
-          || abs([rise_arrival [$other findITerm X]] - $leaf_arrival) > $cts_max_skew} {
-        continue
-      }
-      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-      if {$least eq "" || $distance < $least} {
-        set least $distance
-        set nearest $net
-      }
-    }
+    set nearest [nearest_tree_net clkbuf_leaf_*_$tree $x $y $leaf_arrival]
     if {$nearest eq "NULL"} {
       puts "clock sink [$sink getName]: no leaf of its tree on its side of the SRAM rows near its arrival, left on [$leaf getName]"
       continue
