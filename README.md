@@ -54,7 +54,8 @@ checkout with every own check passing and the same figures. The release run r39,
 release commit f052976, passed `make signoff` with the record compared, `signoff run signoff/sjs.toml
 --release` with nothing open, and `make views`, and rebuilt release 2.0 from a standalone checkout of 0286fde
 with its record compared (`runs/r39-release.rst`). `doc/release.rst` describes the release. The list of open
-items, `tb/pending`, is empty. The commits after f052976 add run records and documents.
+items, `tb/pending`, is empty. The commits after f052976 add run records and documents, and one refactoring
+of the clock tree stage (ef8b611) whose database is byte-identical to the release's.
 
 The work began with an analysis of release 2.0's power before any RTL change (run r35): the twiddle store
 read at all 896 butterflies of a sweep (1.67 mW recoverable), data edges at SRAMs that are not written (1.45 mW
