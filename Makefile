@@ -3,7 +3,22 @@ TOP = sjs
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 THREADS ?= 8
-BUILD = build/$(TOP)
+
+# Two configurations share the netlist and differ in their outline: sjs, and the derivative sjs_c in a shorter
+# one. Each builds into a folder of its own, and the settings in its own folder replace the shared ones.
+CONFIGS = sjs sjs_c
+CONFIG ?= sjs
+SETTINGS_sjs = flow/settings
+SETTINGS_sjs_c = flow/sjs_c
+export SETTINGS_DIR = $(SETTINGS_$(CONFIG))
+ifeq ($(SETTINGS_DIR),)
+$(error CONFIG=$(CONFIG) is none of $(CONFIGS))
+endif
+BUILD = build/$(CONFIG)
+SYNTH = build/synth
+
+# a stage's settings files: the shared one, then the configuration's own where it has one
+settings = $(sort $(foreach stage,$(1),flow/settings/$(stage).tcl $(wildcard $(SETTINGS_DIR)/$(stage).tcl)))
 comma = ,
 empty =
 space = $(empty) $(empty)
@@ -39,9 +54,10 @@ include tests/checks.mk
 .DELETE_ON_ERROR:
 .PHONY: synth outline floorplan grid place cts repair route finish gds eco layout-picture signoff equivalence picture check-floorplan check-floorplan-selftest \
   check-floorplan-final early \
-  ci-flow tool-versions FORCE ci test-model test-sram-models signoff-function signoff signoff-run signoff-paths signoff-power
+  ci-flow ci-flow-steps tool-versions FORCE ci test-model test-sram-models signoff-function signoff signoff-steps signoff-run \
+  signoff-paths signoff-power check-release-layout $(CONFIGS:%=signoff-config-%) $(CONFIGS:%=ci-flow-config-%)
 
-synth: $(BUILD)/synth/$(TOP).v
+synth: $(SYNTH)/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 grid: $(BUILD)/grid/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
@@ -52,10 +68,11 @@ finish: $(BUILD)/final/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
 
 # a stage's stamp changes only with the content of its inputs and settings
+# Its scratch file is the shell's own, since both configurations' makes renew the shared synthesis stamp.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@scratch=$@.$$$$; { echo '$(2)'; sha256sum $(1); } | sha256sum > $$scratch; \
+	if cmp -s $$scratch $@; then rm $$scratch; else mv $$scratch $@; fi
 endef
 
 # runs a stage, keeps its log and time, and shows the log's end if it fails
@@ -74,34 +91,34 @@ KIT_FILES = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS)
 COMMON = flow/common.tcl $(PNR_HOOKS) $(SDC_FILES) $(KIT_FILES)
 
 # synthesis
-$(BUILD)/synth/inputs.sha: FORCE
+$(SYNTH)/inputs.sha: FORCE
 	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk flow/synth_check.tcl $(COMMON),$(DONT_USE_CELLS) $(TOP))
 
-$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
+$(SYNTH)/$(TOP).v: $(SYNTH)/inputs.sha
 	@rm -rf $(@D)/stages
 	$(call run_stage,$(@D),env SYNTH_DIR=$(@D) SYNTH_SDC=$(FLOW_SDC) $(call synth_run,$(@D)))
 	python3 flow/outline.py $(@D)/$(TOP).v $(SLOW_LIBS) | tee $(@D)/area.rpt
 	$(call run_stage,$(@D)/check,env NETLIST=$(@D)/$(TOP).v STAGE_DIR=$(@D)/check \
 	  $(call pnr_run,$(@D)/check,flow/synth_check.tcl))
 
-# outline, kept in flow/settings/outline.tcl from RTL freeze on
-outline: $(BUILD)/synth/$(TOP).v
-	python3 flow/outline.py $< $(SLOW_LIBS) --write flow/settings/outline.tcl
+# sjs's outline, kept in flow/settings/outline.tcl from RTL freeze on
+outline: $(SYNTH)/$(TOP).v
+	python3 flow/outline.py $< $(SLOW_LIBS) --settings flow/settings --write flow/settings/outline.tcl
 
 # floorplan: outline, tracks, pins, macros, scan flip-flops
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/pins.order \
-  flow/settings/floorplan.tcl flow/settings/outline.tcl flow/settings/scan.tcl
+  $(call settings,floorplan outline scan)
 
-$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v FORCE
+$(BUILD)/floorplan/inputs.sha: $(SYNTH)/$(TOP).v FORCE
 	$(call stamp,$< $(FLOORPLAN_INPUTS) $(COMMON),$(DONT_USE_CELLS))
 
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
-	$(call run_stage,$(@D),env NETLIST=$(BUILD)/synth/$(TOP).v STAGE_DIR=$(@D) \
+	$(call run_stage,$(@D),env NETLIST=$(SYNTH)/$(TOP).v STAGE_DIR=$(@D) \
 	  $(call pnr_run,$(@D),flow/floorplan.tcl))
 
 # power grid
 $(BUILD)/grid/inputs.sha: $(BUILD)/floorplan/$(TOP).odb FORCE
-	$(call stamp,$< flow/grid.tcl flow/settings/grid.tcl $(COMMON),)
+	$(call stamp,$< flow/grid.tcl $(call settings,grid floorplan outline) $(COMMON),)
 
 $(BUILD)/grid/$(TOP).odb: $(BUILD)/grid/inputs.sha
 	$(call run_stage,$(@D),env PREVIOUS_DB=$(BUILD)/floorplan/$(TOP).odb STAGE_DIR=$(@D) \
@@ -109,7 +126,7 @@ $(BUILD)/grid/$(TOP).odb: $(BUILD)/grid/inputs.sha
 
 # placement, scan stitching and timing
 PLACE_INPUTS = flow/place.tcl flow/bands.tcl flow/band_repair.tcl flow/spares.tcl flow/scan_stitch.tcl \
-  flow/paths_by_unit.py flow/settings/place.tcl flow/settings/scan.tcl flow/settings/spares.tcl flow/settings/floorplan.tcl
+  flow/paths_by_unit.py $(call settings,place scan spares floorplan)
 
 $(BUILD)/place/inputs.sha: $(BUILD)/grid/$(TOP).odb FORCE
 	$(call stamp,$< $(PLACE_INPUTS) $(COMMON),$(DONT_USE_CELLS))
@@ -124,7 +141,7 @@ $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
 LAYOUT_COMMON = $(COMMON) flow/layout.tcl $(FAST_LIBS)
 
 # clock tree, early SRAM clocks
-CTS_INPUTS = flow/cts.tcl flow/settings/cts.tcl flow/settings/place.tcl
+CTS_INPUTS = flow/cts.tcl $(call settings,cts place)
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).odb FORCE
 	$(call stamp,$< $(CTS_INPUTS) $(LAYOUT_COMMON),$(DONT_USE_CELLS))
@@ -135,7 +152,7 @@ $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
 	cat $(@D)/sram_clock.rpt
 
 # setup, then hold at both corners
-REPAIR_INPUTS = flow/repair.tcl flow/settings/repair.tcl flow/settings/place.tcl
+REPAIR_INPUTS = flow/repair.tcl $(call settings,repair place)
 
 $(BUILD)/repair/inputs.sha: $(BUILD)/cts/$(TOP).odb FORCE
 	$(call stamp,$< $(REPAIR_INPUTS) $(LAYOUT_COMMON),$(DONT_USE_CELLS))
@@ -146,7 +163,7 @@ $(BUILD)/repair/$(TOP).odb: $(BUILD)/repair/inputs.sha
 	python3 flow/paths_by_unit.py $(@D)/endpoints.rpt | tee $(@D)/units.rpt
 
 # global route, antennas, detailed route
-ROUTE_INPUTS = flow/route.tcl flow/settings/floorplan.tcl flow/settings/route.tcl flow/settings/repair.tcl flow/settings/place.tcl
+ROUTE_INPUTS = flow/route.tcl $(call settings,floorplan route repair place)
 
 $(BUILD)/route/inputs.sha: $(BUILD)/repair/$(TOP).odb FORCE
 	$(call stamp,$< $(ROUTE_INPUTS) $(LAYOUT_COMMON),$(DONT_USE_CELLS))
@@ -157,8 +174,7 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 	cat $(@D)/slack_global.rpt
 
 # an ECO on the routed database
-ECO_INPUTS = flow/eco.tcl flow/settings/floorplan.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/settings/repair.tcl \
-  flow/settings/finish.tcl flow/settings/place.tcl
+ECO_INPUTS = flow/eco.tcl $(call settings,floorplan eco route repair finish place)
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE
 	$(call stamp,$< $(ECO_INPUTS) $(LAYOUT_COMMON),$(DONT_USE_CELLS))
@@ -176,7 +192,7 @@ ECO ?= 1
 ROUTED = $(if $(filter 1,$(ECO)),eco,route)
 
 # fill, the final database and DEF, then extraction and timing
-FINISH_INPUTS = flow/finish.tcl flow/settings/finish.tcl flow/settings/place.tcl $(BUILD)/final/fill.json
+FINISH_INPUTS = flow/finish.tcl $(call settings,finish place) $(BUILD)/final/fill.json
 
 # metal fill on the block's own layers, by the flow platform's rules
 FILL_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
@@ -217,35 +233,50 @@ layout-picture: $(BUILD)/final/$(TOP).odb flow/picture.tcl
 $(BUILD)/final/$(TOP).png: $(BUILD)/final/$(TOP).odb flow/picture.tcl
 	$(call draw_picture,$(BUILD)/final/$(TOP).def,$@,$(BUILD)/final/picture.log)
 
-# every stage to the GDS, then the hand-off views ahead of the whole sign-off, which compares them with views/
-SIGNOFF_STEPS = views check-footprint signoff-run signoff-paths signoff-power check-scan check-xprop clock-report check-floorplan-final
+# Both configurations from synthesis to the GDS, their hand-off views ahead of their whole sign-off runs,
+# which compare them with the committed ones, and the own checks, side by side after the shared synthesis.
+# A recorded run renews its own rows of runs/signoff.csv as it ends and keeps the other's.
 signoff:
+	$(MAKE) synth
+	$(MAKE) -j2 --output-sync=recurse $(CONFIGS:%=signoff-config-%)
+
+$(CONFIGS:%=signoff-config-%): signoff-config-%:
+	$(MAKE) --no-print-directory CONFIG=$* signoff-steps
+
+# one configuration's steps; sjs's final DEF must also be release 2.1's
+SIGNOFF_STEPS = views check-footprint signoff-run signoff-paths signoff-power check-scan check-xprop clock-report \
+  check-floorplan-final
+SIGNOFF_STEPS_sjs = check-release-layout
+
+signoff-steps:
 	$(MAKE) $(BUILD)/final/$(TOP).gds
 	@pass=0; fail=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS) $(SIGNOFF_STEPS_$(CONFIG)); do \
 	  if $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(BUILD)/final/$(TOP).v; then pass=$$((pass + 1)); \
-	  else fail=$$((fail + 1)); echo "signoff: $$step failed"; fi; \
+	  else fail=$$((fail + 1)); echo "signoff $(CONFIG): $$step failed"; fi; \
 	done; \
-	echo "signoff: $$pass passed, $$fail failed"; \
+	echo "signoff $(CONFIG): $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_OUT = $(BUILD)/signoff-full
+
 signoff-run: $(BUILD)/final/$(TOP).gds
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff-full
+	signoff run signoff/$(CONFIG).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 # worst paths of the run, for its record
 signoff-paths:
-	python3 flow/signoff_paths.py build/signoff-full > build/signoff-full/paths.rst
-	@echo "worst paths in build/signoff-full/paths.rst"
+	python3 flow/signoff_paths.py $(SIGNOFF_OUT) > $(SIGNOFF_OUT)/paths.rst
+	@echo "worst paths in $(SIGNOFF_OUT)/paths.rst"
 
 # power of the run by part, the SRAMs priced by the kit's typical tables
 TYPICAL_SRAM_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 
 signoff-power:
-	python3 flow/power_breakdown.py build/signoff-full $(BUILD)/final/$(TOP).v \
+	python3 flow/power_breakdown.py $(SIGNOFF_OUT) $(BUILD)/final/$(TOP).v \
 	  --lib64 $(filter %64x64_c2_bm_bist_typ_1p20V_25C.lib,$(TYPICAL_SRAM_LIBS)) \
-	  --lib512 $(filter %512x64_c2_bm_bist_typ_1p20V_25C.lib,$(TYPICAL_SRAM_LIBS)) > build/signoff-full/power.txt
-	@echo "power by part in build/signoff-full/power.txt"
+	  --lib512 $(filter %512x64_c2_bm_bist_typ_1p20V_25C.lib,$(TYPICAL_SRAM_LIBS)) > $(SIGNOFF_OUT)/power.txt
+	@echo "power by part in $(SIGNOFF_OUT)/power.txt"
 
 # equivalence of the placed netlist with the RTL, scan held off
 # the checker refuses paths through links, and build is one
@@ -256,7 +287,7 @@ equivalence: $(BUILD)/place/$(TOP).odb
 	$(call reference_run,$(EQUIV_DIR)/in/reference.v,$(SCAN_OUTPUTS)) > $(EQUIV_DIR)/reference.log 2>&1
 	python3 flow/remove_ports.py $(BUILD)/place/$(TOP).v $(EQUIV_DIR)/in/placed.v $(SCAN_OUTPUTS) --spares $(SPARE_PREFIX)
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(subst $(space),$(comma)$(space),$(SLOW_LIBS))|' \
-	  -e 's|@HINTS@|$(shell realpath -m $(BUILD))/synth/stages|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
+	  -e 's|@HINTS@|$(shell realpath -m $(SYNTH))/stages|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
 	  -e 's|@THREADS@|$(THREADS)|' $(EQUIV_TEMPLATE) > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(call equiv_run,job.yaml) > log 2>&1 || { tail -30 log; exit 1; }
 	tail -5 $(EQUIV_DIR)/log
@@ -267,22 +298,37 @@ picture: $(BUILD)/place/$(TOP).png
 $(BUILD)/place/$(TOP).png: $(BUILD)/place/$(TOP).odb flow/picture.tcl
 	$(call draw_picture,$(BUILD)/place/$(TOP).def,$@,$(BUILD)/place/picture.log)
 
-# floorplan, scan and spare cell targets held against the placed layout
+# floorplan, scan and spare cell targets held against the placed layout, by the configuration's settings and
+# limits
+FLOORPLAN_CHECK_ARGS = --settings $(SETTINGS_DIR) --limits signoff/$(CONFIG).limits.toml
+
 check-floorplan: $(BUILD)/place/$(TOP).odb
-	python3 flow/check_floorplan.py $(BUILD)/place/$(TOP).def $(CELL_LEF) $(MACRO_LEFS)
+	python3 flow/check_floorplan.py $(FLOORPLAN_CHECK_ARGS) $(BUILD)/place/$(TOP).def $(CELL_LEF) $(MACRO_LEFS)
 
 check-floorplan-selftest: $(BUILD)/place/$(TOP).odb
-	python3 tests/flow/check_floorplan_selftest.py $(BUILD)/place/$(TOP).def $(CELL_LEF) $(MACRO_LEFS)
+	python3 tests/flow/check_floorplan_selftest.py $(FLOORPLAN_CHECK_ARGS) $(BUILD)/place/$(TOP).def $(CELL_LEF) $(MACRO_LEFS)
 
 # the same on the final layout, with every spare where placement fixed it
 check-floorplan-final: $(BUILD)/final/$(TOP).odb
-	python3 flow/check_floorplan.py --final $(BUILD)/place/$(TOP).def $(BUILD)/final/$(TOP).def $(CELL_LEF) $(MACRO_LEFS)
+	python3 flow/check_floorplan.py $(FLOORPLAN_CHECK_ARGS) --final $(BUILD)/place/$(TOP).def $(BUILD)/final/$(TOP).def \
+	  $(CELL_LEF) $(MACRO_LEFS)
+
+# sjs's final DEF against release 2.1's fingerprint, since sjs_c's settings must leave sjs as it was released
+check-release-layout: $(BUILD)/final/$(TOP).odb
+	python3 eco/fingerprint.py compare $(BUILD)/final/$(TOP).def $(BASE_FINGERPRINT)
 
 early: $(BUILD)/place/$(TOP).odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out build/signoff-early
+	signoff run signoff/$(CONFIG).toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff-early
 
+# each configuration through placement with its checks, both side by side after the shared synthesis
 ci-flow:
 	$(MAKE) synth
+	$(MAKE) -j2 --output-sync=recurse $(CONFIGS:%=ci-flow-config-%)
+
+$(CONFIGS:%=ci-flow-config-%): ci-flow-config-%:
+	$(MAKE) --no-print-directory CONFIG=$* ci-flow-steps
+
+ci-flow-steps:
 	$(MAKE) floorplan
 	$(MAKE) grid
 	$(MAKE) place
@@ -305,14 +351,14 @@ test-model:
 # The three faults that only the RTL check can see compare the RTL with the final layout, so this step
 # builds it first.
 signoff-function: $(BUILD)/final/$(TOP).odb
-	signoff run signoff/sjs.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff-function
+	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff-function
 
 # the bench's SRAM models against their rules and against the kit's behavioural models
 test-sram-models:
 	sh tb/unit/sram/run.sh
 
 # the test command of the README
-CI_STEPS = test-model test-sram-models check-bench-runs footprint-selftest ci-flow signoff-function check-scan check-scan-selftest check-xprop \
+CI_STEPS = test-model test-sram-models check-bench-runs $(CONFIGS:%=footprint-selftest-%) ci-flow signoff-function check-scan check-scan-selftest check-xprop \
   check-xprop-selftest eco-selftests
 ci:
 	@pass=0; fail=0; \

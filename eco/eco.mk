@@ -4,12 +4,16 @@
 
 BASE_LAYOUT = $(BUILD)/final
 
-# written from the final DEF of the release that the next metal-only change starts from
-BASE_FINGERPRINT = eco/release_2_1.fingerprint
+# written from the final DEF of each configuration's release that the next metal-only change starts from
+FINGERPRINT_sjs = eco/release_2_1.fingerprint
+RELEASE_sjs = release 2.1
+FINGERPRINT_sjs_c = eco/sjs_c_release_1_0.fingerprint
+RELEASE_sjs_c = sjs_c release 1.0
+BASE_FINGERPRINT = $(FINGERPRINT_$(CONFIG))
 
 base-fingerprint: $(BASE_LAYOUT)/$(TOP).odb
 	python3 eco/fingerprint.py write $(BASE_LAYOUT)/$(TOP).def $(BASE_FINGERPRINT) \
-	  --origin "release 2.1's final DEF ($(BASE_LAYOUT)/$(TOP).def)"
+	  --origin "$(RELEASE_$(CONFIG))'s final DEF ($(BASE_LAYOUT)/$(TOP).def)"
 
 $(BASE_FINGERPRINT):
 	@echo "$@ is missing: make base-fingerprint writes it at the release that the change starts from"; exit 1
@@ -78,7 +82,8 @@ patch-masks: $(PATCH_LAYOUT)/$(TOP).gds $(BASE_LAYOUT)/$(TOP).gds
 
 # the patched layout's spares against the list, and scan shift with the used spare flip-flops
 patch-check-floorplan-final: $(PATCH_LAYOUT)/$(TOP).gds
-	python3 flow/check_floorplan.py --final $(BUILD)/place/$(TOP).def $(PATCH_LAYOUT)/$(TOP).def --patch $(patch_list) \
+	python3 flow/check_floorplan.py $(FLOORPLAN_CHECK_ARGS) --final $(BUILD)/place/$(TOP).def $(PATCH_LAYOUT)/$(TOP).def \
+	  --patch $(patch_list) \
 	  $(CELL_LEF) $(MACRO_LEFS)
 
 patch-check-scan: $(PATCH_LAYOUT)/$(TOP).gds
@@ -102,7 +107,8 @@ eco-selftests: $(BASE_LAYOUT)/$(TOP).gds
 	python3 tests/eco/fingerprint_selftest.py $(BASE_LAYOUT)/$(TOP).def --out $(CHECKS_DIR)/eco/fingerprint
 	python3 tests/eco/check_patch_selftest.py $(BASE_LAYOUT)/$(TOP).def $(CELL_LEF) $(MACRO_LEFS) \
 	  $(if $(PATCH_LIST),--patch $(PATCH_LIST)) --out $(CHECKS_DIR)/eco/check_patch
-	python3 tests/flow/check_floorplan_selftest.py --base $(BASE_LAYOUT)/$(TOP).def $(if $(PATCH_LIST),--patch $(PATCH_LIST)) \
+	python3 tests/flow/check_floorplan_selftest.py $(FLOORPLAN_CHECK_ARGS) --base $(BASE_LAYOUT)/$(TOP).def \
+	  $(if $(PATCH_LIST),--patch $(PATCH_LIST)) \
 	  $(BUILD)/place/$(TOP).def $(CELL_LEF) $(MACRO_LEFS)
 	$(PYTHON_EXE) tests/eco/compare_gds_selftest.py $(BASE_LAYOUT)/$(TOP).gds --top $(TOP) --layers $(LAYER_PROPERTIES) \
 	  --allowed $(PATCH_MASK_LAYERS) --out $(CHECKS_DIR)/eco/compare_gds

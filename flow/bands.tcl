@@ -48,3 +48,29 @@ foreach row $macro_rows {
     lappend walls [list $y0 $y1]
   }
 }
+
+# An SRAM row that leaves part of the core's width open, such as the window store's, has a band beside it from
+# the strip's lower wall to its upper one, so that logic there has spare groups of its own. These bands come
+# after the others.
+foreach row $macro_rows {
+  lassign $row y0 y1 x0 x1
+  if {$x0 <= [$core xMin] && $x1 >= [$core xMax]} {
+    continue
+  }
+  set floor [$core yMin]
+  set ceiling [$core yMax]
+  foreach wall $walls {
+    lassign $wall wall_y0 wall_y1
+    if {$wall_y1 <= $y0} {
+      set floor [expr {max($floor, $wall_y1)}]
+    } elseif {$wall_y0 >= $y1} {
+      set ceiling [expr {min($ceiling, $wall_y0)}]
+    }
+  }
+  foreach side [list [list [$core xMin] $x0] [list $x1 [$core xMax]]] {
+    lassign $side side_x0 side_x1
+    if {$side_x1 - $side_x0 >= $row_step && $ceiling - $floor >= $row_step} {
+      lappend bands [list $floor $ceiling $side_x0 $side_x1]
+    }
+  }
+}

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Holds a placed or final DEF to the floorplan, scan and spare cell targets of the flow's settings.
+"""Holds a placed or final DEF to the floorplan, scan and spare cell targets of a configuration's settings.
 
-Exits 1 with one line for each fault, 2 if the DEF, the patch list or a setting cannot be read.
+Exits 1 with one line for each fault, 2 if the DEF, the patch list, the limits or a setting cannot be read.
 """
 
 import argparse
@@ -16,7 +16,6 @@ import settings
 
 ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MX": "FS", "MY": "FN",
                 "MXR90": "FW", "MYR90": "FE"}
-LIMITS = Path(__file__).resolve().parent.parent / "signoff" / "sjs.limits.toml"
 PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate|inv)")
 CLOCK_BUFFERS = re.compile(r"sg13g2_(buf|inv)")
 SPARE = re.compile(r"spare(\d\d)_([a-z0-9]+)_(\d+)$")
@@ -115,7 +114,15 @@ def overlaps(first, second, slack=1e-3):
             and second[1] < first[3] - slack)
 
 
-def check(layout, sizes, directions, faults, placed_layout=None, patch=None):
+def core_box(layout, row_height):
+    """The core as the rows span it, (x0, y0, x1, y1) in um."""
+    dbu = layout.dbu
+    return (min(row[0] for row in layout.rows) / dbu, min(row[1] for row in layout.rows) / dbu,
+            max(row[0] + row[2] * row[4] for row in layout.rows) / dbu,
+            max(row[1] for row in layout.rows) / dbu + row_height)
+
+
+def check(layout, sizes, directions, limits, faults, placed_layout=None, patch=None):
     floorplan = settings.read("floorplan")
     outline = settings.read("outline")
     scan = settings.read("scan")
@@ -128,10 +135,7 @@ def check(layout, sizes, directions, faults, placed_layout=None, patch=None):
     if abs(die_width - number(outline, "die_width")) > 0.01 or abs(die_height - number(outline, "die_height")) > 0.01:
         faults.append(f"die {die_width:.2f} x {die_height:.2f} um, the outline says "
                       f"{outline['die_width']} x {outline['die_height']}")
-    dbu = layout.dbu
-    core = (min(row[0] for row in layout.rows) / dbu, min(row[1] for row in layout.rows) / dbu,
-            max(row[0] + row[2] * row[4] for row in layout.rows) / dbu,
-            max(row[1] for row in layout.rows) / dbu + number(floorplan, "row_height"))
+    core = core_box(layout, number(floorplan, "row_height"))
     core_width = core[2] - core[0]
     core_height = core[3] - core[1]
     if abs(core_width - number(outline, "core_width")) > 0.01 or abs(core_height - number(outline, "core_height")) > 0.01:
@@ -181,6 +185,14 @@ def check(layout, sizes, directions, faults, placed_layout=None, patch=None):
               if component[0] in floorplan["macro_masters"]}
     if set(macros) != set(planned):
         faults.append(f"macros {sorted(macros)} against the plan's {sorted(planned)}")
+
+    # lower edges of the SRAMs in cell rows, which set the bands
+    row_height = number(floorplan, "row_height")
+    if not isinstance(floorplan["macro_rows"], list):
+        raise ValueError("macro_rows is not a list")
+    planned_rows = dict(zip(floorplan["macro_rows"][0::2], floorplan["macro_rows"][1::2]))
+    if len(floorplan["macro_rows"]) % 2 or set(planned_rows) != set(planned):
+        faults.append(f"macro rows given for {sorted(planned_rows)}, the plan's macros are {sorted(planned)}")
     keepouts = []
     for name, (master, x, y, orientation) in sorted(macros.items()):
         if x is None:
@@ -191,6 +203,10 @@ def check(layout, sizes, directions, faults, placed_layout=None, patch=None):
             faults.append(f"macro {name} lies outside the core")
         if name in planned and ORIENTATIONS[planned[name]] != orientation:
             faults.append(f"macro {name} is {orientation}, planned {planned[name]}")
+        rows = round((outline_box[1] - core[1]) / row_height, 2)
+        if name in planned_rows and rows != int(planned_rows[name]):
+            faults.append(f"macro {name} stands on row {rows:g} above the core's lower edge, planned row "
+                          f"{planned_rows[name]}")
         keepouts.append((name, (outline_box[0] - halo, outline_box[1] - halo, outline_box[2] + halo,
                                 outline_box[3] + halo)))
     for name, (master, x, y, orientation) in layout.components.items():
@@ -290,7 +306,7 @@ def check(layout, sizes, directions, faults, placed_layout=None, patch=None):
         faults.append(f"{len(flops - chained)} scan flip-flops are on no chain")
 
     # routing layers, up to the specification's top layer
-    top = tomllib.loads(LIMITS.read_text())["routing"]["top_layer"]
+    top = limits["routing"]["top_layer"]
     planned = f"Metal2-{top}"
     if place["signal_layers"] != planned:
         faults.append(f"signal layers {place['signal_layers']}, planned {planned}")
@@ -318,7 +334,8 @@ def centre(component, sizes):
 
 
 def find_bands(layout, sizes, core):
-    """Strips of rows between the rows of SRAMs, each as (y0, y1, x0, x1)."""
+    """Strips of rows between the rows of SRAMs, then the rows beside each SRAM row that leaves part of the
+    core's width open, each as (y0, y1, x0, x1)."""
     floorplan = settings.read("floorplan")
     halo = settings.number(floorplan, "macro_halo")
     spans = []
@@ -336,16 +353,35 @@ def find_bands(layout, sizes, core):
     # a strip counts only where it is a row high and holds rows, which leaves out the gap under the window store
     row_height = settings.number(floorplan, "row_height")
     dbu = layout.dbu
+
+    def holds_rows(y0, y1, x0, x1):
+        rows = [row for row in layout.rows if y0 - 1e-6 <= row[1] / dbu < y1
+                and row[0] / dbu < x1 and x0 < (row[0] + row[2] * row[4]) / dbu]
+        return y1 - y0 >= row_height - 1e-6 and x1 > x0 and rows
+
     bands = []
     below = [core[1], core[1], core[0], core[2]]
     for above in spans + [[core[3], core[3], core[0], core[2]]]:
         y0, y1 = below[1], above[0]
         x0, x1 = max(below[2], above[2], core[0]), min(below[3], above[3], core[2])
-        rows = [row for row in layout.rows if y0 - 1e-6 <= row[1] / dbu < y1
-                and row[0] / dbu < x1 and x0 < (row[0] + row[2] * row[4]) / dbu]
-        if y1 - y0 >= row_height - 1e-6 and x1 > x0 and rows:
+        if holds_rows(y0, y1, x0, x1):
             bands.append((y0, y1, x0, x1))
         below = above
+
+    # An SRAM row short of the core's width has the rows on its open side as a band of its own, from the
+    # full-width SRAM row or core edge below it to the one above. These bands follow the strips, which keep
+    # their numbers.
+    walls = [[core[1], core[1]], [core[3], core[3]]]
+    walls += [span[:2] for span in spans if span[2] <= core[0] + 1e-6 and span[3] >= core[2] - 1e-6]
+    for span in spans:
+        if span[:2] in walls:
+            continue
+        middle = (span[0] + span[1]) / 2
+        y0 = max(wall[1] for wall in walls if wall[1] <= middle)
+        y1 = min(wall[0] for wall in walls if wall[0] >= middle)
+        for x0, x1 in ((core[0], span[2]), (span[3], core[2])):
+            if holds_rows(y0, y1, x0, x1) and (y0, y1, x0, x1) not in bands:
+                bands.append((y0, y1, x0, x1))
     return bands
 
 
@@ -699,6 +735,8 @@ def compare_spares(layout, placed_layout, faults):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--settings", metavar="DIR", required=True, help="the configuration's settings folder")
+    parser.add_argument("--limits", metavar="FILE", required=True, help="the configuration's limits")
     parser.add_argument("--final", metavar="PLACED_DEF", help="check a final DEF, with its spares against this one")
     parser.add_argument("--patch", metavar="PATCH_CSV", help="with --final, the list of spare pins that a "
                         "metal-only change moves")
@@ -708,16 +746,18 @@ def main():
     if args.patch and not args.final:
         parser.error("--patch needs --final")
     try:
+        settings.use(args.settings)
+        limits = tomllib.loads(Path(args.limits).read_text())
         layout = Def(args.def_file)
         placed_layout = Def(args.final) if args.final else None
         sizes, directions = read_lef(args.lef)
         patch = read_patch(args.patch) if args.patch else None
     except (OSError, ValueError, AttributeError) as error:
-        print(f"check_floorplan: cannot read the layout or the patch list: {error}")
+        print(f"check_floorplan: cannot read the settings, the limits, the layout or the patch list: {error}")
         return 2
     faults = []
     try:
-        check(layout, sizes, directions, faults, placed_layout, patch)
+        check(layout, sizes, directions, limits, faults, placed_layout, patch)
     except (OSError, ValueError, KeyError) as error:
         print(f"check_floorplan: cannot read a setting or the layout: {error!r}")
         return 2

@@ -1,8 +1,14 @@
 # shared by every layout stage; the make include passes files and folders as environment variables
 source $env(PNR_HOOKS)
 
+# a stage's shared settings, then those of the configuration's own folder that differ
 proc read_settings {stage} {
-  uplevel #0 [list source [file join $::env(FLOW_DIR) settings $stage.tcl]]
+  set shared [file join $::env(FLOW_DIR) settings $stage.tcl]
+  uplevel #0 [list source $shared]
+  set own [file join $::env(SETTINGS_DIR) $stage.tcl]
+  if {[file exists $own] && [file normalize $own] ne [file normalize $shared]} {
+    uplevel #0 [list source $own]
+  }
 }
 
 proc read_kit {} {

@@ -1,6 +1,6 @@
 # hand-off views
 .PHONY: views views-selftest release-views clock-report clock-report-selftest power-sources check-footprint \
-  footprint-selftest footprint-table
+  footprint-selftest footprint-table $(CONFIGS:%=footprint-selftest-%)
 
 FINAL = $(BUILD)/final
 VIEWS = $(BUILD)/views
@@ -33,9 +33,12 @@ mark_view = sed -i -e '1i $(1)' -e '1{/generated-by:/d}' $@
 # the committed views of a release, which sign-off compares with the ones built from its final database
 RELEASE_VIEWS = $(addprefix $(VIEWS)/$(TOP),.lef _slow.lib _fast.lib .pins.order .spares.csv)
 
+COMMITTED_VIEWS_sjs = views
+COMMITTED_VIEWS_sjs_c = views/sjs_c
+
 release-views: $(RELEASE_VIEWS)
-	@mkdir -p views
-	cp $^ views/
+	@mkdir -p $(COMMITTED_VIEWS_$(CONFIG))
+	cp $^ $(COMMITTED_VIEWS_$(CONFIG))/
 
 # one session a view, its log and run record in a folder of its own
 view_run = $(call run_stage,$(SESSIONS)/$(1),env VIEW=$(2) VIEW_DB=$(VIEW_DB) VIEW_OUT=$@ $(3) \
@@ -58,7 +61,7 @@ $(VIEWS)/$(TOP).gds: $(FINAL)/$(TOP).gds flow/check_views.py flow/pins.order
 	cp $< $@
 	python3 flow/check_views.py gds $@ flow/pins.order
 
-$(VIEWS)/$(TOP).lef: $(VIEW_INPUTS) flow/settings/floorplan.tcl flow/settings.py
+$(VIEWS)/$(TOP).lef: $(VIEW_INPUTS) $(call settings,floorplan) flow/settings.py
 	$(call view_run,lef,lef)
 	$(call mark_view,# $(VIEW_MARK))
 	python3 flow/check_views.py lef $@ flow/pins.order
@@ -199,7 +202,7 @@ clock-report-selftest: $(CLOCK_SESSIONS:=/summary.txt)
 POWER_PITCH_UM = 100
 
 power-sources: $(FINAL)/$(TOP).def
-	python3 flow/power_sources.py $< --pitch $(POWER_PITCH_UM) --out signoff/sjs.power.toml
+	python3 flow/power_sources.py $< --pitch $(POWER_PITCH_UM) --out signoff/$(CONFIG).power.toml
 
 # release 1.3's footprint, which release 2.0 keeps in the chip's floorplan: the size, every pin's layer and
 # rectangles, and the pin order along each edge
@@ -208,13 +211,20 @@ FOOTPRINT_COMMIT = decbd9d
 FOOTPRINT_SOURCE = views/1.3/$(TOP).lef
 FOOTPRINT_DIR = $(VIEWS)/footprint
 
+# sjs_c keeps the table's width, pins and order at a height of its own, the north pins moving with the north edge
+FOOTPRINT_HEIGHT_sjs_c = 963.90
+FOOTPRINT_OPTIONS = $(if $(FOOTPRINT_HEIGHT_$(CONFIG)),--die-height $(FOOTPRINT_HEIGHT_$(CONFIG)))
+
 check-footprint: $(VIEWS)/$(TOP).lef
-	python3 flow/pin_table.py check $< $(FOOTPRINT_TABLE)
+	python3 flow/pin_table.py check $< $(FOOTPRINT_TABLE) $(FOOTPRINT_OPTIONS)
 
 # on a LEF written from the table, so that it needs no layout, or on the LEF that FOOTPRINT_LEF names
 footprint-selftest:
 	python3 tests/flow/footprint_selftest.py $(FOOTPRINT_TABLE) $(if $(FOOTPRINT_LEF),--lef $(FOOTPRINT_LEF)) \
-	  --out $(FOOTPRINT_DIR)/selftest
+	  $(FOOTPRINT_OPTIONS) --out $(FOOTPRINT_DIR)/selftest
+
+$(CONFIGS:%=footprint-selftest-%): footprint-selftest-%:
+	$(MAKE) --no-print-directory CONFIG=$* footprint-selftest
 
 # the table from the release's commit, which needs the repository's history
 footprint-table:

@@ -33,54 +33,48 @@ proc macro_size {name} {
   list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
 }
 
-proc snap_row {y} {
-  expr {$::y0 + floor(($y - $::y0) / $::row_height) * $::row_height}
-}
-
 proc put {name x y} {
   place_macro -macro_name $name -location [list $x $y] \
     -orientation [dict get $::macro_orientations $name] -exact
   [dict get $::macros $name] setPlacementStatus FIRM
 }
 
+# each SRAM's lower edge from the band plan, in rows above the core's lower edge
+proc row_y {name} {
+  if {![dict exists $::macro_rows $name]} {
+    fail "the band plan gives no row for macro $name"
+  }
+  expr {$::y0 + [dict get $::macro_rows $name] * $::row_height}
+}
+
 lassign [macro_size u_sweep0.u_ram] sweep_width sweep_height
 lassign [macro_size u_twiddle.u_ram] table_width table_height
-set abreast [expr {2 * $sweep_width + $macro_channel_min <= $x1 - $x0}]
+if {2 * $sweep_width + $macro_channel_min > $x1 - $x0} {
+  fail "the core is too narrow for two SRAM columns and their channel"
+}
 set row_halo_x $macro_halo
 
-if {$abreast} {
-  # sweep buffers under the north band, tables below them, work stores under the engine band
-  set free [expr {$y1 - $y0 - $sweep_height - $macro_halo - 3 * $table_height - $window_south_gap}]
-  set sweep_y [snap_row [expr {$y1 - $north_band_share * $free - $sweep_height}]]
-  set table_y [snap_row [expr {$sweep_y - $macro_halo - $table_height}]]
-  set work_y [snap_row [expr {$table_y - $engine_band_share * $free - $table_height}]]
-  set window_y [snap_row [expr {$y0 + $window_south_gap}]]
-  put u_sweep0.u_ram $x0 $sweep_y
-  put u_sweep1.u_ram [expr {$x1 - $sweep_width}] $sweep_y
-  put u_twiddle.u_ram $x0 $table_y
-  put u_reference.u_ram [expr {$x1 - $table_width}] $table_y
-  put u_work0.u_ram $x0 $work_y
-  put u_work1.u_ram [expr {$x1 - $table_width}] $work_y
-  put u_window.u_ram $x0 $window_y
+# sweep buffers under the north band, tables below them, work stores under the engine band, the window store
+# in the west of the south band
+put u_sweep0.u_ram $x0 [row_y u_sweep0.u_ram]
+put u_sweep1.u_ram [expr {$x1 - $sweep_width}] [row_y u_sweep1.u_ram]
+put u_twiddle.u_ram $x0 [row_y u_twiddle.u_ram]
+put u_reference.u_ram [expr {$x1 - $table_width}] [row_y u_reference.u_ram]
+put u_work0.u_ram $x0 [row_y u_work0.u_ram]
+put u_work1.u_ram [expr {$x1 - $table_width}] [row_y u_work1.u_ram]
+put u_window.u_ram $x0 [row_y u_window.u_ram]
 
-  # the channel between the columns carries the north-south wires; a wide one keeps its rows for
-  # repair buffers under a soft blockage, a narrow one loses them, as their supply vias would fill it
-  set channel_x0 [expr {$x0 + $sweep_width + $macro_halo}]
-  set channel_x1 [expr {$x1 - $sweep_width - $macro_halo}]
-  if {$channel_x1 - $channel_x0 < $macro_channel_rows_min} {
-    set row_halo_x [expr {($x1 - $x0 - 2 * $sweep_width) / 2.0 + $site_width}]
-  } else {
-    create_blockage -soft -region [list $channel_x0 $table_y $channel_x1 [expr {$sweep_y + $sweep_height}]]
-    create_blockage -soft -region [list $channel_x0 $work_y $channel_x1 [expr {$work_y + $table_height}]]
-  }
+# the channel between the columns carries the north-south wires; a wide one keeps its rows for
+# repair buffers under a soft blockage, a narrow one loses them, as their supply vias would fill it
+set sweep_y [row_y u_sweep0.u_ram]
+set table_y [row_y u_twiddle.u_ram]
+set work_y [row_y u_work0.u_ram]
+set channel_x0 [expr {$x0 + $sweep_width + $macro_halo}]
+set channel_x1 [expr {$x1 - $sweep_width - $macro_halo}]
+if {$channel_x1 - $channel_x0 < $macro_channel_rows_min} {
+  set row_halo_x [expr {($x1 - $x0 - 2 * $sweep_width) / 2.0 + $site_width}]
 } else {
-  # one column on the west side, in the order of the data flow
-  set y [expr {$y1 - $north_band_share * ($y1 - $y0) / 2}]
-  foreach name {u_sweep0.u_ram u_sweep1.u_ram u_twiddle.u_ram u_reference.u_ram u_work0.u_ram u_work1.u_ram u_window.u_ram} {
-    lassign [macro_size $name] width height
-    set y [snap_row [expr {$y - $height}]]
-    put $name $x0 $y
-    set y [expr {$y - $macro_halo}]
-  }
+  create_blockage -soft -region [list $channel_x0 $table_y $channel_x1 [expr {$sweep_y + $sweep_height}]]
+  create_blockage -soft -region [list $channel_x0 $work_y $channel_x1 [expr {$work_y + $table_height}]]
 }
-puts "macros placed [expr {$abreast ? {abreast} : {in one column}}]"
+puts "macros placed abreast"

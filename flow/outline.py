@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Sizes the core from a synthesized netlist and writes it to settings/outline.tcl.
+"""Sizes the core from a synthesized netlist by a configuration's floorplan settings, and writes its outline file.
 
 Flip-flops count at the area of their scan twins, since the floorplan swaps them in. Run it again until
 the RTL is frozen; the file it writes is then kept as it stands.
@@ -62,8 +62,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("liberty", nargs="+")
+    parser.add_argument("--settings", metavar="DIR", default=str(settings.SHARED),
+                        help="the configuration's settings folder (flow/settings/ unless given)")
     parser.add_argument("--write", help="the outline settings file to write")
     args = parser.parse_args()
+    try:
+        settings.use(args.settings)
+    except ValueError as error:
+        parser.error(str(error))
 
     floorplan = settings.read("floorplan")
     scan = settings.read("scan")

@@ -226,15 +226,38 @@ def listed(shapes):
     return text if len(shapes) <= SHOWN else f"{len(shapes)} rectangles, first {text.split(', ')[0]}"
 
 
-def compare(found, wanted):
+# the table's footprint in an outline of another height, whose origin stays at 0 0: every y keeps its
+# distance to the nearer of the south and north edges, so the north pins and the straps' north ends move
+def shorten(table, height):
+    lower = table.height - height
+    footprint = Footprint(table.name, table.width, height)
+    for name, pin in table.pins.items():
+        copy = footprint.pins[name] = Pin(pin.direction, pin.use)
+        copy.edge, copy.position = pin.edge, pin.position
+        for layer, left, bottom, right, top in pin.shapes:
+            bottom, top = (y - lower if 2 * y > table.height else y for y in (bottom, top))
+            copy.shapes.add((layer, left, bottom, right, top))
+    return footprint
+
+
+# The straps' ends follow the derivative's own rows and macros, so only their layer, width and x are held.
+def strap_columns(found, wanted):
+    for name in [name for name, pin in wanted.pins.items() if not pin.edge]:
+        for footprint in (found, wanted):
+            if name in footprint.pins:
+                pin = footprint.pins[name]
+                pin.shapes = {(layer, left, right) for layer, left, _, right, _ in pin.shapes}
+
+
+def compare(found, wanted, label="the table"):
     differences = []
     if found.name != wanted.name:
-        differences.append(f"macro {found.name}, the table has {wanted.name}")
+        differences.append(f"macro {found.name}, {label} has {wanted.name}")
     if (found.width, found.height) != (wanted.width, wanted.height):
-        differences.append(f"size {shown(found.width)} x {shown(found.height)} um, the table has "
+        differences.append(f"size {shown(found.width)} x {shown(found.height)} um, {label} has "
                            f"{shown(wanted.width)} x {shown(wanted.height)} um")
     for name in sorted(set(wanted.pins) - set(found.pins)):
-        differences.append(f"pin {name} is missing, the table has it at {listed(wanted.pins[name].shapes)}")
+        differences.append(f"pin {name} is missing, {label} has it at {listed(wanted.pins[name].shapes)}")
     for name in sorted(set(found.pins) - set(wanted.pins)):
         differences.append(f"pin {name} is not in the table, it is at {listed(found.pins[name].shapes)}")
 
@@ -244,12 +267,12 @@ def compare(found, wanted):
     for name in sorted(set(found.pins) & set(wanted.pins)):
         pin, table = found.pins[name], wanted.pins[name]
         if (pin.direction, pin.use) != (table.direction, table.use):
-            differences.append(f"pin {name} is {pin.direction} {pin.use}, the table has {table.direction} {table.use}")
+            differences.append(f"pin {name} is {pin.direction} {pin.use}, {label} has {table.direction} {table.use}")
         if pin.shapes != table.shapes:
             differences.append(f"pin {name} has {listed(pin.shapes - table.shapes) or 'nothing more'}, "
-                               f"the table has {listed(table.shapes - pin.shapes) or 'nothing more'}")
+                               f"{label} has {listed(table.shapes - pin.shapes) or 'nothing more'}")
         if pin.edge != table.edge:
-            differences.append(f"pin {name} is on the {pin.edge or 'no'} edge, the table has it on the "
+            differences.append(f"pin {name} is on the {pin.edge or 'no'} edge, {label} has it on the "
                                f"{table.edge or 'no'} edge")
 
     # order along each edge, of the pins that both have there
@@ -259,7 +282,7 @@ def compare(found, wanted):
         if order != table:
             index = next(index for index, (one, other) in enumerate(zip(order, table)) if one != other)
             differences.append(f"{edge} edge out of order: pin {index + 1} of the pins on it in both is {order[index]}, "
-                               f"the table has {table[index]}")
+                               f"{label} has {table[index]}")
     return differences
 
 
@@ -286,31 +309,43 @@ def main():
     parser.add_argument("target", help="write and lef: the file to write; check: the table")
     parser.add_argument("--command", default="flow/pin_table.py write", help="the command named in the table")
     parser.add_argument("--from", dest="origin", help="the LEF named in the table, by default its path")
+    parser.add_argument("--die-height", help="check and lef: a derivative's die height in um, at the table's width")
     args = parser.parse_args()
+    derivative = args.die_height is not None
+    if derivative and args.mode == "write":
+        parser.error("--die-height is for check and lef")
+    at = ""
     try:
+        if derivative:
+            height = decimal(args.die_height, "--die-height")
+            at = f" at a height of {shown(height)} um"
         if args.mode == "write":
             footprint = read_lef(args.source)
             write_table(footprint, args.target, args.command, args.origin or args.source)
             print(f"{args.target}: {footprint.name}, {len(footprint.pins)} pins")
             return 0
         if args.mode == "lef":
-            write_lef(read_table(args.source), args.target, args.source)
+            table = read_table(args.source)
+            write_lef(shorten(table, height) if derivative else table, args.target, args.source + at)
             return 0
         found, wanted = read_lef(args.source), read_table(args.target)
     except (Unreadable, OSError) as error:
         print(f"footprint: FAIL, cannot read: {error}")
         return 2
-    differences = compare(found, wanted)
+    if derivative:
+        wanted = shorten(wanted, height)
+        strap_columns(found, wanted)
+    differences = compare(found, wanted, "the table" + at)
     for difference in differences:
         print(f"FAIL {difference}")
     if differences:
-        print(f"footprint: FAIL, {args.source} differs from {args.target} ({len(differences)} lines above)")
+        print(f"footprint: FAIL, {args.source} differs from {args.target}{at} ({len(differences)} lines above)")
         return 1
     edges = ", ".join(f"{len(found.order(edge))} {edge}" for edge in EDGES if found.order(edge))
     shapes = sum(len(pin.shapes) for pin in found.pins.values())
     print(f"footprint: PASS, {args.source} has the size ({shown(found.width)} x {shown(found.height)} um), "
           f"the {len(found.pins)} pins with their {shapes} rectangles and the order of the {edges} pins of "
-          f"{args.target}")
+          f"{args.target}{at}")
     return 0
 
 

@@ -21,8 +21,13 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set window [[$block findInst u_window.u_ram] getBBox]
 set work [[$block findInst u_work1.u_ram] getBBox]
-set south_east [create_blockage -region [list [expr {[$window xMax] / double($dbu) + $macro_halo}] \
-  [expr {[$core yMin] / double($dbu)}] [expr {[$core xMax] / double($dbu)}] [expr {[$work yMin] / double($dbu) - $macro_halo}]]]
+set south_east_region [list [expr {[$window xMax] / double($dbu) + $macro_halo}] [expr {[$core yMin] / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {[$work yMin] / double($dbu) - $macro_halo}]]
+if {$south_east_density == 0} {
+  set south_east [create_blockage -region $south_east_region]
+} elseif {$south_east_density < 1} {
+  set south_east [create_blockage -region $south_east_region -max_density [expr {round(100 * $south_east_density)}]]
+}
 
 # memory test controller in the engine band by the channel between the columns
 # From there every collar is one stage away, and its bus of 16 wires is the only memory test wiring that
@@ -148,7 +153,9 @@ buffer_ports -buffer_cell $port_buffer_cell
 # each south input's buffer at its pin, so that the chip drives a short wire and one buffer
 # The pins stand over the rows east of the window store, which the blockage kept free of logic through global
 # placement; it goes now, so that the buffers can stand there.
-odb::dbBlockage_destroy $south_east
+if {$south_east_density < 1} {
+  odb::dbBlockage_destroy $south_east
+}
 proc put_at_pin {bterm} {
   set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
   lassign [$bterm getFirstPinLocation] found pin_x pin_y

@@ -7,7 +7,7 @@ design = "design.json"
 final = "build/sjs/final"
 
 [files]
-synth = "build/sjs/synth/sjs.v"
+synth = "build/synth/sjs.v"
 def = "$final/sjs.def"
 gds = "$final/sjs.gds"
 

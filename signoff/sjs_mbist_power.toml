@@ -6,7 +6,7 @@ name = "sjs-mbist-power"
 design = "design.json"
 
 [files]
-synth = "build/sjs/synth/sjs.v"
+synth = "build/synth/sjs.v"
 def = "build/sjs/final/sjs.def"
 gds = "build/sjs/final/sjs.gds"
 

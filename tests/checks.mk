@@ -1,5 +1,5 @@
 # own checks on the netlists
-CHECKS_DIR = build/checks
+CHECKS_DIR = $(BUILD)/checks
 SCAN_NETLIST ?= $(BUILD)/place/$(TOP).v
 
 .PHONY: check-scan check-scan-selftest check-xprop check-xprop-selftest

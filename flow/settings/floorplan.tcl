@@ -20,14 +20,25 @@ set pin_corner_keepout 40.0
 # buffer can stand at its pin; no row is left under the window store.
 set south_pin_span {860.0 1600.0}
 
+# highest density of logic in the south band east of the window store through global placement; at 0 it
+# holds only the south inputs' buffers, put there after it (flow/place.tcl)
+set south_east_density 0
+
 # macros
 set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 set macro_halo 20.0
 set macro_channel_min 60.0
 set macro_channel_rows_min 40.0
-set north_band_share 0.42
-set engine_band_share 0.38
-set window_south_gap 30.24
+# lower edge of each SRAM, in cell rows above the core's lower edge
+set macro_rows {
+  u_sweep0.u_ram 154
+  u_sweep1.u_ram 154
+  u_twiddle.u_ram 131
+  u_reference.u_ram 131
+  u_work0.u_ram 55
+  u_work1.u_ram 55
+  u_window.u_ram 8
+}
 set macro_orientations {
   u_sweep0.u_ram MX
   u_sweep1.u_ram MX

@@ -17,13 +17,41 @@ sys.path.insert(0, str(ROOT / "tests" / "eco"))
 
 import check_patch  # noqa: E402
 import settings  # noqa: E402
+from check_floorplan import SPARE, Def, band_of, box, centre, core_box, find_bands, read_lef  # noqa: E402
 from patch_list import patch_list  # noqa: E402
 
 SPARE_PLACE = r"^\s*- (spare(\d\d)_\S+) (\S+) [^;]*?\+ FIXED \( (-?\d+) (-?\d+) \)"
 
 
+class Plan:
+    """The placed layout's outline, SRAMs and bands, by the configuration's settings."""
+
+    def __init__(self, def_file, lefs):
+        self.floorplan = settings.read("floorplan")
+        self.outline = settings.read("outline")
+        self.layout = Def(def_file)
+        self.sizes = read_lef(lefs)[0]
+        self.unit = self.layout.dbu
+        self.row = float(self.floorplan["row_height"])
+        self.site = float(self.floorplan["site_width"])
+        self.core = core_box(self.layout, self.row)
+        self.bands = find_bands(self.layout, self.sizes, self.core)
+        self.macro_rows = dict(zip(self.floorplan["macro_rows"][0::2], self.floorplan["macro_rows"][1::2]))
+        twins = set(settings.read("scan")["scan_twins"][1::2])
+        self.flop = min(name for name, component in self.layout.components.items()
+                        if component[0] in twins and component[1] is not None and not SPARE.match(name))
+
+    def macro(self, name):
+        return box(*self.layout.components[name], self.sizes)
+
+    def steps(self, dx, dy):
+        """A move in um as whole sites and rows, in database units."""
+        return (round(dx / self.site) * round(self.site * self.unit),
+                round(dy / self.row) * round(self.row * self.unit))
+
+
 def substitute(pattern, replacement):
-    def edit(text):
+    def edit(text, plan=None):
         bad, count = re.subn(pattern, replacement, text, count=1, flags=re.S | re.M)
         return bad if count == 1 else None
     return edit
@@ -65,7 +93,7 @@ def remove_groups(text, groups):
     return text
 
 
-def southern_group_removed(text):
+def southern_group_removed(text, plan):
     # the southernmost group stands in the band with the fewest groups, so some flip-flop loses its reach
     groups = spare_groups(text)
     if not groups:
@@ -74,7 +102,7 @@ def southern_group_removed(text):
     return remove_groups(text, [min(heights, key=heights.get)])
 
 
-def groups_below_plan(text):
+def groups_below_plan(text, plan):
     groups = sorted(spare_groups(text))
     planned = int(settings.read("spares")["spare_groups"])
     if len(groups) < planned:
@@ -92,13 +120,13 @@ def input_moved(text, rail):
     return substitute(rf"^(SPECIALNETS \d+ ;\s*(?:- [^;]*;\s*)*?- {rail} )", rf"\g<1>( {spare} A ) ")(text)
 
 
-def output_connected(text):
+def output_connected(text, plan):
     spare = first_spare(text, "inv")
     net = spare and f"{spare[:7]}_low_0"
     return net and substitute(rf"(^NETS \d+ ;.*?^\s*- {net} )", rf"\g<1>( {spare} Y ) ")(text)
 
 
-def tie_overloaded(text):
+def tie_overloaded(text, plan):
     # one load moved from a tie-low net to the fullest one of its group
     spare = first_spare(text, "tielo")
     if spare is None:
@@ -117,17 +145,17 @@ def tie_overloaded(text):
     return text.replace(fullest, fullest.replace(" (", f" ( {load} ) (", 1), 1)
 
 
-def moved(name, dx, dy):
-    return substitute(rf"(^\s*- {name} \S+ [^;]*?\+ FIXED \( )(-?\d+) (-?\d+)",
+def moved(name, dx, dy, status="FIXED"):
+    return substitute(rf"(^\s*- {re.escape(escaped(name))} \S+ [^;]*?\+ {status} \( )(-?\d+) (-?\d+)",
                       lambda match: f"{match.group(1)}{int(match.group(2)) + dx} {int(match.group(3)) + dy}")
 
 
-def tie_moved(text):
+def tie_moved(text, plan):
     spare = first_spare(text, "tielo")
     return spare and moved(spare, 60 * dbu(text), 0)(text)
 
 
-def clock_gated(text):
+def clock_gated(text, plan):
     # a spare flip-flop's clock taken from a clock gate's output instead of the tree
     spare = first_spare(text, "flop")
     gated = re.search(r"^NETS \d+ ;.*?^\s*- (\S+) [^;]*?\( \S+\.u_gate GCLK \)", text, re.M | re.S)
@@ -138,34 +166,92 @@ def clock_gated(text):
                                      rf"\g<1>( {spare} CLK ) ")(text)
 
 
-def group_off_band(text):
-    # a whole group moved south of the east work store, where no band is
+def group_off_band(text, plan):
+    # a whole group moved into the channel between the sweep buffers, halfway up them, where no band is
     groups = spare_groups(text)
     if not groups:
         return None
     group = sorted(groups)[0]
-    unit = dbu(text)
-    dx = 1200 * unit - sum(x for _, x, _ in groups[group]) // len(groups[group])
-    dy = 100 * unit - sum(y for _, _, y in groups[group]) // len(groups[group])
-    dx -= dx % round(float(settings.read("floorplan")["site_width"]) * unit)
-    dy -= dy % round(float(settings.read("floorplan")["row_height"]) * unit)
+    west = plan.macro("u_sweep0.u_ram")
+    east = plan.macro("u_sweep1.u_ram")
+    x = sum(x for _, x, _ in groups[group]) / len(groups[group]) / plan.unit
+    y = sum(y for _, _, y in groups[group]) / len(groups[group]) / plan.unit
+    dx, dy = plan.steps((west[2] + east[0]) / 2 - x, (east[1] + east[3]) / 2 - y)
     for name, _, _ in groups[group]:
         text = moved(name, dx, dy)(text)
     return text
 
 
-def spare_shifted(text):
+def flop_beside_window(text, plan):
+    # a flip-flop moved beside the window store, halfway along its open side, and the spare groups of the band
+    # there removed
+    window = plan.macro("u_window.u_ram")
+    west, east = (plan.core[0], window[0]), (window[2], plan.core[2])
+    side = max(west, east, key=lambda span: span[1] - span[0])
+    point = ((side[0] + side[1]) / 2, (window[1] + window[3]) / 2)
+    band = band_of(point, plan.bands)
+    removed = [SPARE.match(name).group(1) for name, component in plan.layout.components.items() if SPARE.match(name)
+               and component[1] is not None and band is not None
+               and band_of(centre(component, plan.sizes), plan.bands) == band]
+    flop = plan.layout.components[plan.flop]
+    dx, dy = plan.steps(point[0] - flop[1], point[1] - flop[2])
+    return moved(plan.flop, dx, dy, "PLACED")(remove_groups(text, sorted(set(removed))))
+
+
+def macro_moved(name, rows):
+    return lambda text, plan: moved(name, 0, rows * round(plan.row * plan.unit))(text)
+
+
+def macro_off_rows(name, rows):
+    def expected(plan):
+        planned = int(plan.macro_rows[name])
+        return [rf"macro {re.escape(name)} stands on row {planned + rows} above the core's lower edge, "
+                rf"planned row {planned}$"]
+    return expected
+
+
+def die_taller(text, plan):
+    return substitute(r"^(DIEAREA \( -?\d+ -?\d+ \) \( -?\d+ )(-?\d+)",
+                      lambda match: f"{match.group(1)}{int(match.group(2)) + round(plan.row * plan.unit)}")(text)
+
+
+def core_shorter(text, plan):
+    # the top row of cells removed
+    top = max(int(y) for y in re.findall(r"^ROW \S+ \S+ -?\d+ (-?\d+) ", text, re.M))
+    text, count = re.subn(rf"^ROW \S+ \S+ -?\d+ {top} [^;]*;\n", "", text, flags=re.M)
+    return text if count else None
+
+
+def outline_off(part, rows):
+    def expected(plan):
+        width = float(plan.outline[f"{part}_width"])
+        height = float(plan.outline[f"{part}_height"])
+        return [re.escape(f"{part} {width:.2f} x {height + rows * plan.row:.2f} um, the outline says "
+                          f"{plan.outline[f'{part}_width']} x {plan.outline[f'{part}_height']}")]
+    return expected
+
+
+def spare_shifted(text, plan):
     spare = first_spare(text, "inv")
-    return spare and moved(spare, round(float(settings.read("floorplan")["site_width"]) * dbu(text)), 0)(text)
+    return spare and moved(spare, round(plan.site * plan.unit), 0)(text)
 
 
-def spare_unfixed(text):
+def spare_unfixed(text, plan):
     spare = first_spare(text, "inv")
     return spare and substitute(rf"(^\s*- {spare} \S+ [^;]*?\+ )FIXED", r"\g<1>PLACED")(text)
 
 
-# name, edit, lines that the check must print, whether the edited DEF is checked as the final layout
+# name, edit, lines that the check must print (or a function of the plan that gives them), whether the edited DEF
+# is checked as the final layout
 CASES = [
+    ("die a row taller than the outline", die_taller, outline_off("die", 1), False),
+    ("core a row shorter than the outline", core_shorter, outline_off("core", -1), False),
+    ("window store a row above its planned row", macro_moved("u_window.u_ram", 1),
+     macro_off_rows("u_window.u_ram", 1), False),
+    ("work store 1 three rows below its planned row", macro_moved("u_work1.u_ram", -3),
+     macro_off_rows("u_work1.u_ram", -3), False),
+    ("flip-flop beside the window store without a spare group in its band", flop_beside_window,
+     lambda plan: [rf"flip-flop {re.escape(plan.flop)} has no spare group within"], False),
     ("north pin moved to the east end",
      substitute(r"(- cal_valid \+ NET cal_valid [^;]*?\+ (?:PLACED|FIXED) \( )(\d+)( \d+ \))",
                 lambda match: match.group(1) + str(int(match.group(2)) + 1600000) + match.group(3)),
@@ -178,9 +264,9 @@ CASES = [
      [r"flip-flop \S+ has no spare group within"], False),
     ("one spare group fewer than planned", groups_below_plan,
      [r"\d+ complete spare groups, \d+ planned"], False),
-    ("spare input tied to VSS", lambda text: input_moved(text, "VSS"),
+    ("spare input tied to VSS", lambda text, plan: input_moved(text, "VSS"),
      [r"spare\d\d_inv_0 A is tied to the rail VSS"], False),
-    ("spare input left open", lambda text: input_moved(text, None),
+    ("spare input left open", lambda text, plan: input_moved(text, None),
      [r"spare\d\d_inv_0 A is on no net"], False),
     ("spare output connected", output_connected,
      [r"spare\d\d_inv_0 Y is connected"], False),
@@ -327,7 +413,7 @@ LIST_CASES = [
 ]
 
 
-def patch_cases(placed, base, patch, lefs, folder):
+def patch_cases(options, placed, base, patch, lefs, folder):
     # a list given, or one made from the base's spares and the nets that the placed layout holds too
     if patch is None:
         text = patch_list(check_patch.Base(base, lefs), set(check_patch.Def(placed).nets), base)
@@ -349,7 +435,7 @@ def patch_cases(placed, base, patch, lefs, folder):
 
     # The base's own faults in the final mode are left aside, since they do not depend on the list: the applied
     # patch must show exactly those with its list, and each bad case must add its own line.
-    code, report = run(base, lefs, placed)
+    code, report = run(options, base, lefs, placed)
     known = faults_of(report)
     if code not in (0, 1) or bool(known) != (code == 1) or re.search(r"^FAIL and \d+ more", report, re.M):
         print(report)
@@ -358,7 +444,7 @@ def patch_cases(placed, base, patch, lefs, folder):
     print(f"base without the list: exit {code}" + (f", {len(known)} faults of its own left aside:" if known else ""))
     for fault in sorted(known):
         print(f"  {fault}")
-    code, report = run(good_path, lefs, placed, patch)
+    code, report = run(options, good_path, lefs, placed, patch)
     if code not in (0, 1) or faults_of(report) != known:
         print(report)
         print("selftest: the patched copy with its list fails the final check beyond the base's own faults, so the "
@@ -387,7 +473,7 @@ def patch_cases(placed, base, patch, lefs, folder):
             path = Path(base)
         else:
             path.write_text(bad)
-        failed += not refused(name, run(path, lefs, placed, patch), [expected], known)
+        failed += not refused(name, run(options, path, lefs, placed, patch), [expected], known)
 
     # bad lists, each checked against the applied patch
     for name, edit, expected in LIST_CASES:
@@ -399,13 +485,13 @@ def patch_cases(placed, base, patch, lefs, folder):
             continue
         listed = Path(folder) / "bad.csv"
         write_patch(listed, header, bad_rows)
-        failed += not refused(name, run(good_path, lefs, placed, listed), expected, known)
+        failed += not refused(name, run(options, good_path, lefs, placed, listed), expected, known)
 
     # an unreadable list stops the check
     total += 1
     listed = Path(folder) / "bad.csv"
     write_patch(listed, header, rows + rows[:1])
-    code, report = run(good_path, lefs, placed, listed)
+    code, report = run(options, good_path, lefs, placed, listed)
     read_fault = re.search(r"^check_floorplan: cannot read .* is listed twice", report, re.M)
     print(f"pin listed twice: exit {code}, {'refused as expected' if code == 2 and read_fault else 'NOT refused'}")
     if code != 2 or not read_fault:
@@ -418,7 +504,7 @@ def faults_of(report):
     return set(re.findall(r"^FAIL (.*)$", report, re.M))
 
 
-def refused(name, result, expected, known=frozenset()):
+def refused(name, result, expected, known=frozenset(), most=None):
     code, report = result
     new = faults_of(report) - known
     missing = [line for line in expected if not any(re.match(line, fault) for fault in new)]
@@ -426,13 +512,16 @@ def refused(name, result, expected, known=frozenset()):
     if code != 1 or missing:
         print(report)
         return False
-    for fault in sorted(fault for fault in new if any(re.match(line, fault) for line in expected)):
+    shown = sorted(fault for fault in new if any(re.match(line, fault) for line in expected))
+    for fault in shown[:most]:
         print(f"  {fault}")
+    if most is not None and len(shown) > most:
+        print(f"  and {len(shown) - most} more")
     return True
 
 
-def run(def_file, lefs, placed=None, patch=None):
-    command = [sys.executable, str(CHECK)] + (["--final", str(placed)] if placed else []) \
+def run(options, def_file, lefs, placed=None, patch=None):
+    command = [sys.executable, str(CHECK), *options] + (["--final", str(placed)] if placed else []) \
         + (["--patch", str(patch)] if patch else []) + [str(def_file), *lefs]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout
@@ -440,6 +529,8 @@ def run(def_file, lefs, placed=None, patch=None):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--settings", metavar="DIR", required=True, help="the configuration's settings folder")
+    parser.add_argument("--limits", metavar="FILE", required=True, help="the configuration's limits")
     parser.add_argument("--base", metavar="FINAL_DEF", help="run the patch cases on this final DEF instead")
     parser.add_argument("--patch", metavar="PATCH_CSV", help="with --base, a valid list on it; without it, one is "
                         "made from the base's spares and nets")
@@ -449,37 +540,39 @@ def main():
     def_file, lefs = args.def_file, args.lefs
     if args.patch and not args.base:
         parser.error("--patch needs --base")
+    try:
+        settings.use(args.settings)
+    except ValueError as error:
+        parser.error(str(error))
+    options = ["--settings", args.settings, "--limits", args.limits]
     if args.base:
         with tempfile.TemporaryDirectory() as folder:
-            failed, total = patch_cases(def_file, args.base, args.patch, lefs, folder)
+            failed, total = patch_cases(options, def_file, args.base, args.patch, lefs, folder)
         print(f"selftest: {total - failed} passed, {failed} failed")
         return 1 if failed or not total else 0
     text = Path(def_file).read_text()
 
     # the final mode's cases compare an edited copy with the placed DEF, which must pass as a final layout too
     for placed in (None, def_file):
-        code, report = run(def_file, lefs, placed)
+        code, report = run(options, def_file, lefs, placed)
         if code != 0:
             print(report)
             print("selftest: the placed layout itself fails the check" + (" in the final mode" if placed else "")
                   + ", so the cases prove nothing")
             return 1
+    plan = Plan(def_file, lefs)
     failed = 0
     with tempfile.TemporaryDirectory() as folder:
         for name, edit, expected, final in CASES:
-            bad = edit(text)
+            expected = expected(plan) if callable(expected) else expected
+            bad = edit(text, plan)
             if not bad or bad == text:
                 print(f"{name}: the edit found nothing to change")
                 failed += 1
                 continue
             path = Path(folder) / "bad.def"
             path.write_text(bad)
-            code, report = run(path, lefs, def_file if final else None)
-            missing = [line for line in expected if not re.search(rf"^FAIL {line}", report, re.M)]
-            print(f"{name}: exit {code}, {'refused as expected' if code == 1 and not missing else 'NOT refused'}")
-            if code != 1 or missing:
-                print(report)
-                failed += 1
+            failed += not refused(name, run(options, path, lefs, def_file if final else None), expected, most=3)
     print(f"selftest: {len(CASES) - failed} passed, {failed} failed")
     return 1 if failed else 0
 
