@@ -55,7 +55,7 @@ include tests/checks.mk
 .PHONY: synth outline floorplan grid place cts repair route finish gds eco layout-picture signoff equivalence picture check-floorplan check-floorplan-selftest \
   check-floorplan-final early \
   ci-flow ci-flow-steps tool-versions FORCE ci test-model test-sram-models signoff-function signoff signoff-steps signoff-run \
-  signoff-paths signoff-power check-release-layout $(CONFIGS:%=signoff-config-%) $(CONFIGS:%=ci-flow-config-%)
+  signoff-paths signoff-power check-release-layout band-report $(CONFIGS:%=signoff-config-%) $(CONFIGS:%=ci-flow-config-%)
 
 synth: $(SYNTH)/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
@@ -312,6 +312,10 @@ check-floorplan-selftest: $(BUILD)/place/$(TOP).odb
 check-floorplan-final: $(BUILD)/final/$(TOP).odb
 	python3 flow/check_floorplan.py $(FLOORPLAN_CHECK_ARGS) --final $(BUILD)/place/$(TOP).def $(BUILD)/final/$(TOP).def \
 	  $(CELL_LEF) $(MACRO_LEFS)
+
+# rows, cell area, density and flip-flops of each band by unit, and the west column's stack, at placement
+band-report: $(BUILD)/place/$(TOP).odb
+	python3 flow/band_report.py --settings $(SETTINGS_DIR) $(BUILD)/place/$(TOP).def $(CELL_LEF) $(MACRO_LEFS)
 
 # sjs's final DEF against release 2.1's fingerprint, since sjs_c's settings must leave sjs as it was released
 check-release-layout: $(BUILD)/final/$(TOP).odb

@@ -3,7 +3,7 @@ Runs
 
 Each row is a run that decided something, with its record beside this file. Slack is at the slow corner
 with OCV and uncertainty; before the clock tree it is read with ideal clocks. Hold is the worst of the slow
-and fast corners. Runs up to r29 time ``clk_core`` at 8.70 ns and runs from r30 on at 7.69 ns.
+and fast corners. From r40 on, a row names the configuration that it concerns, sjs or sjs_c. Runs up to r29 time ``clk_core`` at 8.70 ns and runs from r30 on at 7.69 ns.
 ``signoff.csv`` is written by the sign-off command's ``--record`` option and compared by
 its ``record`` check; it is not edited by hand.
 
@@ -371,6 +371,24 @@ its ``record`` check; it is not edited by hand.
      - none over real capacity
      - 0
      - 464,911
+   * - r40
+     - 02f7e11 (release 2.1's layout of run r39)
+     - sjs: measurement by band for sjs_c's outline: densities, the west column's stack, nets across the SRAM rows and the channel's load against the router's capacity
+     - +0.313 (sign-off, r38)
+     - 0
+     - +0.103
+     - channel at the work row 158 of about 148 tracks, at the table row 177 to 183 of 155 to 170; routes clean
+     - 0
+     - 464,911
+   * - r41
+     - e021df7 to bf551cc, working folder
+     - sjs_c: outline trials at 249 rows, A and B failed global route (524 and 461 nets on 208 tracks), C reached the GDS
+     - C: +0.241 flow with fill, +0.015 at global route
+     - 0
+     - C: +0.130
+     - A, B: over capacity; C: none over real capacity
+     - C: 0 from the router
+     - C: 463,412
 
 Records: ``r01-trial-placement.rst``, ``r02-global-route-crossings.rst``, ``r03-rebuffer-chains.rst``,
 ``r04-first-route.rst``, ``r05-first-signoff.rst``, ``r06-signoff-pass.rst``, ``r07-clean-checkout.rst``,
@@ -382,4 +400,5 @@ Records: ``r01-trial-placement.rst``, ``r02-global-route-crossings.rst``, ``r03-
 ``r25-release.rst``, ``r26-eco-trials.rst``, ``r27-signoff-pass.rst``,
 ``r28-release.rst``, ``r29-release-1-3-standalone.rst``, ``r30-first-placement-769.rst``,
 ``r31-collar-compare-first-pass.rst``, ``r32-clean-checkout.rst``, ``r33-signoff-pass.rst``, ``r34-release.rst``,
-``r35-power-analysis.rst``, ``r36-power-changes.rst``, ``r37-signoff-pass.rst``, ``r38-signoff-pass.rst``, ``r39-release.rst``.
+``r35-power-analysis.rst``, ``r36-power-changes.rst``, ``r37-signoff-pass.rst``, ``r38-signoff-pass.rst``, ``r39-release.rst``,
+``r40-band-analysis.rst``, ``r41-outline-trials.rst``.
