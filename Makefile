@@ -227,8 +227,11 @@ define draw_picture
 endef
 
 # picture of the routed layout, the small one for the README
+LAYOUT_PICTURE_sjs = doc/layout.png
+LAYOUT_PICTURE_sjs_c = doc/layout_sjs_c.png
+
 layout-picture: $(BUILD)/final/$(TOP).odb flow/picture.tcl
-	$(call draw_picture,$(BUILD)/final/$(TOP).def,doc/layout.png,$(BUILD)/final/layout_picture.log,IMAGE_WIDTH=800)
+	$(call draw_picture,$(BUILD)/final/$(TOP).def,$(LAYOUT_PICTURE_$(CONFIG)),$(BUILD)/final/layout_picture.log,IMAGE_WIDTH=800)
 
 $(BUILD)/final/$(TOP).png: $(BUILD)/final/$(TOP).odb flow/picture.tcl
 	$(call draw_picture,$(BUILD)/final/$(TOP).def,$@,$(BUILD)/final/picture.log)

@@ -27,7 +27,8 @@ Every case below held for the design as written and is fixed in the specificatio
 MT-9, which the interface document rules out, SG-9 to SG-11 and SG-18, which guard against changes that
 release 2.0 did not need, and PW-4, PW-5, PW-8 and PW-11, which guard against changes that release 2.1 did
 not make or did not keep. Their fix names the rule that a later change must keep. The last column names the
-bench run (``+test=NAME`` of the testbench), the model test or the flow run that covers it.
+bench run (``+test=NAME`` of the testbench), the model test or the flow run that covers it. The derivative
+outline ``sjs_c`` has a part of its own ('Derivative sjs_c').
 
 .. list-table::
    :header-rows: 1
@@ -877,3 +878,208 @@ bench run (``+test=NAME`` of the testbench), the model test or the flow run that
      - the flow's final timing with the metal fill and sign-off ``slack`` (run r37):
 
        +0.226 ns with the fill, +0.313 ns in sign-off, the butterfly's worst path at +0.325 ns
+
+Derivative sjs_c
+----------------
+
+The plan of ``sjs_c``, release 2.1's netlist in an outline of the same width and less height, built and signed
+off beside ``sjs`` from the same tree, was reviewed before design work against the requirements, the
+specification's floorplan, SRAM timing, grid, fill, clock tree, spare and utilization sections, the flow's
+macro, band, pin and placement scripts and settings, the floorplan check, the sign-off configurations and the
+sign-off command's help on locks, pending rows and levels (SD-1 to SD-8). Each of these held for the plan as
+written and is fixed in it. The cases that the shorter outline raises in the layout and sign-off were added
+(SD-9 to SD-20), each with its fix in the specification, the flow or the sign-off configuration. SD-9 and
+SD-10 were seen in the trials of run r41, and SD-14 guards against a change that ``sjs_c`` did not make. Where
+the sign-off of ``sjs_c`` that covers a case has not run, the last column names its check, and the run records
+give the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - SD-1
+     - serious
+     - A die of 246 rows (1,571,038 um2) did not fit the plan's own floorplan. At release 2.1's band heights
+       the rows from work store 0 to the north band take 108 rows besides the engine band's 47, and the north
+       band 60, which leaves 31 rows under work store 0. Between the window store's halo and work store 0's
+       that gave two cell rows to the window store's 64 capture registers (about 1,075 um of row), its
+       collar's 47 registers and up to 70 hold cells, a stack that needs 34 rows.
+     - The locked die area is that of 249 rows, 1,649.28 x 963.90 um (1,589,741 um2, 7.6% under ``sjs``).
+       Fewer rows come only from the north or engine band where the analysis of release 2.1 shows room, at
+       6,234 um2 of die a row. Measurement changed the fix: release 2.1 has 144 registers at the window store's
+       read pins after placement and 192 in the final layout, not 64 (run r40), and with 34 rows under work
+       store 0 the 5 rows over the window store overflowed and global route failed (run r41, trials A and B).
+       The 249 rows stay, with the south strip at release 2.1's 18 rows, the window store on the core's edge
+       and 13 rows taken from the north band, which release 2.1 filled to 0.479 (specification, 'Derivative
+       sjs_c').
+     - sign-off goal ``die_area_um2`` on ``sjs_c``; runs r40 and r41
+   * - SD-2
+     - serious
+     - The IR-drop feed points of ``sjs`` (420, written from its DEF, up to y = 971.6 um) stand in a power file
+       that its configuration includes. Included files add up and cannot be overridden, so ``sjs_c`` would
+       carry about 42 points off its die, and the drop check would fail or judge a wrong feed.
+     - ``sjs_c`` includes its own power file, written from its own final DEF by ``flow/power_sources.py``
+       (378 points, nine on each strap). The power file of ``sjs`` stays as it is.
+     - sign-off ``ir`` on ``sjs_c``
+   * - SD-3
+     - serious
+     - The band script and the floorplan check made a band only as wide as both SRAM rows that bound it, so
+       with the window store in a full-width south band every cell east of it would stand in no band. Its
+       flip-flops would fail the check, and no spare group would be placed there. The check also read the
+       settings and limits of ``sjs`` by fixed paths, and would fail ``sjs_c`` on aspect (1.73 against 1.6)
+       and utilization (0.62 against 0.54).
+     - A band is a strip between full-width SRAM rows, or between one and the core's edge, and the rows beside
+       an SRAM row that leaves part of the core open form a band of their own. The check, the band script and
+       the spare script take the configuration's settings and limits, and the aspect and utilization bounds
+       of ``sjs_c`` come from its band plan. The final DEF of ``sjs`` stays byte-identical to release 2.1's.
+     - floorplan check and its self-test (18 cases) on both configurations in CI; ``check-release-layout`` in
+       ``make signoff``
+   * - SD-4
+     - moderate
+     - Timing within 5% of the period at global route accepted -0.385 ns, where the route stage stops at
+       -0.25 ns and release 2.1 reads +0.2 ns, and the product paths lose about 0.45 ns more to extraction and
+       0.09 ns to the fill.
+     - The outline is fixed only after a trial that routes globally without overflow with timing at least
+       as good as release 2.1's there, and is laid out to the end with non-negative setup at slow in the
+       flow's extraction with the fill. The chosen layout reads +0.015 ns on the global routes and +0.288 ns
+       after the route stage's repairs, where release 2.1 reads -0.044 and +0.155 ns in the same flow, and
+       +0.241 ns against +0.226 ns with the fill.
+     - run r41 (trial C); sign-off ``slack`` on ``sjs_c``
+   * - SD-5
+     - moderate
+     - The channel was judged against 250 drawn tracks, but after the router's layer adjustments the 60 um
+       channel holds about 150, so the headroom was overstated by about 100 tracks.
+     - The load of the channel and the side margins is judged against the capacity that the router reports
+       on each edge.
+     - run r40 (about 147 to 149 tracks at the work row and 155 to 170 at the table row, which release 2.1
+       loads with 158 and 177 to 183 wires); run r41 (crossings). The route of ``sjs_c`` was not read edge by
+       edge.
+   * - SD-6
+     - moderate
+     - The locked pending row was ``*``, so any item of ``sjs`` could stand open, and a regression of ``sjs``
+       would end in SIGNOFF OPEN with exit 0.
+     - The locked row is ``sjs_c:*``.
+     - ``signoff lock``; the sign-off of ``sjs`` in every ``make signoff``
+   * - SD-7
+     - moderate
+     - The plan let CI grow to 30 minutes against its aim of 20, and left out the equivalence check of the
+       placed netlist of ``sjs_c``, whose buffers and scan order differ from those of ``sjs``.
+     - The two placements run side by side after the shared synthesis, CI keeps its aim of 20 minutes, and
+       the placed netlist of ``sjs_c`` is proved equal to the RTL.
+     - the equivalence step of ``sjs_c`` in CI; CI's time, measured at the landing
+   * - SD-8
+     - moderate
+     - The plan withheld ``sjs_c`` after three missed attempts, where the requirements let hand-off and
+       release go on from the best routed database, with the README saying that it is not signed off.
+     - After three well-founded misses the best outline stays listed with its figure and cause, and the
+       hand-off and release of ``sjs_c`` go on from that database, marked as not signed off at its area goal.
+     - the pending list; the README and the release notes
+   * - SD-9
+     - serious
+     - A band too dense for its rows. The global placer sees an SRAM row as full, not as a wall, so it pushes
+       cells over the row into the next band, and the channel takes the added crossings. With 5 rows over the
+       window store and the rows beside it bounded at 0.2, the window-side cells went north into the engine
+       band, which pushed cells over the table row: 495 nets crossed it (release 2.1: 280), and global route
+       failed with 461 nets on 208 tracks (run r41, trial B).
+     - Band heights are planned from release 2.1's cells in each band. The south strip keeps 18 rows and the
+       engine band 47, and only the north band, at 0.479, gives rows. The band repair step still moves cells
+       back to the band of most of their pins.
+     - run r41 (density at placement 0.619, 0.764 and 0.601 by band, global route without overflow); the
+       global route in the flow of each configuration
+   * - SD-10
+     - serious
+     - The channel over the router's capacity at the new band heights. Release 2.1 already loads the channel
+       with 158 wires on about 148 tracks at the work row and 177 to 183 on 155 to 170 at the table row (run
+       r40). With the rows beside the window store open to logic, 392 nets crossed the work row and global
+       route failed with 524 nets on 208 tracks (run r41, trial A).
+     - The rows beside the window store stay free of logic, and the crossings of each SRAM row are counted
+       again for the new bands.
+     - runs r40 and r41 (192 and 260 nets across the work and table rows against 191 and 280; global route
+       without overflow)
+   * - SD-11
+     - moderate
+     - A north or south input whose buffer finds no row at its pin drives a long wire into the block, as the
+       scan inputs did in release 1.0 (104 fF). A south band that filled or dropped the rows beside the window
+       store, under the south pins from 860 to 1,600 um, would leave those buffers without a place.
+     - The rows beside the window store stay (41 rows, free of logic through global placement), the
+       placement step puts each south input's buffer at its pin, and the north pins stand over the north band.
+     - placement of ``sjs_c`` (run r41); sign-off ``electrical`` on ``sjs_c``
+   * - SD-12
+     - moderate
+     - A spare group's reach in a reshaped band. The north band loses 13 rows and the south strip has the
+       window store under it and a band beside it, so a flip-flop could lie beyond 200 um of every group in
+       its own band, or a group could stand where no logic is.
+     - The groups are placed by the rules of the specification's 'Count and placement' on the new bands. The
+       band beside the window store holds no flip-flop and gets no group.
+     - floorplan check at placement and on the final layout (26 groups, farthest flip-flop 191.6 um, on the
+       layout of run r41)
+   * - SD-13
+     - serious
+     - A clock sink hung on a leaf across a macro row. The tree builder clusters sinks through the SRAM rows,
+       so with new band heights a sink of the south strip can land on a leaf of the engine band across the
+       work row, as a copy of the capture's packer gate did on run r37's layout (209 ps at typical).
+     - The clock tree stage moves such a sink to the nearest leaf on its own side with room and an arrival
+       within 0.15 ns of its old leaf's, as for ``sjs``.
+     - own clock report on ``sjs_c`` in ``make signoff`` (every clock pin within 150 ps at typical)
+   * - SD-14
+     - moderate
+     - Each bit of the twiddle register chooses ``A_DOUT[k]`` or ``A_DOUT[k+32]``, two pins about 380 um
+       apart, within the 1.75 ns that the 64x64 leaves. A shorter engine band would crowd the register and
+       the butterfly, whose product paths already lose about 0.45 ns to extraction.
+     - None needed. The engine band keeps release 2.1's 47 rows. An outline that takes rows from it must
+       time this path first.
+     - sign-off ``slack`` on ``sjs_c``; run r41 (+0.241 ns at slow with the fill)
+   * - SD-15
+     - serious
+     - Hold at fast and setup with the fill on the new wires. The placement, tree and routes are new, so hold
+       at fast (release 2.1: +0.103 ns in sign-off) and setup with the metal fill, which sign-off's extraction
+       leaves out, can fail on paths that passed in ``sjs``.
+     - Hold is repaired at both corners after the new tree, and setup must be non-negative both in the flow's
+       extraction with the fill and in sign-off.
+     - the flow's final timing (run r41: +0.241 ns setup at slow and +0.130 ns hold at fast with the fill,
+       168 hold cells); sign-off ``slack`` at slow and fast on ``sjs_c``
+   * - SD-16
+     - moderate
+     - IR drop with fewer feed points on each strap. The TopMetal1 straps are 942 um long and are fed at nine
+       points each instead of ten, 378 in all against 420, so the drop of ``sjs`` says nothing of this feed.
+     - The feed points are written from the final DEF of ``sjs_c`` (SD-2), and the limit of 3% on each net
+       applies as for ``sjs``.
+     - sign-off ``ir`` on ``sjs_c``
+   * - SD-17
+     - moderate
+     - A density window that the shorter die changes. The kit's density rules hold in 800 x 800 um windows
+       placed from the block's corner, so a die 79.38 um shorter puts other parts of the layout into each
+       window, and release 1.2's layout already broke the window minimum in one Metal2 window.
+     - The density rules run on the layout of ``sjs_c`` as for ``sjs``, and the integration notes give its
+       figures.
+     - the density rules on the GDS of ``sjs_c``
+   * - SD-18
+     - serious
+     - A footprint check that passes on a wrong x or height. Compared at the table's own height, the LEF of
+       ``sjs_c`` fails on every north pin, and a check that leaves the height out passes a wrong height or a
+       north pin left at the old y.
+     - The check takes the derivative's die height (963.90 um) and holds the width, every pin's name, layer,
+       width and x, the order on each edge and the north pins on the new north edge. The straps are held by
+       layer, width and x.
+     - footprint self-test on both configurations in CI: for ``sjs_c`` a pin moved by one track, the outline
+       at 1,043.28 um, the outline one row taller and a north pin left at the old y are refused, among 11 cases
+   * - SD-19
+     - serious
+     - A setting of ``sjs`` changed by the new configuration. Both configurations share the flow and its
+       settings, so a value moved in ``flow/settings/``, or a script that reads the settings anew, can change
+       the layout of ``sjs``, which must stay release 2.1.
+     - The values of ``sjs_c`` stand in its own folder and replace the shared ones only in its build.
+       ``make signoff`` compares the final DEF of ``sjs`` with release 2.1's fingerprint.
+     - ``check-release-layout`` in ``make signoff``, seen to fail once with the window store of ``sjs`` on row 7
+       instead of 8 (run r41)
+   * - SD-20
+     - moderate
+     - CI past its time. A second flow through placement, with its floorplan check, early sign-off and
+       equivalence check, could push CI past its aim of 20 minutes.
+     - The two placements run side by side after the shared synthesis (SD-7).
+     - CI's time, measured at the landing

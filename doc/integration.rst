@@ -6,7 +6,8 @@ ASIC. It has one clock, one reset, three streams on its north edge and its scan 
 edge. The ports and their behaviour are defined in *Caladesi-SJS interface*, and the block's own budgets in
 *Caladesi-SJS specification*. These notes describe release 2.1, which runs at 130 MHz and takes release
 2.0's and release 1.3's place in the chip with the same footprint, ports and function, at less power
-('Release 2.1'). Release 2.0 is described in 'Release 2.0'.
+('Release 2.1'). Release 2.0 is described in 'Release 2.0'. The same netlist is also delivered in a shorter
+outline as ``sjs_c`` ('Derivative sjs_c').
 
 The outline is frozen at a core of 1,629.12 x 1,020.60 um in a die of 1,649.28 x 1,043.28 um. At the locked
 ceiling of 60,000 cells the same sizing rule would give a core of about 2,092 x 1,307 um.
@@ -636,11 +637,89 @@ The ports' worst slacks, from the sign-off timing of run r37, counted as in 'Por
      - +25.199 ns, ``scan_en`` to a scan enable in the butterfly
      - +0.132 ns, ``scan_in[0]`` to a scan input in the engine
 
+Sign-off's 32.58 mW on the workload counts the SRAMs at 11.37 mW. By the kit's Liberty tables the SRAMs draw
+12.87 mW, and the workload about 34.1 mW (run r37). Sign-off's power check evaluates each SRAM's clock-power
+conditions from the high fractions of ``A_MEN``, ``A_WEN`` and ``A_REN`` as if the three were independent, so a
+write counts about a tenth of its energy. The limit of 33.0 mW is held on sign-off's figure, and the chip's
+power budget should take the higher one.
+
 The chip's timing must read release 2.1's Liberty models, since the arcs moved with the new placement and
 tree. The spare cells are as many and of the same kinds, in 27 groups, placed anew, so the spare list
 (``views/sjs.spares.csv``) holds release 2.1's places, and no spare is used. The next metal-only change starts
 from release 2.1's layout: its fingerprint, ``eco/release_2_1.fingerprint``, is written from the final DEF of
 the release, and its patches apply to release 2.1's sources.
+
+Derivative sjs_c
+----------------
+
+``sjs_c`` is release 2.1 in a shorter outline. Its synthesized netlist, function, ports, port budgets, clock,
+modes, memory test and power limit are release 2.1's, and it is held to the same locked model and bench. It
+keeps the width of ``sjs`` and has 249 rows of cells instead of 270 (*Caladesi-SJS specification*,
+'Derivative sjs_c'). Every mask differs from release 2.1's, because the cells are placed and routed anew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``sjs``, release 2.1
+     - ``sjs_c``
+   * - die
+     - 1,649.28 x 1,043.28 um, 1,720,661 um2
+     - 1,649.28 x 963.90 um, 1,589,741 um2
+   * - core
+     - 1,629.12 x 1,020.60 um, 270 rows
+     - 1,629.12 x 941.22 um, 249 rows
+   * - north pins, y in the macro's frame
+     - 1,042.56 to 1,043.28 um
+     - 963.18 to 963.90 um
+   * - south pins, y in the macro's frame
+     - 0 to 0.72 um
+     - 0 to 0.72 um
+   * - pin x, layer, width and order on both edges
+     - release 1.3's pin table
+     - unchanged
+   * - TopMetal1 supply straps
+     - y 11.12 to 1,032.16 um
+     - same x, layer and width, y 11.12 to 953.19 um
+   * - IR-drop feed points
+     - 420, ten on each strap
+     - 378, nine on each strap
+   * - spare groups and cells
+     - 27 and 486
+     - 26 and 468
+   * - committed views
+     - ``views/``
+     - ``views/sjs_c/``
+
+The die's origin stays at its south-west corner, so in the macro's own frame the south pins keep their y and
+x, and the north edge with its pins lies 79.38 um lower. The chip keeps the north edge against the spine, so
+the north pins stand where release 2.1's stand, and the south edge, with the scan, test and memory test pins,
+lies 79.38 um nearer the north edge. The block's origin in the chip is therefore 79.38 um further north than
+release 2.1's.
+
+The LEF, ``views/sjs_c/sjs.lef``, has the same 121 signal pins on Metal4, VDD and VSS on TopMetal1, and
+obstructions over the whole die on Metal1 to TopMetal1. The footprint check holds it to release 1.3's pin table
+at the height of 963.90 um. The GDS is built with the other views by ``make views CONFIG=sjs_c`` into
+``build/sjs_c/views/`` and is not committed. Sign-off's DRC and LVS check it as for ``sjs``.
+
+The Liberty models, ``views/sjs_c/sjs_slow.lib`` and ``views/sjs_c/sjs_fast.lib``, are written from the layout
+of ``sjs_c``. Their arcs come from its own placement, clock tree and repairs, so the chip's timing must read
+these models with this outline and never release 2.1's.
+
+The power limit is 33.0 mW at typical on the same workload, and the static IR drop is limited to 3% on each net,
+counted from the crossings of the chip's TopMetal2 straps. The analysis assumes those straps every 100 um, as
+for ``sjs``. Each TopMetal1 strap is 942 um long and is fed at nine points. A chip grid with a wider pitch
+needs the block's drop analysed again. The figures of power and drop come from the sign-off of ``sjs_c`` in
+the run records.
+
+The cell is named ``sjs`` in every view: the LEF's macro, the Liberty cell, the GDS's top cell and the
+netlist's module. A chip therefore takes one outline or the other, never both, and reads all its views from
+one set, ``views/`` for ``sjs`` or ``views/sjs_c/`` for ``sjs_c``.
+
+The spare cells are as many per group and of the same kinds as in release 2.1, in 26 groups placed on the
+layout of ``sjs_c``. The spare list is ``views/sjs_c/sjs.spares.csv``, and no spare is used. A metal-only
+change of ``sjs_c`` starts from its own final DEF, whose fingerprint is written at its release, and names
+spares of its own list.
 
 Hand-off views
 --------------
@@ -649,7 +728,9 @@ Hand-off views
 of its own, and checks every one against the pin order. The LEF, the two Liberty models, the pin-order file
 and the spare list of the release are also committed in ``views/``, copied there by ``make release-views``, and each begins
 with a comment line that names ``make views`` as its generator. Every sign-off run rebuilds them and its
-``rebuilt`` check holds the committed files equal to the rebuilt ones.
+``rebuilt`` check holds the committed files equal to the rebuilt ones. With ``CONFIG=sjs_c`` both targets
+work on ``sjs_c``, whose views are built into ``build/sjs_c/views/`` and committed in ``views/sjs_c/``, with
+the same file names.
 
 .. list-table::
    :header-rows: 1

@@ -144,6 +144,12 @@ Outputs are driven by registers.
 The north edge carries the ports from west to east in the order of this table. The pin-order file
 ``flow/pins.order`` is the reference for that order.
 
+The derivative ``sjs_c`` has exactly these ports, with the same behaviour, port budgets, pin order and pin
+positions along each edge. Only its outline differs. Its die is 1,649.28 x 963.90 um against 1,649.28 x
+1,043.28 um, so in the macro's own frame the north pins stand at y = 963.90 um instead of 1,043.28 um and the
+south pins stay at y = 0. In the chip, which keeps the north edge against the spine, the south edge lies
+79.38 um nearer the north edge (*Caladesi-SJS integration notes*, 'Derivative sjs_c').
+
 A word moves on a stream when valid and ready are both high at a rising edge. The block holds ``spec_ready``
 and ``cal_ready`` high in every cycle out of reset, so the spectrum and calibration sources are never stalled.
 On the output, ``corr_valid`` stays high and ``corr_data`` and ``corr_last`` are held stable while

@@ -20,6 +20,9 @@ that the workload draws. Its engine reads the twiddle store only where a pass's 
 the ingress's write data are gated by their destination. The workload's power is limited
 to 33.0 mW at typical ('Power at 7.69 ns').
 
+The same netlist is also built as a second hard macro, ``sjs_c``, with release 2.1's function, ports, pin
+order, clock and limits in an outline of the same width and 249 rows instead of 270 ('Derivative sjs_c').
+
 The ports, packets, trailer, run control and arithmetic are defined in *Caladesi-SJS interface*, which is
 the contract between the model, the RTL and the testbench. This document describes how the block meets it.
 A measured figure names the run or report it comes from. A figure marked as planned has not been measured.
@@ -554,6 +557,10 @@ North to south, the core holds:
 #. the engine band;
 #. work stores 0 (west) and 1 (east), MX with their pins facing north;
 #. the window store at the south-west, MX with its pins facing north.
+
+Each SRAM's lower edge is a setting in rows above the core's lower edge (``macro_rows``): the sweep buffers
+stand on row 154, the tables on row 131, the work stores on row 55 and the window store on row 8, 30.24 um
+above the core's edge. ``sjs_c`` keeps the same order on its own rows ('Derivative sjs_c').
 
 No cell is placed south of the east work store, and placement runs at a density of 0.85. At 0.6 the engine
 spread across the SRAM rows, and global routing could not cross them (run r02). The global placer sees an
@@ -1627,10 +1634,12 @@ groups are planned as 26, 1.6% of that area, and the reach below asks for one mo
 
 No wire can cross a row of SRAMs, so a spare serves only logic in its own band of rows. The bands are the
 strips of rows between the SRAM rows ('Floorplan'): the north band (ingress, sequencer, corrector, output
-buffer and the sweep buffers' collars), the engine band (butterfly, transform control, memory test
-controller, the table and work stores' collars) and the strip between the window store and the west work
-store (calibration capture, peak and fit, the window store's collar). Every flip-flop must lie within 200 um
-of a group's centre in its own band, measured as a wire runs (Manhattan, cell centre to group centre).
+buffer and the sweep buffers' collars), the engine band (butterfly, transform control, peak and fit, memory
+test controller, the table and work stores' collars) and the strip between the window store and the west work
+store (calibration capture, the engine's window operand buffer, the window store's collar). In release 2.1,
+181 of the peak and fit's 216 flip-flops stand in the engine band and the rest in the north band (run r40).
+Every flip-flop must lie within 200 um of a group's centre in its own band, measured as a wire runs
+(Manhattan, cell centre to group centre).
 
 The groups stand on the middle rows of their band. In each band the script first places the fewest groups that
 bring every flip-flop within 185 um, which leaves 15 um for the moves of later stages. They are placed one at
@@ -1643,9 +1652,9 @@ shared out among the bands in proportion to their flip-flops after global placem
 larger than its count for the reach gets the rest at the medians of equal slices of its flip-flops from west
 to east. In run r19 the bands hold 1,110, 1,692 and 330 of the 3,132 flip-flops (north, engine, south), which
 gives shares of 9, 14 and 3. The north band needs 10 groups for the reach and the engine band 8, so the bands
-get 10, 14 and 3. Release 2.0's groups are placed by the same rules on its own placement. The groups stand
-only in the bands as wide as both SRAM rows that bound them, so none stands in the channel between the SRAM
-columns or south of the east work store, where the floorplan places no logic.
+get 10, 14 and 3. Release 2.0's groups are placed by the same rules on its own placement. The rows beside the
+window store, south of the east work store, form a band of their own, but the floorplan places no logic there
+and a band without flip-flops gets no group. No group stands in the channel between the SRAM columns.
 
 The spares are inserted after global placement and before the chains are stitched. Their places are on the
 rows' sites and they are fixed at once, so the detailed placement moves the other cells off them and no
@@ -1680,6 +1689,244 @@ band.
 Release 2.0 is a respin with new base layers, so the next metal-only change starts from release 2.0's final
 layout. Its base fingerprint is written from that DEF (``make base-fingerprint``), and the stage of release
 1.3 below is its pattern. Release 2.0 holds the correction bypass in its logic, so all its spares are free.
+
+Derivative sjs_c
+----------------
+
+``sjs_c`` is a second hard macro built from the same tree as ``sjs``. It has release 2.1's RTL, synthesized
+netlist, bench, clock, modes, port budgets and power limit, and differs only in its outline, which keeps the
+width of ``sjs`` and holds 249 rows of cells instead of 270. Its die is 1,649.28 x 963.90 um (1,589,741 um2,
+7.6% less than the 1,720,661 um2 of ``sjs``) around a core of 1,629.12 x 941.22 um, and that die area is its
+locked limit. The pins keep release 1.3's x, layer, width and order on both edges, and the cell keeps the name
+``sjs``. The settings that differ from the shared ones stand in ``flow/sjs_c/``, and its sign-off configuration
+has its own limits and IR-drop feed points. The sign-off figures of ``sjs_c`` are in the run records.
+
+The width cannot shrink. Two 512x64 SRAMs abreast with their channel need 1,628.96 um of the core's
+1,629.12 um ('Floorplan'), and no signal crosses an SRAM row, so every saving comes out of the height, at
+6,234 um2 of die a row.
+
+Band plan
+~~~~~~~~~
+
+The band heights are planned from what each band of release 2.1 holds (run r40), not by scaling. Of the 21
+rows taken out, 8 are the gap under the window store, which now stands on the core's south edge, and 13 come
+from the north band, which release 2.1 filled to 0.479. The engine band keeps its 47 rows, because
+release 2.1 placed it at 0.772 and ended it at 0.836 against the placement density of 0.85. The south strip
+over the window store keeps its 18 rows for the window-side cells ('Units in the bands').
+
+.. list-table::
+   :header-rows: 1
+
+   * - band or SRAM row
+     - rows
+     - y in the die (um)
+     - contents
+     - density at placement
+     - release 2.1
+   * - north band
+     - 47
+     - 774.56 to 952.56
+     - stream port registers, ingress, sequencer, corrector, output buffer, sweep buffers' collars
+     - 0.601
+     - 60 rows, 804.80 to 1,031.94, 0.479
+   * - sweep buffers and tables, with halos
+     - lower edges on rows 146 and 123
+     - 456.28 to 774.56
+     - ``u_sweep0``, ``u_sweep1``, ``u_twiddle``, ``u_reference``
+     -
+     - rows 154 and 131
+   * - engine band
+     - 47
+     - 273.36 to 456.28
+     - butterfly, transform control, peak and fit, memory test controller, table and work stores' collars
+     - 0.764
+     - 47 rows, 303.60 to 486.52, 0.772
+   * - work stores, with halos
+     - lower edge on row 47
+     - 169.00 to 273.36
+     - ``u_work0``, ``u_work1``
+     -
+     - row 55
+   * - south strip, x 10.08 to 814.56 um
+     - 18
+     - 95.70 to 169.00
+     - registers at the window store's read pins, the engine's window operand buffer, the window store's
+       collar, calibration capture
+     - 0.619
+     - 18 rows, 125.94 to 199.24, 0.546
+   * - window store, with halo
+     - lower edge on row 0
+     - 11.34 to 95.70
+     - ``u_window``
+     -
+     - row 8, 30.24 um above the core's edge
+   * - beside the window store, x 814.56 to 1,639.20 um
+     - 41
+     - 11.34 to 169.00
+     - the south inputs' buffers alone
+     - 0.002
+     - 49 rows, 11.34 to 199.24, 0.002
+
+The densities are cell area over row area at placement (``make band-report``), for ``sjs_c`` on the layout of
+run r41 and for release 2.1 in run r40. The north band, the engine band and the south strip hold 1,113, 1,769
+and 405 flip-flops.
+
+Units in the bands
+~~~~~~~~~~~~~~~~~~
+
+The data flow of 'Floorplan' stays. The north band holds the units that serve the north pins and the sweep
+buffers' pins, which face north. It loses 13 rows, which raises its density to 0.601, still below the
+engine band's. The engine band holds the butterfly between the tables' pins, which face south, and the work
+stores' pins, which face north, with the transform control, the peak and fit, and the memory test controller
+by the channel. It keeps release 2.1's height, so the twiddle capture, whose two pins ``A_DOUT[k]`` and
+``A_DOUT[k+32]`` lie about 380 um apart ('Read path'), keeps the rows around it.
+
+The south strip holds the window-side cells: the registers at the window store's read pins, the rest of the
+operand buffer's words, the window store's collar and the calibration capture. Each read bit of the window
+store loads several words of the operand buffer, so release 2.1 has 144 registers at those pins after
+placement and 192 in the final layout, not 64 (run r40). These cells take 33,895 um2 at a density of 0.619.
+
+The rows beside the window store hold no logic through global placement (``south_east_density`` 0, as in
+``sjs``). Only the south inputs' buffers stand there, each at its pin. The window-side cells spread along the
+window store's 784 um edge, and the space east of it is reached only at the store's east end. The global placer
+counts wire length straight through the work row, so with that space open it fills it with engine cells, and
+with the space bounded it pushes the window-side cells north into the engine band. Run r41 tried both with 5
+rows over the window store, the height that review SD-1 planned:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - rows over the window store
+     - rows beside the window store
+     - result
+   * - A
+     - 5
+     - open to logic
+     - 32,982 um2 of cells there, 163 butterfly flip-flops among them, and 392 nets across the work row
+       (release 2.1: 191); global route failed with 524 nets on 208 tracks
+   * - B
+     - 5
+     - density bound 0.2
+     - 330 um2 there, and the engine band pushed cells over the table row, 495 nets across it; global route
+       failed with 461 nets on 208 tracks
+   * - B'
+     - 5
+     - density bound 0.3
+     - stopped in the spare step, with no clear place for a group beside the window store
+   * - C
+     - 18
+     - free of logic
+     - global route without overflow, final layout closed ('Layout figures')
+
+The north pins stand over the north band, and the south pins from 860 to 1,600 um over the rows beside the
+window store, so every input's buffer has a row at its pin.
+
+Channel
+~~~~~~~
+
+Every north-south wire still passes the channel between the SRAM columns or the core's side margins. After the
+router's layer adjustments the channel holds about 147 to 149 tracks across the work row and 155 to 170 across
+the table row. Release 2.1 routes with 158 and 177 to 183 wires there (run r40), so its load is the ceiling
+that the plan points to, not a margin. ``sjs_c`` keeps the crossings of release 2.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM row
+     - nets across it at placement
+     - release 2.1
+     - router's capacity in the channel (run r40)
+   * - work stores
+     - 192
+     - 191
+     - about 147 to 149 tracks
+   * - tables and sweep buffers
+     - 260
+     - 280
+     - 155 to 170 tracks
+
+The nets are those with pins on both sides of the row, counted on both layouts in run r41. The global route of
+``sjs_c`` ends without overflow. Unlike release 2.1's in run r40, its usage at each edge of the channel and the
+side margins was not read.
+
+Power grid, spares and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid of 'Power grid' is built on the new rows. The TopMetal1 straps keep their x, width and pitch and are
+as long as the core. The IR-drop analysis feeds each net at the crossings of the chip's TopMetal2 straps at a
+100 um pitch, nine points on each of its 21 straps, 378 points in all (``sjs``: ten, 420).
+``flow/power_sources.py`` writes them from ``sjs_c``'s own final DEF into its own power file, because the
+points of ``sjs`` reach y = 971.6 um, beyond this die. The limit stays 3% on each net.
+
+``sjs_c`` has 26 spare groups of the contents of 'Contents of a group', 468 cells: 9 in the north band, 14 in
+the engine band and 3 in the south strip (``views/sjs_c/sjs.spares.csv``), against 10, 14 and 3 in ``sjs``.
+The farthest flip-flop lies 191.6 um from its group (``sjs``: 194.5 um), within the reach of 200 um. The rows
+beside the window store hold no flip-flop and get no group.
+
+The clock tree's rules are those of 'Clock tree and scan'. A leaf or sink that the builder hangs across an
+SRAM row moves to a net on its own side, a clock gate's far registers get a copy in each band that holds them,
+every clock pin stays within 150 ps at typical, and the SRAM clocks are taken 0.40 ns ahead of their taps'
+register leaves at slow ('Clock lead').
+The scan chains are eight, of 410 and 411 flip-flops.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+The floorplan check holds ``sjs_c`` to its own settings and limits. Its outline is not sized from a
+utilization, so the bounds come from the band plan: a core aspect of 1.731 within 2%, and cells and macros
+without the memory test and the spares at 0.62 of the core within 0.005. That is the figure at which the trial
+global route at this outline had no overflow (review SG-4's rule), and the placed layout reads 0.620. Every
+SRAM must stand on its planned row. The other targets, the spare checks among them, are those of
+'Utilization' and 'Metal-only changes'.
+
+The footprint check holds the LEF of ``sjs_c`` to release 1.3's pin table at a die height of 963.90 um: the
+width, every pin's name, layer, width and x, the order along each edge, and the north pins on the new north
+edge. The supply straps are held by layer, width and x, since their ends follow the core. The LEF passes with
+123 pins and 163 rectangles, 94 pins on the north edge and 27 on the south edge.
+
+Layout figures
+~~~~~~~~~~~~~~
+
+The flow's figures of the layout of commit bf551cc, trial C of run r41, against those of release 2.1 rebuilt
+in the same working folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``sjs_c`` (run r41)
+     - release 2.1
+   * - worst setup at placement, ideal clocks
+     - -0.16 ns
+     - -0.20 ns
+   * - global route
+     - without overflow
+     - without overflow
+   * - worst setup at slow on the global routes
+     - +0.015 ns
+     - -0.044 ns
+   * - worst setup at slow after the route stage's repairs (floor -0.25 ns)
+     - +0.288 ns, inside the butterfly
+     - +0.155 ns
+   * - router markers and antenna violations
+     - 0 and 0
+     - 0 and 0
+   * - worst setup at slow, flow's extraction with the metal fill
+     - +0.241 ns
+     - +0.226 ns
+   * - worst hold at fast, flow's extraction with the metal fill
+     - +0.130 ns
+     - +0.105 ns
+   * - hold cells
+     - 168
+     - 255
+   * - cells in the final layout, cell area
+     - 29,362, 463,412 um2
+     - 29,351, 464,911 um2
+   * - utilization by the floorplan check's count
+     - 0.620
+     - 0.573
 
 Metal-only change of release 1.3
 --------------------------------

@@ -383,7 +383,7 @@ its ``record`` check; it is not edited by hand.
    * - r41
      - e021df7 to bf551cc, working folder
      - sjs_c: outline trials at 249 rows, A and B failed global route (524 and 461 nets on 208 tracks), C reached the GDS
-     - C: +0.241 flow with fill, +0.015 at global route
+     - C: +0.241 flow with fill, +0.288 at global route after its repairs
      - 0
      - C: +0.130
      - A, B: over capacity; C: none over real capacity

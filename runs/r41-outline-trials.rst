@@ -32,8 +32,8 @@ capacity across the work row's south edge is 208 tracks, and about 150 of them l
      - 146, 123, 47, 0
      - free of logic, as in sjs
      - 192 nets across the work row, 260 across the table row; global route without overflow, +0.015 ns
-       after the route stage's repairs; final layout +0.241 ns setup at slow and +0.130 ns hold at fast
-       in the flow's extraction with the fill
+       on the global routes and +0.288 ns after the route stage's repairs; final layout +0.241 ns setup at
+       slow and +0.130 ns hold at fast in the flow's extraction with the fill
 
 Trial A is the plan as first drawn: release 2.1's north and engine bands and a south band of 34 rows, which
 leaves 5 rows over the window store. The window-side cells (the registers at the window store's read pins,
@@ -55,9 +55,13 @@ byte-identical.
 
 .. code-block:: text
 
-   trial C, route stage (build/sjs_c/route/slack_global.rpt after its repairs)
+   trial C, route stage: the global routes (build/sjs_c/route/slack_global.rpt)
    setup slow worst 0.015
    hold fast worst 0.044
+   trial C, route stage after its repairs (build/sjs_c/route/setup_global_repaired.rpt)
+   Startpoint: u_engine.u_butterfly.product_qi2[1]$_DFF_PN0_
+   Endpoint: u_engine.u_butterfly.term_q3[32]$_DFF_PN0_
+                                      0.288   slack (MET)
    trial C, final stage with the fill (build/sjs_c/final/slack.rpt)
    setup slow worst 0.241
    hold slow worst 0.364
@@ -65,12 +69,16 @@ byte-identical.
    hold cells 168
    placed cells 29362, cell area 463412 um2, fill cells 83543
 
-The global route's worst path after the repairs is inside the butterfly (``product_qi2`` to ``term_q3``),
-+0.015 ns against release 2.1's +0.2 ns there, since the engine band's placement differs. It is above the
-route stage's floor of -0.25 ns, and the extraction with the fill reads +0.241 ns, above release 2.1's
-+0.226 ns.
+Release 2.1's layout, rebuilt in the same working folder with the same flow, reads -0.044 ns on the global
+routes and +0.155 ns after the route stage's repairs, and +0.226 ns at the final stage with the fill, so
+trial C reads at least as well at each of these points.
 
 Not run here: sign-off; the trials' detailed routes other than C's.
 
 Also in this run: sjs was rebuilt with the window store of its own plan one row lower (row 7) in a build
 folder of its own, and ``make check-release-layout`` refused its final DEF against release 2.1's fingerprint.
+
+.. code-block:: text
+
+   fingerprint of build/trial-changed/final/sjs.def against eco/release_2_1.fingerprint: 153 differences
+   make: *** [Makefile:318: check-release-layout] Error 1

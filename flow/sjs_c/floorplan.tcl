@@ -2,11 +2,12 @@
 set core_aspect 1.731
 set core_utilization 0.62
 
-# The south band east of the window store takes logic, since the rows over the window store hold only the
-# registers at its pins.
+# The south band east of the window store holds no logic through global placement, as in sjs: open or
+# bounded, it took engine cells or pushed the window store's cells into the engine band (run r41).
 set south_east_density 0
 
-# sjs's north and engine bands; the south band 21 rows lower, with the window store on the core's edge
+# the window store on the core's edge in place of sjs's 8 rows above it, the south strip and the engine band
+# at sjs's heights, and a north band of 47 rows in place of 60
 set macro_rows {
   u_sweep0.u_ram 146
   u_sweep1.u_ram 146
