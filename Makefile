@@ -247,7 +247,7 @@ $(CONFIGS:%=signoff-config-%): signoff-config-%:
 	$(MAKE) --no-print-directory CONFIG=$* signoff-steps
 
 # one configuration's steps; sjs's final DEF must also be release 2.1's
-SIGNOFF_STEPS = views check-footprint signoff-run signoff-paths signoff-power check-scan check-xprop clock-report \
+SIGNOFF_STEPS = config-views check-footprint signoff-run signoff-paths signoff-power check-scan check-xprop clock-report \
   check-floorplan-final
 SIGNOFF_STEPS_sjs = check-release-layout
 

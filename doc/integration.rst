@@ -699,7 +699,7 @@ release 2.1's.
 
 The LEF, ``views/sjs_c/sjs.lef``, has the same 121 signal pins on Metal4, VDD and VSS on TopMetal1, and
 obstructions over the whole die on Metal1 to TopMetal1. The footprint check holds it to release 1.3's pin table
-at the height of 963.90 um. The GDS is built with the other views by ``make views CONFIG=sjs_c`` into
+at the height of 963.90 um. The GDS is built with the other views by ``make views`` into
 ``build/sjs_c/views/`` and is not committed. Sign-off's DRC and LVS check it as for ``sjs``.
 
 The Liberty models, ``views/sjs_c/sjs_slow.lib`` and ``views/sjs_c/sjs_fast.lib``, are written from the layout
@@ -724,13 +724,14 @@ spares of its own list.
 Hand-off views
 --------------
 
-``make views`` builds the views from the final routed database into ``build/sjs/views/``, each in a session
-of its own, and checks every one against the pin order. The LEF, the two Liberty models, the pin-order file
-and the spare list of the release are also committed in ``views/``, copied there by ``make release-views``, and each begins
-with a comment line that names ``make views`` as its generator. Every sign-off run rebuilds them and its
-``rebuilt`` check holds the committed files equal to the rebuilt ones. With ``CONFIG=sjs_c`` both targets
-work on ``sjs_c``, whose views are built into ``build/sjs_c/views/`` and committed in ``views/sjs_c/``, with
-the same file names.
+``make views`` builds the views of both configurations from their final routed databases into
+``build/sjs/views/`` and ``build/sjs_c/views/``, each view in a session of its own, and checks every one
+against the pin order. The LEF, the two Liberty models, the pin-order file and the spare list of each release
+are also committed, in ``views/`` for ``sjs`` and ``views/sjs_c/`` for ``sjs_c`` with the same file names,
+copied there by ``make release-views``, and each begins with a comment line that names ``make views`` as its
+generator. ``make config-views`` and ``make config-release-views`` do the same for the configuration that
+``CONFIG`` names. Every sign-off run rebuilds them and its ``rebuilt`` check holds the committed files equal to
+the rebuilt ones.
 
 .. list-table::
    :header-rows: 1

@@ -95,7 +95,7 @@ patch_make = $(MAKE) --no-print-directory FINAL=$(PATCH_LAYOUT) VIEWS=$(PATCH_VI
   SPARE_LIST_FLAGS="--patch $(patch_list)"
 
 patch-views: $(PATCH_LAYOUT)/$(TOP).gds
-	$(patch_make) views
+	$(patch_make) config-views
 
 patch-clock-report: $(PATCH_LAYOUT)/$(TOP).gds
 	$(patch_make) clock-report

@@ -1,5 +1,5 @@
 # hand-off views
-.PHONY: views views-selftest release-views clock-report clock-report-selftest power-sources check-footprint \
+.PHONY: views config-views views-selftest release-views config-release-views clock-report clock-report-selftest power-sources check-footprint \
   footprint-selftest footprint-table $(CONFIGS:%=footprint-selftest-%)
 
 FINAL = $(BUILD)/final
@@ -22,7 +22,11 @@ RC_SCALE_fast = 0.88
 VIEW_FILES = $(addprefix $(VIEWS)/$(TOP),.gds .lef _slow.lib _fast.lib .v _pg.v _slow.spef _fast.spef .sdc .pins.order \
   .spares.csv)
 
-views: $(VIEW_FILES)
+# both configurations' views, or one configuration's
+views release-views:
+	$(foreach config,$(CONFIGS),$(MAKE) --no-print-directory CONFIG=$(config) config-$@ &&) true
+
+config-views: $(VIEW_FILES)
 	@ls -l $^
 
 # The views that a release commits begin with this line, in their format's comment. It takes the place of
@@ -36,7 +40,7 @@ RELEASE_VIEWS = $(addprefix $(VIEWS)/$(TOP),.lef _slow.lib _fast.lib .pins.order
 COMMITTED_VIEWS_sjs = views
 COMMITTED_VIEWS_sjs_c = views/sjs_c
 
-release-views: $(RELEASE_VIEWS)
+config-release-views: $(RELEASE_VIEWS)
 	@mkdir -p $(COMMITTED_VIEWS_$(CONFIG))
 	cp $^ $(COMMITTED_VIEWS_$(CONFIG))/
 
