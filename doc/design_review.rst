@@ -957,8 +957,9 @@ give the result.
      - The load of the channel and the side margins is judged against the capacity that the router reports
        on each edge.
      - run r40 (about 147 to 149 tracks at the work row and 155 to 170 at the table row, which release 2.1
-       loads with 158 and 177 to 183 wires); run r41 (crossings). The route of ``sjs_c`` was not read edge by
-       edge.
+       loads with 158 and 177 to 183 wires); run r41 (the global route of ``sjs_c`` read edge by edge, with
+       150 to 156 wires on 145 to 153 tracks in the channel at the work row and 164 to 167 on 155 to 170 at the
+       table row, 11 and 12 tracks over at the tightest boundary against release 2.1's 12 and 28)
    * - SD-6
      - moderate
      - The locked pending row was ``*``, so any item of ``sjs`` could stand open, and a regression of ``sjs``
@@ -984,7 +985,7 @@ give the result.
      - A band too dense for its rows. The global placer sees an SRAM row as full, not as a wall, so it pushes
        cells over the row into the next band, and the channel takes the added crossings. With 5 rows over the
        window store and the rows beside it bounded at 0.2, the window-side cells went north into the engine
-       band, which pushed cells over the table row: 495 nets crossed it (release 2.1: 280), and global route
+       band, which pushed cells over the table row: 486 nets crossed it (release 2.1: 271), and global route
        failed with 461 nets on 208 tracks (run r41, trial B).
      - Band heights are planned from release 2.1's cells in each band. The south strip keeps 18 rows and the
        engine band 47, and only the north band, at 0.479, gives rows. The band repair step still moves cells
@@ -999,8 +1000,9 @@ give the result.
        route failed with 524 nets on 208 tracks (run r41, trial A).
      - The rows beside the window store stay free of logic, and the crossings of each SRAM row are counted
        again for the new bands.
-     - runs r40 and r41 (192 and 260 nets across the work and table rows against 191 and 280; global route
-       without overflow)
+     - runs r40 and r41 (192 and 251 nets across the work and table rows against 191 and 271; global route
+       without overflow, the channel 11 and 12 tracks over its capacity at the work and table rows against
+       release 2.1's 12 and 28, and each side margin at most as far over as in release 2.1)
    * - SD-11
      - moderate
      - A north or south input whose buffer finds no row at its pin drives a long wire into the block, as the

@@ -1808,7 +1808,7 @@ rows over the window store, the height that review SD-1 planned:
    * - B
      - 5
      - density bound 0.2
-     - 330 um2 there, and the engine band pushed cells over the table row, 495 nets across it; global route
+     - 330 um2 there, and the engine band pushed cells over the table row, 486 nets across it; global route
        failed with 461 nets on 208 tracks
    * - B'
      - 5
@@ -1842,13 +1842,60 @@ that the plan points to, not a margin. ``sjs_c`` keeps the crossings of release 
      - 191
      - about 147 to 149 tracks
    * - tables and sweep buffers
-     - 260
-     - 280
+     - 251
+     - 271
      - 155 to 170 tracks
 
-The nets are those with pins on both sides of the row, counted on both layouts in run r41. The global route of
-``sjs_c`` ends without overflow. Unlike release 2.1's in run r40, its usage at each edge of the channel and the
-side margins was not read.
+The nets are those with pins on both sides of the row, counted by ``make band-report`` (runs r40 and r41). The global route of
+``sjs_c`` ends without overflow, and every edge over the adjusted capacity still has free tracks. At the
+channel and the side margins no crossing of ``sjs_c`` (run r41) is further over the router's capacity than
+release 2.1's (run r40):
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - wires in the global route
+     - router's capacity (tracks)
+     - free at the tightest boundary
+     - free, release 2.1
+   * - channel, work stores
+     - 150 to 156
+     - 145 to 153
+     - -11
+     - -12
+   * - west margin, work stores
+     - 43
+     - 25
+     - -18
+     - -18
+   * - east margin, work stores
+     - 5
+     - 24
+     - +19
+     - +17
+   * - channel, tables and sweep buffers
+     - 164 to 167
+     - 155 to 170
+     - -12
+     - -28
+   * - west margin, tables and sweep buffers
+     - 31 to 40
+     - 25 to 37
+     - -15
+     - -16
+   * - east margin, tables and sweep buffers
+     - 15 to 16
+     - 24 to 38
+     - +8
+     - -17
+   * - channel beside the window store
+     - 5
+     - 152
+     - +147
+     - +147
+
+The west margin across the work stores is the die's tightest area in the global route.
 
 Power grid, spares and clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
