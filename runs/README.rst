@@ -389,6 +389,15 @@ its ``record`` check; it is not edited by hand.
      - A, B: over capacity; C: none over real capacity
      - C: 0 from the router
      - C: 463,412
+   * - r42
+     - 24ae42f
+     - sjs and sjs_c: recorded sign-off of release 2.2 from a clean checkout, SIGNOFF PASS on both and every own check (sjs 10, sjs_c 9); sjs_c at 1,589,741 um2 and 32.46 mW, sjs's final DEF equal to release 2.1's
+     - sjs_c +0.336, sjs +0.313
+     - 0
+     - sjs_c +0.113, sjs +0.103
+     - none over real capacity
+     - 0 on both
+     - sjs_c 463,412, sjs 464,911
 
 Records: ``r01-trial-placement.rst``, ``r02-global-route-crossings.rst``, ``r03-rebuffer-chains.rst``,
 ``r04-first-route.rst``, ``r05-first-signoff.rst``, ``r06-signoff-pass.rst``, ``r07-clean-checkout.rst``,
@@ -401,4 +410,4 @@ Records: ``r01-trial-placement.rst``, ``r02-global-route-crossings.rst``, ``r03-
 ``r28-release.rst``, ``r29-release-1-3-standalone.rst``, ``r30-first-placement-769.rst``,
 ``r31-collar-compare-first-pass.rst``, ``r32-clean-checkout.rst``, ``r33-signoff-pass.rst``, ``r34-release.rst``,
 ``r35-power-analysis.rst``, ``r36-power-changes.rst``, ``r37-signoff-pass.rst``, ``r38-signoff-pass.rst``, ``r39-release.rst``,
-``r40-band-analysis.rst``, ``r41-outline-trials.rst``.
+``r40-band-analysis.rst``, ``r41-outline-trials.rst``, ``r42-signoff-pass.rst``.
