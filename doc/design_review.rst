@@ -889,9 +889,8 @@ macro, band, pin and placement scripts and settings, the floorplan check, the si
 sign-off command's help on locks, pending rows and levels (SD-1 to SD-8). Each of these held for the plan as
 written and is fixed in it. The cases that the shorter outline raises in the layout and sign-off were added
 (SD-9 to SD-20), each with its fix in the specification, the flow or the sign-off configuration. SD-9 and
-SD-10 were seen in the trials of run r41, and SD-14 guards against a change that ``sjs_c`` did not make. Where
-the sign-off of ``sjs_c`` that covers a case has not run, the last column names its check, and the run records
-give the result.
+SD-10 were seen in the trials of run r41, and SD-14 guards against a change that ``sjs_c`` did not make. The
+recorded sign-off of both configurations, run r42, covers the checks that the last column names.
 
 .. list-table::
    :header-rows: 1
@@ -917,7 +916,7 @@ give the result.
        The 249 rows stay, with the south strip at release 2.1's 18 rows, the window store on the core's edge
        and 13 rows taken from the north band, which release 2.1 filled to 0.479 (specification, 'Derivative
        sjs_c').
-     - sign-off goal ``die_area_um2`` on ``sjs_c``; runs r40 and r41
+     - sign-off goal ``die_area_um2`` on ``sjs_c`` (run r42: 1,589,741 um2); runs r40 and r41
    * - SD-2
      - serious
      - The IR-drop feed points of ``sjs`` (420, written from its DEF, up to y = 971.6 um) stand in a power file
@@ -925,7 +924,7 @@ give the result.
        carry about 42 points off its die, and the drop check would fail or judge a wrong feed.
      - ``sjs_c`` includes its own power file, written from its own final DEF by ``flow/power_sources.py``
        (378 points, nine on each strap). The power file of ``sjs`` stays as it is.
-     - sign-off ``ir`` on ``sjs_c``
+     - sign-off ``ir`` on ``sjs_c`` (run r42: 0.060%, 189 feed points a net)
    * - SD-3
      - serious
      - The band script and the floorplan check made a band only as wide as both SRAM rows that bound it, so
@@ -949,7 +948,7 @@ give the result.
        flow's extraction with the fill. The chosen layout reads +0.015 ns on the global routes and +0.288 ns
        after the route stage's repairs, where release 2.1 reads -0.044 and +0.155 ns in the same flow, and
        +0.241 ns against +0.226 ns with the fill.
-     - run r41 (trial C); sign-off ``slack`` on ``sjs_c``
+     - run r41 (trial C); sign-off ``slack`` on ``sjs_c`` (run r42: +0.336 ns at slow)
    * - SD-5
      - moderate
      - The channel was judged against 250 drawn tracks, but after the router's layer adjustments the 60 um
@@ -1010,7 +1009,7 @@ give the result.
        store, under the south pins from 860 to 1,600 um, would leave those buffers without a place.
      - The rows beside the window store stay (41 rows, free of logic through global placement), the
        placement step puts each south input's buffer at its pin, and the north pins stand over the north band.
-     - placement of ``sjs_c`` (run r41); sign-off ``electrical`` on ``sjs_c``
+     - placement of ``sjs_c`` (run r41); sign-off ``electrical`` on ``sjs_c`` (run r42)
    * - SD-12
      - moderate
      - A spare group's reach in a reshaped band. The north band loses 13 rows and the south strip has the
@@ -1027,7 +1026,7 @@ give the result.
        work row, as a copy of the capture's packer gate did on run r37's layout (209 ps at typical).
      - The clock tree stage moves such a sink to the nearest leaf on its own side with room and an arrival
        within 0.15 ns of its old leaf's, as for ``sjs``.
-     - own clock report on ``sjs_c`` in ``make signoff`` (every clock pin within 150 ps at typical)
+     - own clock report on ``sjs_c`` in ``make signoff`` (run r42: all 9,798 clock pins within 150 ps at typical, the worst at 110 ps)
    * - SD-14
      - moderate
      - Each bit of the twiddle register chooses ``A_DOUT[k]`` or ``A_DOUT[k+32]``, two pins about 380 um
@@ -1035,7 +1034,7 @@ give the result.
        the butterfly, whose product paths already lose about 0.45 ns to extraction.
      - None needed. The engine band keeps release 2.1's 47 rows. An outline that takes rows from it must
        time this path first.
-     - sign-off ``slack`` on ``sjs_c``; run r41 (+0.241 ns at slow with the fill)
+     - sign-off ``slack`` on ``sjs_c`` (run r42: +0.336 ns at slow); run r41 (+0.241 ns at slow with the fill)
    * - SD-15
      - serious
      - Hold at fast and setup with the fill on the new wires. The placement, tree and routes are new, so hold
@@ -1044,14 +1043,14 @@ give the result.
      - Hold is repaired at both corners after the new tree, and setup must be non-negative both in the flow's
        extraction with the fill and in sign-off.
      - the flow's final timing (run r41: +0.241 ns setup at slow and +0.130 ns hold at fast with the fill,
-       168 hold cells); sign-off ``slack`` at slow and fast on ``sjs_c``
+       168 hold cells); sign-off ``slack`` on ``sjs_c`` (run r42: +0.336 ns setup at slow, +0.113 ns hold at fast)
    * - SD-16
      - moderate
      - IR drop with fewer feed points on each strap. The TopMetal1 straps are 942 um long and are fed at nine
        points each instead of ten, 378 in all against 420, so the drop of ``sjs`` says nothing of this feed.
      - The feed points are written from the final DEF of ``sjs_c`` (SD-2), and the limit of 3% on each net
        applies as for ``sjs``.
-     - sign-off ``ir`` on ``sjs_c``
+     - sign-off ``ir`` on ``sjs_c`` (run r42: 0.060%, 0.72 mV)
    * - SD-17
      - moderate
      - A density window that the shorter die changes. The kit's density rules hold in 800 x 800 um windows
@@ -1059,7 +1058,7 @@ give the result.
        window, and release 1.2's layout already broke the window minimum in one Metal2 window.
      - The density rules run on the layout of ``sjs_c`` as for ``sjs``, and the integration notes give its
        figures.
-     - the density rules on the GDS of ``sjs_c``
+     - the density rules on the GDS of ``sjs_c`` (run r42's record: the same rules fail as for ``sjs``, the Metal2 window at (800, 564) um)
    * - SD-18
      - serious
      - A footprint check that passes on a wrong x or height. Compared at the table's own height, the LEF of

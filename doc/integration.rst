@@ -704,13 +704,41 @@ at the height of 963.90 um. The GDS is built with the other views by ``make view
 
 The Liberty models, ``views/sjs_c/sjs_slow.lib`` and ``views/sjs_c/sjs_fast.lib``, are written from the layout
 of ``sjs_c``. Their arcs come from its own placement, clock tree and repairs, so the chip's timing must read
-these models with this outline and never release 2.1's.
+these models with this outline and never release 2.1's. Against release 2.1's models, the largest value of each
+arc moves as follows (``sjs_c`` less ``sjs``, over the port group's arcs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - arcs
+     - slow
+     - fast
+   * - clock to output, ``corr_*``, ``mbist_*`` and ``scan_*``
+     - -0.34 to +0.32 ns
+     - -0.15 to +0.08 ns
+   * - clock to output, ``slot_sync``, ``spec_ready`` and ``cal_ready``
+     - +0.46, +0.29 and -0.07 ns
+     - +0.14, +0.07 and -0.06 ns
+   * - setup and hold on ``cal_*``
+     - -0.80 to +0.44 ns, -0.21 to +0.78 ns
+     - -0.25 to +0.11 ns, -0.10 to +0.26 ns
+   * - setup and hold on ``spec_*``
+     - -0.27 to +0.19 ns, -0.12 to +0.09 ns
+     - -0.09 to +0.11 ns, -0.07 to 0 ns
+   * - clock insertion, ``clk_core``
+     - 0.03 ns shorter
+     - 0.03 ns shorter
+
+The ports' worst slacks in the sign-off timing of run r42 are +0.427 ns of setup at slow (``cal_*``) and
++0.159 ns of hold at fast (``spec_*``), against release 2.1's +0.321 and +0.132 ns.
 
 The power limit is 33.0 mW at typical on the same workload, and the static IR drop is limited to 3% on each net,
 counted from the crossings of the chip's TopMetal2 straps. The analysis assumes those straps every 100 um, as
 for ``sjs``. Each TopMetal1 strap is 942 um long and is fed at nine points. A chip grid with a wider pitch
-needs the block's drop analysed again. The figures of power and drop come from the sign-off of ``sjs_c`` in
-the run records.
+needs the block's drop analysed again. In run r42, ``sjs_c`` draws 32.46 mW on the workload by sign-off's
+count (release 2.1: 32.58 mW), about 33.96 mW with the SRAMs by the kit's tables (12.87 mW, as in release
+2.1), and 37.76 mW during the memory test (37.9 mW). Its static drop is 0.060% (0.72 mV) against release
+2.1's 0.076%.
 
 The cell is named ``sjs`` in every view: the LEF's macro, the Liberty cell, the GDS's top cell and the
 netlist's module. A chip therefore takes one outline or the other, never both, and reads all its views from

@@ -1699,7 +1699,7 @@ width of ``sjs`` and holds 249 rows of cells instead of 270. Its die is 1,649.28
 7.6% less than the 1,720,661 um2 of ``sjs``) around a core of 1,629.12 x 941.22 um, and that die area is its
 locked limit. The pins keep release 1.3's x, layer, width and order on both edges, and the cell keeps the name
 ``sjs``. The settings that differ from the shared ones stand in ``flow/sjs_c/``, and its sign-off configuration
-has its own limits and IR-drop feed points. The sign-off figures of ``sjs_c`` are in the run records.
+has its own limits and IR-drop feed points. It is signed off in run r42 ('Sign-off of sjs_c').
 
 The width cannot shrink. Two 512x64 SRAMs abreast with their channel need 1,628.96 um of the core's
 1,629.12 um ('Floorplan'), and no signal crosses an SRAM row, so every saving comes out of the height, at
@@ -1974,6 +1974,47 @@ in the same working folder:
    * - utilization by the floorplan check's count
      - 0.620
      - 0.573
+
+Sign-off of sjs_c
+~~~~~~~~~~~~~~~~~
+
+Run r42, the recorded sign-off from a clean checkout of commit 24ae42f, gave SIGNOFF PASS for ``sjs_c`` with
+31 checks at its locked limits, and all nine of its own checks passed. Its figures against release 2.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``sjs_c``
+     - release 2.1
+   * - die area
+     - 1,589,741 um2, the locked maximum
+     - 1,720,661 um2
+   * - power on the workload at typical
+     - 32.46 mW (SRAMs 11.37, clock 5.31, registers 9.10, logic 6.67)
+     - 32.58 mW
+   * - setup at slow, hold at fast, ``func``
+     - +0.336 ns, +0.113 ns
+     - +0.313 ns, +0.103 ns
+   * - ``shift``, setup at slow, hold at fast
+     - +12.99 ns, +0.113 ns
+     - +12.16 ns, +0.103 ns
+   * - clock skew and insertion at slow
+     - 0.196 ns, 1.74 ns
+     - 0.253 ns, 1.81 ns
+   * - worst clock pin at typical (own clock report)
+     - 110 ps
+     - 115 ps
+   * - static IR drop
+     - 0.060%
+     - 0.076%
+   * - DRC with the extra rules, LVS
+     - 0 markers, clean
+     - 0 markers, clean
+
+The worst setup path is the butterfly's product (``product_qi2`` to ``term_q3``), as in release 2.1. The bench
+figures are release 2.1's, since the RTL and the bench are the same. The density rules fail the same global
+minimums as in release 2.1 (run r42's record).
 
 Metal-only change of release 1.3
 --------------------------------

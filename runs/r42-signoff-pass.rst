@@ -1,5 +1,5 @@
 r42: recorded sign-off of release 2.2, both configurations, SIGNOFF PASS
-=======================================================================
+========================================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of commit 24ae42f beside the locked limits,
 with an empty home folder and eight threads, in 61 minutes, while a clean-checkout run of the test command
