@@ -1,35 +1,40 @@
-Caladesi-SJS release 2.1
+Caladesi-SJS release 2.2
 ========================
 
-Release 2.1 is release 2.0 with the workload's power lowered from 35.37 mW to 32.58 mW at typical, under the
-locked limit of 33.0 mW, at the same clock of 7.69 ns (130 MHz) and in the same place in the chip's
-floorplan. Its outline, pins, pin layers and pin order are release 1.3's, held by the footprint check against
-release 1.3's pin table. Its ports, function and cycle schedule are release 2.0's, bit-exact against the same
-locked model and bench. It is the hard macro ``sjs`` as signed off in runs r37 and r38 with
-``signoff/sjs.toml``. Release 2.1 is commit f052976, whose release run r39 gave the same layout and figures
-('Release run'). Every view of the release is built from the
-repository's own files by ``make signoff`` and ``make views``.
+Release 2.2 delivers the block in two outlines built from one tree and one synthesized netlist:
 
-The base layers are new: release 2.1 is a respin, not a metal-only change. The RTL differs from release 2.0's
-in the engine's twiddle reads (commits 65bfb8e and 44c6386) and the ingress's write data by destination
-(commit 65bfb8e). The flow moves a repair's buffer that stands between two SRAM rows to the channel, repairs
-loads before timing at global route and repairs setup there and in the ECO stage by sizes and pin swaps,
-keeps a setup margin of 0.40 ns after the tree, keeps each input's port buffer as its only load and moves a
-clock sink hung across an SRAM row to a leaf on its side (commits 24deb18, 1539e78 and af4ae1e). Run records
-r35 to r38 give the analysis, the changes and the sign-off.
+- ``sjs``, release 2.1 unchanged: its final DEF is byte-identical to release 2.1's, held by the comparison with
+  ``eco/release_2_1.fingerprint`` in every ``make signoff``, and its views are release 2.1's;
+- ``sjs_c`` 1.0, the derivative: release 2.1's function, ports, pin order, cycle schedule, clock (7.69 ns),
+  port budgets and power limit in a die of 1,649.28 x 963.90 um (1,589,741 um2, 7.6% less), whose north and
+  south pins keep release 1.3's x positions, layers, widths and order.
 
-Release 2.0, the previous release, is commit 0286fde, signed off at 7.69 ns in runs r33 and r34 (setup
-+0.272 ns, hold +0.120 ns, 29,011 placed cells, 35.4 mW). The current locked limits hold release 2.1's power
-limit, which release 2.0 does not meet, so release 2.0 is rebuilt and signed off from a clean checkout of its
-commit that stands alone, as run r39 did. Release 1.3 is commit decbd9d (runs r27 and r28, and r29 and r34
-from a standalone checkout), release 1.2 commit 700e4c5 (runs r24 and r25), release 1.1 commit b35635c (runs
-r15 and r17) and release 1.0 commit 7a9d8dc (runs r10 and r12). Each older release holds its own limits and
-its own bench, so it is rebuilt and signed off from a clean checkout of its commit with no locked limits beside
-it, because sign-off's lock check compares a checkout with the current locked limits and bench wherever they
-stand beside it.
+The cell is named ``sjs`` in both, so the chip takes one outline or the other ('Derivative sjs_c' of the
+integration notes). Release 2.2 is commit 888a948. Its recorded sign-off, run r42, gave SIGNOFF PASS for both
+configurations with ``signoff/sjs.toml`` and ``signoff/sjs_c.toml``, and every own check passed. The release
+run r44 rebuilt both from a clean checkout of the release commit with the same layouts and figures ('Release
+run').
+Every view is built from the repository's own files by ``make signoff`` and ``make views``.
+
+``sjs_c`` is laid out anew on the same base netlist, so all its masks are new. Its floorplan puts the window
+store on the core's south edge, keeps release 2.1's south strip and engine band, and has a north band of 47
+rows instead of 60 (run r41). Its figures in run r42: 32.46 mW on the workload, setup +0.336 ns at slow, hold
++0.113 ns at fast, 0.060% of IR drop, 29,362 placed cells.
+
+Release 2.1, the previous release of ``sjs``, is commit f052976 (runs r37 to r39), and release 2.0 is commit
+0286fde (runs r33 and r34). The current locked limits hold release 2.1's power limit, which release 2.0 does
+not meet, so release 2.0 is rebuilt and signed off from a clean checkout of its commit that stands alone, as
+run r39 did. Release 1.3 is commit decbd9d (runs r27 and r28, and r29 and r34 from a standalone checkout),
+release 1.2 commit 700e4c5 (runs r24 and r25), release 1.1 commit b35635c (runs r15 and r17) and release 1.0
+commit 7a9d8dc (runs r10 and r12). Each older release holds its own limits and its own bench, so it is rebuilt
+and signed off from a clean checkout of its commit with no locked limits beside it, because sign-off's lock
+check compares a checkout with the current locked limits and bench wherever they stand beside it.
 
 Contents
 --------
+
+The views of ``sjs`` are listed; those of ``sjs_c`` have the same names in ``views/sjs_c/`` and
+``build/sjs_c/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -59,9 +64,9 @@ Contents
      - committed
      - ``make footprint-table`` from release 1.3's LEF at commit decbd9d
    * - fingerprint of the final DEF, the start of the next metal-only change
-     - ``eco/release_2_1.fingerprint``
+     - ``eco/release_2_1.fingerprint``; ``eco/sjs_c_release_1_0.fingerprint``
      - committed
-     - ``make base-fingerprint``
+     - ``make base-fingerprint``, with ``CONFIG=sjs_c`` for ``sjs_c``
    * - GDS
      - ``build/sjs/views/sjs.gds``
      - built only
@@ -86,8 +91,8 @@ check on the built LEF.
 How the views are built
 -----------------------
 
-``make views`` reads the final routed database of ``make signoff`` and writes each view in a session of its
-own, so that no view is written with two corners loaded. The SPEF of each corner is extracted with the kit's
+``make views`` reads the final routed database of each configuration from ``make signoff`` and writes each
+view in a session of its own, so that no view is written with two corners loaded. The SPEF of each corner is extracted with the kit's
 nominal rules and scaled as sign-off scales them. Each Liberty model is written at its corner from that
 SPEF and the functional constraints without ``set_driving_cell``, and ``make views`` then sets its area to
 the die's and its leakage to the sum over the block's instances at that corner. Every view is checked
@@ -99,17 +104,18 @@ Release run
 -----------
 
 The release commit is checked out clean beside the locked limits, and ``make signoff`` is run there. It
-rebuilds every stage, the views and the whole sign-off run, whose ``record`` check compares the figures with
-``runs/signoff.csv`` of run r38, and then the own checks. ``signoff run signoff/sjs.toml --release`` follows
-on the same build, with nothing open, and then ``make views``. Release 2.0 is rebuilt beside it from a clean
-checkout of 0286fde that stands alone, with ``make signoff`` and the record compared. Run r39 did both for the
-release commit (``runs/r39-release.rst``). Runs r34, r28, r25, r17 and r12 did the same for releases 2.0, 1.3,
-1.2, 1.1 and 1.0.
+rebuilds both configurations' stages, views and whole sign-off runs, whose ``record`` checks compare the figures
+with ``runs/signoff.csv`` of run r42, and then the own checks, among them the comparison of ``sjs``'s final DEF
+with release 2.1's fingerprint. ``signoff run signoff/sjs.toml --release`` and ``signoff run
+signoff/sjs_c.toml --release`` follow on the same build, with nothing open, and then ``make views``. Run r44 did
+all three for the release commit (``runs/r44-release.rst``); run r43 before it stopped when the disk filled
+while the faults check copied the project, so a release run needs tens of gigabytes free beside its build.
+Runs r39, r34, r28, r25, r17 and r12 did the same for releases 2.1, 2.0, 1.3, 1.2, 1.1 and 1.0.
 
 Known limitations
 -----------------
 
-The integration notes list them ('Known weaknesses'): the fault classes that the memory test does not
+The integration notes list them ('Known weaknesses'), for both configurations: the fault classes that the memory test does not
 detect, the rule on ``test_mode`` during a test, the block's densities under the kit's global minimums and the
 fill left to the chip, and the fill that the sign-off extraction does not count. A spare serves only logic in
 its own band of rows ('Spare cells'). The README lists the verification gaps.
