@@ -11,7 +11,7 @@ import sys
 from collections import Counter, defaultdict
 
 import settings
-from check_floorplan import PASS_THROUGH, SPARE, Def, box, centre, read_lef
+from check_floorplan import PASS_THROUGH, SPARE, Def, box, centre, core_box, read_lef
 
 FILLERS = re.compile(r"sg13g2_(fill|decap)_")
 HOLD = re.compile(r"sg13g2_dlygate")
@@ -156,9 +156,7 @@ def main():
         return 2
 
     dbu = layout.dbu
-    core = (min(row[0] for row in layout.rows) / dbu, min(row[1] for row in layout.rows) / dbu,
-            max(row[0] + row[2] * row[4] for row in layout.rows) / dbu,
-            max(row[1] for row in layout.rows) / dbu + row_height)
+    core = core_box(layout, row_height)
     print(f"core {core[0]:.2f} to {core[2]:.2f} um by {core[1]:.2f} to {core[3]:.2f} um, "
           f"{round((core[3] - core[1]) / row_height)} rows")
     layout.output_net = {}

@@ -56,19 +56,19 @@ set row_halo_x $macro_halo
 
 # sweep buffers under the north band, tables below them, work stores under the engine band, the window store
 # in the west of the south band
-put u_sweep0.u_ram $x0 [row_y u_sweep0.u_ram]
+set sweep_y [row_y u_sweep0.u_ram]
+set table_y [row_y u_twiddle.u_ram]
+set work_y [row_y u_work0.u_ram]
+put u_sweep0.u_ram $x0 $sweep_y
 put u_sweep1.u_ram [expr {$x1 - $sweep_width}] [row_y u_sweep1.u_ram]
-put u_twiddle.u_ram $x0 [row_y u_twiddle.u_ram]
+put u_twiddle.u_ram $x0 $table_y
 put u_reference.u_ram [expr {$x1 - $table_width}] [row_y u_reference.u_ram]
-put u_work0.u_ram $x0 [row_y u_work0.u_ram]
+put u_work0.u_ram $x0 $work_y
 put u_work1.u_ram [expr {$x1 - $table_width}] [row_y u_work1.u_ram]
 put u_window.u_ram $x0 [row_y u_window.u_ram]
 
 # the channel between the columns carries the north-south wires; a wide one keeps its rows for
 # repair buffers under a soft blockage, a narrow one loses them, as their supply vias would fill it
-set sweep_y [row_y u_sweep0.u_ram]
-set table_y [row_y u_twiddle.u_ram]
-set work_y [row_y u_work0.u_ram]
 set channel_x0 [expr {$x0 + $sweep_width + $macro_halo}]
 set channel_x1 [expr {$x1 - $sweep_width - $macro_halo}]
 if {$channel_x1 - $channel_x0 < $macro_channel_rows_min} {
