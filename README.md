@@ -88,7 +88,8 @@ Release 2.1 of `sjs` is signed off in runs r37, r38 and r39 at commit f052976, a
 r42 and r44. Its work, the power recovery from release 2.0's 35.37 mW, is described in the specification's
 'Power at 7.69 ns' and runs r35 to r39.
 
-The commits after 888a948 add run records and documents; the layouts and views are the release's.
+The commits after 888a948 add run records and documents, and one refactoring of the macro stage and the band
+report (bdaec8e) whose floorplan databases rebuild byte-identical; the layouts and views are the release's.
 
 Releases and where each is built from:
 
