@@ -802,10 +802,12 @@ the rebuilt ones.
      - every spare cell with its group, cell, lower left corner and orientation ('Spare cells')
 
 For the chip's timing at slow and fast, the block is read as its Liberty model of that corner, with the LEF
-for placement. For flat timing of the chip, or to check the block's models, ``sjs.v`` is read with the SPEF of
-the corner and ``sjs.sdc``. The port delays in ``sjs.sdc`` refer to a register clock pin inside the block,
-so the file goes with the netlist and the SPEF and is not meant for use with the Liberty models. ``sjs_pg.v``
-and the GDS are for the chip's LVS and DRC.
+for placement. The models and ``sjs.sdc`` are of the ``func`` mode, and ``scan_en`` has no arc in them. In
+``shift`` the chip meets the scan ports' budgets of 'Port budgets' with its own constraints. For flat timing
+of the chip, or to check the block's models, ``sjs.v`` is read with the SPEF of the corner and ``sjs.sdc``.
+The port delays in ``sjs.sdc`` refer to a register clock pin inside the block, so the file goes with the
+netlist and the SPEF and is not meant for use with the Liberty models. ``sjs_pg.v`` and the GDS are for the
+chip's LVS and DRC.
 
 The kit's Liberty views of the SRAMs give the ``max_capacitance`` of ``A_DOUT`` in farads, in libraries whose
 capacitance unit is the picofarad. A timing session that reads them as they stand reports 448 false

@@ -234,7 +234,8 @@ Complex values are Q1.15 in both halves. The inverse twiddle is normally the con
 chooses it, because the conjugate of -1.0 cannot be represented; 32767 is the usual choice.
 
 A table word of the other table type closes an open table packet as incomplete and starts a packet of its
-own.
+own. This holds for a packet that is being dropped too, and the new packet is taken or dropped by the run
+state at its first word.
 
 Run control and tables
 ----------------------
@@ -244,11 +245,12 @@ request (bit 0) and the correction bypass (bit 1). After reset both tables are i
 The SRAMs keep their contents through reset.
 
 The run state changes only in cycle 0 of a slot. In that cycle the block starts running if the run request
-is 1, both tables are valid and no table packet is open, and it stops if the run request is 0. The new state
-already applies to words arriving in cycle 0. A control word
-that arrives in cycle c therefore takes effect at the first slot start after cycle c. A run request made
-while a table is invalid has no effect until both tables are valid. The host sees the change at
-``slot_sync``: the block is stopped from the first slot start after the control word that cleared run.
+is 1, both tables are valid and no table packet is being accepted, and it stops if the run request is 0. A
+table packet that is being dropped does not block a start. The new state already applies to words arriving
+in cycle 0. A control word that arrives in cycle c therefore takes effect at the first slot start after
+cycle c. A run request made while a table is invalid has no effect until both tables are valid. The host
+sees the change at ``slot_sync``: the block is stopped from the first slot start after the control word that
+cleared run.
 
 The correction bypass lets the host record spectra as they arrive, with their measured jitter, without
 reloading the tables or stopping the run. A control word that arrives in cycle c sets the bypass from cycle
@@ -456,8 +458,9 @@ Outcomes where requests meet
    * - control word in cycle 0 of a slot
      - its run request and its bypass take effect at the next slot start; the context taken in this cycle
        holds the bypass that was in force before the word
-   * - run request while a table is invalid or a table packet is open
-     - no effect until both tables are valid and no table packet is open
+   * - run request while a table is invalid or a table packet is being accepted
+     - no effect until both tables are valid and no table packet is being accepted; a packet that is being
+       dropped does not block the start
    * - run cleared
      - stops at the next slot start; the sweeps not yet read out are abandoned
    * - bins while stopped, or in slot 0 after the start
@@ -476,14 +479,16 @@ Outcomes where requests meet
 Reset
 -----
 
-``rst_core_n`` clears the block asynchronously when it falls and is released through a two-stage
-synchronizer. It must stay low for at least 2 rising edges of ``clk_core``. ``spec_ready`` rises within
-4 cycles after ``rst_core_n`` rises. While it is low, and until the
-synchronizer releases, ``spec_ready``, ``cal_ready``, ``corr_valid`` and ``slot_sync`` are low and no word
-moves. A reset stops the block, clears the run request and the correction bypass, marks both tables invalid, empties the output
-pipeline and drops every open packet. The SRAM contents are kept. The first cycle in which ``spec_ready`` is
-high is cycle 0 of a slot, and a word may move in it. In test mode (``test_mode`` = 1) the synchronizer is
-bypassed so that the tester controls reset directly.
+``rst_core_n`` clears the block asynchronously when it falls and is released through a two-stage synchronizer.
+It must stay low for at least 2 rising edges of ``clk_core``. ``spec_ready`` is first sampled high at the
+fourth rising edge that samples ``rst_core_n`` high, and at the second in test mode. While it is low, and
+until the synchronizer releases, ``spec_ready``, ``cal_ready``, ``corr_valid`` and ``slot_sync`` are low and
+no word moves. A reset stops the block, clears the run request and the correction bypass, marks both tables
+invalid, empties the output pipeline and drops every open packet. The SRAM contents are kept. A bin pair whose
+second bin moved at the last rising edge before ``rst_core_n`` falls is not written to the sweep buffer; every
+pair completed earlier is. The first cycle in which ``spec_ready`` is high is cycle 0 of a slot, and a word
+may move in it. In test mode (``test_mode`` = 1) the synchronizer is bypassed so that the tester controls
+reset directly.
 
 Memory test
 -----------
@@ -496,7 +501,8 @@ Protocol
 ~~~~~~~~
 
 Edges are counted from edge 0, the first rising edge of ``clk_core`` at which ``mbist_start`` is sampled
-high and ``test_mode`` low while the block is out of reset and the test is idle.
+high and ``test_mode`` low while the block is out of reset and the test is idle. After a reset, edge 0 is at
+the earliest the third rising edge that samples ``rst_core_n`` high.
 
 .. list-table::
    :header-rows: 1
@@ -514,15 +520,18 @@ high and ``test_mode`` low while the block is out of reset and the test is idle.
      - ``mbist_done`` is sampled high; ``mbist_fail`` is valid from the same edge
 
 ``mbist_cycles``, the number of edges from edge 0 to the first edge at which ``mbist_done`` is sampled high,
-is therefore 10,255, which is 78.86 us at 7.69 ns. ``mbist_done`` and ``mbist_fail`` then hold until ``mbist_start`` is sampled low at an
-edge d. They clear at edge d + 1, so they are sampled low from edge d + 2, and the function leaves reset
-through its synchronizer in the state that a reset leaves: stopped, run request and bypass clear and both tables
-invalid. ``spec_ready`` and ``cal_ready`` rise within 4 cycles after that, in cycle 0 of a slot. Because the test has overwritten the tables, functional operation needs new reference and
-twiddle packets and a control word, and the chip's test controller should pulse ``rst_core_n`` first.
+is therefore 10,255, which is 78.86 us at 7.69 ns. ``mbist_done`` and ``mbist_fail`` then hold until edge d,
+the first edge from edge 10,254 on at which ``mbist_start`` is sampled low. They clear at edge d + 1, so they
+are sampled low from edge d + 2, and the function leaves reset through its synchronizer in the state that a
+reset leaves: stopped, run request and bypass clear and both tables invalid. ``spec_ready`` and ``cal_ready``
+are first sampled high at the fourth edge after the edge at which ``mbist_done`` clears, in cycle 0 of a slot.
+Because the test has overwritten the tables, functional operation needs new reference and twiddle packets and
+a control word, and the chip's test controller should pulse ``rst_core_n`` first.
 
 The chip's test controller must drive ``mbist_start`` synchronous to ``clk_core`` and hold it high until
-``mbist_done`` is high. If ``mbist_start`` falls earlier, the test still runs to its end, and ``mbist_done``
-is then high for exactly one cycle. A test starts at any edge at which the test is idle and ``mbist_start`` is
+``mbist_done`` is high. If ``mbist_start`` falls earlier, the test still runs to its end. A start that
+falls earlier and stays low then gives ``mbist_done`` for exactly one cycle, and one that is high again by
+edge 10,254 holds it until it falls. A test starts at any edge at which the test is idle and ``mbist_start`` is
 sampled high, so a start held high through a reset starts a new test after the reset.
 
 A test may be started while the block is processing a workload. Every transfer in progress is then lost as

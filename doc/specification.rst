@@ -174,10 +174,11 @@ conditions of the interface document ('Calibration window'), with its last sampl
 Sequencer
 ~~~~~~~~~
 
-The slot counter runs in every cycle out of reset. The run state changes only in cycle 0 of a slot. The
-block starts if the run request is set, both tables are valid and no table packet is open, and it stops if
-the run request is clear. The host sees the change at ``slot_sync``, and may send a table packet from the
-first slot start after the control word that cleared the run request.
+The slot counter runs in every cycle out of reset. The run state changes only in cycle 0 of a slot. The block
+starts if the run request is set, both tables are valid and no table packet is being accepted, and it stops if
+the run request is clear. A table packet that is being dropped does not block a start. The host sees the
+change at ``slot_sync``, and may send a table packet from the first slot start after the control word that
+cleared the run request.
 
 At the start of slot t+1 the engine is started on window t if that window was good. It writes delta t, the
 cycle in which delta t was ready and the no-peak flag into a pending register.
