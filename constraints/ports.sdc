@@ -44,11 +44,3 @@ set_input_delay {*}$outside -max 4.3 $mbist_inputs
 set_input_delay {*}$outside -min 0.0 $mbist_inputs
 set_output_delay {*}$outside -max 4.3 $mbist_outputs
 set_output_delay {*}$outside -min 0.0 $mbist_outputs
-
-# reset
-# rst_core_n is asynchronous to clk_core and its release is synchronized by u_reset_sync, so it gets a
-# bound of half the mode's period in place of a clocked budget, and no hold check. In shift mode the tester
-# drives it past the synchronizer to every register, against the 40 ns clock.
-set_input_delay {*}$outside 0.0 [get_ports rst_core_n]
-set_max_delay [expr {$clk_core_period / 2}] -ignore_clock_latency -from [get_ports rst_core_n]
-set_false_path -hold -from [get_ports rst_core_n]

@@ -1,6 +1,15 @@
 set clk_core_period 7.69
 source constraints/clk_core.sdc
 source constraints/ports.sdc
+
+# reset
+# The flow times rst_core_n as func does, with half a period to the synchronizers' stages and no hold check, so
+# that hold repair leaves the reset's paths as the released layouts have them. Its removal at every flip-flop
+# behind the bypass is timed by the shift mode at sign-off.
+set_input_delay {*}$outside 0.0 [get_ports rst_core_n]
+set_max_delay [expr {$clk_core_period / 2}] -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
+
 source constraints/scan.sdc
 source constraints/sram.sdc
 

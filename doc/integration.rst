@@ -77,8 +77,13 @@ synchronizer on ``clk_core``, so the chip may release it at any time while the c
 for at least 2 rising edges of ``clk_core``. The first cycle in which ``spec_ready`` is high after the release
 is cycle 0 of a slot, as the interface document states ('Reset').
 
-With ``test_mode`` = 1 the synchronizer is bypassed and ``rst_core_n`` acts directly, so the tester controls
-both edges and must release it with the recovery time of the block's flip-flops.
+With ``test_mode`` = 1 the synchronizers are bypassed and ``rst_core_n`` clears and releases every flip-flop
+directly. The tester must then change it, in either direction, only between 0.0 and 10.0 ns after a rising
+edge of ``clk_core``, the scan inputs' window ('Port budgets'), counted from the mean clock arrival at the
+block's registers. The ``shift`` constraints time that window at slow and fast, recovery against the next
+rising edge and removal against the edge that opens it. The worst removal is +0.130 ns at fast in ``sjs``
+and +0.107 ns in ``sjs_c``, both at the second stage of the memory test's reset synchronizer, which
+``rst_core_n`` reaches through buffers alone (run r45).
 
 Pins
 ----
@@ -139,12 +144,17 @@ that the chip needs after the block's pin, its own setup included. All ports are
      - ``shift``
      - 0.0, 10.0 ns
      - 0.0, 10.0 ns
+   * - reset in test mode
+     - ``rst_core_n`` in
+     - ``shift``
+     - 0.0, 10.0 ns
+     -
 
 The calibration inputs have the longest budget because the digitizer's capture logic is across the die. The
 memory test ports get the same budget, because the chip's test controller may stand anywhere on the die and
 the test runs at the functional clock; the budget is set in the port-delay file that both modes and the flow
 read, so that no mode leaves these ports unconstrained. ``test_mode`` is a constant in each mode, and
-``rst_core_n`` is asynchronous.
+``rst_core_n`` is asynchronous in ``func`` ('Reset').
 
 The budgets are release 1.3's, in ns, and the chip's timing of the block's ports is unchanged. Release 1.3 met
 them at 8.70 ns with the slack below, from the sign-off timing of run r24 (setup at slow, hold at fast). Each

@@ -488,7 +488,7 @@ invalid, empties the output pipeline and drops every open packet. The SRAM conte
 second bin moved at the last rising edge before ``rst_core_n`` falls is not written to the sweep buffer; every
 pair completed earlier is. The first cycle in which ``spec_ready`` is high is cycle 0 of a slot, and a word
 may move in it. In test mode (``test_mode`` = 1) the synchronizer is bypassed so that the tester controls
-reset directly.
+reset directly, within the window that *Caladesi-SJS integration notes*, 'Reset', gives.
 
 Memory test
 -----------

@@ -487,6 +487,13 @@ edges of ``clk_core`` set in the interface document ('Reset') is far above the f
 so that the tester controls reset directly. What a reset does at the ports is defined in the interface
 document ('Reset').
 
+The reset is constrained by mode. In ``func`` it reaches only the clears of the two synchronizers' stages, so
+it is an asynchronous input with a bound of half the period and no hold check. In ``shift`` the bypass takes
+it to every flip-flop, so it is a clocked input with the scan inputs' budget of 0.0 to 10.0 ns, and its
+recovery and removal are timed at every flip-flop. The flow's constraints keep ``func``'s treatment with
+``test_mode`` free, so hold repair does not act on the reset's paths, and only sign-off's ``shift`` mode
+judges their removal.
+
 The port budgets of the integration notes are given in ns and stay as they were at 8.70 ns, so the time
 inside the block shrinks by the whole 1.01 ns. A path from a calibration input has 7.69 - 0.25 - 4.3 =
 3.14 ns inside the block and a path from a spectrum or corrector input 7.69 - 0.25 - 3.5 = 3.94 ns. Only

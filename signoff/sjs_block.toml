@@ -49,7 +49,7 @@ reason = "asynchronous reset, released through the two-stage synchronizer u_rese
 scheme = "other"
 from = ["rst_core_n"]
 modes = ["shift"]
-reason = "in test mode the tester drives the reset directly past the synchronizer"
+reason = "in test mode the tester drives the reset directly past the synchronizers, and the shift constraints time it as a clocked input"
 
 # faults of the correction bypass, each planted in rtl/
 
