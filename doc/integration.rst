@@ -7,7 +7,8 @@ edge. The ports and their behaviour are defined in *Caladesi-SJS interface*, and
 *Caladesi-SJS specification*. These notes describe release 2.1, which runs at 130 MHz and takes release
 2.0's and release 1.3's place in the chip with the same footprint, ports and function, at less power
 ('Release 2.1'). Release 2.0 is described in 'Release 2.0'. The same netlist is also delivered in a shorter
-outline as ``sjs_c`` ('Derivative sjs_c').
+outline as ``sjs_c`` ('Derivative sjs_c'). Release 2.3 delivers both layouts unchanged, signed off with the
+reset's window in test mode that 'Reset' gives.
 
 The outline is frozen at a core of 1,629.12 x 1,020.60 um in a die of 1,649.28 x 1,043.28 um. At the locked
 ceiling of 60,000 cells the same sizing rule would give a core of about 2,092 x 1,307 um.

@@ -1,34 +1,41 @@
-Caladesi-SJS release 2.2
+Caladesi-SJS release 2.3
 ========================
 
-Release 2.2 delivers the block in two outlines built from one tree and one synthesized netlist:
+Release 2.3 delivers the block in two outlines built from one tree and one synthesized netlist, with the
+layouts and views of release 2.2:
 
-- ``sjs``, release 2.1 unchanged: its final DEF is byte-identical to release 2.1's, held by the comparison with
-  ``eco/release_2_1.fingerprint`` in every ``make signoff``, and its views are release 2.1's;
+- ``sjs``, release 2.1's layout: its final DEF is byte-identical to release 2.1's, held by the comparison with
+  ``eco/release_2_1.fingerprint`` in every ``make signoff``;
 - ``sjs_c`` 1.0, the derivative: release 2.1's function, ports, pin order, cycle schedule, clock (7.69 ns),
   port budgets and power limit in a die of 1,649.28 x 963.90 um (1,589,741 um2, 7.6% less), whose north and
-  south pins keep release 1.3's x positions, layers, widths and order.
+  south pins keep release 1.3's x positions, layers, widths and order, and whose final DEF equals
+  ``eco/sjs_c_release_1_0.fingerprint``.
 
 The cell is named ``sjs`` in both, so the chip takes one outline or the other ('Derivative sjs_c' of the
-integration notes). Release 2.2 is commit 888a948. Its recorded sign-off, run r42, gave SIGNOFF PASS for both
-configurations with ``signoff/sjs.toml`` and ``signoff/sjs_c.toml``, and every own check passed. The release
-run r44 rebuilt both from a clean checkout of the release commit with the same layouts and figures ('Release
-run').
-Every view is built from the repository's own files by ``make signoff`` and ``make views``.
+integration notes). The GDS, LEF, Liberty models, netlists, SPEF, pin order and spare list are those of
+release 2.2. The ``shift`` mode's constraints now time ``rst_core_n`` as a clocked input with the scan inputs'
+budget, since the synchronizers are bypassed there, so sign-off judges its recovery and removal at every
+flip-flop. Both layouts meet them: removal from ``rst_core_n`` is +0.130 ns at fast on ``sjs`` and +0.107 ns
+on ``sjs_c`` (run r45). The integration notes give the tester's window for ``rst_core_n`` in test mode
+('Reset') and say which mode the hand-off timing models are of ('Hand-off views'), and the interface states
+exactly the start decision beside a dropped table packet, a table packet of the other type during a dropped
+one, when ``spec_ready`` is first sampled high after a reset or a memory test, the last bin pair before a
+reset, the first edge of a memory test after a reset and ``mbist_done`` after a start that falls early.
 
-``sjs_c`` is laid out anew on the same base netlist, so all its masks are new. Its floorplan puts the window
-store on the core's south edge, keeps release 2.1's south strip and engine band, and has a north band of 47
-rows instead of 60 (run r41). Its figures in run r42: 32.46 mW on the workload, setup +0.336 ns at slow, hold
-+0.113 ns at fast, 0.060% of IR drop, 29,362 placed cells.
+The recorded sign-off of release 2.3, run r45, gave SIGNOFF PASS for both configurations with
+``signoff/sjs.toml`` and ``signoff/sjs_c.toml``, and every own check passed. Every view is built from the
+repository's own files by ``make signoff`` and ``make views``.
 
-Release 2.1, the previous release of ``sjs``, is commit f052976 (runs r37 to r39), and release 2.0 is commit
-0286fde (runs r33 and r34). The current locked limits hold release 2.1's power limit, which release 2.0 does
-not meet, so release 2.0 is rebuilt and signed off from a clean checkout of its commit that stands alone, as
-run r39 did. Release 1.3 is commit decbd9d (runs r27 and r28, and r29 and r34 from a standalone checkout),
-release 1.2 commit 700e4c5 (runs r24 and r25), release 1.1 commit b35635c (runs r15 and r17) and release 1.0
-commit 7a9d8dc (runs r10 and r12). Each older release holds its own limits and its own bench, so it is rebuilt
-and signed off from a clean checkout of its commit with no locked limits beside it, because sign-off's lock
-check compares a checkout with the current locked limits and bench wherever they stand beside it.
+Release 2.2, commit 888a948 (runs r42 and r44), delivered the same layouts with the ``shift`` mode's reset
+bounded but without a removal check. Release 2.1, the previous release of ``sjs``, is commit f052976 (runs
+r37 to r39), and release 2.0 is commit 0286fde (runs r33 and r34). The current locked limits hold release
+2.1's power limit, which release 2.0 does not meet, so release 2.0 is rebuilt and signed off from a clean
+checkout of its commit that stands alone, as run r39 did. Release 1.3 is commit decbd9d (runs r27 and r28,
+and r29 and r34 from a standalone checkout), release 1.2 commit 700e4c5 (runs r24 and r25), release 1.1 commit
+b35635c (runs r15 and r17) and release 1.0 commit 7a9d8dc (runs r10 and r12). Each older release holds its own
+limits and its own bench, so it is rebuilt and signed off from a clean checkout of its commit with no locked
+limits beside it, because sign-off's lock check compares a checkout with the current locked limits and bench
+wherever they stand beside it.
 
 Contents
 --------
@@ -105,12 +112,12 @@ Release run
 
 The release commit is checked out clean beside the locked limits, and ``make signoff`` is run there. It
 rebuilds both configurations' stages, views and whole sign-off runs, whose ``record`` checks compare the figures
-with ``runs/signoff.csv`` of run r42, and then the own checks, among them the comparison of ``sjs``'s final DEF
+with ``runs/signoff.csv`` of run r45, and then the own checks, among them the comparison of ``sjs``'s final DEF
 with release 2.1's fingerprint. ``signoff run signoff/sjs.toml --release`` and ``signoff run
-signoff/sjs_c.toml --release`` follow on the same build, with nothing open, and then ``make views``. Run r44 did
-all three for the release commit (``runs/r44-release.rst``); run r43 before it stopped when the disk filled
-while the faults check copied the project, so a release run needs tens of gigabytes free beside its build.
-Runs r39, r34, r28, r25, r17 and r12 did the same for releases 2.1, 2.0, 1.3, 1.2, 1.1 and 1.0.
+signoff/sjs_c.toml --release`` follow on the same build, with nothing open, and then ``make views``. A
+release run needs tens of gigabytes free beside its build, since each configuration's faults check copies the
+project. Runs r44, r39, r34, r28, r25, r17 and r12 did the same for releases 2.2, 2.1, 2.0, 1.3, 1.2, 1.1 and
+1.0.
 
 Known limitations
 -----------------

@@ -8,10 +8,10 @@ sjs,bench_sweeps,10
 sjs,cell_area_um2,464911
 sjs,core_area_um2,1.66268e+06
 sjs,die_area_um2,1.72066e+06
-sjs,excepted_endpoints,5749
+sjs,excepted_endpoints,19
 sjs,exceptions,6
 sjs,hold_slack_ns,0.103152
-sjs,max_delays_ns,27.685
+sjs,max_delays_ns,7.685
 sjs,period_ns,7.69
 sjs,power_mw,32.5825
 sjs,setup_slack_ns,0.31286
@@ -27,10 +27,10 @@ sjs_c,bench_sweeps,10
 sjs_c,cell_area_um2,463412
 sjs_c,core_area_um2,1.53336e+06
 sjs_c,die_area_um2,1.58974e+06
-sjs_c,excepted_endpoints,5749
+sjs_c,excepted_endpoints,19
 sjs_c,exceptions,6
-sjs_c,hold_slack_ns,0.113139
-sjs_c,max_delays_ns,27.685
+sjs_c,hold_slack_ns,0.106907
+sjs_c,max_delays_ns,7.685
 sjs_c,period_ns,7.69
 sjs_c,power_mw,32.4568
 sjs_c,setup_slack_ns,0.335986

@@ -14,8 +14,10 @@ The block is built in two outlines from one tree and one netlist, and the chip t
 - `sjs_c`, release 1.0 of the derivative, the same function, ports, pin order, clock and limits in a die of
   1,649.28 x 963.90 um (1,589,741 um2, 7.6% less), whose north and south pins keep `sjs`'s x positions.
 
-Release 2.2 delivers both: `sjs` unchanged as release 2.1, its final DEF byte-identical, and `sjs_c` 1.0. The
-cell is named `sjs` in every view of either.
+Release 2.3 delivers both with release 2.2's layouts and views: `sjs` as release 2.1, its final DEF
+byte-identical, and `sjs_c` 1.0. Its sign-off times the reset in test mode as a clocked input, so recovery and
+removal of `rst_core_n` are judged at every flip-flop behind the synchronizers' bypass, and its integration
+notes give the tester's window for it. The cell is named `sjs` in every view of either.
 
 ![Routed layout of sjs: the sweep buffers under the north logic band, the table stores, the engine band, the work stores and the window store, with the south pins east of the window store](doc/layout.png)
 
@@ -24,20 +26,19 @@ the window store on the core's south edge.
 
 ## Targets and results
 
-`sjs`'s figures come from its recorded sign-off runs r37 and r38 (commit 268ccd5) and release run r39, which
-release 2.2's runs r42 and r44 repeat with the same final DEF. `sjs_c`'s come from the recorded sign-off run
-r42, a clean checkout of commit 24ae42f beside the locked limits built with `make signoff
-SIGNOFF_FLAGS=--record` (`runs/r42-signoff-pass.rst`, `runs/signoff.csv`). The flow's timing with the metal
-fill, the density rules and the memory test's power come from the working folder on the same layouts, whose
-final DEFs are byte-identical.
+The figures of both come from the recorded sign-off run r45, a clean checkout of commit 0bc8304 beside the
+locked limits built with `make signoff SIGNOFF_FLAGS=--record` (`runs/r45-reset-removal.rst`,
+`runs/signoff.csv`). Its layouts are byte-identical to those of release 2.1 (`sjs`, runs r37 to r39) and of
+`sjs_c` 1.0 (run r42), so every figure but the timing of `shift` is theirs. The flow's timing with the metal
+fill, the density rules and the memory test's power come from the working folder on the same layouts.
 
 | target | specification | `sjs`, release 2.1 | `sjs_c` 1.0 |
 |---|---|---|---|
 | power | at most 33.0 mW on the workload at typical (locked) | 32.58 mW (SRAMs 11.37, clock 5.40, registers 9.11, logic 6.70); 37.9 mW during the memory test | 32.46 mW (SRAMs 11.37, clock 5.31, registers 9.10, logic 6.67); 37.76 mW during the memory test |
 | setup, `func` at 7.69 ns | met at slow (1.08 V, 125 C), 5% OCV, 0.25 ns uncertainty | +0.313 ns; +0.226 ns in the flow's extraction with the metal fill | +0.336 ns; +0.241 ns in the flow's extraction with the metal fill |
 | hold, `func` | met at slow and fast, 0.05 ns uncertainty | +0.280 ns slow, +0.103 ns fast | +0.350 ns slow, +0.113 ns fast |
-| `shift` at 40 ns | met at slow and fast | setup +12.16 ns, hold +0.103 ns | setup +12.99 ns, hold +0.113 ns |
-| port budgets | `cal_*` 4.3 ns, `spec_*` 3.5 / 3.9 ns, `corr_*` 3.5 / 3.9 ns, `slot_*` 3.9 ns, `mbist_*` 4.3 ns, `scan_*` 10 ns | met (sign-off `sdc` and `slack`); worst port setup +0.321 ns, hold +0.132 ns | met; worst port setup +0.427 ns (`cal_*`), hold +0.159 ns (`spec_*`) |
+| `shift` at 40 ns | met at slow and fast, the reset in test mode timed as a clocked input | setup +23.60 ns (recovery from `rst_core_n`), hold +0.103 ns; removal from `rst_core_n` +0.441 ns slow, +0.130 ns fast | setup +24.39 ns (recovery from `rst_core_n`), hold +0.107 ns, which is the removal from `rst_core_n` at fast (+0.388 ns at slow) |
+| port budgets | `cal_*` 4.3 ns, `spec_*` 3.5 / 3.9 ns, `corr_*` 3.5 / 3.9 ns, `slot_*` 3.9 ns, `mbist_*` 4.3 ns, `scan_*` and `rst_core_n` in test mode 10 ns | met (sign-off `sdc` and `slack`); worst port setup +0.321 ns, hold +0.132 ns | met; worst port setup +0.427 ns (`cal_*`), hold +0.159 ns (`spec_*`) |
 | read-to-port latency, slot to trailer, delta ready, sustained load | at most 14 cycles, 1,536 cycles, cycle 1,535, 8 sweeps | 12, 1,038 (trailer in cycle 1,037), 1,194, 10 sweeps without backpressure | the same bench and netlist: 12, 1,038, 1,194, 10 |
 | memory test | all seven SRAMs through their BIST ports, at most 10,255 cycles | 10,255 cycles, 78.86 us; every injected fault flags its SRAM alone | 10,255 cycles |
 | outline | `sjs`: 1.6:1 from 54%, fixed at RTL freeze; `sjs_c`: at most 1,589,741 um2 (locked) | die 1,649.28 x 1,043.28 um (1,720,661 um2) | die 1,649.28 x 963.90 um (1,589,741 um2), core 249 rows |
@@ -53,14 +54,23 @@ final DEFs are byte-identical.
 
 ## Status
 
-Release 2.2 is commit 888a948. Its recorded sign-off, run r42 from a clean checkout of 24ae42f, gave SIGNOFF
-PASS for both configurations with every own check passing: ten steps for `sjs`, among them the comparison
-of its final DEF with release 2.1's fingerprint, and nine for `sjs_c`. `sjs_c` meets its locked die area of
-1,589,741 um2 exactly, at 249 rows. The release run r44, from a clean checkout of the release
-commit, passed `make signoff` with the record compared on both configurations, `signoff run signoff/sjs.toml
---release` and `signoff run signoff/sjs_c.toml --release` with nothing open, and `make views`
-(`runs/r44-release.rst`); an earlier release run, r43, stopped when the disk filled during the faults check. The list of open items, `tb/pending`, is empty.
-`doc/release.rst` describes the release.
+Release 2.3 is the commit that records run r45. That recorded sign-off, from a clean checkout of 0bc8304,
+gave SIGNOFF PASS for both configurations with every own check passing: ten steps for `sjs`, among them the
+comparison of its final DEF with release 2.1's fingerprint, and nine for `sjs_c`. The list of open items,
+`tb/pending`, is empty. `doc/release.rst` describes the release.
+
+Release 2.3 constrains the reset by mode. In `func`, `rst_core_n` reaches only the synchronizers' clears and
+keeps its bound of half a period with no hold check. In `shift`, where the synchronizers are bypassed, it is a
+clocked input with the scan inputs' budget of 0.0 to 10.0 ns, so sign-off lists its recovery and removal,
+which release 2.2's constraints left without a removal item. The released layouts meet them unchanged: removal
+from `rst_core_n` is +0.441 ns at slow and +0.130 ns at fast on `sjs`, +0.388 and +0.107 ns on `sjs_c` (run
+r45). The memory test's bound on `A_BIST_EN` is read by `func` and the flow only, so no file that both modes
+read holds an exception. The flow keeps `func`'s treatment of the reset, so both layouts rebuild
+byte-identical; timing the removal in the flow too changed its repair stage (248 hold buffers on `sjs` instead
+of 246) and gave other layouts, `sjs`'s 0.10 ns short of setup after the ECO stage (run r45). The integration
+notes give the tester's window for `rst_core_n` in test mode and say that the hand-off timing models are of
+`func`; the interface states exactly seven cases that it had left open, at the start decision, in table
+packets, after a reset and in the memory test.
 
 `sjs_c`'s outline was planned from a measurement of release 2.1 by band (run r40) and fixed after three
 placements at 249 rows (run r41). The plan of a 34-row south band with the rows east of the window store open to
@@ -78,25 +88,25 @@ flow run both side by side. The floorplan check holds each configuration to its 
 each SRAM to its planned row, and the footprint check holds `sjs_c`'s LEF to release 1.3's pin table at its
 own height; both self-tests refuse a wrong outline or height.
 
-Closed: the band analysis and the outline trials, the flow's configurations with `sjs`'s final DEF equal to
-release 2.1's fingerprint (seen to fail once on a moved setting), `sjs_c`'s sign-off configuration, feed
-points, views in `views/sjs_c/` and fingerprint (`eco/sjs_c_release_1_0.fingerprint`), the metal-only
+Closed: the reset's constraints by mode with removal timed in `shift` on both configurations, the tester's
+window for the reset in test mode, the seven open statements of the interface and the integration notes, and
+from release 2.2 the band analysis and the outline trials, the flow's configurations with `sjs`'s final DEF
+equal to release 2.1's fingerprint (seen to fail once on a moved setting), `sjs_c`'s sign-off configuration,
+feed points, views in `views/sjs_c/` and fingerprint (`eco/sjs_c_release_1_0.fingerprint`), the metal-only
 change's self-tests on `sjs_c`, the floorplan and footprint checks with their self-tests, CI's flow of both
 configurations, the specification, interface, integration notes and review cases SD-1 to SD-20.
 
 Release 2.1 of `sjs` is signed off in runs r37, r38 and r39 at commit f052976, and again unchanged in runs
-r42 and r44. Its work, the power recovery from release 2.0's 35.37 mW, is described in the specification's
+r42, r44 and r45. Its work, the power recovery from release 2.0's 35.37 mW, is described in the specification's
 'Power at 7.69 ns' and runs r35 to r39.
-
-The commits after 888a948 add run records and documents, and one refactoring of the macro stage and the band
-report (bdaec8e) whose floorplan databases rebuild byte-identical; the layouts and views are the release's.
 
 Releases and where each is built from:
 
 | release | clock | commit | signed off in | setup, hold, placed cells, workload power | built from |
 |---|---|---|---|---|---|
-| 2.2: `sjs_c` 1.0 | 7.69 ns | 888a948 | r42, r44 | +0.336 ns, +0.113 ns, 29,362, 32.5 mW | this tree, beside the current locked limits (`CONFIG=sjs_c`) |
-| 2.2 and 2.1: `sjs` | 7.69 ns | 888a948 (2.1: f052976) | r37, r38, r39; r42, r44 | +0.313 ns, +0.103 ns, 29,351, 32.6 mW | this tree, beside the current locked limits; its final DEF equals release 2.1's |
+| 2.3: `sjs` and `sjs_c` | 7.69 ns | the commit that records r45 | r45 | `sjs` +0.313 ns, +0.103 ns, 29,351, 32.6 mW; `sjs_c` +0.336 ns, +0.107 ns, 29,362, 32.5 mW | this tree, beside the current locked limits; both final DEFs equal their fingerprints |
+| 2.2: `sjs_c` 1.0 | 7.69 ns | 888a948 | r42, r44 | +0.336 ns, +0.113 ns, 29,362, 32.5 mW | this tree builds its layout; a clean checkout of 888a948 holds its constraints, whose `shift` mode has no removal check from `rst_core_n` |
+| 2.2 and 2.1: `sjs` | 7.69 ns | 888a948 (2.1: f052976) | r37, r38, r39; r42, r44 | +0.313 ns, +0.103 ns, 29,351, 32.6 mW | this tree builds its layout, whose final DEF equals release 2.1's; a clean checkout of 888a948 holds release 2.2's constraints |
 | 2.0 | 7.69 ns | 0286fde | r33, r34 | +0.272 ns, +0.120 ns, 29,011, 35.4 mW | a clean checkout of 0286fde that stands alone, since the current locked limits hold release 2.1's power limit |
 | 1.3 | 8.70 ns | decbd9d | r27, r28, and r29 and r34 from a standalone checkout | +0.398 ns, +0.126 ns, 28,239, 31.3 mW | a clean checkout of decbd9d that stands alone |
 | 1.2 | 8.70 ns | 700e4c5 | r24, r25 | +0.398 ns, +0.126 ns, 28,239, 31.3 mW | a clean checkout of 700e4c5 that stands alone |
@@ -149,6 +159,10 @@ Known gaps, none of which sign-off judges:
   working folder on the layouts that the recorded runs rebuilt byte for byte, not in their checkouts.
 - The product's saturation at (-1.0)(-1.0) cannot show at the ports (the correlation it feeds is flat
   either way); the model's and the engine's unit tests cover it.
+- The flow gives `rst_core_n` no hold check, as `func` does, so that both released layouts rebuild
+  byte-identical. No stage repairs the removal of the reset behind the synchronizers' bypass, and only
+  sign-off's `shift` mode judges it (+0.130 ns on `sjs` and +0.107 ns on `sjs_c` at fast, run r45). A new
+  layout should time it in the flow as well.
 - The `corners_tone` run checks delta against the true shift within 32 LSB (1/8 sample), not a few LSB: with
   the specified arithmetic a shift of one sample reads -281 and +274.
 - Three mutants survive and change no port behaviour (`tb/README.rst`, 'Mutants'); none lies in the memory
