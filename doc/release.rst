@@ -22,9 +22,10 @@ exactly the start decision beside a dropped table packet, a table packet of the 
 one, when ``spec_ready`` is first sampled high after a reset or a memory test, the last bin pair before a
 reset, the first edge of a memory test after a reset and ``mbist_done`` after a start that falls early.
 
-The recorded sign-off of release 2.3, run r45, gave SIGNOFF PASS for both configurations with
-``signoff/sjs.toml`` and ``signoff/sjs_c.toml``, and every own check passed. Every view is built from the
-repository's own files by ``make signoff`` and ``make views``.
+Release 2.3 is commit 70be0c5. Its recorded sign-off, run r45, gave SIGNOFF PASS for both configurations with
+``signoff/sjs.toml`` and ``signoff/sjs_c.toml``, and every own check passed. The release run r46 rebuilt both
+from a clean checkout of the release commit with the same layouts and figures ('Release run'). Every view is
+built from the repository's own files by ``make signoff`` and ``make views``.
 
 Release 2.2, commit 888a948 (runs r42 and r44), delivered the same layouts with the ``shift`` mode's reset
 bounded but without a removal check. Release 2.1, the previous release of ``sjs``, is commit f052976 (runs
@@ -111,13 +112,13 @@ Release run
 -----------
 
 The release commit is checked out clean beside the locked limits, and ``make signoff`` is run there. It
-rebuilds both configurations' stages, views and whole sign-off runs, whose ``record`` checks compare the figures
-with ``runs/signoff.csv`` of run r45, and then the own checks, among them the comparison of ``sjs``'s final DEF
-with release 2.1's fingerprint. ``signoff run signoff/sjs.toml --release`` and ``signoff run
-signoff/sjs_c.toml --release`` follow on the same build, with nothing open, and then ``make views``. A
-release run needs tens of gigabytes free beside its build, since each configuration's faults check copies the
-project. Runs r44, r39, r34, r28, r25, r17 and r12 did the same for releases 2.2, 2.1, 2.0, 1.3, 1.2, 1.1 and
-1.0.
+rebuilds both configurations' stages, views and whole sign-off runs, whose ``record`` checks compare the
+figures with ``runs/signoff.csv`` of run r45, and then the own checks, among them the comparison of ``sjs``'s
+final DEF with release 2.1's fingerprint. ``signoff run signoff/sjs.toml --release`` and ``signoff run
+signoff/sjs_c.toml --release`` follow on the same build, with nothing open, and then ``make views``. A release
+run needs tens of gigabytes free beside its build, since each configuration's faults check copies the project.
+Run r46 did all three for release 2.3 (``runs/r46-release.rst``), and runs r44, r39, r34, r28, r25, r17 and
+r12 did the same for releases 2.2, 2.1, 2.0, 1.3, 1.2, 1.1 and 1.0.
 
 Known limitations
 -----------------

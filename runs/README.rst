@@ -425,6 +425,15 @@ its ``record`` check; it is not edited by hand.
      - none over real capacity
      - 0 on both
      - sjs_c 463,412, sjs 464,911
+   * - r46
+     - 70be0c5
+     - sjs and sjs_c: release run of release 2.3: clean checkout, SIGNOFF PASS on both with record compared, every own check, --release passed on both, views current
+     - sjs_c +0.336, sjs +0.313
+     - 0
+     - sjs_c +0.107, sjs +0.103
+     - none over real capacity
+     - 0 on both
+     - sjs_c 463,412, sjs 464,911
 
 Records: ``r01-trial-placement.rst``, ``r02-global-route-crossings.rst``, ``r03-rebuffer-chains.rst``,
 ``r04-first-route.rst``, ``r05-first-signoff.rst``, ``r06-signoff-pass.rst``, ``r07-clean-checkout.rst``,
@@ -438,4 +447,4 @@ Records: ``r01-trial-placement.rst``, ``r02-global-route-crossings.rst``, ``r03-
 ``r31-collar-compare-first-pass.rst``, ``r32-clean-checkout.rst``, ``r33-signoff-pass.rst``, ``r34-release.rst``,
 ``r35-power-analysis.rst``, ``r36-power-changes.rst``, ``r37-signoff-pass.rst``, ``r38-signoff-pass.rst``, ``r39-release.rst``,
 ``r40-band-analysis.rst``, ``r41-outline-trials.rst``, ``r42-signoff-pass.rst``, ``r43-release-disk-full.rst``, ``r44-release.rst``,
-``r45-reset-removal.rst``.
+``r45-reset-removal.rst``, ``r46-release.rst``.

@@ -54,10 +54,13 @@ fill, the density rules and the memory test's power come from the working folder
 
 ## Status
 
-Release 2.3 is the commit that records run r45. That recorded sign-off, from a clean checkout of 0bc8304,
-gave SIGNOFF PASS for both configurations with every own check passing: ten steps for `sjs`, among them the
-comparison of its final DEF with release 2.1's fingerprint, and nine for `sjs_c`. The list of open items,
-`tb/pending`, is empty. `doc/release.rst` describes the release.
+Release 2.3 is commit 70be0c5. Its recorded sign-off, run r45 from a clean checkout of 0bc8304, gave SIGNOFF
+PASS for both configurations with every own check passing: ten steps for `sjs`, among them the comparison of
+its final DEF with release 2.1's fingerprint, and nine for `sjs_c`. The release run r46, from a clean checkout
+of the release commit, passed `make signoff` with the record compared on both configurations, `signoff run
+signoff/sjs.toml --release` and `signoff run signoff/sjs_c.toml --release` with nothing open, and `make views`
+(`runs/r46-release.rst`). The list of open items, `tb/pending`, is empty. `doc/release.rst` describes the
+release. The commits after 70be0c5 add run records and documents.
 
 Release 2.3 constrains the reset by mode. In `func`, `rst_core_n` reaches only the synchronizers' clears and
 keeps its bound of half a period with no hold check. In `shift`, where the synchronizers are bypassed, it is a
@@ -97,14 +100,14 @@ change's self-tests on `sjs_c`, the floorplan and footprint checks with their se
 configurations, the specification, interface, integration notes and review cases SD-1 to SD-20.
 
 Release 2.1 of `sjs` is signed off in runs r37, r38 and r39 at commit f052976, and again unchanged in runs
-r42, r44 and r45. Its work, the power recovery from release 2.0's 35.37 mW, is described in the specification's
+r42, r44, r45 and r46. Its work, the power recovery from release 2.0's 35.37 mW, is described in the specification's
 'Power at 7.69 ns' and runs r35 to r39.
 
 Releases and where each is built from:
 
 | release | clock | commit | signed off in | setup, hold, placed cells, workload power | built from |
 |---|---|---|---|---|---|
-| 2.3: `sjs` and `sjs_c` | 7.69 ns | the commit that records r45 | r45 | `sjs` +0.313 ns, +0.103 ns, 29,351, 32.6 mW; `sjs_c` +0.336 ns, +0.107 ns, 29,362, 32.5 mW | this tree, beside the current locked limits; both final DEFs equal their fingerprints |
+| 2.3: `sjs` and `sjs_c` | 7.69 ns | 70be0c5 | r45, r46 | `sjs` +0.313 ns, +0.103 ns, 29,351, 32.6 mW; `sjs_c` +0.336 ns, +0.107 ns, 29,362, 32.5 mW | this tree, beside the current locked limits; both final DEFs equal their fingerprints |
 | 2.2: `sjs_c` 1.0 | 7.69 ns | 888a948 | r42, r44 | +0.336 ns, +0.113 ns, 29,362, 32.5 mW | this tree builds its layout; a clean checkout of 888a948 holds its constraints, whose `shift` mode has no removal check from `rst_core_n` |
 | 2.2 and 2.1: `sjs` | 7.69 ns | 888a948 (2.1: f052976) | r37, r38, r39; r42, r44 | +0.313 ns, +0.103 ns, 29,351, 32.6 mW | this tree builds its layout, whose final DEF equals release 2.1's; a clean checkout of 888a948 holds release 2.2's constraints |
 | 2.0 | 7.69 ns | 0286fde | r33, r34 | +0.272 ns, +0.120 ns, 29,011, 35.4 mW | a clean checkout of 0286fde that stands alone, since the current locked limits hold release 2.1's power limit |
